@@ -1,0 +1,472 @@
+Lovage-LSQ interface
+====================
+
+This is the port-level specification of ``lsq_top`` and of the boundary of
+``lsq_slice``. A verification engineer should be able to build a complete
+checker from it. Unless a rule below says otherwise, every interface is
+valid/ready: a transfer happens at the rising edge of ``core_clk`` at which
+both ``valid`` and ``ready`` are high, and a valid request is held stable,
+with its payload, until it transfers. A vector named ``x[1:0]`` with a field
+of width ``w`` packs port or slot ``k`` into bits ``[w*k+w-1:w*k]``.
+
+Sizes and numbering
+-------------------
+
+We use these names throughout. They are parameters of the package
+``lsq_pkg``.
+
+==================  =======  ======================================================
+name                value    meaning
+==================  =======  ======================================================
+``THREADS``         4        hardware threads, all sharing every queue
+``SLICES``          4        copies of ``lsq_slice``
+``LOAD_ENTRIES``    48       load entries per slice (N)
+``STORE_ENTRIES``   32       store entries per slice
+load entry number   8 bits   ``{local index[5:0], slice[1:0]}``, 4N entries in all
+store entry number  7 bits   ``{local index[4:0], slice[1:0]}``, 128 entries in all
+LSN                 10 bits  load sequence number, per thread
+SSN                 9 bits   store sequence number, per thread
+epoch               2 bits   flush epoch, per thread
+chunk address       40 bits  ``addr[43:4]``
+line address        38 bits  ``addr[43:6]``
+==================  =======  ======================================================
+
+Each thread numbers its loads and its stores in program order. After reset the
+next LSN and the next SSN of every thread are 0 and its epoch is 0. Every
+dispatched load takes the thread's next LSN, and every dispatched store
+(atomics included) takes the next SSN. A load's *store tag* is the thread's
+next SSN at the moment the load is dispatched, so a store ``s`` is older than a
+load ``l`` exactly when ``s.ssn`` is before ``l.store_tag``. A store's *load
+colour* is the thread's next LSN when the store is dispatched, so a load ``l``
+is younger than store ``s`` exactly when ``l.lsn`` is at or after
+``s.colour``. Sequence numbers are compared modulo their width, relative to the
+thread's commit head. A flush sets the thread's next LSN and SSN to the flush
+boundary and increments the thread's epoch modulo 4.
+
+The core computes these numbers itself with the same rules, and sends the
+numbers and the epoch with every address and data transfer.
+
+Access sizes follow the SPARC reference package (Sparc environment package,
+"Size of data bus transfer"): byte (0), halfword (1), word (2) and doubleword
+(3). An access of size ``z`` covers bytes ``addr[3:0]`` to
+``addr[3:0] + 2**z - 1`` of its 16-byte chunk, and its byte mask has those
+bits set. An address that is not a multiple of ``2**z`` raises the
+memory-address-not-aligned trap (trap type 0x07). A trapped access enters no
+queue and gets no forwarding result.
+
+Data travels in byte lanes. Byte ``b`` of a 16-byte chunk is carried on bits
+``[8b+7:8b]`` of a 128-bit data bus, whatever the access size.
+
+Clocks, resets and test
+-----------------------
+
+=============  ===  =========================================================================
+port           dir  description
+=============  ===  =========================================================================
+core_clk       in   core clock, 1093.75 MHz
+core_rst_n     in   core reset, active low, asynchronous assertion
+ring_clk       in   configuration ring clock, 100 MHz, asynchronous to ``core_clk``
+ring_rst_n     in   ring reset, active low, asynchronous assertion
+scan_en        in   scan shift enable
+scan_mode      in   scan test mode; holds both synchronized resets inactive
+scan_in[8:0]   in   scan chain inputs; chains 0 to 7 on ``core_clk``, chain 8 on ``ring_clk``
+scan_out[8:0]  out  scan chain outputs
+=============  ===  =========================================================================
+
+Each reset is synchronized in its own clock domain by two flip-flops and is
+then used as a synchronous reset. The logic of a domain is in reset from the
+second rising edge after its reset pin falls until the second rising edge
+after it rises. In the functional description below, "in reset" means the
+synchronized reset. Every clock gate is open while its domain is in reset, so
+every entry is cleared.
+
+While the core domain is in reset, every ``ready`` output is low, every
+``valid`` output is low and ``commit_ready``, ``flush_ready`` and
+``dispatch_ready`` are low. A core reset empties every queue, the result FIFOs,
+the ordering queue and the committed-store buffer; nothing that was accepted
+before the reset is drained afterwards. The configuration registers keep their
+values through a core reset. The first transfer can be accepted at the first
+rising edge after the logic leaves reset.
+
+While the ring domain is in reset, ``ring_out_valid`` is low and the ring
+registers hold their defaults. The core-side copies of the configuration are
+reset by the ring reset (synchronized to ``core_clk``), not by the core reset,
+so a ring reset alone returns them to their defaults while traffic continues.
+
+The scan ports exist in the RTL for the layout's chains. In the RTL,
+``scan_out`` is tied low and ``scan_in`` is not read.
+
+Dispatch
+--------
+
+Up to four operations of one thread are dispatched in a cycle. Slot ``k`` of a
+cycle can take one load, whose entry is in slice ``(p + k) mod 4``, and one
+store, whose entry is in the same slice, where ``p`` is a rotating slice
+pointer that advances by one in every cycle with an accepted dispatch. The
+entries offered for each slot are shown before the dispatch, so the core never
+waits for an allocation result.
+
+==============================  ========================================================  ==========================================================
+port                            dir                                                       description
+==============================  ========================================================  ==========================================================
+dispatch_valid                  in                                                        a group of operations is offered
+dispatch_thread[1:0]            in                                                        thread of every operation in the group
+dispatch_op_valid[3:0]          in                                                        slot ``k`` holds an operation
+dispatch_op_store[3:0]          in                                                        the operation in slot ``k`` is a store (else a load)
+dispatch_op_kind[7:0]           in                                                        store kind per slot: 0 plain store, 1 swap, 2 test-and-set
+dispatch_ready[3:0]             out                                                       thread ``t`` may dispatch in this cycle
+dispatch_load_free[3:0]         out                                                       slot ``k`` can take a load in this cycle
+dispatch_store_free[3:0]        out                                                       slot ``k`` can take a store in this cycle
+dispatch_load_entry[31:0]       out                                                       load entry number offered to slot ``k`` (8 bits a slot)
+dispatch_store_entry[27:0] out  store entry number offered to slot ``k`` (7 bits a slot)
+==============================  ========================================================  ==========================================================
+
+A dispatch transfers when ``dispatch_valid`` and
+``dispatch_ready[dispatch_thread]`` are both high. The core must place a load
+only in a slot whose ``dispatch_load_free`` is high, and a store only in a slot
+whose ``dispatch_store_free`` is high; it may not place both in one slot. The
+operations of a group are in program order by slot. ``dispatch_ready[t]`` is
+high when thread ``t`` has at least four load entries and four store entries
+left below its configured limits. All outputs of this port come from
+registers.
+
+A flush and a dispatch of the same thread can transfer at the same edge. The
+flush is applied first, so the dispatched operations are the first ones after
+the flush boundary and take sequence numbers from it.
+
+Load and store addresses
+------------------------
+
+Two load address ports and two store address ports come from the data TLB.
+Each port carries one access. A port may present an access from the cycle after
+its entry's dispatch transferred.
+
+======================  ===  ===============================================
+port                    dir  description
+======================  ===  ===============================================
+load_addr_valid[1:0]    in   load address port ``p`` holds an access
+load_addr_ready[1:0]    out  port ``p`` can accept (from a register)
+load_addr_entry[15:0]   in   load entry number
+load_addr_thread[3:0]   in   thread
+load_addr_lsn[19:0]     in   the load's LSN
+load_addr_ssn[17:0]     in   the load's store tag
+load_addr_epoch[3:0]    in   the thread's epoch when the load was dispatched
+load_addr_addr[87:0]    in   44-bit physical address
+load_addr_size[3:0]     in   access size
+store_addr_valid[1:0]   in   store address port ``p`` holds an access
+store_addr_ready[1:0]   out  port ``p`` can accept (from a register)
+store_addr_entry[13:0]  in   store entry number
+store_addr_thread[3:0]  in   thread
+store_addr_ssn[17:0]    in   the store's SSN
+store_addr_lsn[19:0]    in   the store's load colour
+store_addr_epoch[3:0]   in   epoch
+store_addr_addr[87:0]   in   44-bit physical address
+store_addr_size[3:0]    in   access size (swap: word; test-and-set: byte)
+======================  ===  ===============================================
+
+An access whose epoch differs from its thread's current epoch is accepted and
+discarded. The comparison is made against the epoch after any flush that
+transfers at the same edge. A core must not flush thread ``t`` while it still
+holds an unaccepted transfer of thread ``t`` whose epoch equals the epoch that
+the flush will produce.
+
+A load address is accepted at edge 1 of the forwarding pipeline
+(see the plan, "Forwarding pipeline"). It marks its entry executed at edge 3
+and searches the store queues. Every accepted load that is neither discarded
+nor trapped nor flushed gets exactly one forwarding result, in the order of
+acceptance on its port. ``load_addr_ready[p]`` is high while the port's result
+FIFO has room for every load in flight on that port; it is therefore low for
+as long as ``forward_ready[p]`` holds the FIFO full.
+
+A store address marks its entry address-valid at edge 3 and searches the load
+queues for younger loads of its thread that have executed and whose bytes
+overlap. Every hit is a store-address violation.
+
+A store address and a load address that transfer at the same edge are also
+compared with each other. If the store is older than the load, of the same
+thread, in the same chunk, and their bytes overlap, the load's result has
+``forward_retry`` set. A store address that transfers at least one edge before
+a load address is seen by that load's search. A load address that transfers at
+least one edge before a store address is seen by that store's search.
+
+Store data
+----------
+
+======================  ===  =======================================
+port                    dir  description
+======================  ===  =======================================
+store_data_valid[1:0]   in   store data port ``p`` holds data
+store_data_ready[1:0]   out  port ``p`` can accept (from a register)
+store_data_entry[13:0]  in   store entry number
+store_data_thread[3:0]  in   thread
+store_data_epoch[3:0]   in   epoch
+store_data_data[255:0]  in   128 bits in byte lanes
+======================  ===  =======================================
+
+Store data may arrive before or after its address, in any order across
+stores. Odd parity is formed over each 16-bit group at the port register
+(the parity bit makes the count of ones in the group and its bit odd). Both
+copies of the slice's store-data memory take every write. Data-valid is set in
+the store entry when the memory write is made, which is at the earliest three
+edges after the data transfers. When both ports carry data for one slice at the
+same edge, both are accepted; the slice writes port 0's data first. Both
+``store_data_ready`` outputs are high while every slice's write queue can take
+two more writes, so random order sustains two transfers a cycle.
+
+Forwarding results
+------------------
+
+===================  ===  ======================================================
+port                 dir  description
+===================  ===  ======================================================
+forward_valid[1:0]   out  result on pipe ``p``
+forward_ready[1:0]   in   the core takes the result
+forward_entry[15:0]  out  load entry number
+forward_thread[3:0]  out  thread
+forward_lsn[19:0]    out  LSN of the load
+forward_data[255:0]  out  forwarded bytes, in byte lanes
+forward_mask[31:0]   out  byte-valid mask: bytes that come from ``forward_data``
+forward_retry[1:0]   out  the load must be executed again
+===================  ===  ======================================================
+
+The forwarding result of a load is decided from the youngest older store of
+its thread whose bytes overlap the load's bytes, over all four slices, and
+from the committed-store buffer:
+
+* No older store overlaps and no buffer entry overlaps: ``forward_mask`` is 0,
+  ``forward_retry`` is 0, and the load takes all of its bytes from the L1D.
+* The youngest overlapping older store writes every load byte that any older
+  store of the thread writes, its data is valid and its parity is good:
+  ``forward_mask`` holds the load bytes that store writes and ``forward_data``
+  holds them. The other load bytes come from the L1D.
+* Otherwise ``forward_retry`` is 1 and ``forward_mask`` is 0. That is the case
+  when the chosen store's data has not yet been written, when another older
+  store writes a load byte that the chosen store does not, when the chosen
+  store is an atomic, on a parity error in the read, when a store address of
+  the same edge hit the load, when the slice's read port was taken by a
+  committed-store transfer, and when the load overlaps an entry of the
+  committed-store buffer of its thread or one drained in the last 8 cycles.
+
+A result appears on ``forward_valid`` at the earliest at edge 8 after its load
+address transferred. The result FIFO of each pipe has 10 entries.
+
+Commit
+------
+
+==================  ===  ==========================================================
+port                dir  description
+==================  ===  ==========================================================
+commit_valid        in   a commit is offered
+commit_ready[3:0]   out  a commit of thread ``t`` can transfer (from a register)
+commit_thread[1:0]  in   thread
+commit_lsn[9:0]     in   new load commit head: every load before this LSN commits
+commit_ssn[8:0]     in   new store commit head: every store before this SSN commits
+==================  ===  ==========================================================
+
+A commit transfers when ``commit_valid`` and ``commit_ready[commit_thread]``
+are high. It advances the thread's commit heads; it may advance the store head
+by at most 8 stores. A committed load leaves its entry at once. A committed
+store stays in its entry until its data has been written into the
+committed-store buffer.
+
+``commit_ready[t]`` is low:
+
+* in the cycle in which a commit of thread ``t`` is first offered, and until
+  every ordering search that entered the ordering queue up to that cycle has
+  reported its hits to the violation unit (the commit hold);
+* while a store-address search of one of the next 8 stores of thread ``t`` to
+  commit has not reported;
+* while thread ``t`` has an unflushed violation or trap.
+
+A full committed-store buffer does not lower ``commit_ready``; committed stores
+wait in the store queue.
+
+Flush
+-----
+
+=================  ===  ===========================================================
+port               dir  description
+=================  ===  ===========================================================
+flush_valid        in   a flush is offered
+flush_ready[3:0]   out  a flush of thread ``t`` can transfer (from a register)
+flush_thread[1:0]  in   thread
+flush_lsn[9:0]     in   boundary: every uncommitted load at or after it is dropped
+flush_ssn[8:0]     in   boundary: every uncommitted store at or after it is dropped
+=================  ===  ===========================================================
+
+The boundaries must not be older than the thread's commit heads. A flush drops
+the thread's entries at or after the boundaries, increments its epoch, sets
+its next LSN and SSN to the boundaries, clears its violation and trap records
+for loads at or after the boundary, cancels the store-data writes queued for
+dropped entries, and drops every forwarding result in flight or waiting in a
+result FIFO for a load at or after the boundary. ``flush_ready[t]`` stays low
+for 8 cycles after a flush of thread ``t``.
+
+Violations and traps
+--------------------
+
+========================  ===  ======================================================
+port                      dir  description
+========================  ===  ======================================================
+violation_valid           out  a report is offered
+violation_ready           in   the core takes it
+violation_thread[1:0]     out  thread
+violation_kind[1:0]       out  0 ordering, 1 store address, 2 load trap, 3 store trap
+violation_lsn[9:0]        out  flush point: the first load to execute again
+violation_ssn[8:0]        out  store trap: the SSN of the trapping store
+violation_trap_type[7:0]  out  0x07 for a trap, 0 otherwise
+========================  ===  ======================================================
+
+An ordering violation names the oldest load of the thread that a search
+flagged. A store-address violation names the store's load colour, which is the
+first load younger than the store. A load trap names the trapping load's LSN. A
+store trap names the store's load colour and its SSN. The violation unit keeps
+the oldest event per thread, and offers one thread's report at a time in
+round-robin order. Each event is reported once. A later, older event of the
+same thread is reported as well. The core must answer a report with a flush of
+the thread whose load boundary is at or before ``violation_lsn``.
+
+Committed-store buffer and drain
+--------------------------------
+
+Committed stores move from the slices into the 64-entry committed-store buffer
+in SSN order per thread, up to two a cycle. Stores to the same chunk combine
+into the youngest buffer entry of their thread unless that entry is draining
+or an atomic. An atomic always takes an entry of its own. The oldest entry
+drains.
+
+=================  ===  ================================================
+port               dir  description
+=================  ===  ================================================
+drain_valid        out  an entry is offered to the L1D
+drain_ready        in   the L1D takes it
+drain_addr[39:0]   out  chunk address
+drain_mask[15:0]   out  bytes to write
+drain_data[127:0]  out  data in byte lanes
+drain_kind[1:0]    out  0 store, 1 swap, 2 test-and-set
+drain_thread[1:0]  out  thread of the entry
+drain_poison       out  a byte of the entry failed parity in both copies
+=================  ===  ================================================
+
+An atomic drains only when every older store of its thread has drained, which
+the buffer's commit order gives. An accepted drain at edge ``d`` is visible to
+loads that the L1D reads from cycle ``d + 3``. A load that reaches the buffer
+check within 8 cycles of the drain of an overlapping entry of its thread is
+answered with retry.
+
+Line snoops and ordering searches
+---------------------------------
+
+================  ===  =============================================
+port              dir  description
+================  ===  =============================================
+snoop_valid       in   a line was changed by another agent
+snoop_ready       out  the ordering queue has room (from a register)
+snoop_line[37:0]  in   line address
+================  ===  =============================================
+
+The ordering queue has 8 entries. A snoop takes an entry; so does every drain
+of a plain store or atomic, unless the last entry in the queue is an unissued
+drain search of the same line and thread, with which it merges. Searches issue
+one a cycle in queue order, each at the earliest four edges after its snoop or
+drain transferred, so every load that the L1D read before the change became
+visible has been marked executed by then. A snoop searches the loads of every
+thread; a drain searches the loads of every other thread. A search flags every
+executed load of its line, except the oldest uncommitted load of a thread that
+has no uncommitted atomic. When a snoop and a drain transfer at the same edge,
+the snoop's search goes first. When the queue is full, ``snoop_ready`` is low
+and the buffer does not drain.
+
+Configuration ring
+------------------
+
+===================  ===  ================================================
+port                 dir  description
+===================  ===  ================================================
+ring_in_valid        in   a ring word arrives, on ``ring_clk``
+ring_in_data[15:0]   in   ring word
+ring_out_valid       out  a ring word leaves, one ``ring_clk`` cycle later
+ring_out_data[15:0]  out  ring word
+===================  ===  ================================================
+
+Frames are two words, header then data. The header holds ``op[15:14]`` (0
+none, 1 read, 2 write, 3 done), ``hops[13:8]`` and ``register[7:0]``. A node
+that receives a header with ``hops`` above 0 passes the frame on with ``hops``
+less one. A node that receives a read or write header with ``hops`` equal to 0
+executes it and passes the frame on as done; a read replaces the data word
+with the register's value, a write takes the data word. Every other word is
+passed on unchanged.
+
+========  ==================  =====  =============================================
+register  name                reset  meaning
+========  ==================  =====  =============================================
+0 to 3    ``load_limit[t]``   4N     most load entries thread ``t`` may hold
+4 to 7    ``store_limit[t]``  128    most store entries thread ``t`` may hold
+8         ``control``         1      bit 0 enables write-combining in the buffer
+9         ``parity_errors``   0      count of store-data parity errors (read only)
+========  ==================  =====  =============================================
+
+A written value reaches the core side within 8 ring cycles and 8 core cycles.
+A limit below the thread's occupancy stops its dispatch until entries free
+up; limits above the hardware size are taken as the hardware size.
+
+Requests that meet
+------------------
+
+====================================================  =============================================================
+case                                                  outcome
+====================================================  =============================================================
+store address and younger load, same edge, overlap    the load's result has retry
+store address one edge before the load                the load's search sees the store
+load one edge before a store address                  the store's search flags the load
+two store addresses, same edge, one slice             both written; each searches without the other
+both store-data ports on one slice, same edge         both accepted; port 0 written first
+two loads to one entry's chunk, same edge             independent; each gets its own result
+flush and dispatch of the flushing thread, same edge  flush first; the new operations follow the boundary
+flush and allocation of another thread                independent
+flush and an address of a dropped entry               the address is discarded by its epoch
+flush and a queued store-data write                   the write is cancelled; data-valid stays clear
+flush and a committed-store transfer                  independent; committed stores are not flushed
+flush and a forwarding result in flight               the result is dropped if its load is at or after the boundary
+drain and a load of the same thread                   retry for 8 cycles after the drain when bytes overlap
+drain and a load of another thread                    ordering search at least four edges after the drain
+snoop and a drain, same edge                          the snoop's search is queued first
+parity error on a forwarding read                     the load's result has retry
+parity error on a transfer read                       the other copy is read; a second error sets drain_poison
+commit offered while a search is in flight            commit waits for the search to report
+commit of a violated load                             refused until the thread is flushed
+core reset and any transfer                           nothing is accepted in reset; queues are empty after it
+ring reset and traffic                                traffic continues; limits and control return to reset values
+====================================================  =============================================================
+
+Slice boundary
+--------------
+
+Every slice port is registered inside the slice and every slice output comes
+from a register, so a signal crossing the boundary has a full cycle from flop
+to flop. The top sends to all four slices the same broadcast buses; a slice
+acts on an entry number only when its low two bits equal the slice's own index,
+which is a port (``slice_id``) tied in the top.
+
+The slice's ports, in groups:
+
+* allocation: one load and one store a cycle (valid, local index, thread,
+  LSN, store tag or SSN, load colour, kind);
+* load pipes 0 and 1: valid, entry, thread, store tag, chunk, byte mask, retry
+  from the port stage;
+* store address ports 0 and 1: valid, entry, thread, SSN, colour, chunk, mask;
+* store data ports 0 and 1: valid, local index, data, parity;
+* ordering search: valid, line, mask of threads searched;
+* commit heads (LSN and SSN per thread), the exemption enable per thread, and
+  the flush (valid, thread, LSN, SSN);
+* committed-store transfers 0 and 1: valid, thread, SSN, copy to read, and
+  releases of transferred entries;
+* outputs: per load pipe the candidate store (found, SSN, mask, data, parity,
+  data-valid, atomic, port conflict) and the mask of bytes written by any older
+  store; per store address port a hit; per thread the ordering-search hit and
+  the oldest LSN flagged; the mask of load entries freed by commit or flush and
+  of store entries dropped by flush; per transfer port the store found (local
+  index, chunk, mask, kind, data, parity).
+
+The exact signals are those of ``rtl/lsq_slice.sv``.
+

@@ -1,0 +1,9 @@
+// Integrated clock gate with a scan enable.
+module lsq_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+endmodule

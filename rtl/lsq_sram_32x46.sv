@@ -1,0 +1,13 @@
+// Store-data memory, 32 words of 46 bits, one read and one write port.
+module lsq_sram_32x46 (
+  input  logic        clk,
+  input  logic        read_enable,
+  input  logic [4:0]  read_address,
+  output logic [45:0] read_data,     // valid after the edge that samples read_address
+  input  logic        write_enable,
+  input  logic [4:0]  write_address,
+  input  logic [45:0] write_data,
+  input  logic [45:0] write_mask
+);
+
+endmodule

@@ -1,0 +1,13 @@
+// Committed-store buffer memory, 64 words of 64 bits, one read and one write port.
+module lsq_sram_64x64 (
+  input  logic        clk,
+  input  logic        read_enable,
+  input  logic [5:0]  read_address,
+  output logic [63:0] read_data,
+  input  logic        write_enable,
+  input  logic [5:0]  write_address,
+  input  logic [63:0] write_data,
+  input  logic [63:0] write_mask
+);
+
+endmodule

@@ -1,0 +1,10 @@
+// Two-flop synchronizer for single-bit signals.
+module lsq_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+endmodule
