@@ -6,4 +6,11 @@ module lsq_clock_gate (
   output logic gated_clk
 );
 
+  ICGx1_ASAP7_75t_L u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clk)
+  );
+
 endmodule

@@ -6,4 +6,14 @@ module lsq_reset_sync (
   output logic reset
 );
 
+  logic reset_first;
+  logic reset_second;
+
+  always_ff @(posedge clk) begin
+    reset_first <= ~rst_n;
+    reset_second <= reset_first;
+  end
+
+  assign reset = reset_second & ~test_mode;
+
 endmodule

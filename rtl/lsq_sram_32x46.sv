@@ -10,4 +10,16 @@ module lsq_sram_32x46 (
   input  logic [45:0] write_mask
 );
 
+  fakeregfile_32x46 u_macro (
+    .rdata_out (read_data),
+    .raddr_in  (read_address),
+    .ren_in    (read_enable),
+    .wdata_in  (write_data),
+    .waddr_in  (write_address),
+    .wen_in    (write_enable),
+    .wmask_in  (write_mask),
+    .rclk      (clk),
+    .wclk      (clk)
+  );
+
 endmodule
