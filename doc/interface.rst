@@ -106,20 +106,20 @@ pointer that advances by one in every cycle with an accepted dispatch. The
 entries offered for each slot are shown before the dispatch, so the core never
 waits for an allocation result.
 
-==============================  ========================================================  ==========================================================
-port                            dir                                                       description
-==============================  ========================================================  ==========================================================
-dispatch_valid                  in                                                        a group of operations is offered
-dispatch_thread[1:0]            in                                                        thread of every operation in the group
-dispatch_op_valid[3:0]          in                                                        slot ``k`` holds an operation
-dispatch_op_store[3:0]          in                                                        the operation in slot ``k`` is a store (else a load)
-dispatch_op_kind[7:0]           in                                                        store kind per slot: 0 plain store, 1 swap, 2 test-and-set
-dispatch_ready[3:0]             out                                                       thread ``t`` may dispatch in this cycle
-dispatch_load_free[3:0]         out                                                       slot ``k`` can take a load in this cycle
-dispatch_store_free[3:0]        out                                                       slot ``k`` can take a store in this cycle
-dispatch_load_entry[31:0]       out                                                       load entry number offered to slot ``k`` (8 bits a slot)
-dispatch_store_entry[27:0] out  store entry number offered to slot ``k`` (7 bits a slot)
-==============================  ========================================================  ==========================================================
+==========================  ===  ==========================================================
+port                        dir  description
+==========================  ===  ==========================================================
+dispatch_valid              in   a group of operations is offered
+dispatch_thread[1:0]        in   thread of every operation in the group
+dispatch_op_valid[3:0]      in   slot ``k`` holds an operation
+dispatch_op_store[3:0]      in   the operation in slot ``k`` is a store (else a load)
+dispatch_op_kind[7:0]       in   store kind per slot: 0 plain store, 1 swap, 2 test-and-set
+dispatch_ready[3:0]         out  thread ``t`` may dispatch in this cycle
+dispatch_load_free[3:0]     out  slot ``k`` can take a load in this cycle
+dispatch_store_free[3:0]    out  slot ``k`` can take a store in this cycle
+dispatch_load_entry[31:0]   out  load entry number offered to slot ``k`` (8 bits a slot)
+dispatch_store_entry[27:0]  out  store entry number offered to slot ``k`` (7 bits a slot)
+==========================  ===  ==========================================================
 
 A dispatch transfers when ``dispatch_valid`` and
 ``dispatch_ready[dispatch_thread]`` are both high. The core must place a load
@@ -204,14 +204,19 @@ store_data_data[255:0]  in   128 bits in byte lanes
 ======================  ===  =======================================
 
 Store data may arrive before or after its address, in any order across
-stores. Odd parity is formed over each 16-bit group at the port register
+stores. An atomic's data comes on this port too: the new word of a swap, and
+0xFF in the byte of a test-and-set. The L1D returns the old value of an atomic
+to the core itself. A store may be committed only after both its address and
+its data have transferred. Odd parity is formed over each 16-bit group at the port register
 (the parity bit makes the count of ones in the group and its bit odd). Both
 copies of the slice's store-data memory take every write. Data-valid is set in
 the store entry when the memory write is made, which is at the earliest three
 edges after the data transfers. When both ports carry data for one slice at the
-same edge, both are accepted; the slice writes port 0's data first. Both
-``store_data_ready`` outputs are high while every slice's write queue can take
-two more writes, so random order sustains two transfers a cycle.
+same edge, both are accepted; the slice writes port 0's data first. Each
+slice's write queue has four entries and writes one entry a cycle into both
+copies whenever it is not empty. Both ``store_data_ready`` outputs are high
+while every slice's write queue can take two more writes, counting the write
+that leaves at the next edge, so random order sustains two transfers a cycle.
 
 Forwarding results
 ------------------
@@ -373,7 +378,8 @@ drain transferred, so every load that the L1D read before the change became
 visible has been marked executed by then. A snoop searches the loads of every
 thread; a drain searches the loads of every other thread. A search flags every
 executed load of its line, except the oldest uncommitted load of a thread that
-has no uncommitted atomic. When a snoop and a drain transfer at the same edge,
+holds no atomic in the store queue or in the committed-store buffer, and whose
+last drained atomic's earlier searches have all reported. When a snoop and a drain transfer at the same edge,
 the snoop's search goes first. When the queue is full, ``snoop_ready`` is low
 and the buffer does not drain.
 
@@ -397,16 +403,21 @@ executes it and passes the frame on as done; a read replaces the data word
 with the register's value, a write takes the data word. Every other word is
 passed on unchanged.
 
-========  ==================  =====  =============================================
+========  ==================  =====  ==================================================================================
 register  name                reset  meaning
-========  ==================  =====  =============================================
+========  ==================  =====  ==================================================================================
 0 to 3    ``load_limit[t]``   4N     most load entries thread ``t`` may hold
 4 to 7    ``store_limit[t]``  128    most store entries thread ``t`` may hold
 8         ``control``         1      bit 0 enables write-combining in the buffer
-9         ``parity_errors``   0      count of store-data parity errors (read only)
-========  ==================  =====  =============================================
+9         ``parity_errors``   0      count of parity errors on committed-store transfer reads (read only)
+10        ``inject``          0      bit ``c`` set: every store-data write inverts the group 0 parity bit of copy ``c``
+========  ==================  =====  ==================================================================================
 
 A written value reaches the core side within 8 ring cycles and 8 core cycles.
+The ``inject`` register exists to test the parity path: with bit 0 set, a
+forwarding read from copy 0 of a store written meanwhile gets a parity error
+and a transfer read of it is answered from copy 1; with both bits set the
+store drains with ``drain_poison``.
 A limit below the thread's occupancy stops its dispatch until entries free
 up; limits above the hardware size are taken as the hardware size.
 
@@ -451,11 +462,12 @@ which is a port (``slice_id``) tied in the top.
 The slice's ports, in groups:
 
 * allocation: one load and one store a cycle (valid, local index, thread,
-  LSN, store tag or SSN, load colour, kind);
+  and the load's LSN or the store's SSN and kind);
 * load pipes 0 and 1: valid, entry, thread, store tag, chunk, byte mask, retry
   from the port stage;
 * store address ports 0 and 1: valid, entry, thread, SSN, colour, chunk, mask;
-* store data ports 0 and 1: valid, local index, data, parity;
+* store data ports 0 and 1: valid, entry, data, parity, and the parity
+  inject bits of the two copies;
 * ordering search: valid, line, mask of threads searched;
 * commit heads (LSN and SSN per thread), the exemption enable per thread, and
   the flush (valid, thread, LSN, SSN);
@@ -469,4 +481,3 @@ The slice's ports, in groups:
   index, chunk, mask, kind, data, parity).
 
 The exact signals are those of ``rtl/lsq_slice.sv``.
-
