@@ -8,6 +8,7 @@ module lsq_config_sync
   input  logic [THREADS*9-1:0]    ring_load_limit,
   input  logic [THREADS*8-1:0]    ring_store_limit,
   input  logic                    ring_combine_enable,
+  input  logic [1:0]              ring_inject,
   input  logic                    ring_changed,
   output logic [15:0]             ring_parity_errors,
 
@@ -17,6 +18,7 @@ module lsq_config_sync
   output logic [THREADS*9-1:0]    core_load_limit,
   output logic [THREADS*8-1:0]    core_store_limit,
   output logic                    core_combine_enable,
+  output logic [1:0]              core_inject,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic                    core_reset,        // not used, a core reset keeps the configuration and the count
   /* verilator lint_on UNUSEDSIGNAL */
@@ -35,6 +37,7 @@ module lsq_config_sync
   logic [THREADS*9-1:0]    held_load_limit;
   logic [THREADS*8-1:0]    held_store_limit;
   logic                    held_combine_enable;
+  logic [1:0]              held_inject;
 
   lsq_sync u_config_acknowledge_sync (
     .clk (ring_clk),
@@ -53,12 +56,14 @@ module lsq_config_sync
       held_load_limit <= {THREADS{LOAD_LIMIT_RESET}};
       held_store_limit <= {THREADS{STORE_LIMIT_RESET}};
       held_combine_enable <= 1'b1;
+      held_inject <= 2'b00;
     end else if (~config_busy & (config_pending | ring_changed)) begin
       config_request <= ~config_request;
       config_pending <= 1'b0;
       held_load_limit <= ring_load_limit;
       held_store_limit <= ring_store_limit;
       held_combine_enable <= ring_combine_enable;
+      held_inject <= ring_inject;
     end else if (ring_changed) begin
       config_pending <= 1'b1;
     end
@@ -79,11 +84,13 @@ module lsq_config_sync
       core_load_limit <= {THREADS{LOAD_LIMIT_RESET}};
       core_store_limit <= {THREADS{STORE_LIMIT_RESET}};
       core_combine_enable <= 1'b1;
+      core_inject <= 2'b00;
     end else if (config_request_core != config_acknowledge) begin
       config_acknowledge <= config_request_core;
       core_load_limit <= held_load_limit;
       core_store_limit <= held_store_limit;
       core_combine_enable <= held_combine_enable;
+      core_inject <= held_inject;
     end
   end
 

@@ -73,6 +73,7 @@ package lsq_pkg;
     return bytes << offset;
   endfunction
 
+  /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic misaligned(input logic [3:0] offset, input logic [1:0] size);
     case (size)
       SIZE_BYTE: return 1'b0;
@@ -81,6 +82,7 @@ package lsq_pkg;
       default: return |offset[2:0];
     endcase
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // ODD PARITY PER 16-BIT GROUP
   function automatic logic [PARITY_W-1:0] odd_parity(input logic [DATA_W-1:0] data);

@@ -13,6 +13,7 @@ module lsq_ring_node
   output logic [THREADS*9-1:0]    load_limit,
   output logic [THREADS*8-1:0]    store_limit,
   output logic                    combine_enable,
+  output logic [1:0]              inject,            // parity inject per store-data copy
   output logic                    config_changed,    // pulse after a write
   input  logic [15:0]             parity_errors      // from the core side, already synchronized
 );
@@ -26,6 +27,7 @@ module lsq_ring_node
   localparam int REG_STORE_LIMIT = 4;
   localparam logic [7:0] REG_CONTROL = 8'd8;
   localparam logic [7:0] REG_PARITY_ERRORS = 8'd9;
+  localparam logic [7:0] REG_INJECT = 8'd10;
 
   localparam logic [8:0] LOAD_LIMIT_RESET = 9'(4 * LOAD_ENTRIES);
   localparam logic [7:0] STORE_LIMIT_RESET = 8'(SLICES * STORE_ENTRIES);
@@ -76,6 +78,7 @@ module lsq_ring_node
       load_limit <= {THREADS{LOAD_LIMIT_RESET}};
       store_limit <= {THREADS{STORE_LIMIT_RESET}};
       combine_enable <= 1'b1;
+      inject <= 2'b00;
     end else if (register_write) begin
       for (int t = 0; t < THREADS; t++) begin
         if (frame_register == 8'(REG_LOAD_LIMIT + t)) begin
@@ -87,6 +90,9 @@ module lsq_ring_node
       end
       if (frame_register == REG_CONTROL) begin
         combine_enable <= ring_in_data[0];
+      end
+      if (frame_register == REG_INJECT) begin
+        inject <= ring_in_data[1:0];
       end
     end
   end
@@ -109,6 +115,9 @@ module lsq_ring_node
     end
     if (frame_register == REG_PARITY_ERRORS) begin
       read_value = parity_errors;
+    end
+    if (frame_register == REG_INJECT) begin
+      read_value = 16'(inject);
     end
   end
 

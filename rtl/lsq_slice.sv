@@ -43,6 +43,7 @@ module lsq_slice
   input  logic [2*STORE_ENTRY_W-1:0]           data_entry,
   input  logic [2*DATA_W-1:0]                  data_data,
   input  logic [2*PARITY_W-1:0]                data_parity,
+  input  logic [1:0]                           data_inject,                     // parity inject per copy
 
   // ORDERING SEARCH
   input  logic                                 order_valid,
@@ -123,9 +124,11 @@ module lsq_slice
   logic                                        flush_valid_q;
   logic [1:0]                                  transfer_valid_q;
   logic [1:0]                                  release_valid_q;
+  logic [1:0]                                  data_inject_q;
 
   always_ff @(posedge core_clk) begin
     if (core_reset_q) begin
+      data_inject_q <= '0;
       alloc_load_valid_q <= 1'b0;
       alloc_store_valid_q <= 1'b0;
       load_valid_q <= '0;
@@ -149,6 +152,7 @@ module lsq_slice
       flush_valid_q <= flush_valid;
       transfer_valid_q <= transfer_valid;
       release_valid_q <= release_valid;
+      data_inject_q <= data_inject;
     end
   end
 
@@ -420,6 +424,7 @@ module lsq_slice
     .write_index   (data_index),
     .write_data    (data_data_q),
     .write_parity  (data_parity_q),
+    .inject        (data_inject_q),
     .dropped       (store_dropped),
     .written_valid (written_valid),
     .written_index (written_index),

@@ -12,6 +12,7 @@ module lsq_store_data
   input  logic [1:0][DATA_W-1:0]               write_data,
   input  logic [1:0][PARITY_W-1:0]             write_parity,
   input  logic [STORE_ENTRIES-1:0]             dropped,              // registered flush drop mask
+  input  logic [1:0]                           inject,               // invert group 0 parity per copy
 
   // MEMORY WRITE
   output logic                                 written_valid,
@@ -113,12 +114,13 @@ module lsq_store_data
 
   // MEMORY COPIES
   // Three macros of 46 bits hold the 136-bit word; the top two bits are spare.
-  logic [BANKS*BANK_W-1:0]                     write_word;
+  logic [1:0][BANKS*BANK_W-1:0]                write_word;
   logic [1:0][BANKS*BANK_W-1:0]                read_word;
 
-  assign write_word = {{(BANKS*BANK_W-WORD_W){1'b0}}, slot_word[head]};
-
   for (genvar c = 0; c < 2; c++) begin : copy
+    // parity inject for testing the error path
+    assign write_word[c] = {{(BANKS*BANK_W-WORD_W){1'b0}}, slot_word[head] ^ (WORD_W'(inject[c]) << DATA_W)};
+
     for (genvar b = 0; b < BANKS; b++) begin : bank
       lsq_sram_32x46 memory (
         .clk           (clk),
@@ -127,7 +129,7 @@ module lsq_store_data
         .read_data     (read_word[c][BANK_W*b +: BANK_W]),
         .write_enable  (written_valid),
         .write_address (written_index),
-        .write_data    (write_word[BANK_W*b +: BANK_W]),
+        .write_data    (write_word[c][BANK_W*b +: BANK_W]),
         .write_mask    ({BANK_W{1'b1}})
       );
     end
