@@ -1,0 +1,59 @@
+# TOOLS
+SYNTHESIS = gatesyn
+LAYOUT = laypnr
+SIMULATOR = poppy
+EQUIVALENCE = eqcheck
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+THREADS ?= 4
+
+# SYNTHESIS
+SYNTH_EFFORT ?= medium
+SYNTH_LEAK_PRICE ?= 0.04
+SYNTH_SETTINGS = effort=$(SYNTH_EFFORT) leak=$(SYNTH_LEAK_PRICE) threads=$(THREADS) $(SYNTH_TOOL_VERSION)
+SYNTH_TOOL_VERSION := $(shell $(SYNTHESIS) --version 2>/dev/null | head -1)
+
+# $(call synthesize,LEVEL): netlist and reports of LEVEL from its RTL
+define synthesize
+	mkdir -p $(BUILD)/$(1)/synth
+	cd $(CURDIR) && env SYNTH_TOP=$($(1)_TOP) \
+	    SYNTH_FILES="$($(1)_FILES)" \
+	    SYNTH_SDC=$($(1)_SDC) \
+	    SYNTH_MACROS="$($(1)_MACROS)" \
+	    SYNTH_BLOCKS="$($(1)_BLOCKS)" \
+	    SYNTH_VIEWS="$(wildcard $(filter %_SS.lib,$($(1)_VIEWS)))" \
+	    SYNTH_RESETS="$($(1)_RESETS)" \
+	    SYNTH_PARAMETERS="$($(1)_PARAMETERS)" \
+	    SYNTH_THREADS=$(THREADS) \
+	    SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	    SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
+	    SYNTH_NETLIST=$(BUILD)/$(1)/synth/$(1).v \
+	    SYNTH_REPORTS=$(BUILD)/$(1)/synth \
+	    PLATFORM_DIR=$(PLATFORM_DIR) \
+	    DESIGN_HOME=$(CURDIR) \
+	    $(SYNTHESIS) --run-record $(BUILD)/$(1)/synth/record.json tools/synth.tcl \
+	    > $(BUILD)/$(1)/synth/synth.log 2>&1 \
+	    || { tail -30 $(BUILD)/$(1)/synth/synth.log; exit 1; }
+endef
+
+# LAYOUT
+LAYOUT_TOOL_VERSION := $(shell $(LAYOUT) --version 2>/dev/null | head -1)
+LAYOUT_SETTINGS = threads=$(THREADS) $(LAYOUT_TOOL_VERSION)
+
+# $(call lay_out,LEVEL,STAGE,INPUT[,CORNER[,SCRIPT]]): runs flow/LEVEL/STAGE.tcl, or SCRIPT, from INPUT
+# into build/LEVEL/STAGE; a CORNER is passed on and names the log.
+define lay_out
+	mkdir -p $(BUILD)/$(1)/$(2)
+	cd $(CURDIR) && env FLOW_LEVEL=$(1) FLOW_STAGE=$(2) FLOW_CORNER=$(4) \
+	    FLOW_INPUT=$(3) \
+	    FLOW_OUTPUT=$(BUILD)/$(1)/$(2)/$(1) \
+	    FLOW_REPORTS=$(BUILD)/$(1)/$(2) \
+	    FLOW_SDC="$($(1)_SDC)" \
+	    FLOW_MACROS="$($(1)_MACROS)" \
+	    FLOW_VIEWS="$($(1)_VIEWS)" \
+	    FLOW_THREADS=$(THREADS) \
+	    PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(LAYOUT) -threads $(THREADS) -no_splash -exit $(or $(5),flow/$(1)/$(2).tcl) \
+	    > $(BUILD)/$(1)/$(2)/$(2)$(if $(4),_$(4)).log 2>&1 \
+	    || { tail -30 $(BUILD)/$(1)/$(2)/$(2)$(if $(4),_$(4)).log; exit 1; }
+endef
