@@ -1,0 +1,141 @@
+# Lovage-LSQ build. Tool command lines live in tools/flow.mk; stages rerun when the content of
+# their inputs changes (build/LEVEL/STAGE/inputs.sha), not their dates.
+
+.DELETE_ON_ERROR:
+.PHONY: FORCE all grade lint model synth floorplan place early record \
+        synth-slice floorplan-slice place-slice early-slice record-slice \
+        synth-top floorplan-top place-top early-top record-top views-slice check-floorplan
+
+include tools/flow.mk
+
+LEVELS = lsq_slice lsq_top
+LEVEL ?= lsq_slice
+BUILD ?= build
+
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+# SLICE
+lsq_slice_DESIGN = designs/lsq_slice.json
+lsq_slice_TOP = lsq_slice
+lsq_slice_FILES = $(call design_files,$(lsq_slice_DESIGN))
+lsq_slice_SDC = constraints/lsq_slice_func.sdc
+lsq_slice_MACROS = fakeregfile_32x46
+lsq_slice_BLOCKS =
+lsq_slice_RESETS = core_reset
+lsq_slice_PARAMETERS =
+lsq_slice_VIEWS =
+
+# TOP
+lsq_top_DESIGN = design.json
+lsq_top_TOP = lsq_top
+lsq_top_FILES = $(call design_files,$(lsq_top_DESIGN))
+lsq_top_SDC = constraints/lsq_top_func.sdc
+lsq_top_MACROS = fakeregfile_64x64
+lsq_top_BLOCKS = lsq_slice
+lsq_top_RESETS =
+lsq_top_PARAMETERS =
+lsq_top_VIEWS = $(BUILD)/lsq_slice/abstract/lsq_slice.lef $(BUILD)/lsq_slice/abstract/lsq_slice_SS.lib
+
+all: place-slice
+
+# INPUT DIGESTS
+# $(call digest,FILE,INPUTS,SETTINGS): FILE changes only when the inputs' content or the settings do.
+define digest
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); echo '$(3)'; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+COMMON_FLOW = $(sort $(wildcard flow/common/*.tcl)) flow/grade/grade.tcl
+
+# STAGES OF A LEVEL
+define level_stages
+$(BUILD)/$(1)/synth/inputs.sha: FORCE
+	$$(call digest,$$@,$$($(1)_FILES) $$($(1)_SDC) flow/grade/grade.tcl tools/synth.tcl $$(wildcard $$($(1)_VIEWS)),$$(SYNTH_SETTINGS) $$($(1)_MACROS) $$($(1)_BLOCKS) $$($(1)_RESETS) $$($(1)_PARAMETERS))
+
+$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha
+	$$(call synthesize,$(1))
+
+$(BUILD)/$(1)/floorplan/inputs.sha: $(BUILD)/$(1)/synth/$(1).v $$($(1)_VIEWS) FORCE
+	$$(call digest,$$@,$$< $$($(1)_SDC) $$($(1)_VIEWS) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $$(COMMON_FLOW),$$(LAYOUT_SETTINGS) $$($(1)_MACROS))
+
+$(BUILD)/$(1)/floorplan/$(1).odb: $(BUILD)/$(1)/floorplan/inputs.sha
+	$$(call lay_out,$(1),floorplan,$(BUILD)/$(1)/synth/$(1).v)
+
+$(BUILD)/$(1)/place/inputs.sha: $(BUILD)/$(1)/floorplan/$(1).odb $$($(1)_VIEWS) FORCE
+	$$(call digest,$$@,$$< $$($(1)_SDC) $$($(1)_VIEWS) flow/$(1)/setup.tcl flow/$(1)/place.tcl $$(COMMON_FLOW),$$(LAYOUT_SETTINGS) $$($(1)_MACROS))
+
+$(BUILD)/$(1)/place/$(1).odb: $(BUILD)/$(1)/place/inputs.sha
+	$$(call lay_out,$(1),place,$(BUILD)/$(1)/floorplan/$(1).odb)
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_stages,$(level))))
+
+# SLICE VIEWS
+# LEF and Liberty of the slice for the top, one corner a session, from its latest layout; until the
+# slice is routed they are trial views of the placed slice.
+SLICE_LAYOUT ?= $(BUILD)/lsq_slice/place/lsq_slice.odb
+SLICE_VIEWS = $(addprefix $(BUILD)/lsq_slice/abstract/,lsq_slice.lef lsq_slice_SS.lib lsq_slice_TT.lib lsq_slice_FF.lib)
+
+$(BUILD)/lsq_slice/abstract/inputs.sha: $(SLICE_LAYOUT) FORCE
+	$(call digest,$@,$(SLICE_LAYOUT) $(lsq_slice_SDC) flow/grade/grade.tcl flow/lsq_top/abstract.tcl,$(LAYOUT_SETTINGS) $(lsq_slice_MACROS))
+
+$(SLICE_VIEWS) &: $(BUILD)/lsq_slice/abstract/inputs.sha
+	$(call lay_out,lsq_slice,abstract,$(SLICE_LAYOUT),SS,flow/lsq_top/abstract.tcl)
+	$(call lay_out,lsq_slice,abstract,$(SLICE_LAYOUT),TT,flow/lsq_top/abstract.tcl)
+	$(call lay_out,lsq_slice,abstract,$(SLICE_LAYOUT),FF,flow/lsq_top/abstract.tcl)
+
+# NAMED TARGETS
+synth-slice: $(BUILD)/lsq_slice/synth/lsq_slice.v
+floorplan-slice: $(BUILD)/lsq_slice/floorplan/lsq_slice.odb
+place-slice: $(BUILD)/lsq_slice/place/lsq_slice.odb
+
+views-slice: $(SLICE_VIEWS)
+synth-top: $(BUILD)/lsq_top/synth/lsq_top.v
+floorplan-top: $(BUILD)/lsq_top/floorplan/lsq_top.odb
+place-top: $(BUILD)/lsq_top/place/lsq_top.odb
+
+synth: $(BUILD)/$(LEVEL)/synth/$(LEVEL).v
+floorplan: $(BUILD)/$(LEVEL)/floorplan/$(LEVEL).odb
+place: $(BUILD)/$(LEVEL)/place/$(LEVEL).odb
+
+# EARLY SIGN-OFF AND RUN TABLE
+# early: constraints and taps of the placed layout, before the clock tree and routing.
+# record: appends the latest placed run of the level to runs/runs.csv.
+COMMIT = $(shell git diff --quiet HEAD -- 2>/dev/null && git rev-parse --short HEAD 2>/dev/null || echo uncommitted)
+RUNS_HEADER = level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
+
+# $(call level_reports,LEVEL,NAME): early-NAME and record-NAME
+define level_reports
+early-$(2): $(BUILD)/$(1)/place/$(1).odb
+	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/place/$(1).def
+
+record-$(2): $(BUILD)/$(1)/place/$(1).odb
+	@test -f runs/runs.csv || echo "$$(RUNS_HEADER)" > runs/runs.csv
+	@echo "$$$$(cat $(BUILD)/$(1)/place/summary.csv),$$(COMMIT)" >> runs/runs.csv
+	@tail -1 runs/runs.csv
+endef
+$(eval $(call level_reports,lsq_slice,slice))
+$(eval $(call level_reports,lsq_top,top))
+$(eval $(call level_reports,$(LEVEL),$(LEVEL)))
+early: early-$(LEVEL)
+record: record-$(LEVEL)
+
+# GRADE
+# The grade set-up is generated from the installed kit and committed; CI compares the two.
+grade:
+	tclsh flow/grade/make_grade.tcl flow/grade/grade.tcl
+
+# LINT
+LINT_MODELS = model/ICGx1_ASAP7_75t_L.v model/fakeregfile_32x46.v model/fakeregfile_64x64.v
+lint:
+	verilator --lint-only -Wall --top-module lsq_slice $(LINT_MODELS) $(lsq_slice_FILES)
+	verilator --lint-only -Wall --top-module lsq_top $(LINT_MODELS) $(lsq_top_FILES)
+
+# MODEL CHECKING
+ifneq ($(wildcard model/Makefile.inc),)
+include model/Makefile.inc
+else
+model:
+	@echo "model/Makefile.inc is missing" >&2
+	@exit 1
+endif

@@ -1,0 +1,133 @@
+# SCAN SWAP
+# Each plain rising-edge flop becomes the scan flop, with its scan enable on the enable port;
+# scan inputs stay open until the chains are stitched.
+proc scan_swap {scan_master enable_port} {
+    set block [ord::get_db_block]
+    set scan [[ord::get_db] findMaster $scan_master]
+    set enable [[$block findBTerm $enable_port] getNet]
+    set count 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![string match DFFHQNx* [$master getName]]} {
+            continue
+        }
+        set nets {}
+        foreach pin {CLK D QN} {
+            dict set nets $pin [[$inst findITerm $pin] getNet]
+        }
+        set name [$inst getName]
+        odb::dbInst_destroy $inst
+        set inst [odb::dbInst_create $block $scan $name]
+        dict for {pin net} $nets {
+            [$inst findITerm $pin] connect $net
+        }
+        [$inst findITerm SE] connect $enable
+        incr count
+    }
+    puts "scan_swap: $count flops now $scan_master"
+    return $count
+}
+
+# CLOCK DOMAINS
+# The clock port behind a pin, through buffers, inverters and clock gates.
+proc scan_clock_root {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver $other
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set input [$inst findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$inst findITerm A]
+        }
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# SCAN STITCH
+# Chains by place: the domain's flops are cut into columns of equal count, one a chain, and each
+# column is walked in bands from north to south, turning at each band. A chain never ends on the
+# first stage of a synchronizer, whose output must not leave the chain untimed.
+proc scan_stitch {domains {band_um 5.0} {first_stage *sync_first*}} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set flops {}
+    foreach inst [$block getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            dict lappend flops [scan_clock_root [$inst findITerm CLK]] $inst
+        }
+    }
+    set report {}
+    foreach {clock chains} $domains {
+        if {![dict exists $flops $clock]} {
+            error "scan_stitch: no scan flop on $clock"
+        }
+        set members {}
+        foreach inst [dict get $flops $clock] {
+            lassign [$inst getLocation] x y
+            lappend members [list $inst [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        }
+        set members [lsort -real -index 1 $members]
+        set total [llength $members]
+        set count [llength $chains]
+        for {set index 0} {$index < $count} {incr index} {
+            set first [expr {$index * $total / $count}]
+            set last [expr {($index + 1) * $total / $count - 1}]
+            set column {}
+            foreach member [lrange $members $first $last] {
+                lassign $member inst x y
+                set band [expr {int(-$y / $band_um)}]
+                set along [expr {$band % 2 ? -$x : $x}]
+                lappend column [list $inst $band $along]
+            }
+            set column [lsort -integer -index 1 [lsort -real -index 2 $column]]
+            set order [lmap member $column { lindex $member 0 }]
+            if {[string match $first_stage [[lindex $order end] getName]]} {
+                set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+            }
+            scan_chain [lindex $chains $index] $order
+            lappend report "chain [lindex $chains $index] on $clock: [llength $order] flops"
+        }
+    }
+    puts [join $report \n]
+    return $report
+}
+
+# One chain from scan_in[CHAIN] through the flops to the buffer that drives scan_out[CHAIN].
+proc scan_chain {chain order} {
+    set block [ord::get_db_block]
+    set source [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    if {$source eq "NULL"} {
+        set source [odb::dbNet_create $block "scan_in\[$chain\]"]
+        [$block findBTerm "scan_in\[$chain\]"] connect $source
+    }
+    foreach inst $order {
+        set input [$inst findITerm SI]
+        $input disconnect
+        $input connect $source
+        set source [[$inst findITerm QN] getNet]
+    }
+    set output [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    set input [$driver findITerm A]
+    $input disconnect
+    $input connect $source
+}
