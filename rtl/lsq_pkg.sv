@@ -4,7 +4,7 @@ package lsq_pkg;
   // SIZES
   localparam int THREADS = 4;
   localparam int SLICES = 4;
-  localparam int LOAD_ENTRIES = 48;          // per slice
+  localparam int LOAD_ENTRIES = 64;          // per slice, set by trial synthesis
   localparam int STORE_ENTRIES = 32;         // per slice
   localparam int CSB_ENTRIES = 64;
   localparam int ORDER_QUEUE_ENTRIES = 8;
