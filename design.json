@@ -23,24 +23,75 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.914286, "target_ns": 0.914286},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.914286,
+      "target_ns": 0.914286
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "lsq_tb",
-    "files": ["tb/lsq_ref_model.sv", "tb/lsq_tb.sv"],
+    "files": [
+      "tb/lsq_ref_model.sv",
+      "tb/lsq_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload +seed=1"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=forward +seed=2",
+      "+test=dr1 +seed=3",
+      "+test=violation +seed=4",
+      "+test=flush +seed=5",
+      "+test=drain +seed=6",
+      "+test=atomic +seed=7",
+      "+test=hold +seed=8",
+      "+test=parity +seed=9",
+      "+test=ring +seed=10",
+      "+test=reset +seed=11",
+      "+test=random +seed=12"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "tb/lsq_ref_model.sv",
-  "macros": ["fakeregfile_32x46", "fakeregfile_64x64"],
+  "macros": [
+    "fakeregfile_32x46",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/lsq_top_func.sdc"]},
-  "goal": {"figure": "bench_loads_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Sparc environment package", "Micro6 control unit package"]}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/lsq_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_loads_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Sparc environment package",
+      "Micro6 control unit package"
+    ]
+  }
 }

@@ -78,15 +78,17 @@ then used as a synchronous reset. The logic of a domain is in reset from the
 second rising edge after its reset pin falls until the second rising edge
 after it rises. In the functional description below, "in reset" means the
 synchronized reset. Every clock gate is open while its domain is in reset, so
-every entry is cleared.
+every entry is cleared. The pin must stay low for at least three cycles of its
+clock.
 
 While the core domain is in reset, every ``ready`` output is low, every
 ``valid`` output is low and ``commit_ready``, ``flush_ready`` and
 ``dispatch_ready`` are low. A core reset empties every queue, the result FIFOs,
 the ordering queue and the committed-store buffer; nothing that was accepted
 before the reset is drained afterwards. The configuration registers keep their
-values through a core reset. The first transfer can be accepted at the first
-rising edge after the logic leaves reset.
+values through a core reset. The ready outputs come from registers, so they
+fall at the third rising edge after the pin falls, and the first transfer can
+be accepted at the fourth rising edge after the pin rises.
 
 While the ring domain is in reset, ``ring_out_valid`` is low and the ring
 registers hold their defaults. The core-side copies of the configuration are
@@ -164,9 +166,12 @@ store_addr_addr[87:0]   in   44-bit physical address
 store_addr_size[3:0]    in   access size (swap: word; test-and-set: byte)
 ======================  ===  ===============================================
 
-An access whose epoch differs from its thread's current epoch is accepted and
-discarded. The comparison is made against the epoch after any flush that
-transfers at the same edge. A core must not flush thread ``t`` while it still
+A transfer carries the thread's epoch as the core held it when it first
+presented the transfer. A transfer whose epoch differs from its thread's current
+epoch is accepted and discarded. The comparison is made against the epoch after
+any flush that transfers at the same edge. So a transfer presented before a
+flush is discarded even if its operation survives the flush, and the core
+presents it again with the new epoch. A core must not flush thread ``t`` while it still
 holds an unaccepted transfer of thread ``t`` whose epoch equals the epoch that
 the flush will produce.
 
@@ -270,18 +275,33 @@ commit_ssn[8:0]     in   new store commit head: every store before this SSN comm
 
 A commit transfers when ``commit_valid`` and ``commit_ready[commit_thread]``
 are high. It advances the thread's commit heads; it may advance the store head
-by at most 8 stores. A committed load leaves its entry at once. A committed
+by at most 16 stores. A committed load leaves its entry at once. A committed
 store stays in its entry until its data has been written into the
 committed-store buffer.
 
-``commit_ready[t]`` is low:
+An offer of a thread whose ``commit_ready`` bit is low does not transfer. The
+first such offer starts the thread's commit hold: the LSQ records the count of
+ordering searches queued up to and including that cycle. Commit offers are an
+exception to the rule that a request is held until it transfers: the core may
+offer another thread's commit in the next cycle and come back later. Once it has
+offered a commit of thread ``t``, it must offer the same boundaries for ``t``
+until that commit transfers, because the hold covers only the loads whose data
+had returned by the first offer.
 
-* in the cycle in which a commit of thread ``t`` is first offered, and until
-  every ordering search that entered the ordering queue up to that cycle has
-  reported its hits to the violation unit (the commit hold);
-* while a store-address search of one of the next 8 stores of thread ``t`` to
-  commit has not reported;
-* while thread ``t`` has an unflushed violation or trap.
+``commit_ready[t]`` is high only when all of these hold:
+
+* thread ``t`` has a commit hold, and every ordering search counted in it has
+  reported its hits to the violation unit;
+* no store-address search of the next 16 stores of thread ``t`` to commit is
+  still to report;
+* thread ``t`` has no unflushed violation or trap;
+* the core domain is not in reset.
+
+A transfer ends the thread's hold, so every commit is offered at least once
+with ``commit_ready`` low. The hold lasts as long as the ordering queue takes to
+report, about 20 cycles when searches run at one a cycle, so each commit should
+carry everything that has completed; 16 stores a commit for each of four
+threads sustain two stores a cycle.
 
 A full committed-store buffer does not lower ``commit_ready``; committed stores
 wait in the store queue.
@@ -301,8 +321,9 @@ flush_ssn[8:0]     in   boundary: every uncommitted store at or after it is drop
 
 The boundaries must not be older than the thread's commit heads. A flush drops
 the thread's entries at or after the boundaries, increments its epoch, sets
-its next LSN and SSN to the boundaries, clears its violation and trap records
-for loads at or after the boundary, cancels the store-data writes queued for
+its next LSN and SSN to the boundaries, clears its violation records for loads
+at or after the load boundary and its trap records for accesses that the flush
+drops (a store trap stays while the store survives), cancels the store-data writes queued for
 dropped entries, and drops every forwarding result in flight or waiting in a
 result FIFO for a load at or after the boundary. ``flush_ready[t]`` stays low
 for 8 cycles after a flush of thread ``t``.
@@ -323,7 +344,8 @@ violation_trap_type[7:0]  out  0x07 for a trap, 0 otherwise
 ========================  ===  ======================================================
 
 An ordering violation names the oldest load of the thread that a search
-flagged. A store-address violation names the store's load colour, which is the
+flagged, or the thread's load commit head if that load has committed by the
+time the search reports. A store-address violation names the store's load colour, which is the
 first load younger than the store. A load trap names the trapping load's LSN. A
 store trap names the store's load colour and its SSN. The violation unit keeps
 the oldest event per thread, and offers one thread's report at a time in

@@ -1,0 +1,2909 @@
+`timescale 1ns/1ps
+
+module lsq_tb;
+  import lsq_pkg::*;
+  import lsq_ref_model_pkg::*;
+
+  // CLOCKS, RESETS AND TEST PINS
+  real core_period = 0.914286;
+  logic core_clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [8:0] scan_in = '0;
+  logic [8:0] scan_out;
+
+  // DISPATCH
+  logic dispatch_valid = 1'b0;
+  logic [1:0] dispatch_thread = '0;
+  logic [3:0] dispatch_op_valid = '0;
+  logic [3:0] dispatch_op_store = '0;
+  logic [7:0] dispatch_op_kind = '0;
+  logic [3:0] dispatch_ready;
+  logic [3:0] dispatch_load_free;
+  logic [3:0] dispatch_store_free;
+  logic [31:0] dispatch_load_entry;
+  logic [27:0] dispatch_store_entry;
+
+  // LOAD ADDRESSES
+  logic [1:0] load_addr_valid = '0;
+  logic [1:0] load_addr_ready;
+  logic [15:0] load_addr_entry = '0;
+  logic [3:0] load_addr_thread = '0;
+  logic [19:0] load_addr_lsn = '0;
+  logic [17:0] load_addr_ssn = '0;
+  logic [3:0] load_addr_epoch = '0;
+  logic [87:0] load_addr_addr = '0;
+  logic [3:0] load_addr_size = '0;
+
+  // STORE ADDRESSES
+  logic [1:0] store_addr_valid = '0;
+  logic [1:0] store_addr_ready;
+  logic [13:0] store_addr_entry = '0;
+  logic [3:0] store_addr_thread = '0;
+  logic [17:0] store_addr_ssn = '0;
+  logic [19:0] store_addr_lsn = '0;
+  logic [3:0] store_addr_epoch = '0;
+  logic [87:0] store_addr_addr = '0;
+  logic [3:0] store_addr_size = '0;
+
+  // STORE DATA
+  logic [1:0] store_data_valid = '0;
+  logic [1:0] store_data_ready;
+  logic [13:0] store_data_entry = '0;
+  logic [3:0] store_data_thread = '0;
+  logic [3:0] store_data_epoch = '0;
+  logic [255:0] store_data_data = '0;
+
+  // FORWARDING RESULTS
+  logic [1:0] forward_valid;
+  logic [1:0] forward_ready = '0;
+  logic [15:0] forward_entry;
+  logic [3:0] forward_thread;
+  logic [19:0] forward_lsn;
+  logic [255:0] forward_data;
+  logic [31:0] forward_mask;
+  logic [1:0] forward_retry;
+
+  // COMMIT
+  logic commit_valid = 1'b0;
+  logic [3:0] commit_ready;
+  logic [1:0] commit_thread = '0;
+  logic [9:0] commit_lsn = '0;
+  logic [8:0] commit_ssn = '0;
+
+  // FLUSH
+  logic flush_valid = 1'b0;
+  logic [3:0] flush_ready;
+  logic [1:0] flush_thread = '0;
+  logic [9:0] flush_lsn = '0;
+  logic [8:0] flush_ssn = '0;
+
+  // VIOLATIONS AND TRAPS
+  logic violation_valid;
+  logic violation_ready = 1'b0;
+  logic [1:0] violation_thread;
+  logic [1:0] violation_kind;
+  logic [9:0] violation_lsn;
+  logic [8:0] violation_ssn;
+  logic [7:0] violation_trap_type;
+
+  // DRAIN
+  logic drain_valid;
+  logic drain_ready = 1'b0;
+  logic [39:0] drain_addr;
+  logic [15:0] drain_mask;
+  logic [127:0] drain_data;
+  logic [1:0] drain_kind;
+  logic [1:0] drain_thread;
+  logic drain_poison;
+
+  // SNOOPS
+  logic snoop_valid = 1'b0;
+  logic snoop_ready;
+  logic [37:0] snoop_line = '0;
+
+  // RING
+  logic ring_in_valid = 1'b0;
+  logic [15:0] ring_in_data = '0;
+  logic ring_out_valid;
+  logic [15:0] ring_out_data;
+
+  lsq_top dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .dispatch_valid(dispatch_valid),
+    .dispatch_thread(dispatch_thread),
+    .dispatch_op_valid(dispatch_op_valid),
+    .dispatch_op_store(dispatch_op_store),
+    .dispatch_op_kind(dispatch_op_kind),
+    .dispatch_ready(dispatch_ready),
+    .dispatch_load_free(dispatch_load_free),
+    .dispatch_store_free(dispatch_store_free),
+    .dispatch_load_entry(dispatch_load_entry),
+    .dispatch_store_entry(dispatch_store_entry),
+    .load_addr_valid(load_addr_valid),
+    .load_addr_ready(load_addr_ready),
+    .load_addr_entry(load_addr_entry),
+    .load_addr_thread(load_addr_thread),
+    .load_addr_lsn(load_addr_lsn),
+    .load_addr_ssn(load_addr_ssn),
+    .load_addr_epoch(load_addr_epoch),
+    .load_addr_addr(load_addr_addr),
+    .load_addr_size(load_addr_size),
+    .store_addr_valid(store_addr_valid),
+    .store_addr_ready(store_addr_ready),
+    .store_addr_entry(store_addr_entry),
+    .store_addr_thread(store_addr_thread),
+    .store_addr_ssn(store_addr_ssn),
+    .store_addr_lsn(store_addr_lsn),
+    .store_addr_epoch(store_addr_epoch),
+    .store_addr_addr(store_addr_addr),
+    .store_addr_size(store_addr_size),
+    .store_data_valid(store_data_valid),
+    .store_data_ready(store_data_ready),
+    .store_data_entry(store_data_entry),
+    .store_data_thread(store_data_thread),
+    .store_data_epoch(store_data_epoch),
+    .store_data_data(store_data_data),
+    .forward_valid(forward_valid),
+    .forward_ready(forward_ready),
+    .forward_entry(forward_entry),
+    .forward_thread(forward_thread),
+    .forward_lsn(forward_lsn),
+    .forward_data(forward_data),
+    .forward_mask(forward_mask),
+    .forward_retry(forward_retry),
+    .commit_valid(commit_valid),
+    .commit_ready(commit_ready),
+    .commit_thread(commit_thread),
+    .commit_lsn(commit_lsn),
+    .commit_ssn(commit_ssn),
+    .flush_valid(flush_valid),
+    .flush_ready(flush_ready),
+    .flush_thread(flush_thread),
+    .flush_lsn(flush_lsn),
+    .flush_ssn(flush_ssn),
+    .violation_valid(violation_valid),
+    .violation_ready(violation_ready),
+    .violation_thread(violation_thread),
+    .violation_kind(violation_kind),
+    .violation_lsn(violation_lsn),
+    .violation_ssn(violation_ssn),
+    .violation_trap_type(violation_trap_type),
+    .drain_valid(drain_valid),
+    .drain_ready(drain_ready),
+    .drain_addr(drain_addr),
+    .drain_mask(drain_mask),
+    .drain_data(drain_data),
+    .drain_kind(drain_kind),
+    .drain_thread(drain_thread),
+    .drain_poison(drain_poison),
+    .snoop_valid(snoop_valid),
+    .snoop_ready(snoop_ready),
+    .snoop_line(snoop_line),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data)
+  );
+
+  lsq_ref_model model = new();
+
+  // RUN CONTROL
+  string test_name = "workload";
+  int unsigned seed = 1;
+  int unsigned rng_state = 1;
+  int core_edges = 0;
+  int ring_edges = 0;
+  bit finished = 0;
+
+  // RANDOM NUMBERS
+  function automatic int unsigned rnd();
+    rng_state = rng_state ^ (rng_state << 13);
+    rng_state = rng_state ^ (rng_state >> 17);
+    rng_state = rng_state ^ (rng_state << 5);
+    return rng_state;
+  endfunction
+
+  function automatic int range(int low, int high);
+    return low + int'(rnd() % (high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return int'(rnd() % 100) < percent;
+  endfunction
+
+  function automatic bit [127:0] random_data();
+    bit [127:0] value;
+    for (int w = 0; w < 4; w++) begin
+      value[32*w +: 32] = rnd();
+    end
+    return value;
+  endfunction
+
+  // EDGE COUNTS
+  always @(posedge core_clk) begin
+    core_edges <= core_edges + 1;
+  end
+
+  always @(posedge ring_clk) begin
+    ring_edges <= ring_edges + 1;
+  end
+
+  // CLOCKS
+  initial begin
+    real value;
+    if ($value$plusargs("period_ns=%f", value)) begin
+      core_period = value;
+    end
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    #3.3;
+    forever begin
+      #5.0;
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  // RESET WINDOWS
+  // Logic is in reset from the second edge after the pin falls to the second edge after it rises.
+  int core_reset_from = 2;
+  int core_reset_until = 1 << 30;
+  bit core_reset_seen = 0;
+  int ring_reset_from = 2;
+  int ring_reset_until = 1 << 30;
+  int first_dispatch_after_reset = -1;
+  int core_resets = 0;
+
+  task automatic core_reset_pulse(real length_ns);
+    #(core_period * 0.3);
+    core_rst_n = 1'b0;
+    core_reset_from = core_edges + 2;
+    core_reset_until = 1 << 30;
+    #(length_ns);
+    core_rst_n = 1'b1;
+    core_reset_until = core_edges + 2;
+    core_resets++;
+  endtask
+
+  task automatic ring_reset_pulse(real length_ns);
+    #(0.13);
+    ring_rst_n = 1'b0;
+    ring_reset_from = ring_edges + 2;
+
+    // the core-side copies follow the pin through their own synchronizer
+    for (int r = 0; r < 9; r++) begin
+      model.config_change(r, (r < 4) ? ALL_LOADS : (r < 8) ? ALL_STORES : 1, core_edges + int'(40.0 / core_period) + 8);
+    end
+    ring_reset_until = 1 << 30;
+    #(length_ns);
+    ring_rst_n = 1'b1;
+    ring_reset_until = ring_edges + 2;
+  endtask
+
+  // KNOBS
+  bit [3:0] k_threads = 0;
+  int k_dispatch_pct = 0;
+  int k_store_pct = 0;
+  int k_atomic_pct = 0;
+  int k_misalign_pct = 0;
+  bit k_pair_stores = 0;
+  int k_private_chunks = 32;
+  int k_shared_pct = 0;
+  int k_load_issue_pct = 100;
+  int k_store_issue_pct = 100;
+  int k_data_issue_pct = 100;
+  int k_issue_delay = 0;
+  bit k_commit = 0;
+  bit [3:0] k_commit_mask = 4'hf;
+  int k_commit_pct = 100;
+  int k_drain_low_pct = 0;
+  int k_drain_low_max = 4;
+  int k_forward_low_pct = 0;
+  int k_forward_low_max = 12;
+  int k_violation_low_pct = 0;
+  int k_snoop_pct = 0;
+  int k_snoop_hit_pct = 0;
+  int k_flush_min = 0;
+  int k_flush_max = 0;
+  int k_stale_pct = 0;
+  int k_retry_delay = 6;
+  int k_gap_pct = 0;
+  int k_cap_loads = 1000;
+  int k_cap_stores = 1000;
+  bit k_fill = 0;
+  bit k_adapt = 0;
+  bit k_hold_traffic = 0;
+  bit k_drain_hold = 0;
+  bit k_forward_hold = 0;
+  bit k_snoop_hold = 0;
+  bit k_violation_hold = 0;
+
+  // DRIVER STATE
+  lsq_op script_q[4][$];
+  lsq_op next_op[4];
+  bit pair_pending[4];
+  bit [39:0] pair_chunk[4];
+  lsq_op q_load[$];
+  lsq_op q_store_addr[$];
+  lsq_op q_store_data[$];
+  lsq_op pin_load[$];
+  lsq_op pin_store_addr[$];
+
+  bit la_busy[2];
+  lsq_op la_op[2];
+  bit [1:0] la_epoch[2];
+  bit sa_busy[2];
+  lsq_op sa_op[2];
+  bit [1:0] sa_epoch[2];
+  bit sd_busy[2];
+  lsq_op sd_op[2];
+  bit [1:0] sd_epoch[2];
+
+  bit commit_busy = 0;
+  int commit_t = 0;
+  int commit_first = 0;
+  int commit_l_target = 0;
+  int commit_s_target = 0;
+  int commit_rr = 0;
+  int dispatch_rr = 0;
+
+  bit flush_busy = 0;
+  int flush_t = 0;
+  int flush_l_target = 0;
+  int flush_s_target = 0;
+  bit flush_pending[4];
+  int flush_pending_l[4];
+  int flush_pending_s[4];
+  int flush_done_edge[4];
+  int next_random_flush = 0;
+
+  bit snoop_busy = 0;
+  bit [37:0] recent_lines[32];
+  int recent_count = 0;
+
+  int forward_low[2];
+  int drain_low = 0;
+  int violation_first = 0;
+  bit violation_seen = 0;
+  bit [31:0] violation_payload = 0;
+  bit drain_seen = 0;
+  bit [185:0] drain_payload = 0;
+  bit forward_seen[2];
+  bit [180:0] forward_payload[2];
+  bit [1:0] forward_seen_thread[2];
+  int load_idle[2];
+  int ready_idle[4];
+
+  // MEASUREMENT
+  bit measuring = 0;
+  int m_cycles = 0;
+  int m_loads = 0;
+  int m_store_addrs = 0;
+  int m_store_data = 0;
+  int m_searches = 0;
+  int m_commits = 0;
+  int m_commit_wait = 0;
+  int m_commit_stores = 0;
+  int m_commit_loads = 0;
+  int snoop_stalls = 0;
+  int last_data_edge = 0;
+  int peak_loads = 0;
+  int peak_stores = 0;
+  int drains_seen = 0;
+  bit [39:0] drain_log_chunk[$];
+  bit [15:0] drain_log_mask[$];
+  bit [1:0] drain_log_kind[$];
+  bit [127:0] drain_log_data[$];
+  int last_progress = 0;
+
+  // ADDRESS MAP
+  // Each thread stores only into its own chunks, so program order defines every value it loads.
+  function automatic bit [39:0] private_chunk(int t, int index);
+    return 40'h01_0000_0000 * (t + 1) + 40'(index);
+  endfunction
+
+  function automatic bit [39:0] shared_chunk(int owner, int index);
+    return 40'h50_0000_0000 + 40'(index * 16 + owner * 4 + (index % 4));
+  endfunction
+
+  function automatic int shared_owner(bit [39:0] chunk);
+    return int'(chunk[3:2]);
+  endfunction
+
+  function automatic bit is_shared(bit [39:0] chunk);
+    return chunk[39:32] == 8'h50;
+  endfunction
+
+  function automatic void set_address(lsq_op op, bit [39:0] chunk, bit [3:0] offset, bit [1:0] size);
+    op.chunk = chunk;
+    op.size = size;
+    op.addr = {chunk, offset};
+    op.line = chunk[39:2];
+    op.mask = byte_mask(offset, size);
+    op.misaligned = misaligned(offset, size);
+    op.check_value = !is_shared(chunk) || shared_owner(chunk) == op.thread;
+  endfunction
+
+  function automatic lsq_op make_load(int t, bit [43:0] addr, bit [1:0] size);
+    lsq_op op;
+    op = new();
+    op.thread = t;
+    op.is_store = 0;
+    set_address(op, addr[43:4], addr[3:0], size);
+    return op;
+  endfunction
+
+  function automatic lsq_op make_store(int t, bit [43:0] addr, bit [1:0] size, bit [127:0] data, bit [1:0] kind);
+    lsq_op op;
+    op = new();
+    op.thread = t;
+    op.is_store = 1;
+    op.kind = kind;
+    op.data = data;
+    set_address(op, addr[43:4], addr[3:0], size);
+    return op;
+  endfunction
+
+  // RANDOM PROGRAM
+  function automatic lsq_op generate_op(int t, int force_type);
+    lsq_op op;
+    bit store;
+    bit [1:0] size;
+    bit [3:0] offset;
+    bit [39:0] chunk;
+    bit shared;
+    op = new();
+    op.thread = t;
+    store = pair_pending[t] || chance(k_store_pct);
+    if (force_type >= 0) begin
+      store = force_type;
+      if (!store) begin
+        pair_pending[t] = 0;
+      end
+    end
+    op.is_store = store;
+    shared = chance(k_shared_pct);
+    size = 2'(range(0, 3));
+    if (shared && !store) begin
+      int owner;
+      owner = range(0, 3);
+      chunk = shared_chunk(owner, range(0, 15));
+    end else if (shared) begin
+      chunk = shared_chunk(t, range(0, 15));
+    end else begin
+      chunk = private_chunk(t, range(0, k_private_chunks - 1));
+    end
+    if (store && k_pair_stores) begin
+      size = SIZE_DOUBLE;
+      if (pair_pending[t]) begin
+        chunk = pair_chunk[t];
+        offset = 4'd8;
+        pair_pending[t] = 0;
+      end else begin
+        offset = 4'd0;
+        pair_pending[t] = 1;
+        pair_chunk[t] = chunk;
+      end
+    end else begin
+      if (store && chance(k_atomic_pct)) begin
+        op.kind = chance(50) ? KIND_SWAP : KIND_TAS;
+        size = (op.kind == KIND_SWAP) ? SIZE_WORD : SIZE_BYTE;
+      end
+      offset = 4'(range(0, 15)) & ~4'((1 << size) - 1);
+      if (size != SIZE_BYTE && chance(k_misalign_pct)) begin
+        offset = offset | 4'(range(1, (1 << size) - 1));
+      end
+    end
+    set_address(op, chunk, offset, size);
+    op.data = random_data();
+    if (op.kind == KIND_TAS) begin
+      op.data[8*offset +: 8] = 8'hff;
+    end
+    if (k_fill) begin
+      op.hold_addr = 1;
+      op.hold_data = 1;
+      op.misaligned = 0;
+    end
+    return op;
+  endfunction
+
+  function automatic bit thread_has_ops(int t);
+    if (script_q[t].size() > 0) begin
+      return 1;
+    end
+    if (!k_threads[t]) begin
+      return 0;
+    end
+    if (model.live_loads(t) >= k_cap_loads || model.live_stores(t) >= k_cap_stores) begin
+      return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic lsq_op peek_op(int t);
+    if (script_q[t].size() > 0) begin
+      return script_q[t][0];
+    end
+    if (next_op[t] == null) begin
+      next_op[t] = generate_op(t, -1);
+    end
+    return next_op[t];
+  endfunction
+
+  function automatic void take_op(int t);
+    if (script_q[t].size() > 0) begin
+      void'(script_q[t].pop_front());
+    end else begin
+      next_op[t] = null;
+    end
+  endfunction
+
+  // FLUSH POINTS
+  function automatic void request_flush(int t, int bl, int bs);
+    if (!flush_pending[t] || bl < flush_pending_l[t]) begin
+      flush_pending[t] = 1;
+      flush_pending_l[t] = bl;
+      flush_pending_s[t] = bs;
+    end
+  endfunction
+
+  // An op survives a pending flush when it is older than the flush point.
+  function automatic bit survives(lsq_op op);
+    if (!flush_pending[op.thread]) begin
+      return 1;
+    end
+    if (op.is_store) begin
+      return op.sseq < flush_pending_s[op.thread];
+    end
+    return op.lseq < flush_pending_l[op.thread];
+  endfunction
+
+  function automatic bit issuable(lsq_op op, int at);
+    if (!op.alive || op.committed || op.trapped) begin
+      return 0;
+    end
+    if (flush_pending[op.thread]) begin
+      return 0;
+    end
+    return op.ready_edge <= at;
+  endfunction
+
+  // PORT PICKS
+  function automatic lsq_op pick(ref lsq_op queue[$], input int at, input int kind);
+    int candidates[$];
+    int i;
+    i = 0;
+    while (i < queue.size() && candidates.size() < 6) begin
+      lsq_op op;
+      op = queue[i];
+      if (!op.alive || op.committed) begin
+        if (op.epoch != model.epoch[op.thread] && chance(k_stale_pct) && !op.committed &&
+            op.epoch != 2'(model.epoch[op.thread] + 2'd1)) begin
+          queue.delete(i);
+          return op;
+        end
+        queue.delete(i);
+        continue;
+      end
+      if (kind == 0 && op.retry_at > at) begin
+        i++;
+        continue;
+      end
+      if (issuable(op, at)) begin
+        candidates.push_back(i);
+      end
+      i++;
+    end
+    if (candidates.size() == 0) begin
+      return null;
+    end
+    begin
+      int choice;
+      lsq_op op;
+      choice = candidates[range(0, candidates.size() - 1)];
+      op = queue[choice];
+      queue.delete(choice);
+      return op;
+    end
+  endfunction
+
+  function automatic lsq_op pick_pinned(ref lsq_op queue[$], input int port, input int at);
+    foreach (queue[i]) begin
+      if (queue[i].pin_port == port && queue[i].pin_edge <= at) begin
+        lsq_op op;
+        op = queue[i];
+        queue.delete(i);
+        return op;
+      end
+    end
+    return null;
+  endfunction
+
+  // COMMIT POINT
+  // Furthest program point with every op before it complete and at most 8 stores.
+  function automatic bit commit_point(int t, output int cl, output int cs);
+    int stores;
+    cl = model.commit_l[t];
+    cs = model.commit_s[t];
+    stores = 0;
+    for (int i = 0; i < model.prog[t].size(); i++) begin
+      lsq_op op;
+      op = model.prog[t][i];
+      if (!op.alive) begin
+        break;
+      end
+      if (op.is_store) begin
+        if (stores == 8 || !op.complete) begin
+          break;
+        end
+        stores++;
+        cs = op.sseq + 1;
+        cl = op.lseq;
+      end else begin
+        if (!op.complete || op.awaiting) begin
+          break;
+        end
+        cl = op.lseq + 1;
+        cs = op.sseq;
+      end
+    end
+    return cl > model.commit_l[t] || cs > model.commit_s[t];
+  endfunction
+
+  // Random flush point at or after the commit heads.
+  function automatic bit random_flush_point(int t, output int bl, output int bs);
+    lsq_op op;
+    bl = 0;
+    bs = 0;
+    if (model.prog[t].size() == 0) begin
+      return 0;
+    end
+    op = model.prog[t][range(0, model.prog[t].size() - 1)];
+    bl = op.lseq;
+    bs = op.sseq;
+    return 1;
+  endfunction
+
+  // REPORTED FAILURES
+  function automatic void fail(string message);
+    model.fail(message);
+  endfunction
+
+  // CORE, TLB, L1D AND FABRIC
+  // Inputs change at the falling edge; everything that transfers at the next rising edge is known here.
+  always @(negedge core_clk) begin
+    if (!finished) begin
+      core_cycle();
+    end
+  end
+
+  function automatic bit core_in_reset(int last);
+    return last >= core_reset_from && last < core_reset_until;
+  endfunction
+
+  task automatic drive_idle();
+    dispatch_valid = 1'b0;
+    dispatch_op_valid = '0;
+    load_addr_valid = '0;
+    store_addr_valid = '0;
+    store_data_valid = '0;
+    commit_valid = 1'b0;
+    flush_valid = 1'b0;
+    snoop_valid = 1'b0;
+  endtask
+
+  task automatic clear_driver();
+    for (int t = 0; t < 4; t++) begin
+      script_q[t].delete();
+      next_op[t] = null;
+      pair_pending[t] = 0;
+      flush_pending[t] = 0;
+      flush_done_edge[t] = -100;
+    end
+    q_load.delete();
+    q_store_addr.delete();
+    q_store_data.delete();
+    pin_load.delete();
+    pin_store_addr.delete();
+    for (int p = 0; p < 2; p++) begin
+      la_busy[p] = 0;
+      sa_busy[p] = 0;
+      sd_busy[p] = 0;
+      forward_seen[p] = 0;
+      forward_low[p] = 0;
+      load_idle[p] = 0;
+    end
+    commit_busy = 0;
+    flush_busy = 0;
+    snoop_busy = 0;
+    violation_seen = 0;
+    drain_seen = 0;
+    drain_low = 0;
+    model.offer_active = 0;
+  endtask
+
+  task automatic core_cycle();
+    int at;
+    int last;
+    at = core_edges + 1;
+    last = core_edges;
+
+    // IN RESET
+    if (core_in_reset(last)) begin
+      if (last >= core_reset_from + 1) begin
+        check_reset_outputs(last);
+      end
+      if (!core_reset_seen) begin
+        core_reset_seen = 1;
+        model.reset_core(at);
+        clear_driver();
+      end
+      // Ready outputs may still be high in the first cycle of the window, so junk starts one edge later.
+      if (last >= core_reset_from + 1) begin
+        drive_reset_junk();
+      end else begin
+        drive_idle();
+        forward_ready = '0;
+        drain_ready = 1'b0;
+        violation_ready = 1'b0;
+      end
+      last_data_edge = at;
+      return;
+    end
+    core_reset_seen = 0;
+    if (k_hold_traffic || core_rst_n == 1'b0 || last < core_reset_until || last <= core_reset_until + 1) begin
+      last_data_edge = at;
+    end
+    if (k_hold_traffic || core_rst_n == 1'b0 || last < core_reset_until) begin
+      drive_idle();
+      forward_ready = '0;
+      drain_ready = 1'b0;
+      violation_ready = 1'b0;
+      return;
+    end
+
+    model.begin_cycle(at);
+    run_cycle(at);
+  endtask
+
+  task automatic check_reset_outputs(int last);
+    if (dispatch_ready != 0 || load_addr_ready != 0 || store_addr_ready != 0 || store_data_ready != 0 ||
+        commit_ready != 0 || flush_ready != 0 || snoop_ready != 0) begin
+      fail($sformatf("a ready output is high in reset (after edge %0d): dispatch %b load %b store %b data %b commit %b flush %b snoop %b",
+                     last, dispatch_ready, load_addr_ready, store_addr_ready, store_data_ready, commit_ready, flush_ready, snoop_ready));
+    end
+    if (forward_valid != 0 || drain_valid != 0 || violation_valid != 0) begin
+      fail($sformatf("a valid output is high in reset (after edge %0d): forward %b drain %b violation %b",
+                     last, forward_valid, drain_valid, violation_valid));
+    end
+  endtask
+
+  task automatic drive_reset_junk();
+    dispatch_valid = rnd() % 2;
+    dispatch_thread = rnd() % 4;
+    dispatch_op_valid = rnd() % 16;
+    dispatch_op_store = rnd() % 16;
+    dispatch_op_kind = '0;
+    load_addr_valid = rnd() % 4;
+    store_addr_valid = rnd() % 4;
+    store_data_valid = rnd() % 4;
+    commit_valid = rnd() % 2;
+    flush_valid = rnd() % 2;
+    snoop_valid = rnd() % 2;
+    snoop_line[31:0] = rnd();
+    snoop_line[37:32] = 6'(rnd());
+    load_addr_addr[31:0] = rnd();
+    load_addr_addr[63:32] = rnd();
+    load_addr_addr[87:64] = 24'(rnd());
+    load_addr_addr = load_addr_addr & {40'hff_ffff_fff0, 4'h0, 40'hff_ffff_fff0, 4'h0};
+    forward_ready = '1;
+    drain_ready = 1'b1;
+    violation_ready = 1'b1;
+  endtask
+
+  // No control output, and no payload that a valid output carries, may be unknown.
+  task automatic check_known(int at);
+    if ($isunknown({dispatch_ready, dispatch_load_free, dispatch_store_free, load_addr_ready, store_addr_ready,
+                    store_data_ready, forward_valid, commit_ready, flush_ready, violation_valid, drain_valid, snoop_ready})) begin
+      fail($sformatf("a control output is unknown after edge %0d", at - 1));
+    end
+    for (int k = 0; k < 4; k++) begin
+      if (dispatch_load_free[k] === 1'b1 && $isunknown(dispatch_load_entry[8*k +: 8])) begin
+        fail($sformatf("offered load entry of slot %0d is unknown", k));
+      end
+      if (dispatch_store_free[k] === 1'b1 && $isunknown(dispatch_store_entry[7*k +: 7])) begin
+        fail($sformatf("offered store entry of slot %0d is unknown", k));
+      end
+    end
+    for (int p = 0; p < 2; p++) begin
+      if (forward_valid[p] === 1'b1 && $isunknown({forward_entry[8*p +: 8], forward_thread[2*p +: 2], forward_lsn[10*p +: 10],
+                                                   forward_mask[16*p +: 16], forward_retry[p]})) begin
+        fail($sformatf("pipe %0d result has an unknown field", p));
+      end
+    end
+    if (drain_valid === 1'b1 && $isunknown({drain_addr, drain_mask, drain_kind, drain_thread, drain_poison})) begin
+      fail("drain has an unknown field");
+    end
+    if (violation_valid === 1'b1 && $isunknown({violation_thread, violation_kind, violation_lsn, violation_ssn, violation_trap_type})) begin
+      fail("violation report has an unknown field");
+    end
+  endtask
+
+  // ONE CORE CYCLE
+  task automatic run_cycle(int at);
+    bit do_report;
+    bit [1:0] do_result;
+    bit do_drain;
+    bit do_flush;
+    bit do_commit;
+    bit do_dispatch;
+    bit [1:0] do_load;
+    bit [1:0] do_store;
+    bit [1:0] do_data;
+    bit do_snoop;
+    lsq_op group[$];
+    int slots[$];
+    int group_thread;
+
+    check_known(at);
+
+    // OUTPUT PORTS: VIOLATIONS
+    violation_ready = !chance(k_violation_low_pct) && !k_violation_hold;
+    if (violation_valid) begin
+      bit [31:0] payload;
+      payload = {violation_thread, violation_kind, violation_lsn, violation_ssn, violation_trap_type, 1'b1};
+      if (violation_seen && payload != violation_payload && !flush_since(violation_payload[31:30], violation_first)) begin
+        fail("violation report changed while offered");
+      end
+      if (!violation_seen) begin
+        violation_first = at;
+      end
+      violation_seen = 1;
+      violation_payload = payload;
+    end else if (violation_seen && !flush_since(violation_payload[31:30], violation_first)) begin
+      fail("violation report withdrawn before it was taken");
+      violation_seen = 0;
+    end else begin
+      violation_seen = 0;
+    end
+    do_report = violation_valid && violation_ready;
+
+    // OUTPUT PORTS: FORWARDING RESULTS
+    for (int p = 0; p < 2; p++) begin
+      if (forward_low[p] > 0) begin
+        forward_low[p]--;
+        forward_ready[p] = 1'b0;
+      end else if (k_forward_hold) begin
+        forward_ready[p] = 1'b0;
+      end else if (chance(k_forward_low_pct)) begin
+        forward_low[p] = range(1, k_forward_low_max) - 1;
+        forward_ready[p] = 1'b0;
+      end else begin
+        forward_ready[p] = 1'b1;
+      end
+      if (forward_valid[p]) begin
+        bit [180:0] payload;
+        if (model.trace) begin
+          $display("       [%0d] pipe %0d shows entry %0d t%0d lsn %0d mask %h retry %0d ready %0d", at, p,
+                   forward_entry[8*p +: 8], forward_thread[2*p +: 2], forward_lsn[10*p +: 10], forward_mask[16*p +: 16],
+                   forward_retry[p], forward_ready[p]);
+        end
+        payload = {forward_entry[8*p +: 8], forward_thread[2*p +: 2], forward_lsn[10*p +: 10],
+                   forward_data[128*p +: 128], forward_mask[16*p +: 16], forward_retry[p], 16'h0};
+        if (forward_seen[p] && payload != forward_payload[p] && !flush_since(forward_seen_thread[p], at - 1)) begin
+          fail($sformatf("pipe %0d result changed while offered", p));
+        end
+        forward_seen[p] = !forward_ready[p];
+        forward_payload[p] = payload;
+        forward_seen_thread[p] = forward_thread[2*p +: 2];
+      end else begin
+        if (forward_seen[p] && !flush_since(forward_seen_thread[p], at - 1)) begin
+          fail($sformatf("pipe %0d result withdrawn before it was taken", p));
+        end
+        forward_seen[p] = 0;
+      end
+      do_result[p] = forward_valid[p] && forward_ready[p];
+      if (forward_valid[p] && !forward_ready[p]) begin
+        model.last_result_edge[p] = at;
+      end
+      model.check_result_due(p, forward_valid[p]);
+    end
+
+    // OUTPUT PORTS: DRAIN
+    if (drain_low > 0) begin
+      drain_low--;
+      drain_ready = 1'b0;
+    end else if (k_drain_hold) begin
+      drain_ready = 1'b0;
+    end else if (chance(k_drain_low_pct)) begin
+      drain_low = range(1, k_drain_low_max) - 1;
+      drain_ready = 1'b0;
+    end else begin
+      drain_ready = 1'b1;
+    end
+    if (drain_valid) begin
+      bit [185:0] payload;
+      payload = {drain_addr, drain_mask, drain_data, drain_kind, drain_poison};
+      model.drain_offered(drain_thread, drain_addr, drain_mask, drain_data, drain_kind);
+      if (drain_seen && payload != drain_payload) begin
+        fail("drain changed while offered");
+      end
+      drain_seen = !drain_ready;
+      drain_payload = payload;
+    end else begin
+      if (drain_seen) begin
+        fail("drain withdrawn before it was taken");
+      end
+      drain_seen = 0;
+    end
+    do_drain = drain_valid && drain_ready;
+
+    // INPUT PORTS: FLUSH
+    do_flush = 0;
+    decide_flush(at, do_flush);
+
+    // INPUT PORTS: COMMIT
+    do_commit = 0;
+    decide_commit(at, do_commit);
+
+    // INPUT PORTS: DISPATCH
+    do_dispatch = 0;
+    group_thread = 0;
+    decide_dispatch(at, do_flush, group, slots, group_thread, do_dispatch);
+
+    // INPUT PORTS: ADDRESSES AND DATA
+    for (int p = 0; p < 2; p++) begin
+      decide_store_addr(p, at, do_store[p]);
+      decide_load_addr(p, at, do_load[p]);
+      decide_store_data(p, at, do_data[p]);
+    end
+
+    // INPUT PORTS: SNOOP
+    decide_snoop(at, do_snoop);
+
+    // MODEL: STATE BEFORE THE EDGE
+    model.check_offer(dispatch_load_free, dispatch_store_free, dispatch_load_entry, dispatch_store_entry);
+    if (do_dispatch) begin
+      model.check_dispatch_entries(group);
+    end
+    check_ready_rules(at);
+
+    // MODEL: OUTPUT TRANSFERS AT THIS EDGE
+    if (do_report) begin
+      take_report(at);
+    end
+    if (do_drain) begin
+      take_drain(at);
+    end
+    for (int p = 0; p < 2; p++) begin
+      if (do_result[p]) begin
+        take_result(p, at);
+      end
+    end
+
+    // MODEL: INPUT TRANSFERS AT THIS EDGE
+    if (do_flush) begin
+      model.flush(flush_t, flush_l_target, flush_s_target);
+      flush_busy = 0;
+      flush_done_edge[flush_t] = at;
+      if (flush_pending[flush_t] && flush_pending_l[flush_t] >= flush_l_target) begin
+        flush_pending[flush_t] = 0;
+      end
+      last_progress = at;
+    end
+    if (do_commit) begin
+      if (measuring) begin
+        m_commits++;
+        m_commit_wait += at - commit_first;
+        m_commit_stores += commit_s_target - model.commit_s[commit_t];
+        m_commit_loads += commit_l_target - model.commit_l[commit_t];
+      end
+      model.commit(commit_t, commit_l_target, commit_s_target, commit_first);
+      commit_busy = 0;
+      model.offer_active = 0;
+      last_progress = at;
+    end
+    if (do_dispatch) begin
+      model.dispatch(group_thread, group, slots);
+      foreach (group[i]) begin
+        queue_op(group[i]);
+      end
+      if (first_dispatch_after_reset < 0) begin
+        first_dispatch_after_reset = at;
+      end
+      last_progress = at;
+    end
+    for (int p = 0; p < 2; p++) begin
+      if (do_store[p]) begin
+        model.store_addr(p, sa_op[p], sa_epoch[p]);
+        model.update_store_complete(sa_op[p]);
+        sa_busy[p] = 0;
+        if (measuring) m_store_addrs++;
+      end
+    end
+    for (int p = 0; p < 2; p++) begin
+      if (do_load[p]) begin
+        void'(model.load_addr(p, la_op[p], la_epoch[p]));
+        remember_line(la_op[p].line);
+        la_busy[p] = 0;
+        if (measuring) m_loads++;
+      end
+    end
+    for (int p = 0; p < 2; p++) begin
+      if (do_data[p]) begin
+        last_data_edge = at;
+        model.store_data(p, sd_op[p], sd_epoch[p]);
+        model.update_store_complete(sd_op[p]);
+        sd_busy[p] = 0;
+        if (measuring) m_store_data++;
+      end
+    end
+    if (do_snoop) begin
+      model.n_snoops++;
+      count_search(0, snoop_line, 0);
+      model.add_source(snoop_line, 4'hf, 0, 0);
+      snoop_busy = 0;
+    end
+    if (do_drain) begin
+      count_search(1, drain_addr[39:2], drain_thread);
+      model.add_source(drain_addr[39:2], ~(4'b1 << drain_thread), 1, drain_thread);
+    end
+
+    // END OF CYCLE
+    end_cycle_checks(at);
+  endtask
+
+  bit search_last_drain = 0;
+  bit [37:0] search_last_line = 0;
+  int search_last_thread = 0;
+
+  function automatic void count_search(bit is_drain, bit [37:0] line, int t);
+    bit merged;
+    merged = is_drain && search_last_drain && search_last_line == line && search_last_thread == t;
+    if (measuring && !merged) begin
+      m_searches++;
+    end
+    search_last_drain = is_drain;
+    search_last_line = line;
+    search_last_thread = t;
+  endfunction
+
+  function automatic bit flush_since(int t, int at);
+    return flush_done_edge[t] >= at - 1;
+  endfunction
+
+  function automatic void remember_line(bit [37:0] line);
+    recent_lines[recent_count % 32] = line;
+    recent_count++;
+  endfunction
+
+  function automatic void queue_op(lsq_op op);
+    op.ready_edge = op.disp_edge + 1 + ((k_issue_delay > 0) ? range(0, k_issue_delay) : 0);
+    if (op.is_store) begin
+      if (!op.hold_addr) begin
+        q_store_addr.push_back(op);
+      end
+      if (!op.hold_data) begin
+        q_store_data.push_back(op);
+      end
+    end else if (!op.hold_addr) begin
+      q_load.push_back(op);
+    end
+  endfunction
+
+  // REPORT
+  task automatic take_report(int at);
+    int bl;
+    int bs;
+    int t;
+    t = violation_thread;
+    violation_seen = 0;
+    if (model.report(t, violation_kind, violation_lsn, violation_ssn, violation_trap_type, violation_first, bl, bs)) begin
+      request_flush(t, bl, bs);
+    end
+    last_progress = at;
+  endtask
+
+  // DRAIN
+  task automatic take_drain(int at);
+    drain_seen = 0;
+    model.drain(drain_thread, drain_addr, drain_mask, drain_data, drain_kind, drain_poison);
+    drains_seen++;
+    drain_log_chunk.push_back(drain_addr);
+    drain_log_mask.push_back(drain_mask);
+    drain_log_kind.push_back(drain_kind);
+    drain_log_data.push_back(drain_data);
+    last_progress = at;
+  endtask
+
+  // RESULT
+  task automatic take_result(int p, int at);
+    lsq_op op;
+    forward_seen[p] = 0;
+    op = model.result(p, forward_entry[8*p +: 8], forward_thread[2*p +: 2], forward_lsn[10*p +: 10],
+                      forward_data[128*p +: 128], forward_mask[16*p +: 16], forward_retry[p]);
+    last_progress = at;
+    if (op == null) begin
+      return;
+    end
+    if (forward_retry[p]) begin
+      op.retry_at = at + 1 + range(0, k_retry_delay);
+      q_load.push_back(op);
+    end else begin
+      op.complete = 1;
+    end
+  endtask
+
+  // FLUSH PORT
+  task automatic decide_flush(int at, output bit transfer);
+    transfer = 0;
+
+    // random flushes at full rate
+    if (k_flush_max > 0 && at >= next_random_flush) begin
+      int t;
+      int bl;
+      int bs;
+      t = range(0, 3);
+      next_random_flush = at + range(k_flush_min, k_flush_max);
+      if (!flush_pending[t] && !(commit_busy && commit_t == t) && random_flush_point(t, bl, bs)) begin
+        request_flush(t, bl, bs);
+      end
+    end
+
+    if (!flush_busy) begin
+      for (int i = 0; i < 4; i++) begin
+        int t;
+        t = (at + i) % 4;
+        if (flush_pending[t] && flush_allowed(t)) begin
+          if (commit_busy && commit_t == t) begin
+            // A commit held back by the report would never be taken, so it is withdrawn.
+            commit_busy = 0;
+            commit_valid = 1'b0;
+            model.offer_active = 0;
+          end
+          flush_busy = 1;
+          flush_t = t;
+          flush_l_target = flush_pending_l[t];
+          flush_s_target = flush_pending_s[t];
+          break;
+        end
+      end
+    end
+    flush_valid = flush_busy;
+    flush_thread = flush_t;
+    flush_lsn = flush_l_target[9:0];
+    flush_ssn = flush_s_target[8:0];
+    transfer = flush_busy && flush_ready[flush_t];
+  endtask
+
+  function automatic bit blocks_flush(lsq_op op, bit [1:0] sent_epoch, int t, bit [1:0] after);
+    if (op.thread != t) begin
+      return 0;
+    end
+    if (sent_epoch == after) begin
+      return 1;
+    end
+    if (!op.alive) begin
+      return 0;
+    end
+    return survives(op);
+  endfunction
+
+  // A flush waits until no access of a surviving op is being offered, and
+  // until no offered access carries the epoch that the flush will make.
+  function automatic bit flush_allowed(int t);
+    bit [1:0] after;
+    after = model.epoch[t] + 2'd1;
+    for (int p = 0; p < 2; p++) begin
+      if (la_busy[p]) begin
+        if (blocks_flush(la_op[p], la_epoch[p], t, after)) begin
+          return 0;
+        end
+      end
+      if (sa_busy[p]) begin
+        if (blocks_flush(sa_op[p], sa_epoch[p], t, after)) begin
+          return 0;
+        end
+      end
+      if (sd_busy[p]) begin
+        if (blocks_flush(sd_op[p], sd_epoch[p], t, after)) begin
+          return 0;
+        end
+      end
+    end
+    if (flush_pending_l[t] < model.commit_l[t] || flush_pending_s[t] < model.commit_s[t]) begin
+      flush_pending[t] = 0;
+      return 0;
+    end
+    return 1;
+  endfunction
+
+  // COMMIT PORT
+  task automatic decide_commit(int at, output bit transfer);
+    transfer = 0;
+    if (!commit_busy && k_commit && chance(k_commit_pct)) begin
+      for (int i = 0; i < 4; i++) begin
+        int t;
+        int cl;
+        int cs;
+        t = (commit_rr + i) % 4;
+        if (flush_pending[t] || model.report_pending[t] >= 0 || !k_commit_mask[t]) begin
+          continue;
+        end
+        if (commit_point(t, cl, cs)) begin
+          commit_busy = 1;
+          commit_t = t;
+          commit_first = at;
+          commit_l_target = cl;
+          commit_s_target = cs;
+          commit_rr = t + 1;
+          model.offer_active = 1;
+          model.offer_thread = t;
+          model.offer_first = at;
+          model.offer_l = cl;
+          model.offer_s = cs;
+          if (commit_ready[t]) begin
+            fail($sformatf("commit_ready[%0d] is high in the cycle in which a commit is first offered", t));
+          end
+          break;
+        end
+      end
+    end
+    commit_valid = commit_busy;
+    commit_thread = commit_t;
+    commit_lsn = commit_l_target[9:0];
+    commit_ssn = commit_s_target[8:0];
+    transfer = commit_busy && commit_ready[commit_t];
+    if (commit_busy && at - commit_first > 600) begin
+      fail($sformatf("commit of thread %0d offered since edge %0d is never taken", commit_t, commit_first));
+      commit_first = at;
+    end
+  endtask
+
+  // DISPATCH PORT
+  task automatic decide_dispatch(int at, bit flush_now, ref lsq_op group[$], ref int slots[$],
+                                 output int thread, output bit transfer);
+    bit random_allowed;
+    transfer = 0;
+    thread = 0;
+    group.delete();
+    slots.delete();
+    dispatch_valid = 1'b0;
+    dispatch_op_valid = '0;
+    dispatch_op_store = '0;
+    dispatch_op_kind = '0;
+    random_allowed = k_fill || chance(k_dispatch_pct);
+    for (int i = 0; i < 4; i++) begin
+      int t;
+      t = (dispatch_rr + i) % 4;
+      if (!dispatch_ready[t] || !thread_has_ops(t) || (!random_allowed && script_q[t].size() == 0)) begin
+        continue;
+      end
+      if (flush_pending[t] && !(flush_now && flush_t == t && flush_pending_l[t] == flush_l_target)) begin
+        continue;
+      end
+      for (int k = 0; k < 4; k++) begin
+        lsq_op op;
+        if (!thread_has_ops(t) || (k_gap_pct > 0 && chance(k_gap_pct))) begin
+          continue;
+        end
+        if (script_q[t].size() == 0 && (model.live_loads(t) + count_loads(group) >= k_cap_loads ||
+                                         model.live_stores(t) + group.size() - count_loads(group) >= k_cap_stores)) begin
+          break;
+        end
+        op = peek_op(t);
+
+        // while filling, the next op takes the kind of entry that is still free
+        if ((k_fill || k_adapt) && script_q[t].size() == 0) begin
+          if (op.is_store && !dispatch_store_free[k] && dispatch_load_free[k]) begin
+            next_op[t] = generate_op(t, 0);
+          end else if (!op.is_store && !dispatch_load_free[k] && dispatch_store_free[k]) begin
+            next_op[t] = generate_op(t, 1);
+          end
+          op = next_op[t];
+        end
+        if (op.is_store ? dispatch_store_free[k] : dispatch_load_free[k]) begin
+          op.entry = op.is_store ? int'(dispatch_store_entry[7*k +: 7]) : int'(dispatch_load_entry[8*k +: 8]);
+          group.push_back(op);
+          slots.push_back(k);
+          dispatch_op_valid[k] = 1'b1;
+          dispatch_op_store[k] = op.is_store;
+          dispatch_op_kind[2*k +: 2] = op.is_store ? op.kind : 2'd0;
+          take_op(t);
+        end
+      end
+      if (group.size() > 0) begin
+        thread = t;
+        dispatch_rr = t + 1;
+        dispatch_valid = 1'b1;
+        dispatch_thread = t;
+        transfer = 1;
+        break;
+      end
+    end
+  endtask
+
+  function automatic int count_loads(lsq_op group[$]);
+    int n;
+    n = 0;
+    foreach (group[i]) begin
+      if (!group[i].is_store) begin
+        n++;
+      end
+    end
+    return n;
+  endfunction
+
+  // LOAD ADDRESS PORT
+  task automatic decide_load_addr(int p, int at, output bit transfer);
+    if (!la_busy[p]) begin
+      lsq_op op;
+      op = pick_pinned(pin_load, p, at);
+      if (op == null && chance(k_load_issue_pct)) begin
+        op = pick(q_load, at, 0);
+      end
+      if (op != null) begin
+        la_busy[p] = 1;
+        la_op[p] = op;
+        la_epoch[p] = op.epoch;
+      end
+    end
+    load_addr_valid[p] = la_busy[p];
+    if (la_busy[p]) begin
+      load_addr_entry[8*p +: 8] = la_op[p].entry;
+      load_addr_thread[2*p +: 2] = la_op[p].thread;
+      load_addr_lsn[10*p +: 10] = la_op[p].lseq[9:0];
+      load_addr_ssn[9*p +: 9] = la_op[p].sseq[8:0];
+      load_addr_epoch[2*p +: 2] = la_epoch[p];
+      load_addr_addr[44*p +: 44] = la_op[p].addr;
+      load_addr_size[2*p +: 2] = la_op[p].size;
+    end
+    transfer = la_busy[p] && load_addr_ready[p];
+  endtask
+
+  // STORE ADDRESS PORT
+  task automatic decide_store_addr(int p, int at, output bit transfer);
+    if (!sa_busy[p]) begin
+      lsq_op op;
+      op = pick_pinned(pin_store_addr, p, at);
+      if (op == null && chance(k_store_issue_pct)) begin
+        op = pick(q_store_addr, at, 1);
+      end
+      if (op != null) begin
+        sa_busy[p] = 1;
+        sa_op[p] = op;
+        sa_epoch[p] = op.epoch;
+      end
+    end
+    store_addr_valid[p] = sa_busy[p];
+    if (sa_busy[p]) begin
+      store_addr_entry[7*p +: 7] = sa_op[p].entry;
+      store_addr_thread[2*p +: 2] = sa_op[p].thread;
+      store_addr_ssn[9*p +: 9] = sa_op[p].sseq[8:0];
+      store_addr_lsn[10*p +: 10] = sa_op[p].lseq[9:0];
+      store_addr_epoch[2*p +: 2] = sa_epoch[p];
+      store_addr_addr[44*p +: 44] = sa_op[p].addr;
+      store_addr_size[2*p +: 2] = sa_op[p].size;
+    end
+    transfer = sa_busy[p] && store_addr_ready[p];
+  endtask
+
+  // STORE DATA PORT
+  task automatic decide_store_data(int p, int at, output bit transfer);
+    if (!sd_busy[p]) begin
+      lsq_op op;
+      op = null;
+      if (chance(k_data_issue_pct)) begin
+        op = pick(q_store_data, at, 2);
+      end
+      if (op != null) begin
+        sd_busy[p] = 1;
+        sd_op[p] = op;
+        sd_epoch[p] = op.epoch;
+      end
+    end
+    store_data_valid[p] = sd_busy[p];
+    if (sd_busy[p]) begin
+      store_data_entry[7*p +: 7] = sd_op[p].entry;
+      store_data_thread[2*p +: 2] = sd_op[p].thread;
+      store_data_epoch[2*p +: 2] = sd_epoch[p];
+      store_data_data[128*p +: 128] = sd_op[p].data;
+    end
+    transfer = sd_busy[p] && store_data_ready[p];
+  endtask
+
+  // SNOOP PORT
+  task automatic decide_snoop(int at, output bit transfer);
+    if (!snoop_busy && !k_snoop_hold && chance(k_snoop_pct)) begin
+      snoop_busy = 1;
+      if (recent_count > 0 && chance(k_snoop_hit_pct)) begin
+        snoop_line = recent_lines[range(0, (recent_count < 32 ? recent_count : 32) - 1)];
+      end else begin
+        snoop_line = {6'h3f, 20'h0, 12'(range(0, 4095))};
+      end
+    end
+    snoop_valid = snoop_busy;
+    transfer = snoop_busy && snoop_ready;
+    if (snoop_busy && !snoop_ready) begin
+      snoop_stalls++;
+    end
+    if (model.trace && snoop_busy) begin
+      $display("       [%0d] snoop offered line %h ready %0d", at, snoop_line, snoop_ready);
+    end
+  endtask
+
+  // READY RULES
+  task automatic check_ready_rules(int at);
+    for (int t = 0; t < 4; t++) begin
+      int loads_left;
+      int stores_left;
+      loads_left = model.limit_high(t) - model.live_loads(t);
+      stores_left = model.limit_high(4 + t) - model.live_stores(t);
+      if (dispatch_ready[t] && (loads_left < 4 || stores_left < 4)) begin
+        fail($sformatf("dispatch_ready[%0d] is high with %0d load and %0d store entries left below its limits",
+                       t, loads_left, stores_left));
+      end
+
+      // a thread well below its limits must be able to dispatch
+      if (model.limit_low(t) - model.live_loads(t) >= 4 &&
+          model.limit_low(4 + t) - model.live_stores(t) - model.undrained_stores(t) >= 4 &&
+          !dispatch_ready[t]) begin
+        ready_idle[t]++;
+        if (ready_idle[t] == 24) begin
+          fail($sformatf("dispatch_ready[%0d] stays low with %0d loads and %0d stores held (limits %0d and %0d)",
+                         t, model.live_loads(t), model.live_stores(t) + model.undrained_stores(t),
+                         model.limit_low(t), model.limit_low(4 + t)));
+        end
+      end else begin
+        ready_idle[t] = 0;
+      end
+
+      // no commit of a thread with a report that is not yet flushed
+      if (model.report_pending[t] >= 0 && model.report_pending[t] < at - 1 && commit_ready[t]) begin
+        fail($sformatf("commit_ready[%0d] is high while its violation report of edge %0d is not flushed",
+                       t, model.report_pending[t]));
+      end
+
+      // flush_ready stays low for 8 cycles after a flush
+      if (flush_ready[t] && at - 1 - flush_done_edge[t] < 8 && flush_done_edge[t] > 0) begin
+        fail($sformatf("flush_ready[%0d] is high %0d cycles after the flush of edge %0d", t,
+                       at - 1 - flush_done_edge[t], flush_done_edge[t]));
+      end
+    end
+
+    // store data ports are ready again once the write queues had time to empty
+    for (int p = 0; p < 2; p++) begin
+      if (!store_data_ready[p] && at - last_data_edge > 12) begin
+        fail($sformatf("store_data_ready[%0d] is low %0d cycles after the last store data", p, at - last_data_edge));
+        last_data_edge = at;
+      end
+    end
+
+    // result FIFOs never overflow, and load_addr_ready returns when they empty
+    for (int p = 0; p < 2; p++) begin
+      if (model.outstanding(p) > RESULT_FIFO_ENTRIES) begin
+        fail($sformatf("pipe %0d has %0d loads in flight, more than the %0d-entry result FIFO",
+                       p, model.outstanding(p), RESULT_FIFO_ENTRIES));
+      end
+      if (model.outstanding(p) == 0 && !load_addr_ready[p]) begin
+        load_idle[p]++;
+        if (load_idle[p] == 16) begin
+          fail($sformatf("load_addr_ready[%0d] stays low with no load in flight", p));
+        end
+      end else begin
+        load_idle[p] = 0;
+      end
+    end
+  endtask
+
+  // END OF CYCLE
+  task automatic end_cycle_checks(int at);
+    int loads_now;
+    int stores_now;
+    loads_now = model.total_live_loads();
+    stores_now = model.total_live_stores();
+    if (loads_now > peak_loads) begin
+      peak_loads = loads_now;
+    end
+    if (stores_now > peak_stores) begin
+      peak_stores = stores_now;
+    end
+    if (measuring) begin
+      m_cycles++;
+    end
+    if (at - last_progress > 3000) begin
+      fail("nothing has moved for 3000 cycles");
+      last_progress = at;
+    end
+  endtask
+
+  // RING NODE MODEL
+  int ring_register[10];
+  bit ring_header_next = 0;
+  bit [1:0] ring_action = 0;
+  int ring_action_register = 0;
+  bit [15:0] ring_expect_word[$];
+  bit [15:0] ring_expect_mask[$];
+  int ring_expect_edge[$];
+  bit [15:0] ring_tx[$];
+  bit [15:0] ring_rx[$];
+  bit ring_in_reset_seen = 0;
+  int ring_first_word_edge = 0;
+
+  function automatic void ring_defaults();
+    for (int r = 0; r < 4; r++) begin
+      ring_register[r] = ALL_LOADS;
+      ring_register[4 + r] = ALL_STORES;
+    end
+    ring_register[8] = 1;
+    ring_register[9] = 0;
+    ring_header_next = 1;
+  endfunction
+
+  function automatic int ring_width(int index);
+    if (index < 4) return 9;
+    if (index < 8) return 8;
+    if (index == 8) return 1;
+    return 16;
+  endfunction
+
+  // The word taken at ring edge 'at' leaves in the next ring cycle.
+  function automatic void ring_take(bit [15:0] word, int at);
+    bit [15:0] out_word;
+    bit [15:0] care;
+    care = 16'hffff;
+    out_word = word;
+    if (ring_header_next) begin
+      ring_action = 0;
+      if (word[13:8] != 0) begin
+        out_word = {word[15:14], word[13:8] - 6'd1, word[7:0]};
+      end else if (word[15:14] == 2'd1 || word[15:14] == 2'd2) begin
+        out_word = {2'd3, word[13:0]};
+        ring_action = word[15:14];
+        ring_action_register = word[7:0];
+      end
+    end else begin
+      if (ring_action == 2'd1) begin
+        if (ring_action_register < 10) begin
+          care = 16'((1 << ring_width(ring_action_register)) - 1);
+          out_word = 16'(ring_register[ring_action_register]);
+        end else begin
+          care = 0;
+        end
+      end else if (ring_action == 2'd2 && ring_action_register < 9) begin
+        int settle;
+        ring_register[ring_action_register] = int'(word) & ((1 << ring_width(ring_action_register)) - 1);
+        settle = core_edges + int'((80.0 + 20.0) / core_period) + 12;
+        model.config_change(ring_action_register, ring_register[ring_action_register], settle);
+        model.note($sformatf("ring write of register %0d = %0d at core edge %0d, settled by %0d", ring_action_register,
+                             ring_register[ring_action_register], core_edges, settle));
+      end
+    end
+    ring_header_next = !ring_header_next;
+    ring_expect_word.push_back(out_word);
+    ring_expect_mask.push_back(care);
+    ring_expect_edge.push_back(at);
+  endfunction
+
+  always @(negedge ring_clk) begin
+    int at;
+    int last;
+    at = ring_edges + 1;
+    last = ring_edges;
+    if (last >= ring_reset_from && last < ring_reset_until) begin
+      if (last >= ring_reset_from + 1 && ring_out_valid !== 1'b0) begin
+        fail("ring_out_valid is high while the ring is in reset");
+      end
+      if (!ring_in_reset_seen) begin
+        ring_in_reset_seen = 1;
+        ring_defaults();
+        ring_expect_word.delete();
+        ring_expect_mask.delete();
+        ring_expect_edge.delete();
+        ring_tx.delete();
+        for (int r = 0; r < 9; r++) begin
+          model.config_change(r, ring_register[r], core_edges + int'(60.0 / core_period) + 12);
+        end
+      end
+
+      // words offered in reset must be ignored
+      ring_in_valid = (last >= ring_reset_from + 1) ? 1'(rnd()) : 1'b0;
+      ring_in_data = 16'(rnd());
+    end else if (ring_rst_n == 1'b0 || last < ring_reset_until) begin
+      ring_in_valid = 1'b0;
+    end else begin
+      ring_in_reset_seen = 0;
+
+      // words out
+      if (ring_expect_edge.size() > 0 && ring_expect_edge[0] == last) begin
+        if (ring_out_valid !== 1'b1) begin
+          fail($sformatf("ring word %h not out one ring cycle after it entered", ring_expect_word[0]));
+        end else if (((ring_out_data ^ ring_expect_word[0]) & ring_expect_mask[0]) != 0) begin
+          fail($sformatf("ring word out %h, expected %h (bits %h)", ring_out_data, ring_expect_word[0], ring_expect_mask[0]));
+        end
+        ring_rx.push_back(ring_out_data);
+        void'(ring_expect_word.pop_front());
+        void'(ring_expect_mask.pop_front());
+        void'(ring_expect_edge.pop_front());
+      end else if (ring_out_valid === 1'b1) begin
+        fail($sformatf("ring word %h out with none expected", ring_out_data));
+      end
+
+      // words in
+      if (ring_tx.size() > 0) begin
+        if (ring_first_word_edge < ring_reset_until) begin
+          ring_first_word_edge = at;
+        end
+        ring_in_valid = 1'b1;
+        ring_in_data = ring_tx.pop_front();
+        ring_take(ring_in_data, at);
+      end else begin
+        ring_in_valid = 1'b0;
+      end
+    end
+  end
+
+  task automatic ring_frame(bit [1:0] op, int hops, int index, bit [15:0] data, output bit [15:0] header_out,
+                            output bit [15:0] data_out);
+    int timeout;
+    ring_rx.delete();
+    ring_tx.push_back({op, 6'(hops), 8'(index)});
+    ring_tx.push_back(data);
+    timeout = 0;
+    while (ring_rx.size() < 2 && timeout < 40) begin
+      @(posedge ring_clk);
+      timeout++;
+    end
+    if (ring_rx.size() < 2) begin
+      fail("ring frame did not come back");
+      header_out = 0;
+      data_out = 0;
+      return;
+    end
+    header_out = ring_rx[0];
+    data_out = ring_rx[1];
+  endtask
+
+  task automatic ring_write(int index, int value);
+    bit [15:0] header_out;
+    bit [15:0] data_out;
+    ring_frame(2'd2, 0, index, 16'(value), header_out, data_out);
+  endtask
+
+  task automatic ring_read(int index, output int value);
+    bit [15:0] header_out;
+    bit [15:0] data_out;
+    ring_frame(2'd1, 0, index, 16'hdead, header_out, data_out);
+    value = int'(data_out) & ((1 << ring_width(index)) - 1);
+  endtask
+
+  // Waits for a written value to reach the core side.
+  task automatic ring_settle();
+    repeat (9) @(posedge ring_clk);
+    repeat (12) @(posedge core_clk);
+  endtask
+
+  // TEST HELPERS
+  task automatic cycles(int n);
+    repeat (n) @(posedge core_clk);
+  endtask
+
+  task automatic submit(lsq_op op);
+    script_q[op.thread].push_back(op);
+  endtask
+
+  task automatic wait_dispatched(lsq_op op);
+    int timeout;
+    timeout = 0;
+    while (!op.dispatched && timeout < 400) begin
+      @(posedge core_clk);
+      timeout++;
+    end
+    if (!op.dispatched) begin
+      fail($sformatf("directed op of thread %0d was never dispatched", op.thread));
+    end
+  endtask
+
+  task automatic wait_results(lsq_op op, int count);
+    int timeout;
+    wait_dispatched(op);
+    timeout = 0;
+    while (op.results < count && op.alive && timeout < 600) begin
+      @(posedge core_clk);
+      timeout++;
+    end
+    if (op.results < count && op.alive) begin
+      fail($sformatf("directed load of thread %0d LSN %0d got no result", op.thread, op.lseq));
+    end
+  endtask
+
+  task automatic wait_complete(lsq_op op);
+    int timeout;
+    wait_dispatched(op);
+    timeout = 0;
+    while (!op.complete && op.alive && timeout < 1500) begin
+      @(posedge core_clk);
+      timeout++;
+    end
+    if (!op.complete && op.alive) begin
+      fail($sformatf("directed op of thread %0d (LSN %0d SSN %0d) never completed", op.thread, op.lseq, op.sseq));
+    end
+  endtask
+
+  task automatic wait_committed(lsq_op op);
+    int timeout;
+    timeout = 0;
+    while (!op.committed && op.alive && timeout < 600) begin
+      @(posedge core_clk);
+      timeout++;
+    end
+  endtask
+
+  task automatic release_addr(lsq_op op);
+    op.hold_addr = 0;
+    if (op.is_store) begin
+      q_store_addr.push_back(op);
+    end else begin
+      q_load.push_back(op);
+    end
+  endtask
+
+  task automatic release_data(lsq_op op);
+    op.hold_data = 0;
+    q_store_data.push_back(op);
+  endtask
+
+  task automatic pin_addr(lsq_op op, int port, int at);
+    op.hold_addr = 0;
+    op.pin_port = port;
+    op.pin_edge = at;
+    if (op.is_store) begin
+      pin_store_addr.push_back(op);
+    end else begin
+      pin_load.push_back(op);
+    end
+  endtask
+
+  task automatic wait_drained(int timeout_cycles);
+    int timeout;
+    timeout = 0;
+    while (model.any_undrained() && timeout < timeout_cycles) begin
+      @(posedge core_clk);
+      timeout++;
+    end
+    if (model.any_undrained()) begin
+      fail("committed stores did not drain");
+    end
+  endtask
+
+  function automatic void traffic_off();
+    k_threads = 0;
+    k_snoop_pct = 0;
+    k_flush_max = 0;
+    k_stale_pct = 0;
+  endfunction
+
+  function automatic void all_ready();
+    k_forward_low_pct = 0;
+    k_drain_low_pct = 0;
+    k_violation_low_pct = 0;
+    k_drain_hold = 0;
+    k_forward_hold = 0;
+    k_violation_hold = 0;
+  endfunction
+
+  // Everything in flight completes, commits and drains.
+  task automatic quiesce(int limit);
+    int calm;
+    int timeout;
+    traffic_off();
+    all_ready();
+    k_commit = 1;
+    k_commit_pct = 100;
+    k_load_issue_pct = 100;
+    k_store_issue_pct = 100;
+    k_data_issue_pct = 100;
+    k_issue_delay = 0;
+    k_commit_mask = 4'hf;
+    calm = 0;
+    timeout = 0;
+    while (calm < 30 && timeout < limit) begin
+      @(posedge core_clk);
+      timeout++;
+      if (busy_anywhere()) begin
+        calm = 0;
+      end else begin
+        calm++;
+      end
+    end
+    if (calm < 30) begin
+      fail("the queues did not empty at the end of the test");
+      report_state();
+    end
+  endtask
+
+  function automatic bit busy_anywhere();
+    for (int t = 0; t < 4; t++) begin
+      if (model.prog[t].size() != 0 || flush_pending[t] || script_q[t].size() != 0) begin
+        return 1;
+      end
+    end
+    if (model.any_undrained() || model.outstanding(0) != 0 || model.outstanding(1) != 0) begin
+      return 1;
+    end
+    if (forward_valid != 0 || drain_valid || violation_valid || commit_busy || flush_busy || snoop_busy) begin
+      return 1;
+    end
+    for (int p = 0; p < 2; p++) begin
+      if (la_busy[p] || sa_busy[p] || sd_busy[p]) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic void report_state();
+    for (int t = 0; t < 4; t++) begin
+      $display("  thread %0d: next %0d/%0d commit %0d/%0d drained %0d, %0d ops waiting, flush pending %0d, report %0d",
+               t, model.next_l[t], model.next_s[t], model.commit_l[t], model.commit_s[t], model.drain_ptr[t],
+               model.prog[t].size(), flush_pending[t], model.report_pending[t]);
+      if (model.prog[t].size() > 0) begin
+        lsq_op op;
+        op = model.prog[t][0];
+        $display("    oldest: %s lsn %0d ssn %0d complete %0d awaiting %0d trapped %0d addr_ok %0d data_ok %0d results %0d",
+                 op.is_store ? "store" : "load", op.lseq, op.sseq, op.complete, op.awaiting, op.trapped, op.addr_ok,
+                 op.data_ok, op.results);
+      end
+    end
+    $display("  pipes: %0d and %0d results outstanding; commit busy %0d (ready %b), flush busy %0d (ready %b)",
+             model.outstanding(0), model.outstanding(1), commit_busy, commit_ready, flush_busy, flush_ready);
+  endfunction
+
+  // Dispatch every entry without executing anything, count them and flush them again.
+  task automatic fill_check();
+    int idle;
+    int timeout;
+    k_fill = 1;
+    k_threads = 4'hf;
+    k_commit = 0;
+    k_cap_loads = 1000;
+    k_cap_stores = 1000;
+    idle = 0;
+    timeout = 0;
+    while (idle < 20 && timeout < 400) begin
+      int count_before;
+      count_before = model.n_dispatch_loads + model.n_dispatch_stores;
+      @(posedge core_clk);
+      timeout++;
+      if (model.n_dispatch_loads + model.n_dispatch_stores == count_before) begin
+        idle++;
+      end else begin
+        idle = 0;
+      end
+    end
+    k_threads = 0;
+    k_fill = 0;
+    for (int t = 0; t < 4; t++) begin
+      next_op[t] = null;
+      pair_pending[t] = 0;
+    end
+    if (model.total_live_loads() != ALL_LOADS || model.total_live_stores() != ALL_STORES) begin
+      fail($sformatf("only %0d load and %0d store entries could be allocated, expected %0d and %0d",
+                     model.total_live_loads(), model.total_live_stores(), ALL_LOADS, ALL_STORES));
+    end
+    for (int t = 0; t < 4; t++) begin
+      request_flush(t, model.commit_l[t], model.commit_s[t]);
+    end
+    k_commit = 1;
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    int window;
+    k_threads = 4'hf;
+    k_dispatch_pct = 100;
+    k_store_pct = 33;
+    k_pair_stores = 1;
+    k_private_chunks = 64;
+    k_commit = 1;
+    k_forward_low_pct = 2;
+    k_forward_low_max = 12;
+    k_drain_low_pct = 1;
+    k_drain_low_max = 3;
+    k_snoop_pct = 100;
+    k_snoop_hit_pct = 0;
+    k_retry_delay = 3;
+    cycles(400);
+
+    window = 2000;
+    measuring = 1;
+    cycles(window);
+    measuring = 0;
+
+    // entries fill while nothing commits
+    k_commit = 0;
+    k_adapt = 1;
+    k_forward_low_pct = 0;
+    begin
+      int timeout;
+      timeout = 0;
+      while ((model.total_live_loads() < ALL_LOADS || model.total_live_stores() < ALL_STORES) && timeout < 1200) begin
+        @(posedge core_clk);
+        timeout++;
+      end
+    end
+    k_commit = 1;
+    k_adapt = 0;
+    k_snoop_pct = 0;
+    quiesce(6000);
+
+    $display("FIGURE loads_per_cycle %0.3f", real'(m_loads) / real'(m_cycles));
+    $display("FIGURE store_addresses_per_cycle %0.3f", real'(m_store_addrs) / real'(m_cycles));
+    $display("FIGURE store_data_per_cycle %0.3f", real'(m_store_data) / real'(m_cycles));
+    $display("FIGURE ordering_searches_per_cycle %0.3f", real'(m_searches) / real'(m_cycles));
+    $display("FIGURE loads_in_flight_pct %0.1f", 100.0 * real'(peak_loads) / real'(ALL_LOADS));
+    $display("FIGURE stores_in_flight_pct %0.1f", 100.0 * real'(peak_stores) / real'(ALL_STORES));
+    $display("workload: %0d cycles measured, %0d loads completed, %0d commits, %0d drains (%0d combined)",
+             m_cycles, model.n_results - model.n_retries, model.n_commits, model.n_drains, model.n_combined);
+    $display("workload: in the window %0d commits, %0.1f cycles from offer to transfer, %0.2f stores and %0.2f loads each",
+             m_commits, real'(m_commit_wait) / real'(m_commits), real'(m_commit_stores) / real'(m_commits),
+             real'(m_commit_loads) / real'(m_commits));
+    if (model.n_forwarded == 0 || model.n_combined == 0) begin
+      fail("the workload forwarded or combined nothing");
+    end
+  endtask
+
+  task automatic test_random();
+    k_threads = 4'hf;
+    k_dispatch_pct = 70;
+    k_store_pct = 45;
+    k_atomic_pct = 3;
+    k_misalign_pct = 1;
+    k_private_chunks = 16;
+    k_shared_pct = 10;
+    k_load_issue_pct = 60;
+    k_store_issue_pct = 50;
+    k_data_issue_pct = 50;
+    k_issue_delay = 6;
+    k_commit = 1;
+    k_commit_pct = 60;
+    k_forward_low_pct = 3;
+    k_drain_low_pct = 3;
+    k_drain_low_max = 10;
+    k_violation_low_pct = 10;
+    k_snoop_pct = 30;
+    k_snoop_hit_pct = 20;
+    k_flush_min = 30;
+    k_flush_max = 80;
+    k_stale_pct = 20;
+    k_gap_pct = 10;
+    cycles(3000);
+    quiesce(6000);
+    require(model.n_forwarded > 0, "forwarded results");
+    require(model.n_reports[0] > 0 && model.n_reports[1] > 0, "ordering and store-address reports");
+  endtask
+
+  function automatic void require(bit condition, string what);
+    if (!condition) begin
+      fail($sformatf("test did not exercise: %s", what));
+    end
+  endfunction
+
+  task automatic test_forward();
+    lsq_op s1;
+    lsq_op s2;
+    lsq_op s3;
+    lsq_op s4;
+    lsq_op s5;
+    lsq_op ld;
+    bit [43:0] base;
+    traffic_off();
+    all_ready();
+    k_commit = 0;
+    base = {private_chunk(0, 3), 4'h0};
+
+    // youngest older store across slices, and partial cover
+    s1 = make_store(0, base, SIZE_DOUBLE, random_data(), KIND_STORE);
+    s2 = make_store(0, base, SIZE_WORD, random_data(), KIND_STORE);
+    s3 = make_store(0, base + 4, SIZE_WORD, random_data(), KIND_STORE);
+    submit(s1);
+    submit(s2);
+    submit(s3);
+    wait_complete(s3);
+    wait_complete(s2);
+    wait_complete(s1);
+    cycles(12);
+    ld = make_load(0, base, SIZE_DOUBLE);
+    ld.expect_kind = EXPECT_RETRY;
+    submit(ld);
+    wait_results(ld, 1);
+    ld.expect_kind = EXPECT_NONE;
+    ld = make_load(0, base + 4, SIZE_WORD);
+    ld.expect_kind = EXPECT_FORWARD;
+    ld.expect_mask = 16'h00f0;
+    submit(ld);
+    wait_results(ld, 1);
+    ld = make_load(0, base, SIZE_WORD);
+    ld.expect_kind = EXPECT_FORWARD;
+    ld.expect_mask = 16'h000f;
+    submit(ld);
+    wait_results(ld, 1);
+    ld = make_load(0, base + 2, SIZE_HALF);
+    ld.expect_kind = EXPECT_FORWARD;
+    ld.expect_mask = 16'h000c;
+    submit(ld);
+    wait_results(ld, 1);
+
+    // another thread sees none of it
+    ld = make_load(1, base, SIZE_DOUBLE);
+    ld.expect_kind = EXPECT_CLEAN;
+    submit(ld);
+    wait_results(ld, 1);
+
+    // data not yet written
+    s4 = make_store(0, base + 8, SIZE_DOUBLE, random_data(), KIND_STORE);
+    s4.hold_data = 1;
+    submit(s4);
+    wait_dispatched(s4);
+    cycles(12);
+    ld = make_load(0, base + 8, SIZE_WORD);
+    ld.expect_kind = EXPECT_RETRY;
+    ld.hold_addr = 1;
+    submit(ld);
+    wait_dispatched(ld);
+    cycles(4);
+    release_addr(ld);
+    wait_results(ld, 1);
+    ld.expect_kind = EXPECT_NONE;
+    release_data(s4);
+    wait_complete(ld);
+    require(ld.last_mask == 16'h0f00, "forwarding after the data arrived");
+
+    // atomic
+    s5 = make_store(0, base + 12, SIZE_WORD, random_data(), KIND_SWAP);
+    submit(s5);
+    wait_complete(s5);
+    cycles(12);
+    ld = make_load(0, base + 12, SIZE_WORD);
+    ld.expect_kind = EXPECT_RETRY;
+    ld.hold_addr = 1;
+    submit(ld);
+    wait_dispatched(ld);
+    release_addr(ld);
+    wait_results(ld, 1);
+    ld.expect_kind = EXPECT_NONE;
+    k_commit = 1;
+    wait_complete(ld);
+    quiesce(3000);
+
+    // random forwarding traffic on few chunks
+    k_threads = 4'hf;
+    k_dispatch_pct = 60;
+    k_store_pct = 50;
+    k_atomic_pct = 4;
+    k_private_chunks = 4;
+    k_load_issue_pct = 70;
+    k_store_issue_pct = 60;
+    k_data_issue_pct = 40;
+    k_issue_delay = 8;
+    k_commit = 1;
+    k_commit_pct = 40;
+    k_forward_low_pct = 4;
+    k_drain_low_pct = 4;
+    k_drain_low_max = 8;
+    k_cap_loads = 24;
+    k_cap_stores = 16;
+    cycles(1800);
+    quiesce(4000);
+    require(model.n_forwarded > 20, "forwarded results");
+    require(model.n_retries > 20, "retries");
+  endtask
+
+  // Store and younger load of one chunk, swept from 3 edges before to 8 after.
+  int dr1_seen[int];
+
+  task automatic test_dr1();
+    traffic_off();
+    all_ready();
+    k_commit = 1;
+    for (int combo = 0; combo < 4; combo++) begin
+      for (int k = -3; k <= 8; k++) begin
+        lsq_op st;
+        lsq_op ld;
+        bit [43:0] address;
+        int start;
+        int got;
+        address = {private_chunk(0, range(0, 7)), 4'h0};
+        st = make_store(0, address, SIZE_DOUBLE, random_data(), KIND_STORE);
+        st.hold_addr = 1;
+        ld = make_load(0, address, (k % 2) ? SIZE_DOUBLE : SIZE_WORD);
+        ld.hold_addr = 1;
+        submit(st);
+        submit(ld);
+        wait_dispatched(ld);
+        wait_complete_data(st);
+        cycles(10);
+        start = core_edges + 4;
+        if (k >= 0) begin
+          pin_addr(st, combo % 2, start);
+          pin_addr(ld, combo / 2, start + k);
+        end else begin
+          pin_addr(ld, combo / 2, start);
+          pin_addr(st, combo % 2, start - k);
+        end
+        if (k < 0) begin
+          ld.expect_kind = EXPECT_CLEAN;
+        end else if (k == 0) begin
+          ld.expect_kind = EXPECT_RETRY;
+        end else begin
+          ld.expect_kind = EXPECT_FORWARD;
+          ld.expect_mask = ld.mask;
+        end
+        wait_results(ld, 1);
+        ld.expect_kind = EXPECT_NONE;
+        got = ld.first_exec - st.addr_edge;
+        dr1_seen[got] = 1;
+        if (got != k) begin
+          $display("note: DR-1 pair wanted %0d edges apart, got %0d", k, got);
+        end
+        quiesce(1500);
+        cycles(20);
+      end
+    end
+    for (int k = -3; k <= 8; k++) begin
+      require(dr1_seen.exists(k), $sformatf("store/load pair %0d edges apart", k));
+    end
+    require(model.n_reports[1] >= 12, "store-address violations of the early loads");
+  endtask
+
+  task automatic wait_complete_data(lsq_op op);
+    int timeout;
+    wait_dispatched(op);
+    timeout = 0;
+    while (!op.data_ok && timeout < 200) begin
+      @(posedge core_clk);
+      timeout++;
+    end
+  endtask
+
+  task automatic test_violation();
+    k_threads = 4'hf;
+    k_dispatch_pct = 50;
+    k_store_pct = 40;
+    k_private_chunks = 6;
+    k_shared_pct = 25;
+    k_load_issue_pct = 80;
+    k_store_issue_pct = 25;
+    k_data_issue_pct = 50;
+    k_issue_delay = 10;
+    k_commit = 1;
+    k_commit_pct = 50;
+    k_violation_low_pct = 20;
+    k_snoop_pct = 20;
+    k_snoop_hit_pct = 60;
+    k_cap_loads = 20;
+    k_cap_stores = 12;
+    cycles(3500);
+    quiesce(5000);
+    require(model.n_reports[0] >= 5, "ordering reports");
+    require(model.n_reports[1] >= 5, "store-address reports");
+    require(model.n_required >= 10, "required violations");
+  endtask
+
+  task automatic test_flush();
+    int reports;
+
+    // a flush keeps a store whose address search is still in flight, and a commit follows at once
+    traffic_off();
+    all_ready();
+    for (int round = 0; round < 4; round++) begin
+      lsq_op older;
+      lsq_op st;
+      lsq_op young;
+      lsq_op tail;
+      bit [43:0] address;
+      k_commit = 0;
+      address = {private_chunk(0, 8 + round), 4'h0};
+      older = make_load(0, {private_chunk(0, 30 + round), 4'h0}, SIZE_WORD);
+      st = make_store(0, address, SIZE_DOUBLE, random_data(), KIND_STORE);
+      st.hold_addr = 1;
+      young = make_load(0, address, SIZE_DOUBLE);
+      tail = make_load(0, {private_chunk(0, 40 + round), 4'h0}, SIZE_WORD);
+      tail.hold_addr = 1;
+      submit(older);
+      submit(st);
+      submit(young);
+      submit(tail);
+      wait_complete(young);
+      wait_complete(older);
+      wait_complete_data(st);
+      cycles(10);
+      reports = model.n_reports[1];
+      pin_addr(st, round % 2, core_edges + 3);
+      while (!st.addr_ok) begin
+        @(posedge core_clk);
+      end
+      request_flush(0, tail.lseq, tail.sseq);
+      k_commit = 1;
+      cycles(40);
+      require(model.n_reports[1] > reports, "store-address report after a flush that kept the store");
+      quiesce(1000);
+    end
+
+    k_threads = 4'hf;
+    k_dispatch_pct = 100;
+    k_store_pct = 45;
+    k_private_chunks = 32;
+    k_issue_delay = 4;
+    k_commit = 1;
+    k_commit_pct = 70;
+    k_forward_low_pct = 2;
+    k_flush_min = 5;
+    k_flush_max = 20;
+    k_stale_pct = 40;
+    k_snoop_pct = 10;
+    cycles(3000);
+    k_flush_max = 0;
+    quiesce(5000);
+    require(model.n_flushes >= 100, "flushes");
+    require(model.n_discarded >= 10, "accesses discarded by their epoch");
+    fill_check();
+    quiesce(2000);
+  endtask
+
+  int dr2_seen[int];
+
+  task automatic test_drain();
+    lsq_op a;
+    lsq_op b;
+    lsq_op c;
+    bit [43:0] base;
+    int mark;
+    traffic_off();
+    all_ready();
+
+    // two stores of one commit, both to bytes 0-7 of different chunks
+    k_commit = 0;
+    a = make_store(0, 44'h000_0000_1000 + {private_chunk(0, 0), 4'h0}, SIZE_DOUBLE, random_data(), KIND_STORE);
+    b = make_store(0, 44'h000_0000_2000 + {private_chunk(0, 0), 4'h0}, SIZE_DOUBLE, random_data(), KIND_STORE);
+    submit(a);
+    submit(b);
+    wait_complete(b);
+    wait_complete(a);
+    k_commit = 1;
+    wait_committed(b);
+    wait_drained(200);
+    require(a.commit_edge == b.commit_edge, "two stores committed in one cycle");
+    require(a.drained && b.drained, "both stores of the pair drained");
+
+    // byte into halfword, with an older entry at the head
+    for (int pass = 0; pass < 2; pass++) begin
+      bit [127:0] half_data;
+      bit [127:0] byte_data;
+      if (pass == 1) begin
+        ring_write(8, 0);
+        ring_settle();
+      end
+      base = {private_chunk(0, 9 + pass), 4'h0};
+      half_data = random_data();
+      half_data[15:0] = 16'h1234;
+      byte_data = random_data();
+      byte_data[15:8] = 8'h56;
+      k_drain_hold = 1;
+      a = make_store(0, {private_chunk(0, 20), 4'h0}, SIZE_DOUBLE, random_data(), KIND_STORE);
+      b = make_store(0, base, SIZE_HALF, half_data, KIND_STORE);
+      c = make_store(0, base + 1, SIZE_BYTE, byte_data, KIND_STORE);
+      submit(a);
+      submit(b);
+      submit(c);
+      wait_complete(c);
+      cycles(60);
+      mark = drains_seen;
+      k_drain_hold = 0;
+      wait_drained(200);
+      if (pass == 0) begin
+        require(drains_seen - mark == 2 && drain_log_mask[mark + 1] == 16'h0003 &&
+                drain_log_data[mark + 1][15:0] == 16'h5634, "byte combined into the halfword entry");
+      end else begin
+        require(drains_seen - mark == 3, "no combining with write-combining off");
+        ring_write(8, 1);
+        ring_settle();
+      end
+    end
+
+    // load swept around the drain of a store of its thread
+    dr2_seen.delete();
+    for (int k = -10; k <= 10; k++) begin
+      lsq_op st;
+      lsq_op ld;
+      int drain_at;
+      base = {private_chunk(1, range(0, 7)), 4'h0};
+      st = make_store(1, base, SIZE_DOUBLE, random_data(), KIND_STORE);
+      k_drain_hold = 1;
+      submit(st);
+      wait_complete(st);
+      ld = make_load(1, base + 4, SIZE_WORD);
+      ld.hold_addr = 1;
+      submit(ld);
+      wait_dispatched(ld);
+      while (!st.committed) begin
+        @(posedge core_clk);
+      end
+      cycles(30);
+
+      // the test sees the edge count of the previous edge at a rising edge
+      drain_at = core_edges + 14;
+      pin_addr(ld, k & 1, drain_at + k);
+      while (core_edges < drain_at - 2) begin
+        @(posedge core_clk);
+      end
+      k_drain_hold = 0;
+      wait_drained(100);
+      wait_complete(ld);
+      dr2_seen[ld.first_exec - st.drain_edge] = 1;
+      $display("DR-2: load %0d edges from the drain at edge %0d: %0d results, %0d retries",
+               ld.first_exec - st.drain_edge, st.drain_edge, ld.results, ld.retries);
+      quiesce(1000);
+    end
+    for (int k = -10; k <= 10; k++) begin
+      require(dr2_seen.exists(k), $sformatf("load %0d edges from a drain of its thread", k));
+    end
+
+    // random commit and drain with the drain port stalling
+    k_threads = 4'hf;
+    k_dispatch_pct = 60;
+    k_store_pct = 60;
+    k_private_chunks = 8;
+    k_commit = 1;
+    k_drain_low_pct = 8;
+    k_drain_low_max = 30;
+    k_cap_loads = 30;
+    cycles(1600);
+    quiesce(5000);
+    require(model.n_combined > 10, "combined drains");
+  endtask
+
+  task automatic test_atomic();
+    lsq_op release_store;
+    lsq_op ldstub;
+    lsq_op probe;
+    bit [43:0] lock;
+    int mark;
+    traffic_off();
+    all_ready();
+    k_commit = 1;
+
+    // release, then ldstub of the same lock while the release waits
+    lock = {private_chunk(0, 5), 4'h6};
+    k_drain_hold = 1;
+    release_store = make_store(0, lock, SIZE_BYTE, random_data() & ~(128'hff << 48), KIND_STORE);
+    ldstub = make_store(0, lock, SIZE_BYTE, random_data() | (128'hff << 48), KIND_TAS);
+    submit(release_store);
+    submit(ldstub);
+    wait_complete(ldstub);
+    mark = drains_seen;
+    cycles(20);
+    k_drain_hold = 0;
+    wait_drained(200);
+    require(drains_seen - mark == 2 && drain_log_kind[mark] == KIND_STORE && drain_log_kind[mark + 1] == KIND_TAS,
+            "release and ldstub drained separately, in order");
+
+    // a swap waits for the older stores of its thread
+    k_drain_hold = 1;
+    for (int i = 0; i < 3; i++) begin
+      submit(make_store(2, {private_chunk(2, i), 4'h0}, SIZE_DOUBLE, random_data(), KIND_STORE));
+    end
+    probe = make_store(2, {private_chunk(2, 0), 4'h4}, SIZE_WORD, random_data(), KIND_SWAP);
+    submit(probe);
+    submit(make_store(2, {private_chunk(2, 0), 4'h8}, SIZE_WORD, random_data(), KIND_STORE));
+    wait_complete(probe);
+    cycles(40);
+    mark = drains_seen;
+    k_drain_hold = 0;
+    wait_drained(300);
+    require(drains_seen - mark == 5 && drain_log_kind[mark + 3] == KIND_SWAP, "swap drained after the older stores");
+
+    // alignment traps of every size, loads and stores
+    for (int size = 1; size < 4; size++) begin
+      for (int offset = 1; offset < 16; offset++) begin
+        if (offset % (1 << size) == 0) begin
+          continue;
+        end
+        submit(make_load(offset % 4, {private_chunk(offset % 4, 1), 4'(offset)}, 2'(size)));
+        submit(make_store((offset + 1) % 4, {private_chunk((offset + 1) % 4, 1), 4'(offset)}, 2'(size), random_data(), KIND_STORE));
+        quiesce(600);
+      end
+    end
+    submit(make_load(0, {private_chunk(0, 1), 4'h7}, SIZE_BYTE));
+    submit(make_store(0, {private_chunk(0, 1), 4'h3}, SIZE_BYTE, random_data(), KIND_STORE));
+    quiesce(1000);
+    require(model.n_reports[2] >= 34 && model.n_reports[3] >= 34, "a load and a store alignment trap of every misaligned size and offset");
+
+    // an ordering flag of a load, then a trap of the store just before it, wait on a stalled report port
+    for (int round = 0; round < 4; round++) begin
+      lsq_op older;
+      lsq_op bad;
+      lsq_op next;
+      older = make_load(1, {private_chunk(1, 20 + round), 4'h0}, SIZE_WORD);
+      bad = make_store(1, {private_chunk(1, 24 + round), 4'h2}, SIZE_WORD, random_data(), KIND_STORE);
+      bad.hold_addr = 1;
+      next = make_load(1, {private_chunk(1, 28 + round), 4'h0}, SIZE_DOUBLE);
+      k_commit = 0;
+      submit(older);
+      submit(bad);
+      submit(next);
+      wait_complete(next);
+      wait_complete(older);
+      k_violation_hold = 1;
+      snoop_line = next.line;
+      snoop_busy = 1;
+      cycles(20);
+      release_addr(bad);
+      while (!bad.trapped) begin
+        @(posedge core_clk);
+      end
+      cycles(20);
+      k_violation_hold = 0;
+      quiesce(1500);
+    end
+    require(model.n_reports[3] >= 4 + 34, "a report of every store trap");
+
+    // random atomics among stores and loads
+    k_threads = 4'hf;
+    k_dispatch_pct = 60;
+    k_store_pct = 50;
+    k_atomic_pct = 25;
+    k_private_chunks = 6;
+    k_misalign_pct = 3;
+    k_drain_low_pct = 5;
+    k_drain_low_max = 20;
+    k_snoop_pct = 10;
+    k_snoop_hit_pct = 40;
+    k_cap_loads = 20;
+    k_cap_stores = 12;
+    cycles(2500);
+    quiesce(5000);
+    require(model.n_atomic_drains > 20, "atomic drains");
+  endtask
+
+  task automatic test_hold();
+    lsq_op older;
+    lsq_op younger;
+    lsq_op alone;
+    int reports;
+    int full_seen;
+    traffic_off();
+    all_ready();
+
+    // threads 0 and 3 drain stores and the fabric snoops every cycle, so the ordering queue stays full
+    k_threads = 4'b1001;
+    k_dispatch_pct = 100;
+    k_store_pct = 90;
+    k_private_chunks = 64;
+    k_commit = 1;
+    k_commit_mask = 4'b1001;
+    k_snoop_pct = 100;
+    k_snoop_hit_pct = 0;
+    k_cap_loads = 16;
+    k_cap_stores = 40;
+    cycles(200);
+    full_seen = snoop_stalls;
+
+    for (int round = 0; round < 6; round++) begin
+      // thread 1 loads B then A, both complete
+      k_commit_mask = 4'b1001;
+      older = make_load(1, {private_chunk(1, 40 + round), 4'h0}, SIZE_DOUBLE);
+      younger = make_load(1, {private_chunk(1, 48 + round), 4'h0}, SIZE_DOUBLE);
+      submit(older);
+      submit(younger);
+      wait_complete(younger);
+      wait_complete(older);
+
+      // A is snooped behind the full queue
+      k_snoop_hold = 1;
+      while (snoop_busy) begin
+        @(posedge core_clk);
+      end
+      snoop_line = younger.line;
+      snoop_busy = 1;
+      while (snoop_busy) begin
+        @(posedge core_clk);
+      end
+      k_snoop_hold = 0;
+      reports = model.n_reports[0];
+
+      // the commit offered now must wait for the search of A
+      k_commit_mask = 4'b1011;
+      cycles(80);
+      require(model.n_reports[0] > reports, "ordering report for the younger load behind a full ordering queue");
+    end
+    $display("hold: the snoop port stalled %0d cycles", snoop_stalls - full_seen);
+    require(snoop_stalls > full_seen, "a full ordering queue");
+    quiesce(3000);
+
+    // the oldest load of a thread with no atomic is not flagged
+    k_commit = 0;
+    for (int round = 0; round < 4; round++) begin
+      alone = make_load(2, {private_chunk(2, 60 + round), 4'h0}, SIZE_WORD);
+      submit(alone);
+      wait_complete(alone);
+      reports = model.n_reports[0];
+      snoop_line = alone.line;
+      snoop_busy = 1;
+      cycles(40);
+      require(model.n_reports[0] == reports, "no report for the exempt oldest load");
+      k_commit = 1;
+      quiesce(1000);
+      k_commit = 0;
+    end
+    k_commit = 1;
+  endtask
+
+  task automatic test_parity();
+    bit [127:0] patterns[8];
+    int value;
+    traffic_off();
+    all_ready();
+    k_commit = 1;
+    patterns[0] = '0;
+    patterns[1] = '1;
+    patterns[2] = {8{16'haaaa}};
+    patterns[3] = {8{16'h0001}};
+    patterns[4] = {8{16'h8000}};
+    patterns[5] = {8{16'h7fff}};
+    patterns[6] = {16'h0000, 16'h0001, 16'h0003, 16'h0007, 16'h000f, 16'h001f, 16'h003f, 16'h007f};
+    patterns[7] = {16'hffff, 16'hfffe, 16'hfffc, 16'hfff8, 16'hfff0, 16'hffe0, 16'hffc0, 16'hff80};
+    for (int round = 0; round < 4; round++) begin
+      for (int i = 0; i < 8; i++) begin
+        lsq_op st;
+        lsq_op ld;
+        bit [43:0] address;
+        address = {private_chunk(i % 4, 100 + round * 8 + i), 4'h0};
+        st = make_store(i % 4, address, SIZE_DOUBLE, patterns[(i + round) % 8], KIND_STORE);
+        ld = make_load(i % 4, address, SIZE_DOUBLE);
+        submit(st);
+        submit(make_store(i % 4, address + 8, SIZE_DOUBLE, ~patterns[(i + round) % 8], KIND_STORE));
+        submit(ld);
+      end
+      cycles(100);
+    end
+    quiesce(3000);
+    k_threads = 4'hf;
+    k_dispatch_pct = 80;
+    k_store_pct = 50;
+    k_private_chunks = 8;
+    k_drain_low_pct = 5;
+    cycles(1500);
+    quiesce(4000);
+    ring_read(9, value);
+    if (value != 0) begin
+      fail($sformatf("parity error count is %0d after traffic with no injected error", value));
+    end
+    require(model.n_forwarded > 10, "forwarded results");
+  endtask
+
+  // Dispatches loads of one thread until its limit stops it.
+  task automatic limit_probe(int t, int limit);
+    int held;
+    int timeout;
+    k_cap_loads = 1000;
+    k_threads = 4'b1 << t;
+    k_dispatch_pct = 100;
+    k_store_pct = 0;
+    k_load_issue_pct = 0;
+    k_commit = 0;
+    timeout = 0;
+    while (timeout < 200 && (dispatch_ready[t] || timeout < 20)) begin
+      @(posedge core_clk);
+      timeout++;
+    end
+    k_threads = 0;
+    cycles(10);
+    held = model.live_loads(t);
+    if (held > limit || held < limit - 3 || dispatch_ready[t]) begin
+      fail($sformatf("thread %0d holds %0d loads under a limit of %0d (dispatch_ready %b)", t, held, limit, dispatch_ready[t]));
+    end
+    next_op[t] = null;
+    request_flush(t, model.commit_l[t], model.commit_s[t]);
+    k_load_issue_pct = 100;
+    k_commit = 1;
+    quiesce(1000);
+  endtask
+
+  task automatic test_ring();
+    int value;
+    bit [15:0] header_out;
+    bit [15:0] data_out;
+    traffic_off();
+    all_ready();
+    k_commit = 1;
+
+    // defaults
+    for (int r = 0; r < 10; r++) begin
+      int expect_value;
+      ring_read(r, value);
+      expect_value = (r < 4) ? ALL_LOADS : (r < 8) ? ALL_STORES : (r == 8) ? 1 : 0;
+      if (value != expect_value) begin
+        fail($sformatf("ring register %0d reads %0d after reset, expected %0d", r, value, expect_value));
+      end
+    end
+
+    // frames for nodes further down pass with one hop less
+    ring_frame(2'd2, 3, 1, 16'h0005, header_out, data_out);
+    ring_frame(2'd1, 1, 9, 16'h1234, header_out, data_out);
+    ring_frame(2'd3, 0, 2, 16'h4321, header_out, data_out);
+    ring_frame(2'd0, 0, 2, 16'h5555, header_out, data_out);
+    ring_read(1, value);
+    if (value != ALL_LOADS) begin
+      fail("a frame with hops above 0 changed a register");
+    end
+
+    // writes and reads
+    for (int r = 0; r < 9; r++) begin
+      int written;
+      written = (r < 4) ? 16 + r : (r < 8) ? 20 + r : 0;
+      ring_write(r, written);
+      ring_read(r, value);
+      if (value != written) begin
+        fail($sformatf("ring register %0d reads %0d after a write of %0d", r, value, written));
+      end
+    end
+    ring_write(9, 77);
+    ring_read(9, value);
+    if (value != 0) begin
+      fail("the parity error count took a write");
+    end
+    ring_write(8, 1);
+    ring_settle();
+
+    // limits take effect
+    ring_write(1, 8);
+    ring_settle();
+    limit_probe(1, 8);
+    ring_write(1, 300);
+    ring_settle();
+    limit_probe(1, ALL_LOADS);
+
+    // a core reset during a ring write keeps the written limit
+    for (int pass = 0; pass < 2; pass++) begin
+      int limit;
+      limit = 12 + 4 * pass;
+      fork
+        ring_write(2, limit);
+        begin
+          repeat (1) @(posedge ring_clk);
+          #(1.3);
+          core_reset_in_traffic(pass == 0 ? 5.0 : 200.0);
+        end
+      join
+      ring_settle();
+      limit_probe(2, limit);
+      ring_read(2, value);
+      if (value != limit) begin
+        fail($sformatf("load limit of thread 2 reads %0d after a core reset during its write of %0d", value, limit));
+      end
+    end
+
+    // store limits
+    ring_write(7, 6);
+    ring_settle();
+    k_threads = 4'b1000;
+    k_dispatch_pct = 100;
+    k_store_pct = 100;
+    k_store_issue_pct = 0;
+    k_data_issue_pct = 0;
+    k_commit = 0;
+    cycles(60);
+    k_threads = 0;
+    cycles(10);
+    if (model.live_stores(3) > 6 || model.live_stores(3) < 3 || dispatch_ready[3]) begin
+      fail($sformatf("thread 3 holds %0d stores under a store limit of 6", model.live_stores(3)));
+    end
+    next_op[3] = null;
+    request_flush(3, model.commit_l[3], model.commit_s[3]);
+    k_store_issue_pct = 100;
+    k_data_issue_pct = 100;
+    quiesce(1000);
+    for (int r = 0; r < 8; r++) begin
+      ring_write(r, (r < 4) ? ALL_LOADS : ALL_STORES);
+    end
+    ring_settle();
+  endtask
+
+  // Core reset while traffic is in flight, with an access in the first cycle after it.
+  task automatic core_reset_in_traffic(real length_ns);
+    int release_edge;
+    k_hold_traffic = 1;
+    cycles(2);
+    fork
+      core_reset_pulse(length_ns);
+    join
+    release_edge = core_reset_until;
+    first_dispatch_after_reset = -1;
+    k_hold_traffic = 0;
+    submit(make_load(0, {private_chunk(0, 2), 4'h0}, SIZE_WORD));
+    submit(make_store(0, {private_chunk(0, 2), 4'h0}, SIZE_WORD, random_data(), KIND_STORE));
+    while (core_edges < release_edge + 4) begin
+      @(posedge core_clk);
+    end
+    if (first_dispatch_after_reset != release_edge + 1) begin
+      if (first_dispatch_after_reset == release_edge + 2) begin
+        $display("note: first dispatch after the core reset taken one edge late (edge %0d, reset left at %0d)",
+                 first_dispatch_after_reset, release_edge);
+      end else begin
+        fail($sformatf("first dispatch after the core reset taken at edge %0d, reset left at edge %0d",
+                       first_dispatch_after_reset, release_edge));
+      end
+    end
+  endtask
+
+  task automatic test_reset();
+    int value;
+    k_threads = 4'hf;
+    k_dispatch_pct = 80;
+    k_store_pct = 50;
+    k_private_chunks = 16;
+    k_commit = 1;
+    k_snoop_pct = 20;
+    k_forward_low_pct = 2;
+    cycles(600);
+
+    // committed stores wait on a stalled drain port while the core resets
+    k_drain_hold = 1;
+    cycles(100);
+    core_reset_in_traffic(37.0);
+    k_drain_hold = 0;
+    cycles(600);
+    ring_read(0, value);
+    if (value != ALL_LOADS) begin
+      fail("configuration lost in a core reset");
+    end
+    core_reset_in_traffic(6.1);
+    cycles(600);
+
+    // ring reset in traffic returns the limits to their defaults
+    ring_write(0, 8);
+    ring_write(8, 0);
+    ring_settle();
+    cycles(200);
+    fork
+      ring_reset_pulse(43.0);
+      begin
+        // a read waits in the ring driver and goes in the first ring cycle after the reset
+        while (!ring_in_reset_seen) begin
+          @(posedge ring_clk);
+        end
+        ring_rx.delete();
+        ring_tx.push_back({2'd1, 6'd0, 8'd4});
+        ring_tx.push_back(16'h0);
+      end
+    join
+    while (ring_rx.size() < 2) begin
+      @(posedge ring_clk);
+    end
+    if (ring_first_word_edge != ring_reset_until + 1) begin
+      fail($sformatf("first ring word after the ring reset entered at ring edge %0d, reset left at %0d",
+                     ring_first_word_edge, ring_reset_until));
+    end
+    if (ring_rx[1] != ALL_STORES) begin
+      fail($sformatf("store limit 0 reads %0d in the first frame after the ring reset", ring_rx[1]));
+    end
+    ring_settle();
+    cycles(300);
+    quiesce(4000);
+    for (int r = 0; r < 9; r++) begin
+      int expect_value;
+      ring_read(r, value);
+      expect_value = (r < 4) ? ALL_LOADS : (r < 8) ? ALL_STORES : 1;
+      if (value != expect_value) begin
+        fail($sformatf("ring register %0d reads %0d after the ring reset", r, value));
+      end
+    end
+    limit_probe(0, ALL_LOADS);
+    require(model.n_drains > 50, "drains");
+  endtask
+
+  // MAIN
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    model.trace = $test$plusargs("trace");
+    model.test_name = test_name;
+    rng_state = seed * 32'h9e3779b1 + 32'h7f4a7c15;
+    if (rng_state == 0) rng_state = 1;
+    ring_defaults();
+    drive_idle();
+    clear_driver();
+    for (int p = 0; p < 2; p++) begin
+      forward_seen_thread[p] = 0;
+      forward_payload[p] = 0;
+    end
+    for (int t = 0; t < 4; t++) begin
+      ready_idle[t] = 0;
+      flush_pending_l[t] = 0;
+      flush_pending_s[t] = 0;
+    end
+    last_progress = 0;
+    next_random_flush = 0;
+
+    // both domains start in reset
+    #1.0;
+    core_reset_from = 2;
+    ring_reset_from = 2;
+    repeat (3) @(posedge ring_clk);
+    #0.7;
+    ring_rst_n = 1'b1;
+    ring_reset_until = ring_edges + 2;
+    #0.37;
+    core_rst_n = 1'b1;
+    core_reset_until = core_edges + 2;
+    repeat (6) @(posedge core_clk);
+
+    case (test_name)
+      "workload": test_workload();
+      "forward": test_forward();
+      "dr1": test_dr1();
+      "violation": test_violation();
+      "flush": test_flush();
+      "drain": test_drain();
+      "atomic": test_atomic();
+      "hold": test_hold();
+      "parity": test_parity();
+      "ring": test_ring();
+      "reset": test_reset();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    quiesce(4000);
+    model.final_checks();
+    finish_run();
+  end
+
+  task automatic finish_run();
+    finished = 1;
+    $display("%s: %0d cycles, %0d loads and %0d stores dispatched, %0d results (%0d forwarded, %0d retries, %0d value checks), %0d drains, %0d commits, %0d flushes, reports %0d/%0d/%0d/%0d",
+             test_name, core_edges, model.n_dispatch_loads, model.n_dispatch_stores, model.n_results, model.n_forwarded,
+             model.n_retries, model.n_value_checks, model.n_drains, model.n_commits, model.n_flushes,
+             model.n_reports[0], model.n_reports[1], model.n_reports[2], model.n_reports[3]);
+    if (model.errors != 0) begin
+      $display("BENCH FAIL %s: %0d errors", test_name, model.errors);
+      $error("%0d errors", model.errors);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  // WATCHDOG
+  initial begin
+    #(40_000.0);
+    if (!finished) begin
+      fail("watchdog: the run did not finish in time");
+      report_state();
+      finish_run();
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (model.errors >= model.max_errors && !finished) begin
+      report_state();
+      finish_run();
+    end
+  end
+
+endmodule
