@@ -50,8 +50,8 @@ COMMON_FLOW = $(sort $(wildcard flow/common/*.tcl)) flow/grade/grade.tcl
 
 # STAGES OF A LEVEL
 define level_stages
-$(BUILD)/$(1)/synth/inputs.sha: FORCE
-	$$(call digest,$$@,$$($(1)_FILES) $$($(1)_SDC) flow/grade/grade.tcl tools/synth.tcl $$(wildcard $$($(1)_VIEWS)),$$(SYNTH_SETTINGS) $$($(1)_MACROS) $$($(1)_BLOCKS) $$($(1)_RESETS) $$($(1)_PARAMETERS))
+$(BUILD)/$(1)/synth/inputs.sha: $$($(1)_VIEWS) FORCE
+	$$(call digest,$$@,$$($(1)_FILES) $$($(1)_SDC) flow/grade/grade.tcl tools/synth.tcl $$($(1)_VIEWS),$$(SYNTH_SETTINGS) $$($(1)_MACROS) $$($(1)_BLOCKS) $$($(1)_RESETS) $$($(1)_PARAMETERS))
 
 $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha
 	$$(call synthesize,$(1))
@@ -119,6 +119,12 @@ $(eval $(call level_reports,lsq_top,top))
 $(eval $(call level_reports,$(LEVEL),$(LEVEL)))
 early: early-$(LEVEL)
 record: record-$(LEVEL)
+
+# FLOORPLAN CHECK
+# Holds the placed level and its flow settings to the floorplan and scan targets.
+check-floorplan: $(BUILD)/$(LEVEL)/place/$(LEVEL).odb
+	$(call lay_out,$(LEVEL),check,$<,,flow/check_floorplan.tcl)
+	@grep -E '^(PASS|FAIL|NOTE) |^check_floorplan' $(BUILD)/$(LEVEL)/check/check.log
 
 # GRADE
 # The grade set-up is generated from the installed kit and committed; CI compares the two.

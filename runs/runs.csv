@@ -1,2 +1,9 @@
 level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 lsq_slice,place,29.1,0.0,-21.2,19,,9961.1,71158,uncommitted
+lsq_top,place,-747.9,-540267.1,-22.7,170709,,15705.3,108324,uncommitted
+lsq_top,place,-595.1,-466981.9,-22.8,154764,,15720.4,108300,uncommitted
+lsq_top,place,-495.7,-377315.9,-22.9,245488,,15528.6,109190,uncommitted
+lsq_top,place,-764.1,-601935.1,-20.0,121964,,15834.1,113224,uncommitted
+lsq_top,place,-874.6,-692584.8,-20.5,98182,,16127.6,115426,uncommitted
+lsq_top,place,-797.7,-632295.4,-22.1,79633,,16255.3,116651,uncommitted
+lsq_top,place,-1169.2,-785712.5,-21.0,75020,,16665.3,121116,uncommitted

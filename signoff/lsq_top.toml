@@ -2,10 +2,14 @@ include = "signoff/lsq_top.limits.toml"
 design = "design.json"
 patience = 3
 
+# Where the levels were built; -D build=FOLDER points at another build.
+[vars]
+build = "build"
+
 [files]
-synth = "build/lsq_top/synth/lsq_top.v"
-def = "build/lsq_top/final/lsq_top.def"
-gds = "build/lsq_top/final/lsq_top.gds"
+synth = "$build/lsq_top/synth/lsq_top.v"
+def = "$build/lsq_top/final/lsq_top.def"
+gds = "$build/lsq_top/final/lsq_top.gds"
 
 [[mode]]
 name = "func"
@@ -15,16 +19,49 @@ sdc = ["constraints/lsq_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/lsq_top_shift.sdc"]
 
-[[macro]]
-name = "fakeregfile_32x46"
-model = ["model/fakeregfile_32x46.v"]
-
+# MACROS
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["model/fakeregfile_64x64.v"]
 
+# Inside the slices
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["model/fakeregfile_32x46.v"]
+
+# The hardened slice, with views written from its own layout one corner at a time
+[[macro]]
+name = "lsq_slice"
+lef = "$build/lsq_slice/abstract/lsq_slice.lef"
+gds = "$build/lsq_slice/final/lsq_slice.gds"
+lib = { slow = "$build/lsq_slice/abstract/lsq_slice_SS.lib", typical = "$build/lsq_slice/abstract/lsq_slice_TT.lib", fast = "$build/lsq_slice/abstract/lsq_slice_FF.lib" }
+
+# SCAN
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after global placement"
+reason = "scan flops are swapped in after the floorplan and the chains, the slices' included, are stitched after global placement"
+
+# CLOCK AND RESET CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.config_request", "u_config_sync.config_acknowledge", "u_config_sync.count_request", "u_config_sync.count_acknowledge"]
+reason = "request and acknowledge toggles of the configuration and error-count handshakes, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.held_load_limit", "u_config_sync.held_store_limit", "u_config_sync.held_combine_enable", "u_config_sync.held_error_count"]
+reason = "held stable from a request toggle until its acknowledge; the receiving copy loads only when the synchronized request differs from its acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each synchronized by two flops in every domain that it resets (ring_rst_n also on core_clk for the configuration copies)"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "scan_mode holds both synchronized resets inactive while shifting, so the reset pins reach no register's function"

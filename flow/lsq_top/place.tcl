@@ -1,0 +1,207 @@
+source flow/lsq_top/setup.tcl
+source flow/common/scan.tcl
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set reports $::env(FLOW_REPORTS)
+
+# CLOCK ESTIMATE
+# Clocks stay ideal until the tree is built; the port budgets already count from the registers'
+# mean arrival. The leaves get the slew that a tree on M6 and M7 gives them.
+set_clock_transition 40 [all_clocks]
+
+# FIRST PLACEMENT
+# The top fills a fifth of its rows, and the placer draws it towards the slices' pins in the band.
+# A low density target spreads it into the NE block, so that the band keeps tracks for the slices'
+# buses.
+set density 0.35
+global_placement -density $density
+
+# SCAN CHAINS
+# Eight chains on core_clk and one on ring_clk, stitched by place. None ends on the first stage of a
+# synchronizer (reset_first, sync_first).
+scan_stitch {core_clk {0 1 2 3 4 5 6 7} ring_clk {8}} 5.0 {*_first$*}
+
+# Chain k of every slice is spliced in ahead of the top's own flops of chain k: from the west pin
+# through slices 0, 1, 3 and 2, round the cluster, to the first top flop.
+set slices {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "lsq_slice" && [regexp {slice\D*(\d)} [$inst getName] -> index]} {
+        dict set slices $index $inst
+    }
+}
+set slice_order {0 1 3 2}
+foreach chain {0 1 2 3 4 5 6 7} {
+    set pin "scan_in\[$chain\]"
+    set source [[$block findBTerm $pin] getNet]
+    set first_flop ""
+    foreach iterm [$source getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] eq "lsq_slice"} {
+            $iterm disconnect
+        } elseif {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
+            set first_flop $iterm
+        }
+    }
+    if {$first_flop eq ""} {
+        error "place: chain $chain has no top flop"
+    }
+    foreach index $slice_order {
+        set inst [dict get $slices $index]
+        [$inst findITerm "scan_in\[$chain\]"] connect $source
+        set output [$inst findITerm "scan_out\[$chain\]"]
+        set source [$output getNet]
+        if {$source eq "NULL"} {
+            set source [odb::dbNet_create $block "scan_slice${index}_chain$chain"]
+            $output connect $source
+        }
+    }
+    $first_flop disconnect
+    $first_flop connect $source
+}
+
+# The tie cells that held the scan outputs low drive nothing now.
+foreach inst [$block getInsts] {
+    if {[string match TIE* [[$inst getMaster] getName]] && [llength [[[lindex [$inst getITerms] 0] getNet] getITerms]] <= 1} {
+        odb::dbInst_destroy $inst
+    }
+}
+
+# TIMING-DRIVEN PLACEMENT
+global_placement -timing_driven -skip_initial_place -density $density
+
+# REPAIR
+# scan_en is held by case analysis here, yet its sixteen thousand loads need a buffer tree too.
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+estimate_parasitics -placement
+
+# TIMING REPORTS
+# Slow corner, functional mode, with the end-of-life derates of the grade.
+report_checks -path_delay max -group_path_count 20 -format full -fields {slew cap fanout input_pins} -digits 1 \
+    > $reports/setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full -fields {slew cap fanout input_pins} -digits 1 \
+    > $reports/hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+report_failing_paths -format tsv -file $reports/failing_paths.tsv
+report_design_area > $reports/area.rpt
+
+# Worst path of each start and end group, for the RTL owners.
+set worst [open $reports/worst_paths.rpt w]
+foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack] {
+    set start [get_full_name [get_property $path startpoint]]
+    set end [get_full_name [get_property $path endpoint]]
+    puts $worst [format "%8.1f  %s -> %s" [get_property $path slack] $start $end]
+}
+close $worst
+
+# SUMMARY
+# The timer's figures are in seconds.
+set wns [expr {[sta::worst_slack_cmd max] * 1e12}]
+set tns [expr {[sta::total_negative_slack_cmd max] * 1e12}]
+set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+set cells 0
+set area 0.0
+set flavours {L 0 R 0 SL 0}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+        continue
+    }
+    incr cells
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> flavour]} {
+        dict incr flavours $flavour
+    }
+}
+
+# FIRST GLOBAL ROUTE
+# With the trial views of the slices. The clock nets, still without a tree, are left out. The band
+# must show no overflow before the outline is fixed, so the congested cells are counted there too.
+set slice_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "lsq_slice"} {
+        lappend slice_boxes [$inst getBBox]
+    }
+}
+set band_bottom [tcl::mathfunc::max {*}[lmap box $slice_boxes { $box yMax }]]
+set cluster_right [tcl::mathfunc::max {*}[lmap box $slice_boxes { $box xMax }]]
+set middle_bottom [tcl::mathfunc::min {*}[lmap box $slice_boxes { $box yMax }]]
+set middle_top [tcl::mathfunc::max {*}[lmap box $slice_boxes { $box yMin }]]
+set column_left [tcl::mathfunc::min {*}[lmap box $slice_boxes { $box xMax }]]
+set column_right [tcl::mathfunc::max {*}[lmap box $slice_boxes { $box xMin }]]
+set notch_x [tcl::mathfunc::min {*}[lmap obstruction [$block getObstructions] { [$obstruction getBBox] xMin }]]
+
+# The platform's capacity cut for pins and vias holds everywhere but on M7 over the slices, where
+# the south row's wires run straight to the band with neither. M7 is cut by 5% there, and by 25% in
+# total elsewhere (5% and then 21%).
+set_routing_layers -signal M2-M7
+set_global_routing_layer_adjustment M2-M6 0.25
+set_global_routing_layer_adjustment M7 0.05
+set die [$block getDieArea]
+set outside_slices [list \
+    [list [$die xMin] $band_bottom [$die xMax] [$die yMax]] \
+    [list $cluster_right [$die yMin] [$die xMax] $band_bottom] \
+    [list [$die xMin] $middle_bottom $cluster_right $middle_top] \
+    [list $column_left [$die yMin] $column_right $band_bottom]]
+foreach box $outside_slices {
+    set_global_routing_region_adjustment [lmap value $box { expr {double($value) / $dbu}}] -layer M7 -adjustment 0.21
+}
+set clock_fanout 1000
+global_route -allow_congestion -skip_large_fanout_nets $clock_fanout -verbose \
+    -congestion_report_file $reports/congestion.rpt
+
+# Overflow by region, from the congestion report: the band above the cluster and west of the
+# notch, the middle channel and the north row over which the south row climbs, and the rest.
+set regions {band 0 channel 0 {north row} 0 rest 0}
+set excess {band 0 channel 0 {north row} 0 rest 0}
+set channel [open $reports/congestion.rpt]
+foreach {- congestion x1 y1 x2 y2} [regexp -all -inline {congestion:(\d+)\s+bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} [read $channel]] {
+    set x [expr {($x1 + $x2) / 2 * $dbu}]
+    set y [expr {($y1 + $y2) / 2 * $dbu}]
+    if {$y >= $band_bottom && $x < $notch_x} {
+        set region band
+    } elseif {$x < $cluster_right && $y >= $middle_bottom && $y < $middle_top} {
+        set region channel
+    } elseif {$x < $cluster_right && $y >= $middle_top && $y < $band_bottom} {
+        set region {north row}
+    } else {
+        set region rest
+    }
+    dict incr regions $region
+    dict incr excess $region $congestion
+}
+close $channel
+set overflow [tcl::mathop::+ {*}[dict values $excess]]
+
+estimate_parasitics -global_routing
+set routed_wns [expr {[sta::worst_slack_cmd max] * 1e12}]
+report_checks -path_delay max -group_path_count 10 -format full -digits 1 > $reports/setup_routed.rpt
+
+set lines {}
+lappend lines [format "setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps (SS with derates, placed, ideal clocks)" \
+    $wns [expr {min(0, $tns)}] $hold]
+lappend lines [format "setup WNS %.1f ps with global-route parasitics" $routed_wns]
+lappend lines [format "cells %d (taps and blocks aside), cell area %.1f um2" $cells $area]
+lappend lines [format "threshold mix: LVT %d, RVT %d, SLVT %d (%.1f%% SLVT)" [dict get $flavours L] [dict get $flavours R] \
+    [dict get $flavours SL] [expr {100.0 * [dict get $flavours SL] / $cells}]]
+# The report stops at 20,000 gcell edges, the worst first; a full one gives lower bounds only.
+set edges [tcl::mathop::+ {*}[dict values $regions]]
+lappend lines [format "global route overflow %s%d tracks over %d congested gcell edges (band above y %.2f and west of x %.2f)" \
+    [expr {$edges >= 20000 ? "at least " : ""}] $overflow $edges [expr {double($band_bottom) / $dbu}] [expr {double($notch_x) / $dbu}]]
+dict for {region count} $regions {
+    lappend lines [format "  %-10s %6d gcell edges, %7d tracks over" $region $count [dict get $excess $region]]
+}
+set summary [open $reports/summary.rpt w]
+puts $summary [join $lines \n]
+close $summary
+puts [join $lines \n]
+set row [open $reports/summary.csv w]
+puts -nonewline $row [format "%s,place,%.1f,%.1f,%.1f,%d,,%.1f,%d" $::env(FLOW_LEVEL) $wns [expr {min(0, $tns)}] $hold \
+    $overflow $area $cells]
+close $row
+
+# SAVE
+write_db $::env(FLOW_OUTPUT).odb
+write_def $::env(FLOW_OUTPUT).def
