@@ -57,3 +57,35 @@ define lay_out
 	    > $(BUILD)/$(1)/$(2)/$(2)$(if $(4),_$(4)).log 2>&1 \
 	    || { tail -30 $(BUILD)/$(1)/$(2)/$(2)$(if $(4),_$(4)).log; exit 1; }
 endef
+
+# EQUIVALENCE
+# The netlist of the last stage is proved equal to the RTL. The scan stitch rewires the ports below:
+# the outputs are not compared, and the inputs of hardened blocks are wired as in the RTL. The
+# budget is the checker's wall time; at 1200 s it gave no answer on the slice that 2400 s proves.
+EQUIV_STAGE ?= place
+EQUIV_BUDGET_S ?= 3600
+EQUIV_SCAN_OUTPUTS = scan_out
+EQUIV_SCAN_INPUTS = scan_in
+EQUIV_TOOL_VERSION := $(shell $(EQUIVALENCE) --version 2>/dev/null | head -1)
+EQUIV_SETTINGS = budget=$(EQUIV_BUDGET_S) threads=$(THREADS) $(EQUIV_TOOL_VERSION) $(SYNTH_TOOL_VERSION)
+
+# $(call prove_equivalent,LEVEL,NETLIST): NETLIST against the RTL of LEVEL, in build/LEVEL/equiv;
+# verdict.txt is written only on a proof.
+define prove_equivalent
+	mkdir -p $(BUILD)/$(1)/equiv
+	cd $(CURDIR) && env EQUIV_TOP=$($(1)_TOP) \
+	    EQUIV_FILES="$($(1)_FILES)" \
+	    EQUIV_SDC="$($(1)_SDC)" \
+	    EQUIV_MACROS="$($(1)_MACROS)" \
+	    EQUIV_BLOCKS="$($(1)_BLOCKS)" \
+	    EQUIV_SCAN_OUTPUTS="$(EQUIV_SCAN_OUTPUTS)" \
+	    EQUIV_SCAN_INPUTS="$(EQUIV_SCAN_INPUTS)" \
+	    EQUIV_NETLIST=$(2) \
+	    EQUIV_FOLDER=$(BUILD)/$(1)/equiv \
+	    EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) \
+	    EQUIV_THREADS=$(THREADS) \
+	    PLATFORM_DIR=$(PLATFORM_DIR) \
+	    tclsh tools/equiv.tcl > $(BUILD)/$(1)/equiv/equiv.log 2>&1 \
+	    || { tail -30 $(BUILD)/$(1)/equiv/equiv.log; exit 1; }
+	@tail -1 $(BUILD)/$(1)/equiv/equiv.log
+endef
