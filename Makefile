@@ -4,7 +4,8 @@
 .DELETE_ON_ERROR:
 .PHONY: FORCE all grade lint model synth floorplan place early record \
         synth-slice floorplan-slice place-slice early-slice record-slice \
-        synth-top floorplan-top place-top early-top record-top views-slice check-floorplan
+        synth-top floorplan-top place-top early-top record-top views-slice check-floorplan \
+        equiv equiv-slice equiv-top
 
 include tools/flow.mk
 
@@ -67,6 +68,15 @@ $(BUILD)/$(1)/place/inputs.sha: $(BUILD)/$(1)/floorplan/$(1).odb $$($(1)_VIEWS) 
 
 $(BUILD)/$(1)/place/$(1).odb: $(BUILD)/$(1)/place/inputs.sha
 	$$(call lay_out,$(1),place,$(BUILD)/$(1)/floorplan/$(1).odb)
+
+# The placement writes its netlist beside the database; the last stage's is proved equal to the RTL.
+$(BUILD)/$(1)/place/$(1).v: $(BUILD)/$(1)/place/$(1).odb ;
+
+$(BUILD)/$(1)/equiv/inputs.sha: $(BUILD)/$(1)/$(EQUIV_STAGE)/$(1).v FORCE
+	$$(call digest,$$@,$$< $$($(1)_FILES) $$($(1)_SDC) tools/equiv.tcl,$$(EQUIV_SETTINGS) $$($(1)_MACROS) $$($(1)_BLOCKS))
+
+$(BUILD)/$(1)/equiv/verdict.txt: $(BUILD)/$(1)/equiv/inputs.sha
+	$$(call prove_equivalent,$(1),$(BUILD)/$(1)/$(EQUIV_STAGE)/$(1).v)
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_stages,$(level))))
 
@@ -97,6 +107,10 @@ place-top: $(BUILD)/lsq_top/place/lsq_top.odb
 synth: $(BUILD)/$(LEVEL)/synth/$(LEVEL).v
 floorplan: $(BUILD)/$(LEVEL)/floorplan/$(LEVEL).odb
 place: $(BUILD)/$(LEVEL)/place/$(LEVEL).odb
+
+equiv-slice: $(BUILD)/lsq_slice/equiv/verdict.txt
+equiv-top: $(BUILD)/lsq_top/equiv/verdict.txt
+equiv: $(BUILD)/$(LEVEL)/equiv/verdict.txt
 
 # EARLY SIGN-OFF AND RUN TABLE
 # early: constraints and taps of the placed layout, before the clock tree and routing.
@@ -145,3 +159,46 @@ model:
 	@echo "model/Makefile.inc is missing" >&2
 	@exit 1
 endif
+
+# CONTINUOUS INTEGRATION
+# The README's test command. Each step leaves build/ci/STEP.result; a step that cannot run fails.
+CI_STEPS = ci-docs ci-grade ci-function ci-slice ci-top
+CI = $(BUILD)/ci
+.PHONY: ci $(CI_STEPS)
+
+ci:
+	@rm -rf $(CI); mkdir -p $(CI)
+	-@$(MAKE) --no-print-directory -k $(CI_STEPS)
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    if grep -qx pass $(CI)/$$step.result 2>/dev/null; then passed=$$((passed + 1)); echo "$$step: pass"; \
+	    else failed=$$((failed + 1)); echo "$$step: FAIL"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+ci-docs:
+	python3 -c 'import sys, docutils.core; [docutils.core.publish_doctree(open(f).read(), settings_overrides={"halt_level": 2, "report_level": 2}) for f in sys.argv[1:]]' doc/*.rst runs/*.rst tools/README.rst README.rst
+	echo pass > $(CI)/$@.result
+
+ci-grade:
+	tclsh flow/grade/make_grade.tcl $(CI)/grade.tcl
+	cmp $(CI)/grade.tcl flow/grade/grade.tcl
+	echo pass > $(CI)/$@.result
+
+ci-function:
+	signoff run signoff/lsq_top.toml --only lock,design,bench --out $(CI)/function
+	echo pass > $(CI)/$@.result
+
+ci-slice:
+	$(MAKE) --no-print-directory place-slice
+	$(MAKE) --no-print-directory equiv-slice
+	$(MAKE) --no-print-directory check-floorplan LEVEL=lsq_slice
+	signoff run signoff/lsq_slice.toml --early $(BUILD)/lsq_slice/place/lsq_slice.def --out $(CI)/early-slice
+	echo pass > $(CI)/$@.result
+
+ci-top:
+	$(MAKE) --no-print-directory place-top
+	$(MAKE) --no-print-directory equiv-top
+	$(MAKE) --no-print-directory check-floorplan LEVEL=lsq_top
+	signoff run signoff/lsq_top.toml --early $(BUILD)/lsq_top/place/lsq_top.def --out $(CI)/early-top
+	echo pass > $(CI)/$@.result
