@@ -73,6 +73,7 @@
   "spec": "doc/plan.rst",
   "model": "tb/lsq_ref_model.sv",
   "macros": [
+    "lsq_slice",
     "fakeregfile_32x46",
     "fakeregfile_64x64"
   ],

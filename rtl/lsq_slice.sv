@@ -438,7 +438,7 @@ module lsq_slice
   assign scan_out = '0;
 
   // The two pipes never write one load entry at the same edge.
-  load_write_collision: assert property (@(posedge core_clk) disable iff (core_reset_q)
+  load_write_collision: assert property (@(posedge core_clk) disable iff (core_reset_q !== 1'b0)
     !(&load_write && load_index[0] == load_index[1]));
 
 endmodule

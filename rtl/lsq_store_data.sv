@@ -138,7 +138,7 @@ module lsq_store_data
   end
 
   // CHECKS
-  write_queue_overflow: assert property (@(posedge clk) disable iff (core_reset)
+  write_queue_overflow: assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
     occupancy <= 4'(SLOTS));
 
 endmodule

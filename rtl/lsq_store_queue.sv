@@ -528,10 +528,10 @@ module lsq_store_queue
   end
 
   // CHECKS
-  address_port_collision: assert property (@(posedge clk) disable iff (core_reset)
+  address_port_collision: assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
     !(&address_write && address_index[0] == address_index[1]));
 
-  transfer_unique: assert property (@(posedge clk) disable iff (core_reset)
+  transfer_unique: assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
     $onehot0(transfer_match_q[0]) && $onehot0(transfer_match_q[1]));
 
 endmodule

@@ -56,7 +56,7 @@ module lsq_violation
 
   localparam int STORE_STAGES = 5;                 // edges 2 to 6
   localparam int WINDOW = 5;                       // edges after the flush register that slices may still flag dropped loads
-  localparam int COMMIT_WINDOW = 8;
+  localparam int COMMIT_WINDOW = 16;                // most stores one commit may advance
 
   typedef struct packed {
     logic               valid;
