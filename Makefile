@@ -162,13 +162,16 @@ endif
 
 # CONTINUOUS INTEGRATION
 # The README's test command. Each step leaves build/ci/STEP.result; a step that cannot run fails.
+# The bench checks run beside the layout; the top waits for the placed slice, whose views it reads.
 CI_STEPS = ci-docs ci-grade ci-function ci-slice ci-top
 CI = $(BUILD)/ci
-.PHONY: ci $(CI_STEPS)
+CI_JOBS ?= 3
+CI_FUNCTION ?= lock,design,bench,mutants
+.PHONY: ci $(CI_STEPS) ci-slice-placed
 
 ci:
 	@rm -rf $(CI); mkdir -p $(CI)
-	-@$(MAKE) --no-print-directory -k $(CI_STEPS)
+	-@$(MAKE) --no-print-directory -k -j $(CI_JOBS) $(CI_STEPS)
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	    if grep -qx pass $(CI)/$$step.result 2>/dev/null; then passed=$$((passed + 1)); echo "$$step: pass"; \
@@ -186,19 +189,21 @@ ci-grade:
 	echo pass > $(CI)/$@.result
 
 ci-function:
-	signoff run signoff/lsq_top.toml --only lock,design,bench --out $(CI)/function
+	signoff run signoff/lsq_top.toml --only $(CI_FUNCTION) -j 4 --out $(CI)/function > $(CI)/function.log 2>&1; status=$$?; tail -20 $(CI)/function.log; exit $$status
 	echo pass > $(CI)/$@.result
 
-ci-slice:
+ci-slice-placed:
 	$(MAKE) --no-print-directory place-slice
+
+ci-slice: ci-slice-placed
 	$(MAKE) --no-print-directory equiv-slice
 	$(MAKE) --no-print-directory check-floorplan LEVEL=lsq_slice
-	signoff run signoff/lsq_slice.toml --early $(BUILD)/lsq_slice/place/lsq_slice.def --out $(CI)/early-slice
+	signoff run signoff/lsq_slice.toml --early $(BUILD)/lsq_slice/place/lsq_slice.def -j 4 --out $(CI)/early-slice > $(CI)/early-slice.log 2>&1; status=$$?; tail -20 $(CI)/early-slice.log; exit $$status
 	echo pass > $(CI)/$@.result
 
-ci-top:
+ci-top: ci-slice-placed
 	$(MAKE) --no-print-directory place-top
 	$(MAKE) --no-print-directory equiv-top
 	$(MAKE) --no-print-directory check-floorplan LEVEL=lsq_top
-	signoff run signoff/lsq_top.toml --early $(BUILD)/lsq_top/place/lsq_top.def --out $(CI)/early-top
+	signoff run signoff/lsq_top.toml --early $(BUILD)/lsq_top/place/lsq_top.def -j 4 --out $(CI)/early-top > $(CI)/early-top.log 2>&1; status=$$?; tail -20 $(CI)/early-top.log; exit $$status
 	echo pass > $(CI)/$@.result

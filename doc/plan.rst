@@ -21,7 +21,7 @@ item                           size             note
 =============================  ===============  ===========================================
 threads (T)                    4                every queue is shared
 slices (S)                     4                entries interleaved by index
-load entries per slice (N)     48               set within 16 to 64 after trial synthesis
+load entries per slice (N)     64               set by trial synthesis (16 to 64 accepted)
 store entries per slice        32               128 in all
 committed-store buffer         64 entries       two 64x64 macros
 ordering queue                 8 entries        snoops and drain searches
@@ -31,8 +31,12 @@ store-data memory per slice    6 macros         two copies of three 32x46 macros
 LSN, SSN, flush epoch          10, 9, 2 bits    per thread
 =============================  ===============  ===========================================
 
-N is set so that a slice comes nearest 68,000 cells, and the top holds about
-32,000 cells of its own (both estimates until trial synthesis).
+N is set so that a slice comes nearest 68,000 cells. Trial synthesis at the
+real clock gave 45,804, 55,846 and 66,449 cells for N = 32, 48 and 64 (the run
+record of the choice of N), so N = 64 and the queue holds 256 loads. The top
+came out at about 73,000 cells of its own against the 32,000 planned; most of
+the difference is the committed-store buffer's entries and the result FIFOs in
+flip-flops.
 
 Global load entry ``e`` lives in slice ``e mod 4`` at local index ``e / 4``,
 and stores are placed the same way. The low two bits of an entry number are
@@ -201,7 +205,11 @@ is low. The first of them, the commit hold, uses two counts of
 ``lsq_order_seq``. The top records ``order_tail`` when a commit of the thread
 is first offered, and holds the thread until ``order_reported`` has reached
 that value. Because the count is taken at the offer, the hold does not depend
-on load data returning, which the queue cannot see (L1D misses). A full buffer
+on load data returning, which the queue cannot see (L1D misses). An offer that
+is not ready does not block the port: the core offers other threads while one
+thread's hold runs, and keeps the boundaries it offered for that thread. The
+hold lasts about 20 cycles with a search a cycle, so a commit may carry up to 16
+stores and four threads sustain two stores a cycle. A full buffer
 does not lower ``commit_ready``, because committed stores wait in the store
 queue.
 
@@ -358,9 +366,11 @@ Ordering searches
 * An external line snoop searches the loads of every thread. The drain of a
   store or atomic searches the loads of every other thread.
 * A search flags every executed load of its line, except the oldest
-  uncommitted load of a thread that has no uncommitted atomic. Without that
-  exemption a lock holder among test-and-set spinners could be flagged again
-  and again and never commit.
+  uncommitted load of a thread that holds no atomic in the store queue or the
+  buffer and none drained whose earlier searches are still to report. Without
+  that exemption a lock holder among test-and-set spinners could be flagged
+  again and again and never commit. An atomic that has committed but not
+  drained still counts, because its read happens at the drain.
 * Searches enter the 8-entry ordering queue in transfer order, with the snoop
   first when a snoop and a drain transfer at the same edge. They issue one a
   cycle, each at the earliest four edges after its snoop or drain transferred.
