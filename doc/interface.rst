@@ -129,8 +129,9 @@ only in a slot whose ``dispatch_load_free`` is high, and a store only in a slot
 whose ``dispatch_store_free`` is high; it may not place both in one slot. The
 operations of a group are in program order by slot. ``dispatch_ready[t]`` is
 high when thread ``t`` has at least four load entries and four store entries
-left below its configured limits. All outputs of this port come from
-registers.
+left below its configured limits, counting a dispatch that may transfer at
+the current edge, so near a limit it can be low for a cycle. All outputs of
+this port come from registers.
 
 A flush and a dispatch of the same thread can transfer at the same edge. The
 flush is applied first, so the dispatched operations are the first ones after
@@ -140,8 +141,8 @@ Load and store addresses
 ------------------------
 
 Two load address ports and two store address ports come from the data TLB.
-Each port carries one access. A port may present an access from the cycle after
-its entry's dispatch transferred.
+Each port carries one access. A port may present an access from the second
+cycle after its entry's dispatch transferred; the same holds for store data.
 
 ======================  ===  ===============================================
 port                    dir  description
@@ -220,8 +221,9 @@ edges after the data transfers. When both ports carry data for one slice at the
 same edge, both are accepted; the slice writes port 0's data first. Each
 slice's write queue has four entries and writes one entry a cycle into both
 copies whenever it is not empty. Both ``store_data_ready`` outputs are high
-while every slice's write queue can take two more writes, counting the write
-that leaves at the next edge, so random order sustains two transfers a cycle.
+while every slice's write queue can take two writes at the next edge on top of
+the transfers of the current edge, counting the write that leaves at the next
+edge.
 
 Forwarding results
 ------------------
@@ -297,8 +299,10 @@ had returned by the first offer.
 * thread ``t`` has no unflushed violation or trap;
 * the core domain is not in reset.
 
-A transfer ends the thread's hold, so every commit is offered at least once
-with ``commit_ready`` low. The hold lasts as long as the ordering queue takes to
+A transfer ends the thread's hold, and so does a flush of the thread, so
+every commit is offered at least once with ``commit_ready`` low. A store
+address of the thread that transfers at an edge lowers ``commit_ready`` of the
+thread from that edge until its search has reported. The hold lasts as long as the ordering queue takes to
 report, about 20 cycles when searches run at one a cycle, so each commit should
 carry everything that has completed; 16 stores a commit for each of four
 threads sustain two stores a cycle.
@@ -401,9 +405,12 @@ visible has been marked executed by then. A snoop searches the loads of every
 thread; a drain searches the loads of every other thread. A search flags every
 executed load of its line, except the oldest uncommitted load of a thread that
 holds no atomic in the store queue or in the committed-store buffer, and whose
-last drained atomic's earlier searches have all reported. When a snoop and a drain transfer at the same edge,
-the snoop's search goes first. When the queue is full, ``snoop_ready`` is low
-and the buffer does not drain.
+last drained atomic's earlier searches have all reported. When a snoop and a
+drain transfer at the same edge, the snoop's search goes first.
+``snoop_ready`` is high, and the buffer offers a new entry, only while the
+queue will have room for two more searches after the current edge; up to two
+entries already offered can still transfer after room falls, and the queue
+takes them.
 
 Configuration ring
 ------------------

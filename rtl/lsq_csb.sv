@@ -4,6 +4,7 @@ module lsq_csb
 (
   input  logic                                  core_clk,
   input  logic                                  core_reset,
+  input  logic                                  scan_en,
 
   // COMMIT HEADS AND CONFIGURATION
   input  logic [THREADS*SSN_W-1:0]              commit_ssn,        // store commit head per thread
@@ -30,7 +31,7 @@ module lsq_csb
   input  logic [SLICES*2-1:0]                   slice_ready,
   input  logic [SLICES*2-1:0]                   slice_read_copy,
 
-  // FORWARDING CHECK (hit registered one edge after the request)
+  // FORWARDING CHECK (request registered here, hit registered one edge later)
   input  logic [1:0]                            check_valid,
   input  logic [2*THREAD_W-1:0]                 check_thread,
   input  logic [2*CHUNK_W-1:0]                  check_chunk,
@@ -56,10 +57,23 @@ module lsq_csb
   localparam int CREDIT_W = ENTRY_W + 1;
   localparam int HALF_BYTES = MASK_W / 2;
   localparam int HALF_W = DATA_W / 2;
-  localparam int RESULT_DELAY = 5;                   // request register (E1) to result register (E6)
+  localparam int COLUMN_STAGE = 3;                   // flight stage of the slice output (E5)
+  localparam int RESULT_DELAY = 7;                   // request register (E1) to checked answer (E8)
   localparam int HISTORY_ENTRIES = 8;
   localparam int HISTORY_W = $clog2(HISTORY_ENTRIES);
   localparam logic [HISTORY_W-1:0] HISTORY_LAST_AGE = HISTORY_W'(HISTORY_ENTRIES - 1);
+
+  // A slice's answer to one transfer request
+  typedef struct packed {
+    logic                     ready;
+    logic                     read_copy;
+    logic [STORE_INDEX_W-1:0] index;
+    logic [CHUNK_W-1:0]       chunk;
+    logic [MASK_W-1:0]        mask;
+    logic [KIND_W-1:0]        kind;
+    logic [DATA_W-1:0]        data;
+    logic [PARITY_W-1:0]      parity;
+  } answer_t;
 
   // A transferred store on its way into the buffer
   typedef struct packed {
@@ -85,6 +99,17 @@ module lsq_csb
     logic [KIND_W-1:0]        kind;
     logic                     poison;
   } update_t;
+
+  // An entry on its way out of the drain port
+  typedef struct packed {
+    logic [ENTRY_W-1:0]       index;
+    logic [CHUNK_W-1:0]       chunk;
+    logic [MASK_W-1:0]        mask;
+    logic [DATA_W-1:0]        data;
+    logic [KIND_W-1:0]        kind;
+    logic [THREAD_W-1:0]      thread;
+    logic                     poison;
+  } offer_t;
 
   // Stores are naturally aligned, so a store lies in one half of its chunk
   function automatic logic upper_half(input logic [MASK_W-1:0] mask);
@@ -128,10 +153,10 @@ module lsq_csb
   logic [CREDIT_W-1:0]    credit;
 
   // Drain side, used by several sections
-  logic                   fire;
+  logic                   fired;                     // a drain transferred at the previous edge
+  logic [ENTRY_W-1:0]     fired_index;
   logic                   mark;
   logic [ENTRY_W-1:0]     mark_pointer;
-  logic [ENTRY_W-1:0]     drain_index;
 
   // TRANSFER REQUESTS (E1)
   logic [SSN_W-1:0]    next_ssn [THREADS];         // next SSN to request
@@ -216,7 +241,7 @@ module lsq_csb
     end
   end
 
-  // REQUESTS IN FLIGHT (E2 TO E6)
+  // REQUESTS IN FLIGHT (E2 TO E8)
   logic [1:0]          flight_valid [RESULT_DELAY];
   logic [THREAD_W-1:0] flight_thread [RESULT_DELAY];
   logic [SSN_W-1:0]    flight_ssn [RESULT_DELAY];
@@ -246,7 +271,100 @@ module lsq_csb
     end
   end
 
-  // RESULT REGISTER (E6)
+  // ANSWER COLUMN REGISTERS (E6)
+  // A plain copy of each slice's transfer outputs. The floorplan places these registers
+  // beside the slice columns, so the long route to the buffer gets a cycle of its own.
+  logic    column_found [SLICES][2];
+  answer_t column_answer [SLICES][2];
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_answer_column
+    logic column_clock;
+
+    lsq_clock_gate u_gate (
+      .clk         (core_clk),
+      .enable      (flight_valid[COLUMN_STAGE][0] || core_reset),
+      .test_enable (scan_en),
+      .gated_clk   (column_clock)
+    );
+
+    for (genvar p = 0; p < 2; p++) begin : g_port
+      localparam int I = 2 * s + p;
+
+      logic    answer_column_found_q;
+      answer_t answer_column_q;
+
+      always_ff @(posedge column_clock) begin
+        if (core_reset) begin
+          answer_column_found_q <= 1'b0;
+        end else begin
+          answer_column_found_q <= slice_found[I];
+        end
+      end
+
+      always_ff @(posedge column_clock) begin
+        answer_column_q.ready <= slice_ready[I];
+        answer_column_q.read_copy <= slice_read_copy[I];
+        answer_column_q.index <= slice_index[I*STORE_INDEX_W +: STORE_INDEX_W];
+        answer_column_q.chunk <= slice_chunk[I*CHUNK_W +: CHUNK_W];
+        answer_column_q.mask <= slice_mask[I*MASK_W +: MASK_W];
+        answer_column_q.kind <= slice_kind[I*KIND_W +: KIND_W];
+        answer_column_q.data <= slice_data[I*DATA_W +: DATA_W];
+        answer_column_q.parity <= slice_parity[I*PARITY_W +: PARITY_W];
+      end
+
+      assign column_found[s][p] = answer_column_found_q;
+      assign column_answer[s][p] = answer_column_q;
+    end
+  end
+
+  // MERGED ANSWER (E7)
+  // Exactly one slice answers a request, so the fields of the answering slice are ORed.
+  logic [1:0]         merged_found_next;
+  answer_t            merged_next [2];
+  logic [SLICE_W-1:0] merged_slice_next [2];
+  logic [1:0]         merged_found;
+  answer_t            merged [2];
+  logic [SLICE_W-1:0] merged_slice [2];
+  logic               merged_clock;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      merged_found_next[p] = 1'b0;
+      merged_next[p] = '0;
+      merged_slice_next[p] = '0;
+      for (int s = 0; s < SLICES; s++) begin
+        if (column_found[s][p]) begin
+          merged_found_next[p] = 1'b1;
+          merged_next[p] = merged_next[p] | column_answer[s][p];
+          merged_slice_next[p] = merged_slice_next[p] | SLICE_W'(s);
+        end
+      end
+    end
+  end
+
+  lsq_clock_gate u_merged_gate (
+    .clk         (core_clk),
+    .enable      (flight_valid[COLUMN_STAGE+1][0] || core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (merged_clock)
+  );
+
+  always_ff @(posedge merged_clock) begin
+    if (core_reset) begin
+      merged_found <= '0;
+    end else begin
+      merged_found <= merged_found_next;
+    end
+  end
+
+  always_ff @(posedge merged_clock) begin
+    merged <= merged_next;
+    merged_slice <= merged_slice_next;
+  end
+
+  // CHECKED ANSWER (E8)
+  // The parity check and the compare of the two answers get a stage of their own, ahead
+  // of the decisions that depend on them.
   logic [1:0]               answer_found;
   logic [1:0]               answer_ready;
   logic [1:0]               answer_copy;
@@ -256,70 +374,49 @@ module lsq_csb
   logic [MASK_W-1:0]        answer_mask [2];
   logic [KIND_W-1:0]        answer_kind [2];
   logic [DATA_W-1:0]        answer_data [2];
-  logic [PARITY_W-1:0]      answer_parity [2];
+  logic [MASK_W-1:0]        answer_byte_parity [2];
+  logic [1:0]               parity_bad;              // a touched group failed its check
+  logic                     pair_arrivals;           // the two answers may share one write
+  logic                     answer_clock;
 
-  logic [1:0]               merged_found;
-  logic [1:0]               merged_ready;
-  logic [1:0]               merged_copy;
-  logic [SLICE_W-1:0]       merged_slice [2];
-  logic [STORE_INDEX_W-1:0] merged_index [2];
-  logic [CHUNK_W-1:0]       merged_chunk [2];
-  logic [MASK_W-1:0]        merged_mask [2];
-  logic [KIND_W-1:0]        merged_kind [2];
-  logic [DATA_W-1:0]        merged_data [2];
-  logic [PARITY_W-1:0]      merged_parity [2];
+  lsq_clock_gate u_answer_gate (
+    .clk         (core_clk),
+    .enable      (flight_valid[COLUMN_STAGE+2][0] || core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (answer_clock)
+  );
 
-  // Exactly one slice answers a request, so the fields of the answering slice are ORed.
-  always_comb begin
+  always_ff @(posedge answer_clock) begin
     for (int p = 0; p < 2; p++) begin
-      merged_found[p] = 1'b0;
-      merged_ready[p] = 1'b0;
-      merged_copy[p] = 1'b0;
-      merged_slice[p] = '0;
-      merged_index[p] = '0;
-      merged_chunk[p] = '0;
-      merged_mask[p] = '0;
-      merged_kind[p] = '0;
-      merged_data[p] = '0;
-      merged_parity[p] = '0;
-      for (int s = 0; s < SLICES; s++) begin
-        if (slice_found[2*s + p]) begin
-          merged_found[p] = 1'b1;
-          merged_ready[p] = merged_ready[p] | slice_ready[2*s + p];
-          merged_copy[p] = merged_copy[p] | slice_read_copy[2*s + p];
-          merged_slice[p] = merged_slice[p] | SLICE_W'(s);
-          merged_index[p] = merged_index[p] | slice_index[(2*s + p)*STORE_INDEX_W +: STORE_INDEX_W];
-          merged_chunk[p] = merged_chunk[p] | slice_chunk[(2*s + p)*CHUNK_W +: CHUNK_W];
-          merged_mask[p] = merged_mask[p] | slice_mask[(2*s + p)*MASK_W +: MASK_W];
-          merged_kind[p] = merged_kind[p] | slice_kind[(2*s + p)*KIND_W +: KIND_W];
-          merged_data[p] = merged_data[p] | slice_data[(2*s + p)*DATA_W +: DATA_W];
-          merged_parity[p] = merged_parity[p] | slice_parity[(2*s + p)*PARITY_W +: PARITY_W];
-        end
+      if (core_reset) begin
+        answer_found[p] <= 1'b0;
+        parity_bad[p] <= 1'b0;
+      end else begin
+        answer_found[p] <= merged_found[p];
+        parity_bad[p] <= merged_found[p] && merged[p].ready
+                      && |((odd_parity(merged[p].data) ^ merged[p].parity) & touched_groups(merged[p].mask));
       end
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (core_reset) begin
-      answer_found <= '0;
-    end else begin
-      answer_found <= merged_found;
+  always_ff @(posedge answer_clock) begin
+    for (int p = 0; p < 2; p++) begin
+      answer_ready[p] <= merged[p].ready;
+      answer_copy[p] <= merged[p].read_copy;
+      answer_slice[p] <= merged_slice[p];
+      answer_index[p] <= merged[p].index;
+      answer_chunk[p] <= merged[p].chunk;
+      answer_mask[p] <= merged[p].mask;
+      answer_kind[p] <= merged[p].kind;
+      answer_data[p] <= merged[p].data;
+      answer_byte_parity[p] <= byte_parity(merged[p].data);
     end
+    pair_arrivals <= merged[0].chunk == merged[1].chunk
+                  && merged[0].kind == KIND_STORE
+                  && merged[1].kind == KIND_STORE;
   end
 
-  always_ff @(posedge core_clk) begin
-    answer_ready <= merged_ready;
-    answer_copy <= merged_copy;
-    answer_slice <= merged_slice;
-    answer_index <= merged_index;
-    answer_chunk <= merged_chunk;
-    answer_mask <= merged_mask;
-    answer_kind <= merged_kind;
-    answer_data <= merged_data;
-    answer_parity <= merged_parity;
-  end
-
-  // CHECK AND ORDER (E6 CYCLE)
+  // CHECK AND ORDER (E8 CYCLE)
   // Up to three stores compete here: the one held from the previous cycle and the two
   // answers. Two move on to the write stage when they can share it (a combining pair, or
   // different halves of the chunk, since each memory has one write port). A store that
@@ -340,7 +437,6 @@ module lsq_csb
   logic       live_first;
   logic       live_second;
   logic [1:0] answered;
-  logic [1:0] parity_bad;
   logic [1:0] good;
   store_t     arrival [2];
 
@@ -352,15 +448,13 @@ module lsq_csb
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       answered[p] = answer_found[p] && answer_ready[p];
-      parity_bad[p] = answered[p]
-                   && |((odd_parity(answer_data[p]) ^ answer_parity[p]) & touched_groups(answer_mask[p]));
       arrival[p].thread = arrival_thread;
       arrival[p].ssn = arrival_ssn + SSN_W'(p);
       arrival[p].chunk = answer_chunk[p];
       arrival[p].mask = answer_mask[p];
       arrival[p].kind = answer_kind[p];
       arrival[p].data = answer_data[p];
-      arrival[p].parity = byte_parity(answer_data[p]);
+      arrival[p].parity = answer_byte_parity[p];
       arrival[p].poison = parity_bad[p];
       arrival[p].entry = {answer_index[p], answer_slice[p]};
     end
@@ -391,7 +485,6 @@ module lsq_csb
   logic                  previous_upper;
   logic   pair_previous;
   logic   fits_previous;
-  logic   pair_arrivals;
   logic   fits_arrivals;
 
   always_comb begin
@@ -419,11 +512,7 @@ module lsq_csb
                   && previous_kind == KIND_STORE
                   && answer_kind[0] == KIND_STORE;
   assign fits_previous = pair_previous || (previous_upper != upper_half(answer_mask[0]));
-  assign pair_arrivals = answer_chunk[0] == answer_chunk[1]
-                      && combine_enable
-                      && answer_kind[0] == KIND_STORE
-                      && answer_kind[1] == KIND_STORE;
-  assign fits_arrivals = pair_arrivals || (upper_half(answer_mask[0]) != upper_half(answer_mask[1]));
+  assign fits_arrivals = (pair_arrivals && combine_enable) || (upper_half(answer_mask[0]) != upper_half(answer_mask[1]));
 
   logic overflow;
   logic first_go;
@@ -446,7 +535,7 @@ module lsq_csb
       hold_go = ready_second && !fits_arrivals;
       hold_takes_first = 1'b0;
       overflow = 1'b0;
-      pair_go = pair_arrivals;
+      pair_go = pair_arrivals && combine_enable;
     end
   end
 
@@ -559,10 +648,12 @@ module lsq_csb
   assign first_young_next = young_chunk_next[first_next_thread] == first_next_chunk;
   assign second_young_next = young_chunk_next[arrival_thread] == second_next_chunk;
 
-  // WRITE STAGE REGISTERS (E7)
+  // WRITE STAGE REGISTERS (E9)
   logic   pair;
   logic   first_young;                             // the first store's chunk is its thread's youngest
   logic   second_young;
+  logic   stage_clock;
+  logic   hold_clock;
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
@@ -577,17 +668,35 @@ module lsq_csb
   end
 
   always_ff @(posedge core_clk) begin
-    first <= hold_valid ? hold : arrival[0];
-    second <= hold_valid ? arrival[0] : arrival[1];
     pair <= pair_go && second_go;
     first_young <= first_young_next;
     second_young <= second_young_next;
-    if (hold_go) begin
-      hold <= hold_takes_first ? arrival[0] : arrival[1];
-    end
   end
 
-  // ENTRY CHOICE (E7 CYCLE)
+  lsq_clock_gate u_stage_gate (
+    .clk         (core_clk),
+    .enable      (hold_valid || arrival_valid_first || core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clock)
+  );
+
+  always_ff @(posedge stage_clock) begin
+    first <= hold_valid ? hold : arrival[0];
+    second <= hold_valid ? arrival[0] : arrival[1];
+  end
+
+  lsq_clock_gate u_hold_gate (
+    .clk         (core_clk),
+    .enable      (hold_go || core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clock)
+  );
+
+  always_ff @(posedge hold_clock) begin
+    hold <= hold_takes_first ? arrival[0] : arrival[1];
+  end
+
+  // ENTRY CHOICE (E9 CYCLE)
   // A store joins the youngest entry of its thread when the chunk matches and that entry is
   // open: not an atomic and not yet marked for the drain.
   logic [THREADS-1:0] young_open;
@@ -648,7 +757,16 @@ module lsq_csb
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  logic young_clock;
+
+  lsq_clock_gate u_young_gate (
+    .clk         (core_clk),
+    .enable      (first_valid || second_valid || core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (young_clock)
+  );
+
+  always_ff @(posedge young_clock) begin
     young_chunk <= young_chunk_next;
     for (int t = 0; t < THREADS; t++) begin
       if (second_valid && second.thread == THREAD_W'(t)) begin
@@ -719,7 +837,7 @@ module lsq_csb
     update_second_next.parity = second.parity;
   end
 
-  // WRITE REGISTERS (E8)
+  // WRITE REGISTERS (E10)
   logic [1:0]               memory_write;
   logic [ENTRY_W-1:0]       memory_address [2];
   logic [HALF_W-1:0]        memory_data [2];
@@ -731,6 +849,7 @@ module lsq_csb
   logic [1:0]               written;
   logic [STORE_ENTRY_W-1:0] written_entry [2];
   logic [1:0]               returned_join;
+  logic                     write_clock;
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
@@ -748,7 +867,14 @@ module lsq_csb
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  lsq_clock_gate u_write_gate (
+    .clk         (core_clk),
+    .enable      (first_valid || second_valid || core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
     memory_address <= memory_address_next;
     memory_data <= memory_data_next;
     memory_bytes <= memory_bytes_next;
@@ -758,7 +884,7 @@ module lsq_csb
     written_entry[1] <= second.entry;
   end
 
-  // BUFFER WRITE (E9)
+  // BUFFER WRITE (E11)
   logic [HALF_W-1:0]  memory_read_data [2];
   logic [HALF_W-1:0]  memory_bit_mask [2];
   logic               read;
@@ -785,20 +911,6 @@ module lsq_csb
     );
   end
 
-  always_ff @(posedge core_clk) begin
-    for (int e = 0; e < CSB_ENTRIES; e++) begin
-      if (core_reset) begin
-        entry_valid[e] <= 1'b0;
-      end else if (update_first_valid && update_first.fresh && update_first.index == ENTRY_W'(e)) begin
-        entry_valid[e] <= 1'b1;
-      end else if (update_second_valid && update_second.fresh && update_second.index == ENTRY_W'(e)) begin
-        entry_valid[e] <= 1'b1;
-      end else if (fire && drain_index == ENTRY_W'(e)) begin
-        entry_valid[e] <= 1'b0;
-      end
-    end
-  end
-
   // The two updates of a cycle never name one entry, since a pair folds into the first.
   logic [CSB_ENTRIES-1:0] entry_hit;
   update_t                entry_update [CSB_ENTRIES];
@@ -815,25 +927,60 @@ module lsq_csb
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    for (int e = 0; e < CSB_ENTRIES; e++) begin
-      if (entry_hit[e] && entry_update[e].fresh) begin
-        entry_thread[e] <= entry_update[e].thread;
-        entry_chunk[e] <= entry_update[e].chunk;
-        entry_kind[e] <= entry_update[e].kind;
-        entry_mask[e] <= entry_update[e].mask;
-        entry_parity[e] <= entry_update[e].parity;
-        entry_poison[e] <= entry_update[e].poison;
-      end else if (entry_hit[e]) begin
-        entry_mask[e] <= entry_mask[e] | entry_update[e].mask;
-        entry_poison[e] <= entry_poison[e] || entry_update[e].poison;
-        for (int b = 0; b < MASK_W; b++) begin
-          if (entry_update[e].mask[b]) begin
-            entry_parity[e][b] <= entry_update[e].parity[b];
-          end
+  for (genvar e = 0; e < CSB_ENTRIES; e++) begin : g_entry
+    logic                valid;
+    logic [THREAD_W-1:0] thread;
+    logic [CHUNK_W-1:0]  chunk;
+    logic [MASK_W-1:0]   mask;
+    logic [MASK_W-1:0]   parity;
+    logic [KIND_W-1:0]   kind;
+    logic                poison;
+    logic                entry_clock;
+
+    always_ff @(posedge core_clk) begin
+      if (core_reset) begin
+        valid <= 1'b0;
+      end else if (entry_hit[e] && entry_update[e].fresh) begin
+        valid <= 1'b1;
+      end else if (fired && fired_index == ENTRY_W'(e)) begin
+        valid <= 1'b0;
+      end
+    end
+
+    lsq_clock_gate u_gate (
+      .clk         (core_clk),
+      .enable      (entry_hit[e] || core_reset),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    // A store joins only an entry of its own thread, chunk and kind, so those fields are
+    // loaded on every write. Parity is kept only for bytes of the mask.
+    always_ff @(posedge entry_clock) begin
+      thread <= entry_update[e].thread;
+      chunk <= entry_update[e].chunk;
+      kind <= entry_update[e].kind;
+      if (entry_update[e].fresh) begin
+        mask <= entry_update[e].mask;
+        poison <= entry_update[e].poison;
+      end else begin
+        mask <= mask | entry_update[e].mask;
+        poison <= poison || entry_update[e].poison;
+      end
+      for (int b = 0; b < MASK_W; b++) begin
+        if (entry_update[e].mask[b]) begin
+          parity[b] <= entry_update[e].parity[b];
         end
       end
     end
+
+    assign entry_valid[e] = valid;
+    assign entry_thread[e] = thread;
+    assign entry_chunk[e] = chunk;
+    assign entry_mask[e] = mask;
+    assign entry_parity[e] = parity;
+    assign entry_kind[e] = kind;
+    assign entry_poison[e] = poison;
   end
 
   // Store-queue entries are released once their data is in the buffer
@@ -862,50 +1009,26 @@ module lsq_csb
     if (core_reset) begin
       credit <= CREDIT_W'(CSB_ENTRIES);
     end else begin
-      credit <= fire ? credit_freed : credit_kept;
+      credit <= fired ? credit_freed : credit_kept;
     end
   end
 
   // DRAIN
   // Entries are marked in order before they are read, and a mark closes the entry to
   // combining. A join decided in the cycle before the mark is written two edges later, so an
-  // entry is read at the earliest two edges after its mark. The memory output holds the last
-  // read until the offer register takes it, which lets the read of the next entry go at the
-  // edge that loads the offer.
+  // entry is read at the earliest two edges after its mark, and its fields are final when
+  // the read takes them. The memory output holds the last read until the port stage takes it.
   logic               marked_recent;                   // the last marked entry was marked at the previous edge
-  logic               sram_valid;                      // the memory output holds an entry not yet offered
-  logic [ENTRY_W-1:0] sram_index;
+  logic               sram_valid;                      // the memory output holds an entry not yet taken
   logic [1:0]         marked_count;                    // entries marked and not yet read
   logic               readable;
-  logic               offer_load;
-
-  // drain_ready comes late, so the pointer steps are formed before it selects them
-  logic [ENTRY_W-1:0] mark_after;
-  logic [ENTRY_W-1:0] read_after;
-
-  assign mark_after = mark_pointer + ENTRY_W'(1);
-  assign read_after = read_pointer + ENTRY_W'(1);
-  // Each decision is formed for both values of drain_ready, and the port picks one last.
-  logic [1:0] fire_if;
-  logic [1:0] offer_load_if;
-  logic [1:0] read_if;
-  logic [1:0] mark_if;
+  logic               push;                            // the port stage takes the entry read
+  logic               skid_valid;
 
   assign readable = (marked_count == 2'd2) || (marked_count == 2'd1 && !marked_recent);
-
-  always_comb begin
-    for (int r = 0; r < 2; r++) begin
-      fire_if[r] = drain_valid && (r == 1);
-      offer_load_if[r] = sram_valid && (!drain_valid || fire_if[r]) && drain_room;
-      read_if[r] = readable && (!sram_valid || offer_load_if[r]);
-      mark_if[r] = entry_valid[mark_pointer] && (marked_count != 2'd2 || read_if[r]);
-    end
-  end
-
-  assign fire = fire_if[drain_ready];
-  assign offer_load = offer_load_if[drain_ready];
-  assign read = read_if[drain_ready];
-  assign mark = mark_if[drain_ready];
+  assign push = sram_valid && !skid_valid && drain_room;
+  assign read = readable && (!sram_valid || push);
+  assign mark = entry_valid[mark_pointer] && (marked_count != 2'd2 || read);
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
@@ -914,64 +1037,165 @@ module lsq_csb
       marked_count <= '0;
       marked_recent <= 1'b0;
       sram_valid <= 1'b0;
-      sram_index <= '0;
     end else begin
-      mark_pointer <= mark ? mark_after : mark_pointer;
-      read_pointer <= read ? read_after : read_pointer;
+      mark_pointer <= mark ? mark_pointer + ENTRY_W'(1) : mark_pointer;
+      read_pointer <= read ? read_pointer + ENTRY_W'(1) : read_pointer;
       marked_count <= marked_count + 2'(mark) - 2'(read);
       marked_recent <= mark;
       if (read) begin
         sram_valid <= 1'b1;
-        sram_index <= read_pointer;
-      end else if (offer_load) begin
+      end else if (push) begin
         sram_valid <= 1'b0;
       end
     end
   end
 
-  // Offer register, with the entry's byte parity checked on the way out
-  logic [DATA_W-1:0] offer_data;
-  logic [MASK_W-1:0] offer_mask;
-  logic [MASK_W-1:0] offer_parity;
-  logic [MASK_W-1:0] offer_byte_bad;
+  // Entry fields of the read, taken at the read edge
+  logic [ENTRY_W-1:0]  sram_index;
+  logic [CHUNK_W-1:0]  sram_chunk;
+  logic [MASK_W-1:0]   sram_mask;
+  logic [MASK_W-1:0]   sram_parity;
+  logic [KIND_W-1:0]   sram_kind;
+  logic [THREAD_W-1:0] sram_thread;
+  logic                sram_poison;
+  logic                read_clock;
 
-  assign offer_data = {memory_read_data[1], memory_read_data[0]};
-  assign offer_mask = entry_mask[sram_index];
-  assign offer_parity = entry_parity[sram_index];
+  lsq_clock_gate u_read_gate (
+    .clk         (core_clk),
+    .enable      (read || core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
+    sram_index <= read_pointer;
+    sram_chunk <= entry_chunk[read_pointer];
+    sram_mask <= entry_mask[read_pointer];
+    sram_parity <= entry_parity[read_pointer];
+    sram_kind <= entry_kind[read_pointer];
+    sram_thread <= entry_thread[read_pointer];
+    sram_poison <= entry_poison[read_pointer];
+  end
+
+  // The read entry, with its byte parity checked
+  logic [DATA_W-1:0] read_data;
+  logic [MASK_W-1:0] read_byte_bad;
+  offer_t            read_offer;
+
+  assign read_data = {memory_read_data[1], memory_read_data[0]};
 
   always_comb begin
     for (int b = 0; b < MASK_W; b++) begin
-      offer_byte_bad[b] = offer_mask[b] && !(^{offer_data[8*b +: 8], offer_parity[b]});
+      read_byte_bad[b] = sram_mask[b] && !(^{read_data[8*b +: 8], sram_parity[b]});
+    end
+    read_offer.index = sram_index;
+    read_offer.chunk = sram_chunk;
+    read_offer.mask = sram_mask;
+    read_offer.data = read_data & bit_mask(sram_mask);
+    read_offer.kind = sram_kind;
+    read_offer.thread = sram_thread;
+    read_offer.poison = sram_poison || (|read_byte_bad);
+  end
+
+  // PORT STAGE
+  // drain_ready arrives late, so it only selects between holding the port registers and
+  // loading them. Everything else learns of a drain from the registered handshake one edge
+  // later. A skid register catches the entry taken while the port holds, which keeps the
+  // stage taking one entry a cycle with a registered condition.
+  offer_t skid;
+  offer_t port_next;
+  logic   port_load;                                 // the port registers may change
+  logic   port_take;                                 // they take an entry
+  logic   skid_clock;
+
+  assign port_load = drain_ready || !drain_valid;
+  assign port_take = port_load && (skid_valid || push);
+  assign port_next = skid_valid ? skid : read_offer;
+
+  lsq_clock_gate u_skid_gate (
+    .clk         (core_clk),
+    .enable      ((sram_valid && !skid_valid) || core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clock)
+  );
+
+  always_ff @(posedge skid_clock) begin
+    skid <= read_offer;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      skid_valid <= 1'b0;
+    end else if (port_load) begin
+      skid_valid <= 1'b0;
+    end else begin
+      skid_valid <= skid_valid || push;
     end
   end
 
   // The narrow fields of the port are reset too, so that no port is unknown after reset
+  logic [ENTRY_W-1:0] drain_index;
+
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       drain_valid <= 1'b0;
       drain_kind <= KIND_STORE;
       drain_thread <= '0;
       drain_poison <= 1'b0;
-    end else if (offer_load) begin
-      drain_valid <= 1'b1;
-      drain_kind <= entry_kind[sram_index];
-      drain_thread <= entry_thread[sram_index];
-      drain_poison <= entry_poison[sram_index] || (|offer_byte_bad);
-    end else if (fire) begin
-      drain_valid <= 1'b0;
+    end else begin
+      if (port_load) begin
+        drain_valid <= skid_valid || push;
+      end
+      if (port_take) begin
+        drain_kind <= port_next.kind;
+        drain_thread <= port_next.thread;
+        drain_poison <= port_next.poison;
+      end
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (offer_load) begin
-      drain_index <= sram_index;
-      drain_addr <= entry_chunk[sram_index];
-      drain_mask <= offer_mask;
-      drain_data <= offer_data & bit_mask(offer_mask);
+    if (port_take) begin
+      drain_index <= port_next.index;
+      drain_addr <= port_next.chunk;
+      drain_mask <= port_next.mask;
+      drain_data <= port_next.data;
     end
   end
 
+  // Registered handshake
+  logic [THREAD_W-1:0] fired_thread;
+  logic [CHUNK_W-1:0]  fired_chunk;
+  logic [MASK_W-1:0]   fired_mask;
+  logic                fired_clock;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      fired <= 1'b0;
+    end else begin
+      fired <= drain_valid && drain_ready;
+    end
+  end
+
+  lsq_clock_gate u_fired_gate (
+    .clk         (core_clk),
+    .enable      (drain_valid || core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (fired_clock)
+  );
+
+  always_ff @(posedge fired_clock) begin
+    fired_index <= drain_index;
+    fired_thread <= drain_thread;
+    fired_chunk <= drain_addr;
+    fired_mask <= drain_mask;
+  end
+
   // DRAIN HISTORY
+  // A drain enters the history one edge after it transferred, when its entry is freed, and
+  // stays for the rest of the 8 cycles in which a load check must still see it.
+  localparam logic [HISTORY_W-1:0] HISTORY_FIRST_AGE = HISTORY_W'(1);
+
   logic [HISTORY_ENTRIES-1:0] history_valid;
   logic [HISTORY_W-1:0]       history_age [HISTORY_ENTRIES];
   logic [THREAD_W-1:0]        history_thread [HISTORY_ENTRIES];
@@ -983,57 +1207,104 @@ module lsq_csb
     if (core_reset) begin
       history_pointer <= '0;
     end else begin
-      history_pointer <= history_pointer + HISTORY_W'(fire);
+      history_pointer <= history_pointer + HISTORY_W'(fired);
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    for (int h = 0; h < HISTORY_ENTRIES; h++) begin
+  for (genvar h = 0; h < HISTORY_ENTRIES; h++) begin : g_history
+    logic                history_write;
+    logic                history_clock;
+    logic [THREAD_W-1:0] thread;
+    logic [CHUNK_W-1:0]  chunk;
+    logic [MASK_W-1:0]   mask;
+
+    assign history_write = fired && history_pointer == HISTORY_W'(h);
+
+    always_ff @(posedge core_clk) begin
       if (core_reset) begin
         history_valid[h] <= 1'b0;
         history_age[h] <= '0;
-      end else if (fire && history_pointer == HISTORY_W'(h)) begin
+      end else if (history_write) begin
         history_valid[h] <= 1'b1;
-        history_age[h] <= '0;
+        history_age[h] <= HISTORY_FIRST_AGE;
       end else if (history_age[h] == HISTORY_LAST_AGE) begin
         history_valid[h] <= 1'b0;
       end else begin
         history_age[h] <= history_age[h] + 1'b1;
       end
     end
+
+    lsq_clock_gate u_gate (
+      .clk         (core_clk),
+      .enable      (history_write || core_reset),
+      .test_enable (scan_en),
+      .gated_clk   (history_clock)
+    );
+
+    always_ff @(posedge history_clock) begin
+      thread <= fired_thread;
+      chunk <= fired_chunk;
+      mask <= fired_mask;
+    end
+
+    assign history_thread[h] = thread;
+    assign history_chunk[h] = chunk;
+    assign history_mask[h] = mask;
   end
 
+  // FORWARDING CHECK
+  // The request is registered first (E6) and the hit is registered at E7.
+  logic [1:0]          request_valid;
+  logic [THREAD_W-1:0] request_thread [2];
+  logic [CHUNK_W-1:0]  request_chunk [2];
+  logic [MASK_W-1:0]   request_mask [2];
+  logic [1:0]          check_any;
+
   always_ff @(posedge core_clk) begin
-    for (int h = 0; h < HISTORY_ENTRIES; h++) begin
-      if (fire && history_pointer == HISTORY_W'(h)) begin
-        history_thread[h] <= drain_thread;
-        history_chunk[h] <= drain_addr;
-        history_mask[h] <= drain_mask;
-      end
+    if (core_reset) begin
+      request_valid <= '0;
+    end else begin
+      request_valid <= check_valid;
     end
   end
 
-  // FORWARDING CHECK (E7)
-  logic [1:0] check_any;
-
-  always_comb begin
+  for (genvar p = 0; p < 2; p++) begin : g_request
+    logic                request_clock;
     logic [THREAD_W-1:0] thread;
     logic [CHUNK_W-1:0]  chunk;
     logic [MASK_W-1:0]   mask;
+
+    lsq_clock_gate u_gate (
+      .clk         (core_clk),
+      .enable      (check_valid[p] || core_reset),
+      .test_enable (scan_en),
+      .gated_clk   (request_clock)
+    );
+
+    always_ff @(posedge request_clock) begin
+      thread <= check_thread[p*THREAD_W +: THREAD_W];
+      chunk <= check_chunk[p*CHUNK_W +: CHUNK_W];
+      mask <= check_mask[p*MASK_W +: MASK_W];
+    end
+
+    assign request_thread[p] = thread;
+    assign request_chunk[p] = chunk;
+    assign request_mask[p] = mask;
+  end
+
+  always_comb begin
     for (int p = 0; p < 2; p++) begin
-      thread = check_thread[p*THREAD_W +: THREAD_W];
-      chunk = check_chunk[p*CHUNK_W +: CHUNK_W];
-      mask = check_mask[p*MASK_W +: MASK_W];
       check_any[p] = 1'b0;
       for (int e = 0; e < CSB_ENTRIES; e++) begin
         check_any[p] = check_any[p]
-                    || (entry_valid[e] && entry_thread[e] == thread && entry_chunk[e] == chunk
-                        && (entry_mask[e] & mask) != '0);
+                    || (entry_valid[e] && entry_thread[e] == request_thread[p] && entry_chunk[e] == request_chunk[p]
+                        && (entry_mask[e] & request_mask[p]) != '0);
       end
       for (int h = 0; h < HISTORY_ENTRIES; h++) begin
         check_any[p] = check_any[p]
-                    || (history_valid[h] && history_thread[h] == thread && history_chunk[h] == chunk
-                        && (history_mask[h] & mask) != '0);
+                    || (history_valid[h] && history_thread[h] == request_thread[p]
+                        && history_chunk[h] == request_chunk[p]
+                        && (history_mask[h] & request_mask[p]) != '0);
       end
     end
   end
@@ -1042,7 +1313,7 @@ module lsq_csb
     if (core_reset) begin
       check_hit <= '0;
     end else begin
-      check_hit <= check_valid & check_any;
+      check_hit <= request_valid & check_any;
     end
   end
 
@@ -1073,18 +1344,22 @@ module lsq_csb
     end
   end
 
-  // Up to three errors can be seen in a cycle, so they wait in a count and leave one a cycle.
+  // Up to three errors can be seen in a cycle: they are flagged first, then wait in a count
+  // and leave one a cycle.
+  logic [2:0] errors_flagged;
   logic [1:0] errors_seen;
   logic [2:0] errors_waiting;
   logic [3:0] errors_left;
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
+      errors_flagged <= '0;
       errors_seen <= '0;
     end else begin
-      errors_seen <= 2'(parity_bad[0] && live_first)
-                   + 2'(parity_bad[1] && live_second && take_first)
-                   + 2'(offer_load && (|offer_byte_bad));
+      errors_flagged <= {push && (|read_byte_bad),
+                         parity_bad[1] && live_second && take_first,
+                         parity_bad[0] && live_first};
+      errors_seen <= 2'(errors_flagged[0]) + 2'(errors_flagged[1]) + 2'(errors_flagged[2]);
     end
   end
   assign errors_left = {1'b0, errors_waiting} + 4'(errors_seen) - 4'(errors_waiting != '0 || errors_seen != '0);
@@ -1106,7 +1381,7 @@ module lsq_csb
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       for (int s = 0; s < SLICES; s++) begin
-        answering[p][s] = slice_found[2*s + p];
+        answering[p][s] = column_found[s][p];
       end
     end
   end
@@ -1126,7 +1401,7 @@ module lsq_csb
   always_ff @(posedge core_clk) begin
     if (!core_reset) begin
       for (int p = 0; p < 2; p++) begin
-        one_slice_answers: assert ((answering[p] & (answering[p] - 1'b1)) == '0);
+        one_slice_answers: assert (!flight_valid[COLUMN_STAGE+1][p] || (answering[p] & (answering[p] - 1'b1)) == '0);
         store_in_one_half: assert (!answered[p] || (answer_mask[p] != '0
                                    && !(|answer_mask[p][HALF_BYTES-1:0] && upper_half(answer_mask[p]))));
       end
@@ -1139,10 +1414,15 @@ module lsq_csb
                                       && upper_half(first.mask) == upper_half(second.mask)) || pair);
       pair_same_thread: assert (!(second_valid && pair) || same_thread);
       credit_in_range: assert (credit <= CREDIT_W'(CSB_ENTRIES));
-      offer_with_room: assert (!offer_load || drain_room);
+      skid_behind_port: assert (!skid_valid || drain_valid);
+      fired_entry_valid: assert (!fired || entry_valid[fired_index]);
       marks_counted: assert (ENTRY_W'(marked_count) == mark_pointer - read_pointer);
       for (int e = 0; e < CSB_ENTRIES; e++) begin
         fresh_entry_free: assert (!entry_hit[e] || (entry_update[e].fresh != entry_valid[e]));
+        join_matches_entry: assert (!entry_hit[e] || entry_update[e].fresh
+                                    || (entry_update[e].thread == entry_thread[e]
+                                        && entry_update[e].chunk == entry_chunk[e]
+                                        && entry_update[e].kind == entry_kind[e]));
       end
       updates_apart: assert (!(update_first_valid && update_second_valid)
                              || update_first.index != update_second.index);

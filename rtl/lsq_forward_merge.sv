@@ -7,17 +7,21 @@ module lsq_forward_merge
   input  logic                                  core_reset_next,   // the reset after this edge, for the port flops
   input  logic                                  scan_en,
 
-  // FLUSH AT THIS EDGE
-  input  logic                                  flush_fire,
+  // FLUSH AT THIS EDGE, FOR THE VALID OUTPUT ONLY
+  input  logic                                  flush_valid,
+  input  logic [THREADS-1:0]                    flush_ready,
   input  logic [THREAD_W-1:0]                   flush_thread,
-  input  logic [LSN_W-1:0]                      flush_lsn,
+
+  // FLUSH OF THE LAST EDGE
+  input  logic                                  flush_valid_q,
+  input  logic [THREAD_W-1:0]                   flush_thread_q,
+  input  logic [LSN_W-1:0]                      flush_lsn_q,
 
   // LOAD PORT CREDITS
-  input  logic [1:0]                            load_addr_valid,
   output logic [1:0]                            load_addr_ready,
 
   // LOADS IN THE PORT REGISTERS (EDGE 1)
-  input  logic [1:0]                            load_taken,
+  input  logic [1:0]                            load_taken,          // transferred, whatever became of it
   input  logic [1:0]                            load_valid,
   input  logic [2*LOAD_ENTRY_W-1:0]             load_entry,
   input  logic [2*THREAD_W-1:0]                 load_thread,
@@ -56,7 +60,7 @@ module lsq_forward_merge
 );
 
   localparam int CARRY_STAGES = 4;                      // edges 2 to 5
-  localparam int BUFFER_ENTRIES = RESULT_FIFO_ENTRIES - 1;
+  localparam int BUFFER_ENTRIES = RESULT_FIFO_ENTRIES;
   localparam int POINTER_W = $clog2(BUFFER_ENTRIES);
   localparam int CREDIT_W = $clog2(RESULT_FIFO_ENTRIES + 1);
 
@@ -69,6 +73,14 @@ module lsq_forward_merge
     logic                    retry;
   } load_t;
 
+  // what the last stages keep of a load
+  typedef struct packed {
+    logic [LOAD_ENTRY_W-1:0] entry;
+    logic [THREAD_W-1:0]     thread;
+    logic [LSN_W-1:0]        lsn;
+    logic                    retry;
+  } tail_t;
+
   typedef struct packed {
     logic                    found;
     logic [SSN_W-1:0]        ssn;
@@ -80,6 +92,15 @@ module lsq_forward_merge
     logic                    atomic;
     logic                    conflict;
   } candidate_t;
+
+  // column result: the younger store of the column, already judged against the load
+  typedef struct packed {
+    logic                    found;
+    logic [MASK_W-1:0]       bytes;         // load bytes the store writes
+    logic [MASK_W-1:0]       covered;       // load bytes any older store of the column writes
+    logic [DATA_W-1:0]       data;
+    logic                    bad;           // no data, atomic, port conflict or parity error
+  } column_t;
 
   typedef struct packed {
     logic [LOAD_ENTRY_W-1:0] entry;
@@ -104,14 +125,6 @@ module lsq_forward_merge
     return second_found && (!first_found || ssn_before(first_ssn, second_ssn));
   endfunction
 
-  function automatic candidate_t younger(input candidate_t first, input candidate_t second);
-    candidate_t chosen;
-    chosen = second_younger(first.found, first.ssn, second.found, second.ssn) ? second : first;
-    chosen.found = first.found || second.found;
-    chosen.covered = first.covered | second.covered;
-    return chosen;
-  endfunction
-
   // PARITY OF THE BYTES A LOAD TAKES
   function automatic logic parity_error(input logic [MASK_W-1:0] taken, input logic [DATA_W-1:0] data,
                                         input logic [PARITY_W-1:0] parity);
@@ -121,6 +134,23 @@ module lsq_forward_merge
     end
     return |(used & (odd_parity(data) ^ parity));
   endfunction
+
+  // ONE SLICE'S CANDIDATE AGAINST THE LOAD
+  // The age compare reads the sequence number itself.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic column_t judged(input candidate_t candidate, input logic [MASK_W-1:0] load_bytes);
+    column_t result;
+    result.found = candidate.found;
+    result.bytes = candidate.mask & load_bytes;
+    result.covered = candidate.covered & load_bytes;
+    result.data = candidate.data;
+    result.bad = !candidate.data_valid
+              || candidate.atomic
+              || candidate.conflict
+              || parity_error(candidate.mask & load_bytes, candidate.data, candidate.parity);
+    return result;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   logic [1:0] credit_ready;
 
@@ -164,7 +194,7 @@ module lsq_forward_merge
           live_q <= 1'b0;
         end else begin
           taken_q <= taken_in;
-          live_q <= live_in && !flushed(load_in.thread, load_in.lsn, flush_fire, flush_thread, flush_lsn);
+          live_q <= live_in && !flushed(load_in.thread, load_in.lsn, flush_valid_q, flush_thread_q, flush_lsn_q);
         end
       end
 
@@ -182,15 +212,20 @@ module lsq_forward_merge
 
     logic  carry_taken;
     logic  carry_live;
+    logic  carry_kept;
     load_t carry_load;
 
     assign carry_taken = carry[CARRY_STAGES].taken_q;
     assign carry_live = carry[CARRY_STAGES].live_q;
     assign carry_load = carry[CARRY_STAGES].load_q;
+    assign carry_kept = carry_live && !flushed(carry_load.thread, carry_load.lsn, flush_valid_q, flush_thread_q, flush_lsn_q);
 
     // EDGE 6: COLUMN MERGE
-    // Slices 0 and 2 form column 0, slices 1 and 3 column 1.
+    // Slices 0 and 2 form column 0, slices 1 and 3 column 1. Each column keeps its
+    // younger store judged against the load, and the four cross compares decide here
+    // which column wins, so the final merge after the long hop is a plain select.
     candidate_t slice_candidate [SLICES];
+    column_t    slice_judged [SLICES];
 
     for (genvar s = 0; s < SLICES; s++) begin : unpack
       localparam int I = 2 * s + p;
@@ -204,13 +239,42 @@ module lsq_forward_merge
       assign slice_candidate[s].data_valid = slice_data_valid[I];
       assign slice_candidate[s].atomic = slice_atomic[I];
       assign slice_candidate[s].conflict = slice_conflict[I];
+      assign slice_judged[s] = judged(slice_candidate[s], carry_load.mask);
     end
+
+    logic       pick_lower [2];                 // slice c+2 is the younger of column c
+    logic [1:0] cross_second [2];               // column 1's slice beats column 0's, by pair
+    logic       second_wins;
+    column_t    column_pick [2];
+
+    for (genvar c = 0; c < 2; c++) begin : column
+      assign pick_lower[c] = second_younger(slice_candidate[c].found, slice_candidate[c].ssn,
+                                            slice_candidate[c+2].found, slice_candidate[c+2].ssn);
+
+      always_comb begin
+        column_pick[c] = pick_lower[c] ? slice_judged[c+2] : slice_judged[c];
+        column_pick[c].found = slice_judged[c].found || slice_judged[c+2].found;
+        column_pick[c].covered = slice_judged[c].covered | slice_judged[c+2].covered;
+      end
+    end
+
+    // cross_second[a][b]: the winner of column 1 from slice 1+2b beats column 0's from slice 2a
+    for (genvar a = 0; a < 2; a++) begin : column_pair
+      for (genvar b = 0; b < 2; b++) begin : pair
+        assign cross_second[a][b] = second_younger(
+          slice_candidate[2*a].found || slice_candidate[2-2*a].found, slice_candidate[2*a].ssn,
+          slice_candidate[1+2*b].found || slice_candidate[3-2*b].found, slice_candidate[1+2*b].ssn);
+      end
+    end
+
+    assign second_wins = cross_second[pick_lower[0]][pick_lower[1]];
 
     logic       column_taken;
     logic       column_live;
-    load_t      column_load;
-    candidate_t column_first;
-    candidate_t column_second;
+    tail_t      column_load;
+    column_t    column_first;
+    column_t    column_second;
+    logic       column_second_wins;
     logic       column_clock;
 
     always_ff @(posedge core_clk) begin
@@ -219,7 +283,7 @@ module lsq_forward_merge
         column_live <= 1'b0;
       end else begin
         column_taken <= carry_taken;
-        column_live <= carry_live && !flushed(carry_load.thread, carry_load.lsn, flush_fire, flush_thread, flush_lsn);
+        column_live <= carry_kept;
       end
     end
 
@@ -231,45 +295,37 @@ module lsq_forward_merge
     );
 
     always_ff @(posedge column_clock) begin
-      column_load <= carry_load;
-      column_first <= younger(slice_candidate[0], slice_candidate[2]);
-      column_second <= younger(slice_candidate[1], slice_candidate[3]);
+      column_load.entry <= carry_load.entry;
+      column_load.thread <= carry_load.thread;
+      column_load.lsn <= carry_load.lsn;
+      column_load.retry <= carry_load.retry;
+      column_first <= column_pick[0];
+      column_second <= column_pick[1];
+      column_second_wins <= second_wins;
     end
 
-    // buffer check, answered at edge 7
-    assign check_valid[p] = column_live;
-    assign check_thread[THREAD_W*p +: THREAD_W] = column_load.thread;
-    assign check_chunk[CHUNK_W*p +: CHUNK_W] = column_load.chunk;
-    assign check_mask[MASK_W*p +: MASK_W] = column_load.mask;
+    // BUFFER CHECK REQUEST
+    // The buffer registers the request itself, so it is driven straight from the edge 5
+    // registers and answered with the result at edge 8.
+    assign check_valid[p] = carry_live;
+    assign check_thread[THREAD_W*p +: THREAD_W] = carry_load.thread;
+    assign check_chunk[CHUNK_W*p +: CHUNK_W] = carry_load.chunk;
+    assign check_mask[MASK_W*p +: MASK_W] = carry_load.mask;
 
     // EDGE 7: FINAL MERGE
-    logic              pick_second;
     logic              found;
-    logic [MASK_W-1:0] store_bytes;
     logic [MASK_W-1:0] covered;
-    logic              data_valid;
-    logic              atomic;
-    logic              conflict;
-    logic              parity_bad;
+    logic [MASK_W-1:0] chosen_bytes;
+    logic [DATA_W-1:0] chosen_data;
+    logic              chosen_bad;
     logic              merge_retry;
 
-    assign pick_second = second_younger(column_first.found, column_first.ssn, column_second.found, column_second.ssn);
     assign found = column_first.found || column_second.found;
-    assign store_bytes = (pick_second ? column_second.mask : column_first.mask) & column_load.mask;
-    assign covered = (column_first.covered | column_second.covered) & column_load.mask;
-    assign data_valid = pick_second ? column_second.data_valid : column_first.data_valid;
-    assign atomic = pick_second ? column_second.atomic : column_first.atomic;
-    assign conflict = pick_second ? column_second.conflict : column_first.conflict;
-    assign parity_bad = pick_second
-                      ? parity_error(column_second.mask & column_load.mask, column_second.data, column_second.parity)
-                      : parity_error(column_first.mask & column_load.mask, column_first.data, column_first.parity);
-    assign merge_retry = column_load.retry
-                      || (found
-                          && (!data_valid
-                              || atomic
-                              || conflict
-                              || parity_bad
-                              || (covered & ~store_bytes) != '0));
+    assign covered = column_first.covered | column_second.covered;
+    assign chosen_bytes = column_second_wins ? column_second.bytes : column_first.bytes;
+    assign chosen_data = column_second_wins ? column_second.data : column_first.data;
+    assign chosen_bad = column_second_wins ? column_second.bad : column_first.bad;
+    assign merge_retry = column_load.retry || (found && (chosen_bad || (covered & ~chosen_bytes) != '0));
 
     logic    final_taken;
     logic    final_live;
@@ -283,7 +339,7 @@ module lsq_forward_merge
       end else begin
         final_taken <= column_taken;
         final_live <= column_live
-                   && !flushed(column_load.thread, column_load.lsn, flush_fire, flush_thread, flush_lsn);
+                   && !flushed(column_load.thread, column_load.lsn, flush_valid_q, flush_thread_q, flush_lsn_q);
       end
     end
 
@@ -298,8 +354,8 @@ module lsq_forward_merge
       final_result.entry <= column_load.entry;
       final_result.thread <= column_load.thread;
       final_result.lsn <= column_load.lsn;
-      final_result.data <= pick_second ? column_second.data : column_first.data;
-      final_result.mask <= found ? store_bytes : '0;
+      final_result.data <= chosen_data;
+      final_result.mask <= found ? chosen_bytes : '0;
       final_result.retry <= merge_retry;
     end
 
@@ -307,7 +363,7 @@ module lsq_forward_merge
     result_t result;
     logic    result_killed;
 
-    assign result_killed = flushed(final_result.thread, final_result.lsn, flush_fire, flush_thread, flush_lsn);
+    assign result_killed = flushed(final_result.thread, final_result.lsn, flush_valid_q, flush_thread_q, flush_lsn_q);
 
     always_comb begin
       result = final_result;
@@ -318,101 +374,150 @@ module lsq_forward_merge
     end
 
     // RESULT FIFO
-    // The head register drives the port and the buffer behind it holds the rest. A flush
-    // only clears live bits, so it stays off the pointers and counts: a result killed on
-    // its way in is written as a dead entry, and dead entries are dropped at the head.
+    // Every live result is written into the buffer, and the head register that drives
+    // the port takes the oldest one from it, or the arriving result when the buffer is
+    // empty. Only the head sees forward_ready: the buffer learns one cycle later from
+    // copies of the port whether the head moved on, and until then skips the entry that
+    // the head took. A flush only clears live bits, so dead entries are dropped at the head.
     logic                      head_live;
     result_t                   head;
-    logic [BUFFER_ENTRIES-1:0] buffer_live;
+    logic [BUFFER_ENTRIES-1:0] buffer_alive;        // live and not dropped by the flush of the last edge
     result_t                   buffer [BUFFER_ENTRIES];
     logic [POINTER_W-1:0]      read_pointer;
     logic [POINTER_W-1:0]      write_pointer;
     logic [CREDIT_W-1:0]       buffer_count;
-    logic                      pop;
+    logic                      ready_seen;
+    logic                      live_seen;
+    logic                      shown_seen;
+    logic                      first_seen;
+    logic                      first_live_seen;
+    logic                      killed_seen;
+    logic                      drawn;               // the head took an entry at the last edge
+    logic [POINTER_W-1:0]      first_pointer;
+    logic                      from_buffer;
+    logic                      first_exists;
+    logic                      first_live;
+    result_t                   first;
+    logic                      buffer_first_live;
+    result_t                   buffer_first;
     logic                      head_killed;
-    logic                      head_open;
-    logic                      draw;
-    logic                      draw_live;
-    logic                      direct;
-    logic                      append;
 
-    assign pop = head_live && forward_ready[p];
-    assign head_killed = head_live && !forward_ready[p]
-                      && flushed(head.thread, head.lsn, flush_fire, flush_thread, flush_lsn);
-    assign head_open = !head_live || pop;
-    assign draw = head_open && buffer_count != '0;
+    assign drawn = first_seen && (!live_seen || (shown_seen && ready_seen));
+    assign first_pointer = !drawn ? read_pointer
+                         : read_pointer == POINTER_W'(BUFFER_ENTRIES - 1) ? '0 : read_pointer + 1'b1;
+    assign from_buffer = buffer_count != CREDIT_W'(drawn);
+
     // the pointers stay below the buffer size, so the read is a plain select
-    logic    drawn_live;
-    result_t drawn;
-
     always_comb begin
-      drawn_live = buffer_live[0];
-      drawn = buffer[0];
+      buffer_first_live = buffer_alive[0];
+      buffer_first = buffer[0];
       for (int b = 1; b < BUFFER_ENTRIES; b++) begin
-        if (read_pointer == POINTER_W'(b)) begin
-          drawn_live = buffer_live[b];
-          drawn = buffer[b];
+        if (first_pointer == POINTER_W'(b)) begin
+          buffer_first_live = buffer_alive[b];
+          buffer_first = buffer[b];
         end
       end
     end
 
-    assign draw_live = drawn_live && !flushed(drawn.thread, drawn.lsn, flush_fire, flush_thread, flush_lsn);
-    assign direct = head_open && !draw && final_live;
-    assign append = final_live && !direct;
+    assign first_exists = from_buffer || final_live;
+    assign first = from_buffer ? buffer_first : result;
+    assign first_live = from_buffer ? buffer_first_live : final_live && !result_killed;
+    assign head_killed = flushed(head.thread, head.lsn, flush_valid_q, flush_thread_q, flush_lsn_q);
 
-    always_ff @(posedge core_clk) begin
-      if (core_reset) begin
-        head_live <= 1'b0;
-        read_pointer <= '0;
-        write_pointer <= '0;
-        buffer_count <= '0;
-      end else begin
-        // the port closes at the edge that puts the logic into reset
-        if (core_reset_next) begin
-          head_live <= 1'b0;
-        end else if (head_open) begin
-          head_live <= draw ? draw_live : direct && !result_killed;
-        end else if (head_killed) begin
-          head_live <= 1'b0;
-        end
-        if (draw) begin
-          read_pointer <= read_pointer == POINTER_W'(BUFFER_ENTRIES - 1) ? '0 : read_pointer + 1'b1;
-        end
-        if (append) begin
-          write_pointer <= write_pointer == POINTER_W'(BUFFER_ENTRIES - 1) ? '0 : write_pointer + 1'b1;
-        end
-        buffer_count <= buffer_count + CREDIT_W'(append) - CREDIT_W'(draw);
-      end
-    end
+    // HEAD REGISTER
+    // The head moves on when it is empty or its result transfers. The valid output has a
+    // register of its own: a flush that transfers at this edge hides a result of its
+    // thread for one cycle, until the flush port register tells whether the flush drops
+    // it. Only this thread compare and the select by forward_ready sit behind the ports.
+    logic first_flushing;
+    logic head_flushing;
+
+    assign first_flushing = flush_valid && flush_thread == first.thread && flush_ready[first.thread];
+    assign head_flushing = flush_valid && flush_thread == head.thread && flush_ready[head.thread];
 
     logic head_clock;
+    logic port_valid;
+    logic head_moves;
+    logic first_shown;
+    logic head_shown;
+
+    assign head_moves = !head_live || (port_valid && forward_ready[p]);
+    assign first_shown = first_exists && first_live && !first_flushing;
+    assign head_shown = !head_killed && !head_flushing;
+
+    always_ff @(posedge core_clk) begin
+      if (core_reset || core_reset_next) begin
+        head_live <= 1'b0;
+        port_valid <= 1'b0;
+      end else if (head_moves) begin
+        head_live <= first_exists && first_live;
+        port_valid <= first_shown;
+      end else begin
+        head_live <= !head_killed;
+        port_valid <= head_shown;
+      end
+    end
 
     lsq_clock_gate head_gate (
       .clk         (core_clk),
-      .enable      (draw || direct || core_reset),
+      .enable      (head_moves || core_reset),
       .test_enable (scan_en),
       .gated_clk   (head_clock)
     );
 
     always_ff @(posedge head_clock) begin
-      head <= draw ? drawn : result;
+      head <= first;
+    end
+
+    always_ff @(posedge core_clk) begin
+      ready_seen <= forward_ready[p];
+      killed_seen <= head_killed;
+      first_live_seen <= first_live;
+      if (core_reset) begin
+        live_seen <= 1'b0;
+        shown_seen <= 1'b0;
+        first_seen <= 1'b0;
+      end else begin
+        live_seen <= head_live;
+        shown_seen <= port_valid;
+        first_seen <= first_exists;
+      end
+    end
+
+    // BUFFER
+    always_ff @(posedge core_clk) begin
+      if (core_reset) begin
+        read_pointer <= '0;
+        write_pointer <= '0;
+        buffer_count <= '0;
+      end else begin
+        if (drawn) begin
+          read_pointer <= read_pointer == POINTER_W'(BUFFER_ENTRIES - 1) ? '0 : read_pointer + 1'b1;
+        end
+        if (final_live) begin
+          write_pointer <= write_pointer == POINTER_W'(BUFFER_ENTRIES - 1) ? '0 : write_pointer + 1'b1;
+        end
+        buffer_count <= buffer_count + CREDIT_W'(final_live) - CREDIT_W'(drawn);
+      end
     end
 
     for (genvar b = 0; b < BUFFER_ENTRIES; b++) begin : slot
       logic    write_here;
       logic    live_q;
+      logic    alive;
       result_t entry_q;
       logic    slot_clock;
 
-      assign write_here = append && write_pointer == POINTER_W'(b);
+      assign write_here = final_live && write_pointer == POINTER_W'(b);
+      assign alive = live_q && !flushed(entry_q.thread, entry_q.lsn, flush_valid_q, flush_thread_q, flush_lsn_q);
 
       always_ff @(posedge core_clk) begin
         if (core_reset) begin
           live_q <= 1'b0;
         end else if (write_here) begin
           live_q <= !result_killed;
-        end else if (flushed(entry_q.thread, entry_q.lsn, flush_fire, flush_thread, flush_lsn)) begin
-          live_q <= 1'b0;
+        end else begin
+          live_q <= alive;
         end
       end
 
@@ -427,11 +532,11 @@ module lsq_forward_merge
         entry_q <= result;
       end
 
-      assign buffer_live[b] = live_q;
+      assign buffer_alive[b] = alive;
       assign buffer[b] = entry_q;
     end
 
-    assign forward_valid[p] = head_live;
+    assign forward_valid[p] = port_valid;
     assign forward_entry[LOAD_ENTRY_W*p +: LOAD_ENTRY_W] = head.entry;
     assign forward_thread[THREAD_W*p +: THREAD_W] = head.thread;
     assign forward_lsn[LSN_W*p +: LSN_W] = head.lsn;
@@ -441,28 +546,25 @@ module lsq_forward_merge
 
     // CREDITS
     // A load holds a credit from its transfer until its result leaves the head or it is
-    // found dead. Returned credits count one edge late, which keeps the flush inputs and
-    // forward_ready off the ready register and still leaves one load a cycle.
+    // found dead. Both the transfers and the head's moves are known from registers one
+    // cycle late, so the ready register also counts a transfer at this edge while it is open.
     logic [CREDIT_W-1:0] credits_used;
+    logic [CREDIT_W-1:0] credits_next;
     logic [1:0]          released;
-    logic [1:0]          released_q;
-    logic                accept;
     logic                ready_q;
 
-    assign accept = load_addr_valid[p] && load_addr_ready[p];
-    assign released = 2'(final_taken && !final_live) + 2'(pop || head_killed) + 2'(draw && !draw_live)
-                    + 2'(direct && result_killed);
+    assign released = 2'(live_seen && ((shown_seen && ready_seen) || killed_seen)) + 2'(drawn && !first_live_seen)
+                    + 2'(final_taken && !final_live);
+    assign credits_next = credits_used + CREDIT_W'(load_taken[p]) - CREDIT_W'(released);
 
     always_ff @(posedge core_clk) begin
       if (core_reset) begin
         credits_used <= '0;
-        released_q <= '0;
       end else begin
-        credits_used <= credits_used + CREDIT_W'(accept) - CREDIT_W'(released_q);
-        released_q <= released;
+        credits_used <= credits_next;
       end
       ready_q <= !core_reset_next
-              && (core_reset || credits_used - CREDIT_W'(released_q) + CREDIT_W'(accept) < CREDIT_W'(RESULT_FIFO_ENTRIES));
+              && (core_reset || credits_next + CREDIT_W'(ready_q) < CREDIT_W'(RESULT_FIFO_ENTRIES));
     end
 
     assign credit_ready[p] = ready_q;
@@ -472,7 +574,7 @@ module lsq_forward_merge
       if (!core_reset) begin
         credits_bound: assert (credits_used <= CREDIT_W'(RESULT_FIFO_ENTRIES));
         buffer_bound: assert (buffer_count <= CREDIT_W'(BUFFER_ENTRIES));
-        no_result_lost: assert (!(append && !draw && buffer_count == CREDIT_W'(BUFFER_ENTRIES)));
+        no_result_lost: assert (!(final_live && buffer_count - CREDIT_W'(drawn) == CREDIT_W'(BUFFER_ENTRIES)));
       end
     end
   end

@@ -7,10 +7,9 @@ module lsq_port_stage
   input  logic                              core_reset_next,    // the reset after this edge, for the port flops
   input  logic                              scan_en,
 
-  // EPOCHS AND SAME-EDGE FLUSH
-  input  logic [THREADS*EPOCH_W-1:0]        epoch,              // before this edge's flush
-  input  logic                              flush_fire,
-  input  logic [THREAD_W-1:0]               flush_thread,
+  // EPOCHS AND THE FLUSH OF THE LAST EDGE
+  input  logic [THREADS*EPOCH_W-1:0]        epoch,              // before that flush
+  input  logic [THREADS-1:0]                flush_threads_q,    // one bit for the flushed thread
 
   // LOAD ADDRESS PORTS
   input  logic [1:0]                        load_addr_valid,
@@ -43,14 +42,14 @@ module lsq_port_stage
   input  logic [2*DATA_W-1:0]               store_data_data,
 
   // LOAD PIPES TO THE SLICES
-  output logic [1:0]                        load_valid,         // accepted, in epoch and aligned
+  output logic [1:0]                        load_valid,         // transferred, in epoch and aligned
   output logic [2*LOAD_ENTRY_W-1:0]         load_entry,
   output logic [2*THREAD_W-1:0]             load_thread,
   output logic [2*LSN_W-1:0]                load_lsn,
   output logic [2*SSN_W-1:0]                load_ssn,
   output logic [2*CHUNK_W-1:0]              load_chunk,
   output logic [2*MASK_W-1:0]               load_mask,
-  output logic [1:0]                        load_taken,         // accepted, whatever became of it
+  output logic [1:0]                        load_taken,         // transferred, whatever became of it
   output logic [1:0]                        load_retry,         // hit by a store address of the same edge
   output logic [1:0]                        load_trap,
 
@@ -71,146 +70,131 @@ module lsq_port_stage
   output logic [2*PARITY_W-1:0]             data_parity
 );
 
-  // EPOCH AFTER THE SAME-EDGE FLUSH
+  // EPOCH AFTER THE FLUSH OF THE SAME EDGE
+  // The ports are registered as they stand, so the epoch check, the alignment check and
+  // the byte masks run in the cycle after the transfer, next to the flush port register.
   logic [THREADS-1:0][EPOCH_W-1:0] epoch_now;
 
   always_comb begin
     for (int t = 0; t < THREADS; t++) begin
       epoch_now[t] = epoch[EPOCH_W*t +: EPOCH_W];
-      if (flush_fire && flush_thread == THREAD_W'(t)) begin
+      if (flush_threads_q[t]) begin
         epoch_now[t] = epoch_now[t] + 1'b1;
       end
     end
   end
 
   // LOAD ADDRESS REGISTERS
-  logic [1:0] load_accept;
-
-  assign load_accept = load_addr_valid & load_addr_ready;
-
   for (genvar p = 0; p < 2; p++) begin : load_port
-    logic [THREAD_W-1:0]     thread_in;
-    logic [ADDR_W-1:0]       addr_in;
-    logic [1:0]              size_in;
+    logic                    valid_q;
+    logic                    ready_seen;
+    logic                    accept;
     logic                    current;
-    logic                    misaligned_in;
-    logic                    taken_q;
-    logic                    live_q;
-    logic                    trap_q;
+    logic                    misaligned_q;
     logic                    gated_clock;
     logic [LOAD_ENTRY_W-1:0] entry_q;
     logic [THREAD_W-1:0]     thread_q;
     logic [LSN_W-1:0]        lsn_q;
     logic [SSN_W-1:0]        ssn_q;
-    logic [CHUNK_W-1:0]      chunk_q;
-    logic [MASK_W-1:0]       mask_q;
-
-    assign thread_in = load_addr_thread[THREAD_W*p +: THREAD_W];
-    assign addr_in = load_addr_addr[ADDR_W*p +: ADDR_W];
-    assign size_in = load_addr_size[2*p +: 2];
-    assign current = load_addr_epoch[EPOCH_W*p +: EPOCH_W] == epoch_now[thread_in];
-    assign misaligned_in = misaligned(addr_in[3:0], size_in);
+    logic [EPOCH_W-1:0]      epoch_q;
+    logic [ADDR_W-1:0]       addr_q;
+    logic [1:0]              size_q;
 
     always_ff @(posedge core_clk) begin
+      valid_q <= load_addr_valid[p];
       if (core_reset) begin
-        taken_q <= 1'b0;
-        live_q <= 1'b0;
-        trap_q <= 1'b0;
+        ready_seen <= 1'b0;
       end else begin
-        taken_q <= load_accept[p];
-        live_q <= load_accept[p] && current && !misaligned_in;
-        trap_q <= load_accept[p] && current && misaligned_in;
+        ready_seen <= load_addr_ready[p];
       end
     end
 
     lsq_clock_gate gate (
       .clk         (core_clk),
-      .enable      (load_accept[p] || core_reset),
+      .enable      (load_addr_valid[p] || core_reset),
       .test_enable (scan_en),
       .gated_clk   (gated_clock)
     );
 
     always_ff @(posedge gated_clock) begin
       entry_q <= load_addr_entry[LOAD_ENTRY_W*p +: LOAD_ENTRY_W];
-      thread_q <= thread_in;
+      thread_q <= load_addr_thread[THREAD_W*p +: THREAD_W];
       lsn_q <= load_addr_lsn[LSN_W*p +: LSN_W];
       ssn_q <= load_addr_ssn[SSN_W*p +: SSN_W];
-      chunk_q <= addr_in[ADDR_W-1:4];
-      mask_q <= byte_mask(addr_in[3:0], size_in);
+      epoch_q <= load_addr_epoch[EPOCH_W*p +: EPOCH_W];
+      addr_q <= load_addr_addr[ADDR_W*p +: ADDR_W];
+      size_q <= load_addr_size[2*p +: 2];
     end
 
-    assign load_taken[p] = taken_q;
-    assign load_valid[p] = live_q;
-    assign load_trap[p] = trap_q;
+    assign accept = valid_q && ready_seen;
+    assign current = epoch_q == epoch_now[thread_q];
+    assign misaligned_q = misaligned(addr_q[3:0], size_q);
+
+    assign load_taken[p] = accept;
+    assign load_valid[p] = accept && current && !misaligned_q;
+    assign load_trap[p] = accept && current && misaligned_q;
     assign load_entry[LOAD_ENTRY_W*p +: LOAD_ENTRY_W] = entry_q;
     assign load_thread[THREAD_W*p +: THREAD_W] = thread_q;
     assign load_lsn[LSN_W*p +: LSN_W] = lsn_q;
     assign load_ssn[SSN_W*p +: SSN_W] = ssn_q;
-    assign load_chunk[CHUNK_W*p +: CHUNK_W] = chunk_q;
-    assign load_mask[MASK_W*p +: MASK_W] = mask_q;
+    assign load_chunk[CHUNK_W*p +: CHUNK_W] = addr_q[ADDR_W-1:4];
+    assign load_mask[MASK_W*p +: MASK_W] = byte_mask(addr_q[3:0], size_q);
   end
 
   // STORE ADDRESS REGISTERS
-  logic [1:0] store_accept;
-
-  assign store_accept = store_addr_valid & store_addr_ready;
-
   for (genvar p = 0; p < 2; p++) begin : store_port
-    logic [THREAD_W-1:0]      thread_in;
-    logic [ADDR_W-1:0]        addr_in;
-    logic [1:0]               size_in;
+    logic                     valid_q;
+    logic                     ready_seen;
+    logic                     accept;
     logic                     current;
-    logic                     misaligned_in;
-    logic                     live_q;
-    logic                     trap_q;
+    logic                     misaligned_q;
     logic                     gated_clock;
     logic [STORE_ENTRY_W-1:0] entry_q;
     logic [THREAD_W-1:0]      thread_q;
     logic [SSN_W-1:0]         ssn_q;
     logic [LSN_W-1:0]         lsn_q;
-    logic [CHUNK_W-1:0]       chunk_q;
-    logic [MASK_W-1:0]        mask_q;
-
-    assign thread_in = store_addr_thread[THREAD_W*p +: THREAD_W];
-    assign addr_in = store_addr_addr[ADDR_W*p +: ADDR_W];
-    assign size_in = store_addr_size[2*p +: 2];
-    assign current = store_addr_epoch[EPOCH_W*p +: EPOCH_W] == epoch_now[thread_in];
-    assign misaligned_in = misaligned(addr_in[3:0], size_in);
+    logic [EPOCH_W-1:0]       epoch_q;
+    logic [ADDR_W-1:0]        addr_q;
+    logic [1:0]               size_q;
 
     always_ff @(posedge core_clk) begin
+      valid_q <= store_addr_valid[p];
       if (core_reset) begin
-        live_q <= 1'b0;
-        trap_q <= 1'b0;
+        ready_seen <= 1'b0;
       end else begin
-        live_q <= store_accept[p] && current && !misaligned_in;
-        trap_q <= store_accept[p] && current && misaligned_in;
+        ready_seen <= store_addr_ready[p];
       end
     end
 
     lsq_clock_gate gate (
       .clk         (core_clk),
-      .enable      (store_accept[p] || core_reset),
+      .enable      (store_addr_valid[p] || core_reset),
       .test_enable (scan_en),
       .gated_clk   (gated_clock)
     );
 
     always_ff @(posedge gated_clock) begin
       entry_q <= store_addr_entry[STORE_ENTRY_W*p +: STORE_ENTRY_W];
-      thread_q <= thread_in;
+      thread_q <= store_addr_thread[THREAD_W*p +: THREAD_W];
       ssn_q <= store_addr_ssn[SSN_W*p +: SSN_W];
       lsn_q <= store_addr_lsn[LSN_W*p +: LSN_W];
-      chunk_q <= addr_in[ADDR_W-1:4];
-      mask_q <= byte_mask(addr_in[3:0], size_in);
+      epoch_q <= store_addr_epoch[EPOCH_W*p +: EPOCH_W];
+      addr_q <= store_addr_addr[ADDR_W*p +: ADDR_W];
+      size_q <= store_addr_size[2*p +: 2];
     end
 
-    assign store_valid[p] = live_q;
-    assign store_trap[p] = trap_q;
+    assign accept = valid_q && ready_seen;
+    assign current = epoch_q == epoch_now[thread_q];
+    assign misaligned_q = misaligned(addr_q[3:0], size_q);
+
+    assign store_valid[p] = accept && current && !misaligned_q;
+    assign store_trap[p] = accept && current && misaligned_q;
     assign store_entry[STORE_ENTRY_W*p +: STORE_ENTRY_W] = entry_q;
     assign store_thread[THREAD_W*p +: THREAD_W] = thread_q;
     assign store_ssn[SSN_W*p +: SSN_W] = ssn_q;
     assign store_lsn[LSN_W*p +: LSN_W] = lsn_q;
-    assign store_chunk[CHUNK_W*p +: CHUNK_W] = chunk_q;
-    assign store_mask[MASK_W*p +: MASK_W] = mask_q;
+    assign store_chunk[CHUNK_W*p +: CHUNK_W] = addr_q[ADDR_W-1:4];
+    assign store_mask[MASK_W*p +: MASK_W] = byte_mask(addr_q[3:0], size_q);
   end
 
   // SAME-EDGE STORE AND LOAD COMPARE
@@ -220,8 +204,8 @@ module lsq_port_stage
     for (int l = 0; l < 2; l++) begin
       load_retry[l] = 1'b0;
       for (int s = 0; s < 2; s++) begin
+        // the load's own checks are left out, as retry is read only with a live load
         if (store_valid[s]
-            && load_valid[l]
             && store_thread[THREAD_W*s +: THREAD_W] == load_thread[THREAD_W*l +: THREAD_W]
             && ssn_before(store_ssn[SSN_W*s +: SSN_W], load_ssn[SSN_W*l +: SSN_W])
             && store_chunk[CHUNK_W*s +: CHUNK_W] == load_chunk[CHUNK_W*l +: CHUNK_W]
@@ -233,42 +217,41 @@ module lsq_port_stage
   end
 
   // STORE DATA REGISTERS
-  logic [1:0] data_accept;
-  logic [1:0] data_write;
-
-  assign data_accept = store_data_valid & store_data_ready;
+  logic data_ready_q;
 
   for (genvar p = 0; p < 2; p++) begin : data_port
-    logic                     live_q;
+    logic                     valid_q;
+    logic                     ready_seen;
     logic                     gated_clock;
     logic [STORE_ENTRY_W-1:0] entry_q;
+    logic [THREAD_W-1:0]      thread_q;
+    logic [EPOCH_W-1:0]       epoch_q;
     logic [DATA_W-1:0]        data_q;
 
-    assign data_write[p] = data_accept[p]
-                        && store_data_epoch[EPOCH_W*p +: EPOCH_W]
-                           == epoch_now[store_data_thread[THREAD_W*p +: THREAD_W]];
-
     always_ff @(posedge core_clk) begin
+      valid_q <= store_data_valid[p];
       if (core_reset) begin
-        live_q <= 1'b0;
+        ready_seen <= 1'b0;
       end else begin
-        live_q <= data_write[p];
+        ready_seen <= data_ready_q;
       end
     end
 
     lsq_clock_gate gate (
       .clk         (core_clk),
-      .enable      (data_accept[p] || core_reset),
+      .enable      (store_data_valid[p] || core_reset),
       .test_enable (scan_en),
       .gated_clk   (gated_clock)
     );
 
     always_ff @(posedge gated_clock) begin
       entry_q <= store_data_entry[STORE_ENTRY_W*p +: STORE_ENTRY_W];
+      thread_q <= store_data_thread[THREAD_W*p +: THREAD_W];
+      epoch_q <= store_data_epoch[EPOCH_W*p +: EPOCH_W];
       data_q <= store_data_data[DATA_W*p +: DATA_W];
     end
 
-    assign data_valid[p] = live_q;
+    assign data_valid[p] = valid_q && ready_seen && epoch_q == epoch_now[thread_q];
     assign data_entry[STORE_ENTRY_W*p +: STORE_ENTRY_W] = entry_q;
     assign data_data[DATA_W*p +: DATA_W] = data_q;
     assign data_parity[PARITY_W*p +: PARITY_W] = odd_parity(data_q);
@@ -277,9 +260,7 @@ module lsq_port_stage
   // WRITE QUEUE SHADOW COUNTS
   // Each slice enqueues at edge 3 and writes one slot a cycle while it holds any, and a
   // cancelled slot still takes its cycle. The count is exact, so the ready register
-  // looks ahead to the queue that a transfer at the next edge will find. Only that look
-  // ahead counts this edge's transfers before the epoch check, which can close the port
-  // for a cycle more than needed.
+  // looks ahead to the queue that a transfer at the next edge will find.
   logic [SLICES-1:0][2:0] queue_count;
   logic [SLICES-1:0][1:0] queue_arriving;        // in the slices' input registers
   logic [SLICES-1:0][2:0] queue_count_next;
@@ -295,9 +276,8 @@ module lsq_port_stage
 
       queue_registered[s] = 2'(data_valid[0] && data_entry[SLICE_W-1:0] == SLICE_W'(s))
                           + 2'(data_valid[1] && data_entry[STORE_ENTRY_W +: SLICE_W] == SLICE_W'(s));
-      // counted before the epoch check, which keeps the flush inputs off this path
-      accepted_now = 2'(data_accept[0] && store_data_entry[SLICE_W-1:0] == SLICE_W'(s))
-                   + 2'(data_accept[1] && store_data_entry[STORE_ENTRY_W +: SLICE_W] == SLICE_W'(s));
+      // this edge's transfers show only in the port registers, so both may be for this slice
+      accepted_now = data_ready_q ? 2'd2 : 2'd0;
 
       queue_count_next[s] = queue_count[s] - 3'(queue_count[s] != 3'd0) + 3'(queue_arriving[s]);
       at_edge_two = queue_count_next[s] - 3'(queue_count_next[s] != 3'd0) + 3'(queue_registered[s]);
@@ -313,8 +293,6 @@ module lsq_port_stage
   end
 
   assign data_room = &slice_room;
-
-  logic data_ready_q;
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin

@@ -212,7 +212,11 @@ module lsq_top
   );
 
   // ALLOCATION, COMMIT AND FLUSH
-  logic                                   flush_fire;
+  logic                                   flush_now;
+  logic [THREADS-1:0]                     flush_now_threads;
+  logic [THREAD_W-1:0]                    flush_now_thread;
+  logic [LSN_W-1:0]                       flush_now_lsn;
+  logic [SSN_W-1:0]                       flush_now_ssn;
   logic [THREADS*EPOCH_W-1:0]             epoch;
   logic [THREADS*LSN_W-1:0]               head_lsn;
   logic [THREADS*SSN_W-1:0]               head_ssn;
@@ -263,7 +267,11 @@ module lsq_top
     .flush_thread         (flush_thread),
     .flush_lsn            (flush_lsn),
     .flush_ssn            (flush_ssn),
-    .flush_fire           (flush_fire),
+    .flush_now            (flush_now),
+    .flush_now_threads    (flush_now_threads),
+    .flush_now_thread     (flush_now_thread),
+    .flush_now_lsn        (flush_now_lsn),
+    .flush_now_ssn        (flush_now_ssn),
     .epoch                (epoch),
     .head_lsn             (head_lsn),
     .head_ssn             (head_ssn),
@@ -322,8 +330,7 @@ module lsq_top
     .core_reset_next   (core_reset_sync),
     .scan_en           (scan_en),
     .epoch             (epoch),
-    .flush_fire        (flush_fire),
-    .flush_thread      (flush_thread),
+    .flush_threads_q   (flush_now_threads),
     .load_addr_valid   (load_addr_valid),
     .load_addr_ready   (load_addr_ready),
     .load_addr_entry   (load_addr_entry),
@@ -719,10 +726,12 @@ module lsq_top
     .core_reset       (core_reset),
     .core_reset_next  (core_reset_sync),
     .scan_en          (scan_en),
-    .flush_fire       (flush_fire),
+    .flush_valid      (flush_valid),
+    .flush_ready      (flush_ready),
     .flush_thread     (flush_thread),
-    .flush_lsn        (flush_lsn),
-    .load_addr_valid  (load_addr_valid),
+    .flush_valid_q    (flush_now),
+    .flush_thread_q   (flush_now_thread),
+    .flush_lsn_q      (flush_now_lsn),
     .load_addr_ready  (load_addr_ready),
     .load_taken       (load_taken),
     .load_valid       (load_valid),
@@ -759,22 +768,20 @@ module lsq_top
   // VIOLATIONS, TRAPS AND THE COMMIT HOLD
   logic [7:0]                             order_tail;
   logic [7:0]                             order_reported;
-  logic [1:0]                             store_accept;
-
-  assign store_accept = store_addr_valid & store_addr_ready;
 
   lsq_violation u_violation (
     .core_clk            (core_clk),
     .core_reset          (core_reset),
     .core_reset_next     (core_reset_sync),
-    .flush_fire          (flush_fire),
+    .flush_valid         (flush_valid),
+    .flush_ready         (flush_ready),
     .flush_thread        (flush_thread),
-    .flush_valid_q       (slice_flush_valid),
-    .flush_thread_q      (slice_flush_thread),
-    .flush_lsn_q         (slice_flush_lsn),
-    .flush_ssn_q         (slice_flush_ssn),
+    .flush_threads_q     (flush_now_threads),
+    .flush_lsn_q         (flush_now_lsn),
+    .flush_ssn_q         (flush_now_ssn),
     .commit_valid        (commit_valid),
     .commit_thread       (commit_thread),
+    .commit_lsn          (commit_lsn),
     .commit_ready        (commit_ready),
     .head_lsn            (head_lsn),
     .head_ssn            (head_ssn),
@@ -788,8 +795,8 @@ module lsq_top
     .store_thread        (store_thread),
     .store_ssn           (store_ssn),
     .store_lsn           (store_lsn),
-    .store_accept        (store_accept),
-    .store_accept_thread (store_addr_thread),
+    .store_addr_valid    (store_addr_valid),
+    .store_addr_thread   (store_addr_thread),
     .slice_store_hit     (slice_store_hit),
     .slice_order_hit     (slice_order_hit),
     .slice_order_lsn     (slice_order_lsn),
@@ -835,6 +842,7 @@ module lsq_top
   lsq_csb u_csb (
     .core_clk        (core_clk),
     .core_reset      (core_reset),
+    .scan_en         (scan_en),
     .commit_ssn      (head_ssn),
     .combine_enable  (combine_enable),
     .parity_error    (parity_error),
