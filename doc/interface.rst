@@ -356,6 +356,9 @@ the oldest event per thread, and offers one thread's report at a time in
 round-robin order. Each event is reported once. A later, older event of the
 same thread is reported as well. The core must answer a report with a flush of
 the thread whose load boundary is at or before ``violation_lsn``.
+A flush withdraws an offered report of its thread that names a load at or after
+its boundary, and drops the hits of searches that compared before the slices
+applied the flush for loads at or after the boundary.
 
 Committed-store buffer and drain
 --------------------------------
@@ -406,7 +409,8 @@ thread; a drain searches the loads of every other thread. A search flags every
 executed load of its line, except the oldest uncommitted load of a thread that
 holds no atomic in the store queue or in the committed-store buffer, and whose
 last drained atomic's earlier searches have all reported. When a snoop and a
-drain transfer at the same edge, the snoop's search goes first.
+drain transfer at the same edge, the snoop's search goes first. A merged
+search issues at the earliest four edges after the last drain merged into it.
 ``snoop_ready`` is high, and the buffer offers a new entry, only while the
 queue will have room for two more searches after the current edge; up to two
 entries already offered can still transfer after room falls, and the queue
