@@ -5,23 +5,28 @@ The plan was reviewed before any design work by reviewers who had no part in
 it. They had only the requirements and the plan, worked concrete cases through
 it step by step, recomputed its budgets, and reported only faults that they
 could show with a failing case. Each fault below is fixed in the plan and the
-interface specification, and each names the run that covers it.
+interface specification. Each row names the testbench run, assertion, model
+run or flow run that covers it, and says how far that coverage goes today.
 
 .. |workload| replace:: ``+test=workload``
-.. |forwarding| replace:: ``+test=forwarding``
-.. |dr1_sweep| replace:: ``+test=dr1_sweep``
-.. |violations| replace:: ``+test=violations``
+.. |forward| replace:: ``+test=forward``
+.. |dr1| replace:: ``+test=dr1``
+.. |violation| replace:: ``+test=violation``
 .. |flush| replace:: ``+test=flush``
-.. |commit_drain| replace:: ``+test=commit_drain``
-.. |dr2_sweep| replace:: ``+test=dr2_sweep``
-.. |atomics| replace:: ``+test=atomics``
-.. |commit_hold| replace:: ``+test=commit_hold``
+.. |drain| replace:: ``+test=drain``
+.. |atomic| replace:: ``+test=atomic``
+.. |hold| replace:: ``+test=hold``
 .. |parity| replace:: ``+test=parity``
 .. |ring| replace:: ``+test=ring``
-.. |resets| replace:: ``+test=resets``
+.. |reset| replace:: ``+test=reset``
+.. |random| replace:: ``+test=random``
 
 Testbench runs
 --------------
+
+The verification note describes the runs and their checks. Every run passes
+in Verilator and in the simulator. "Passes" below means that the case is
+driven by that run and checked by the reference model.
 
 .. list-table::
    :header-rows: 1
@@ -30,58 +35,67 @@ Testbench runs
    * - run
      - what it drives
    * - |workload|
-     - Sustained traffic on every port, chunk-paired stores, store data in
-       random order, ``forward_ready`` high. Prints the rate and occupancy
-       figures.
-   * - |forwarding|
-     - Loads against older stores of every size and overlap, partial covers,
-       data not yet written, the buffer check, and ``forward_ready`` low at
-       random for 1 to 12 cycles.
-   * - |dr1_sweep|
-     - A store and a younger load of one thread to one chunk, from 3 cycles
-       before to 8 cycles after each other, on every port pairing.
-   * - |violations|
-     - Store-address violations, snoops and drains of other threads against
-       loads of their line, and alignment traps.
+     - Four threads at four ops a cycle, two loads and one chunk-paired
+       doubleword store pair in every block of four, store data in random
+       order, a snoop offered every cycle, ``forward_ready`` and
+       ``drain_ready`` low at random during the warm-up, then a phase without
+       commits that fills every entry. Prints the rate and occupancy figures.
+   * - |forward|
+     - Directed forwarding cases (youngest older store across slices,
+       partial cover, data not yet written, atomic, another thread), then
+       random traffic on four chunks per thread with late data and stalls.
+   * - |dr1|
+     - A store and a younger overlapping load of one chunk, from 3 edges
+       before to 8 edges after each other, on every pair of ports.
+   * - |violation|
+     - Store addresses held back so that loads run ahead, snoops to lines
+       that loads read, and loads of lines that other threads store to.
    * - |flush|
-     - Flushes every 5 to 20 cycles at full rate, with addresses and data of
-       the old epoch held under valid/ready.
-   * - |commit_drain|
-     - Commits of up to 8 stores, chunk-paired and scattered stores,
-       write-combining, and ``drain_ready`` held low.
-   * - |dr2_sweep|
-     - A load of the same thread from 10 cycles before to 10 cycles after a
-       drain handshake, with an L1D model that shows the drain from ``d+3``,
-       and transfers that take a load's read port.
-   * - |atomics|
-     - Swap and test-and-set behind older stores, a lock release followed by
-       test-and-set, and threads spinning on a lock while its holder works.
-   * - |commit_hold|
-     - Commits offered while ordering and store-address searches are in
-       flight, the ordering queue held full, and violated threads.
+     - A flush that keeps a store whose address search is in flight, with a
+       commit offered at once, then a flush every 5 to 20 cycles at full
+       rate. Accesses of flushed ops come late with their old epoch, accesses
+       of surviving ops meet the flush, and every entry is allocated once.
+   * - |drain|
+     - Two doubleword stores to bytes 0-7 of two chunks in one commit, a byte
+       store combined into a halfword entry (and not combined with
+       write-combining off), a load swept from 10 edges before to 10 edges
+       after the drain of a store of its thread, and random drain stalls.
+   * - |atomic|
+     - Release then test-and-set of one lock with ``drain_ready`` low for 20
+       cycles, a swap behind older stores, every misaligned size and offset,
+       an ordering flag followed by a store trap while the report port is
+       stalled, and random atomics.
+   * - |hold|
+     - Two threads that offer commits in turn with nothing queued, the
+       ordering queue kept full while a thread commits a younger load whose
+       line was just snooped, and the oldest load of a thread snooped alone.
    * - |parity|
-     - Byte writes combined into halfwords and the parity carried through
-       the buffer.
+     - Store data of every parity weight forwarded and drained, then
+       ``inject`` set to 1, 2 and 3 in turn while stores are written, loads of
+       group 0 on both pipes, the drains and ``parity_errors`` read on the
+       ring, and random traffic with copy 1 bad.
    * - |ring|
-     - Reads and writes of every ring register, limits below occupancy, and
-       write-combining turned off.
-   * - |resets|
-     - Each reset alone in mid traffic, with an access in the first cycle
-       after it ends.
+     - Register reads, writes and passing frames, limits, a limit above the
+       hardware size, and core resets of 5 ns and 200 ns during a ring write.
+   * - |reset|
+     - A core reset while committed stores wait on a stalled drain port, a
+       short core reset, and a ring reset in traffic with the limits,
+       ``control`` and ``inject`` away from their defaults.
+   * - |random|
+     - All of the above mixed, with random flushes and stalls.
 
 First round
 -----------
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 32 7 31 15 9
+   :widths: 6 30 7 30 27
 
    * - id
      - failing case
      - severity
      - fix, or reason for none
-     - covered by
-     - status
+     - coverage and status
    * - DR-1
      - Thread 0 sends ``stx [0x2008]`` and a younger ``ldx [0x2008]`` at the
        same edge. Both entries are written at E3, after both compares have
@@ -93,8 +107,8 @@ First round
        chunk, bytes overlap) gives the load retry. A load is marked executed
        at E3, the edge that writes its address, so a store one edge later
        flags it.
-     - |dr1_sweep|, the pipeline model of the ordering models note
-     - fixed in the specification; test pending
+     - Covered by |dr1| (passes). In the pipeline model, removing the
+       compare fails in 13 edges.
    * - DR-2
      - A committed store drains and its buffer entry is freed in cycle 3. A
        load of the same thread that read the L1D in cycle 2 reaches the
@@ -107,8 +121,9 @@ First round
        an accepted drain at edge ``d`` is visible to L1D reads from
        ``d+3``. Transfers now have a fixed latency and take a load's read
        port when they must, with retry for that load, so no transfer waits.
-     - |dr2_sweep|
-     - fixed in the specification; test pending
+     - Covered by |drain| (passes). In the pipeline model, a history of 7
+       cycles fails in 29 edges. The read-port conflict is allowed by the
+       bench but never forced: test pending.
    * - DR-3
      - ``st.d [0x1000]`` and ``st.d [0x2000]`` commit in one cycle. Both
        write bytes 0 to 7 of new entries and need the one write port of the
@@ -121,9 +136,9 @@ First round
        cycle. We state 2 stores a cycle for chunk-paired stores and about 1
        for scattered chunks. Consecutive drain searches of one line and
        thread share one ordering search.
-     - |commit_drain|, |workload|, assertion of one write per macro a cycle
-       in the buffer
-     - fixed in the specification; test pending
+     - Covered by |drain| and |workload| (pass), with the assertion
+       ``one_write_per_memory`` in the buffer. The store rate waits for the
+       workload's figures, which are not yet recorded.
    * - DR-4
      - Store data arrive in execution order, so both ports target one slice
        a quarter of the time. With one write per slice a cycle the ports
@@ -133,8 +148,9 @@ First round
        write. The queue has 4 entries, not the 2 of the review's fix,
        because ``store_data_ready`` comes from a register that the top forms
        from a shadow count of each queue.
-     - |workload| with store data in random order
-     - fixed in the specification; test pending
+     - Covered by |workload| (passes), with the assertions
+       ``write_queue_bound`` in the port stage and ``write_queue_overflow``
+       in the slice. The store-data rate is not yet recorded.
    * - DR-5
      - ``sth [0x1000]`` of 0x1234 and then ``stb [0x1001]`` of 0x56 combine.
        The parity of the 16-bit group must change by the parity of the byte
@@ -143,10 +159,9 @@ First round
      - The buffer keeps one parity bit per byte in flops, formed at the
        transfer after the 16-bit check. A transfer-read error reads the
        other copy, and a second error sets ``drain_poison``.
-     - |parity| for the combine. A flipped stored bit needs a memory that
-       can be corrupted, which the top testbench cannot reach, so the error
-       path has no run yet.
-     - fixed in the specification; test pending
+     - Covered by |drain| for the combine and by |parity| for the re-read
+       and ``drain_poison`` through the ``inject`` register (both pass).
+       ``parity_errors`` is checked against bounds, not an exact count.
    * - DR-6
      - Slice 1 returns its whole valid vector for a thread-2 flush in the
        cycle in which the top allocates entry 13 and frees entry 9. The
@@ -159,26 +174,25 @@ First round
        the flushing thread in the flush cycle. The interface specification
        allows it and applies the flush first, so the new entries take
        numbers from the boundary.
-     - |flush|, assertion that no allocated entry is already valid
-     - fixed in the specification; test pending
+     - Covered by |flush| (passes), with the bench's check that no offered
+       entry is held and the assertions ``freed_load_was_held``,
+       ``dropped_store_was_held`` and ``load_reserve_is_free`` in the
+       allocation. The message model checks ownership.
    * - DR-7
      - A core reset arrives while store entry 5 holds a committed store. The
        entry's clock gate opens only on a write, so the entry stays valid
        through the reset and drains later.
      - serious
      - Every clock gate opens while its domain is in reset.
-     - four-state reset simulation, |resets| (core reset while committed
-       stores wait on ``drain_ready`` low)
-     - fixed in the specification; test pending
+     - Covered by |reset| (passes). The four-state reset simulation is not
+       yet written.
    * - DR-8
      - The ring lowers thread 1's store limit, and a 5 ns core reset then
        clears the core-side copy. Nothing sends the value again.
      - serious
      - The core-side copies are reset by the ring reset synchronized to
        ``core_clk``, not by the core reset.
-     - |resets| (core resets of 5 ns and 200 ns during a ring write, with a
-       dispatch in the first cycle after), |ring|
-     - fixed in the specification; test pending
+     - Covered by |ring| and |reset| (pass).
    * - DR-9
      - With the ordering queue full, thread 1's younger load of A reads the
        old A, its older load of B reads the new B, and both commit before
@@ -187,9 +201,8 @@ First round
      - The review's fix took the queue count when load data returned. The
        second round replaced it (R2-1, R2-3), and the count is now taken
        when a commit is first offered.
-     - |commit_hold| with the queue held full, the pipeline model of the
-       ordering models note
-     - fixed in the specification; test pending
+     - Covered by |hold| (passes) and by the commit check of every run. In
+       the pipeline model, removing the hold fails TSO in 34 edges.
    * - DR-10
      - Thread 0 releases a lock, then retries ldstub on it while the release
        waits in the buffer. The ldstub combines into the release, and the
@@ -198,9 +211,7 @@ First round
      - An atomic always takes a fresh entry, and nothing combines into it.
        A load whose youngest overlapping older store is an atomic gets
        retry.
-     - |atomics| (release then ldstub with ``drain_ready`` low for 20
-       cycles)
-     - fixed in the specification; test pending
+     - Covered by |atomic| (passes).
    * - DR-11
      - The band carries about 800 broadcast nets and the returns of two
        slices, about 1,850 tracks at its peak, against about 1,240 in 40 um.
@@ -210,9 +221,10 @@ First round
        121,000 um2), and the two slices of each column are merged in the
        band over that column. The outline is fixed only after the band shows
        no overflow.
-     - top global route with trial abstracts, CI floorplan check of the band
-       height
-     - fixed in the specification; test pending
+     - Open. The first top global route overflows (run record "First global
+       route of the top"), and after the port registers the band still has
+       33,930 tracks of overflow (run record "Port registers on every input
+       of the top"). The outline is not fixed.
    * - DR-12
      - The output register of a south-row slice drives about 109 um of M7
        over the north row, about 17 fF. An SDFHx1 then gives about 204 ps of
@@ -221,9 +233,9 @@ First round
      - Slice outputs are driven by buffers sized for 20 fF, set in the
        slice's output constraints, and the hop counts in the slice's output
        budget.
-     - slice placement run, top timing and electrical checks on the south
-       slices' nets
-     - fixed in the specification; test pending
+     - Open. Slice outputs are buffered for 20 fF by the slice constraints.
+       The top's electrical checks have not been run at sign-off, and the
+       placed top still has 2,623 slew and load violations before repair.
    * - DR-13
      - ``forward_ready`` low for a few cycles leaves up to 8 results per
        pipe with nowhere to go, and no stall reaches the registered slice
@@ -233,16 +245,16 @@ First round
        credit count. The FIFO has 10 entries, because the credit round trip
        is 9 cycles and the review's 8 would hold the two pipes to about 1.78
        loads a cycle.
-     - |forwarding| (every result arrives once and in order), |workload|
-       for the load rate
-     - fixed in the specification; test pending
+     - Covered by |forward| and |workload| (pass), with the assertions
+       ``credits_bound`` and ``no_result_lost`` in the forwarding merge. The
+       load rate is not yet recorded.
    * - DR-14
      - The fakeregfile macros have a typical view only and take a 10%
        derate, so with the 8% end-of-life derate they need 1.188, not 1.134.
      - minor
      - The grade set-up sets 1.188 on the macro cells.
-     - early sign-off, derate report on the macro instances
-     - fixed in the specification; test pending
+     - Set in the grade set-up. The derate report on the macros has not
+       been run.
 
 Second round
 ------------
@@ -252,14 +264,13 @@ were found, and the specification now handles them as shown.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 32 7 31 15 9
+   :widths: 6 30 7 30 27
 
    * - id
      - failing case
      - severity
      - how the specification handles it
-     - covered by
-     - status
+     - coverage and status
    * - R2-1
      - A load could commit before the search that flags it had reported. A
        search's result reaches the top about four edges after it leaves the
@@ -267,12 +278,13 @@ were found, and the specification now handles them as shown.
        store-address searches had no hold at all.
      - serious
      - The commit hold waits until every ordering search queued up to the
-       first offer of the commit has reported into the violation records.
-       The next 8 stores of a thread cannot commit while their store-address
-       searches are unreported. A thread with a recorded violation cannot
-       commit until it is flushed.
-     - |commit_hold|, the pipeline model of the ordering models note
-     - fixed in the specification; test pending
+       first offer of the commit has reported into the violation records. A
+       store address lowers its thread's ``commit_ready`` until its search
+       has reported. A thread with a recorded violation cannot commit until
+       it is flushed.
+     - Covered by |hold| and |flush| (pass) and by the commit check of every
+       run. The pipeline model fails TSO when the search issues one or two
+       edges after its write.
    * - R2-2
      - After a flush, old work reached reused entries. A result FIFO still
        held the result of a flushed load, and an address or store data
@@ -285,8 +297,9 @@ were found, and the specification now handles them as shown.
        flush boundary. Queued store-data writes to dropped entries are
        cancelled. The core may not reuse an epoch while it still holds a
        transfer of it.
-     - |flush|
-     - fixed in the specification; test pending
+     - Covered by |flush| (passes). The message model fails with results
+       left in the FIFO (5 steps) and without the epoch-wrap rule
+       (28 steps).
    * - R2-3
      - The commit hold of DR-9 started when a load's data returned. On an
        L1D miss the data come from the L1D, and the queue never sees that
@@ -294,8 +307,9 @@ were found, and the specification now handles them as shown.
      - serious
      - The tail count of the ordering queue is recorded when the commit is
        first offered.
-     - |commit_hold| (commits offered long after the loads' results)
-     - fixed in the specification; test pending
+     - Covered by the commit check of every run, which times the hold from
+       the first offer, and by |hold| (passes). No run offers a commit long
+       after the loads' results on purpose: test pending.
    * - R2-4
      - A drain's ordering search could run before the L1D showed the new
        data. A load of another thread that read the old data just after the
@@ -304,16 +318,89 @@ were found, and the specification now handles them as shown.
      - The search takes its place in the queue when the drain is accepted,
        and issues at the earliest four edges later. External snoops follow
        the same rule.
-     - |violations| (loads of other threads swept around drains and snoops
-       of their line)
-     - fixed in the specification; test pending
+     - Covered by |violation| (passes). The pipeline model fails TSO when
+       drains are visible from ``d+5``.
    * - R2-5
      - Repeated searches could flag a thread's oldest load for ever. A lock
        holder whose load shares a line with test-and-set spinners on other
        threads is flagged at every spin and never commits.
      - serious
-     - The oldest uncommitted load of a thread that has no uncommitted
-       atomic is exempt from ordering searches.
-     - |atomics| (spinners against a lock holder), the pipeline model of the
-       ordering models note
-     - fixed in the specification; test pending
+     - The oldest uncommitted load of a thread is exempt from ordering
+       searches while the thread holds no atomic in the store queue or the
+       buffer and its last drained atomic's searches have reported.
+     - Covered by |hold| for the oldest load snooped alone (passes).
+       Spinners against a lock holder: test pending. The wording is still
+       open (model finding 1).
+
+Model-checking findings
+-----------------------
+
+The ordering models note lists seven counterexamples that the models found
+against earlier wordings of the specification. The bench already holds twelve
+runs, so each directed case goes into the run named below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 30 30
+
+   * - no.
+     - case
+     - specification
+     - bench test
+   * - 1
+     - Atomic exemption. With the first wording, a load younger than a
+       committed, undrained swap read stale data and was exempt (program 2,
+       48 edges). The present wording flags a load that is older than the
+       atomic in two executions (program 5, 17 edges).
+     - Open. The specification keeps the present wording. The models' rule
+       (only an older atomic still waiting for its drain search ends the
+       exemption) and the rule that the core commits no load younger than an
+       atomic before it drains are not in it.
+     - ``order_atomic_exemption`` and ``order_load_before_atomic`` in
+       |atomic|. Test pending.
+   * - 2
+     - A hit for a committed load. A search queued after the first offer
+       flags a load of that commit, and the report names an LSN older than
+       the commit head (program 3, 24 edges, and a commit at the edge of the
+       hit, program 4, 35 edges).
+     - Fixed. The report names the thread's load commit head when the
+       flagged load has committed by the time the search reports.
+     - ``order_hit_after_commit`` in |hold|. The bench accepts a report of
+       the head. Test pending.
+   * - 3
+     - A store address held on its port across a flush that keeps the
+       store is taken and dropped while the core believes it done (message
+       model, 20 steps).
+     - Fixed. A transfer carries the epoch of its first presentation and is
+       presented again after the flush.
+     - ``flush_keeps_held_store``. Covered by |flush|, whose surviving
+       accesses meet flushes (passes).
+   * - 4
+     - A report offered across a flush names a load that the core no longer
+       holds (message model, 11 steps).
+     - Fixed. A flush withdraws an offered report of its thread at or after
+       its boundary.
+     - ``flush_withdraws_report`` in |flush|. The bench allows the
+       withdrawal but no run forces it. Test pending.
+   * - 5
+     - A commit offer across a flush. If the hold survives the flush, the
+       old offer commits dropped ops (message model, 19 steps).
+     - Fixed in part. A flush ends the thread's hold, but the specification
+       still asks the core to offer the same boundaries until the commit
+       transfers.
+     - ``flush_withdraws_commit`` in |flush|. The bench's reading that a
+       flush does not end a hold predates the change. Test pending.
+   * - 6
+     - A search hit that compared before the slices applied a flush reports
+       a dropped load after the flush (program 3, 16 edges).
+     - Fixed. A flush drops the hits of searches that compared before the
+       slices applied it, for loads at or after its boundary.
+     - ``flush_drops_search_hit`` in |violation|. Test pending.
+   * - 7
+     - A merged drain search that keeps its first drain's time misses a load
+       read before the second drain is visible (program 4, 38 edges).
+     - Fixed. A merged search issues at the earliest four edges after the
+       last drain merged into it. The starvation of a search that keeps
+       merging is open, and the models suggest at most four drains a search.
+     - ``order_merged_drain`` in |drain|. |workload| merges drains of one
+       line but the merge timing is not checked. Test pending.

@@ -20,7 +20,7 @@ name                value    meaning
 ==================  =======  ======================================================
 ``THREADS``         4        hardware threads, all sharing every queue
 ``SLICES``          4        copies of ``lsq_slice``
-``LOAD_ENTRIES``    48       load entries per slice (N)
+``LOAD_ENTRIES``    64       load entries per slice (N)
 ``STORE_ENTRIES``   32       store entries per slice
 load entry number   8 bits   ``{local index[5:0], slice[1:0]}``, 4N entries in all
 store entry number  7 bits   ``{local index[4:0], slice[1:0]}``, 128 entries in all
@@ -287,8 +287,8 @@ ordering searches queued up to and including that cycle. Commit offers are an
 exception to the rule that a request is held until it transfers: the core may
 offer another thread's commit in the next cycle and come back later. Once it has
 offered a commit of thread ``t``, it must offer the same boundaries for ``t``
-until that commit transfers, because the hold covers only the loads whose data
-had returned by the first offer.
+until that commit transfers or a flush of ``t`` transfers, because the hold
+covers only the loads whose data had returned by the first offer.
 
 ``commit_ready[t]`` is high only when all of these hold:
 

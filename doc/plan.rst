@@ -33,10 +33,20 @@ LSN, SSN, flush epoch          10, 9, 2 bits    per thread
 
 N is set so that a slice comes nearest 68,000 cells. Trial synthesis at the
 real clock gave 45,804, 55,846 and 66,449 cells for N = 32, 48 and 64 (the run
-record of the choice of N), so N = 64 and the queue holds 256 loads. The top
-came out at about 73,000 cells of its own against the 32,000 planned; most of
-the difference is the committed-store buffer's entries and the result FIFOs in
-flip-flops.
+record of the choice of N), so N = 64 and the queue holds 256 loads.
+
+=====  ==================  ============
+level  synthesized cells   placed cells
+=====  ==================  ============
+slice  66,303              85,068
+top    74,489              123,138
+=====  ==================  ============
+
+The top exceeds its estimate of 32,000 cells by far. Of its synthesized cells
+19,562 are registers: the committed-store buffer's entries, the result FIFOs,
+and the port and relay registers. The sign-off configuration sets 64,000 cells
+for the top, and its limit of 1.5 times that (96,000 synthesized cells) still
+holds.
 
 Global load entry ``e`` lives in slice ``e mod 4`` at local index ``e / 4``,
 and stores are placed the same way. The low two bits of an entry number are
@@ -119,13 +129,15 @@ Top units
    * - unit
      - contents
    * - ``lsq_port_stage``
-     - Port registers of the two load and two store address ports (E1),
-       alignment and epoch checks, byte masks, and the compare of store and
-       load addresses that transfer at the same edge.
+     - Port registers of the two load and two store address ports and the
+       two store-data ports (E1). Between them and the slices: alignment and
+       epoch checks, byte masks, parity, and the compare of store and load
+       addresses that transfer at the same edge.
    * - ``lsq_alloc``
-     - Dispatch of up to four operations of one thread a cycle. Per-thread
-       next LSN, next SSN, epoch, occupancy and limits, the free vector of
-       each slice and the rotating slice pointer. Commit heads and flush.
+     - Port registers of dispatch, commit and flush. Dispatch of up to four
+       operations of one thread a cycle. Per-thread next LSN, next SSN,
+       epoch, occupancy and limits, the free vector of each slice and the
+       rotating slice pointer. Commit heads and flush.
    * - ``lsq_forward_merge``
      - Column merges (E6) and final merge (E7), the retry rules, the two
        result FIFOs, the credit counts behind ``load_addr_ready``, and the
@@ -138,8 +150,10 @@ Top units
      - Per-thread records of violations and traps, and the report port.
    * - ``lsq_csb``
      - The committed-store buffer. Transfers of up to two stores a cycle,
-       write-combining, per-byte parity, the re-read on a parity error, the
-       drain, and the check that answers loads with retry.
+       the answer registers beside the slice columns, write-combining,
+       per-byte parity, the re-read on a parity error, the drain, and the
+       check that answers loads with retry. Each of the 64 entries has its
+       own clock gate.
    * - ``lsq_ring_node``, ``lsq_config_sync``
      - The ring node and its registers on ``ring_clk``, and the
        request/acknowledge handshake that carries register values to their
@@ -204,8 +218,9 @@ The interface specification gives the three cases in which ``commit_ready``
 is low. The first of them, the commit hold, uses two counts of
 ``lsq_order_seq``. The top records ``order_tail`` when a commit of the thread
 is first offered, and holds the thread until ``order_reported`` has reached
-that value. Because the count is taken at the offer, the hold does not depend
-on load data returning, which the queue cannot see (L1D misses). An offer that
+that value. A transfer or a flush of the thread ends the hold. Because the
+count is taken at the offer, the hold does not depend on load data returning,
+which the queue cannot see (L1D misses). An offer that
 is not ready does not block the port: the core offers other threads while one
 thread's hold runs, and keeps the boundaries it offered for that thread. The
 hold lasts about 20 cycles with a search a cycle, so a commit may carry up to 16
@@ -237,8 +252,9 @@ Forwarding pipeline
 ====  ==============  =============================================================
 edge  where           work
 ====  ==============  =============================================================
-E1    top, NE block   load port register, alignment and epoch checks, byte mask,
-                      compare with store addresses of the same edge
+E1    top, NE block   load port register, followed by the alignment and epoch
+                      checks, byte mask and compare with store addresses of the
+                      same edge
 E2    slice           input register
 E3    slice           store-queue compare registered (match vector, per-byte
                       cover), the owning slice writes the load entry and marks it
@@ -258,8 +274,9 @@ Store-address search
 ====  ==============  =============================================================
 edge  where           work
 ====  ==============  =============================================================
-E1    top, NE block   store port register, alignment and epoch checks, byte mask,
-                      compare with load addresses of the same edge
+E1    top, NE block   store port register, followed by the alignment and epoch
+                      checks, byte mask and compare with load addresses of the
+                      same edge
 E2    slice           input register
 E3    slice           the owning slice writes the store entry (address-valid),
                       every slice registers its load-queue compare (hit vector,
@@ -296,8 +313,8 @@ Store data
 ====  ==============  =============================================================
 edge  where           work
 ====  ==============  =============================================================
-E1    top, west end   store-data port register, epoch check, parity formed,
-                      shadow count updated
+E1    top, west end   store-data port register, followed by the epoch check,
+                      parity and the shadow count
 E2    slice           input register
 E3    slice           write enqueued in the 4-entry write queue
 E4    slice           earliest write to both copies, data-valid set
@@ -315,15 +332,27 @@ E3          slice           match on thread and SSN registered
 E4          slice           SRAM read address sampled, copy chosen as above
 E5          slice           output register (index, chunk, mask, kind, data,
                             parity)
-E6          top, band       column select
-E7 onwards  top             final select, 16-bit parity check, per-byte parity,
-                            buffer write or re-read of the other copy
+E6          top, band       answer registers beside each slice column
+E7          top             merged answer
+E8          top             16-bit parity check and compare of the two answers,
+                            re-read of the other copy on an error
+E9, E10     top             order, pairing and entry choice, write registers
+E11         top             buffer write
 ==========  ==============  =======================================================
+
+The answer registers give the long route from the slices to the buffer a
+cycle of its own, so the buffer now writes a store two edges later
+than the first RTL did.
 
 After the buffer write the top sends a release of the store entry.
 Allocation, commit heads, flushes and releases all follow one pattern. They
 are registered in the top at E1, registered at the slice input at E2 and
 applied at E3. Freed and dropped masks leave the slice from a register.
+Every input of the top is captured in a port register before any logic. For
+dispatch, commit and flush that register comes one edge before their E1, so
+they take effect one cycle later than in the first RTL. The slice writes a new
+entry one edge later as a result, and an address or store data may follow its
+dispatch only from the second cycle after it.
 
 Ordering rules
 --------------
@@ -619,8 +648,11 @@ keeps its place and its cycle and only leaves data-valid clear, so the count
 needs no flush input.
 
 Ready is high after an edge when every slice's count, less the write that
-leaves at the next edge, leaves room for two more. With four entries and
-slices chosen uniformly at random, we estimate about 1.99 transfers a cycle.
+leaves at the next edge, leaves room for two more. Behind the port registers
+the count sees a transfer one edge late, so it must also leave room for the
+transfers of the current edge. The estimates that follow predate that change.
+With four entries and slices chosen uniformly at random, we estimate about
+1.99 transfers a cycle.
 A count that ignored the leaving write would give about 1.95, and two entries
 about 1.6, both below the goal of 1.98. The workload run measures the real
 figure.

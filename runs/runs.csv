@@ -7,3 +7,5 @@ lsq_top,place,-764.1,-601935.1,-20.0,121964,,15834.1,113224,uncommitted
 lsq_top,place,-874.6,-692584.8,-20.5,98182,,16127.6,115426,uncommitted
 lsq_top,place,-797.7,-632295.4,-22.1,79633,,16255.3,116651,uncommitted
 lsq_top,place,-1169.2,-785712.5,-21.0,75020,,16665.3,121116,uncommitted
+lsq_top,place,-762.2,-124076.3,-18.0,68750,,17651.8,123138,92de77d
+lsq_slice,place,5.3,0.0,-22.4,5,,11742.2,85068,3b73a08
