@@ -43,8 +43,8 @@ all: place-slice
 # $(call digest,FILE,INPUTS,SETTINGS): FILE changes only when the inputs' content or the settings do.
 define digest
 	@mkdir -p $(dir $(1))
-	@{ sha256sum $(2); echo '$(3)'; } > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+	@new=$(1).new.$$$$$$$$; { sha256sum $(2); echo '$(3)'; } > $$$$new; \
+	if cmp -s $$$$new $(1); then rm $$$$new; else mv $$$$new $(1); fi
 endef
 
 COMMON_FLOW = $(sort $(wildcard flow/common/*.tcl)) flow/grade/grade.tcl
