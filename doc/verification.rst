@@ -19,6 +19,31 @@ dispatch, store addresses, load addresses, store data, then snoops and drain
 searches. A flush is applied before a dispatch and before the epoch check of
 an access of the same edge, as the specification requires.
 
+The core
+--------
+
+Each thread runs its own program. An op is dispatched, its accesses are queued
+for the ports, and a load whose result comes back with ``forward_retry`` is
+presented again after 1 to ``k_retry_delay`` cycles. Ops older than a pending
+flush go on issuing, so some of their accesses meet the flush. Such an access
+carries the old epoch, is discarded, and is presented again with the new one.
+
+We keep one commit offer per thread. Its boundaries are fixed when it is first
+presented and cover every completed op from the commit head, stopping at the
+first incomplete one and after 16 stores. A load is complete when its result
+came back without retry, a store when its address and data have transferred.
+In every cycle the commit port carries, in this order:
+
+* the offer a run keeps on the port until it transfers (with probability
+  ``k_sticky_pct``);
+* an offer whose ``commit_ready`` bit is high;
+* a new offer of a thread that has completed work, which starts its hold;
+* an offer on hold again (with probability ``k_reoffer_pct``).
+
+An offer is withdrawn only when a flush point lies before its boundaries,
+because it could never transfer. Random flushes pick a point at or after the
+thread's offer, so the offer stays and its hold runs across the flush.
+
 Runs
 ----
 
@@ -27,47 +52,70 @@ taken from ``+period_ns`` (0.914286 ns by default); the ring clock runs at
 10 ns with its own phase. Each run ends with every thread committed and every
 store drained, the model's final checks, and ``BENCH PASS`` or ``BENCH FAIL``.
 A watchdog ends a run that hangs, and a run also fails when nothing moves for
-3000 cycles.
+3000 cycles. A run gives the same result in Verilator and in the simulator.
 
-=============  ==============================================================================
-test           what it does
-=============  ==============================================================================
-workload       Sustained traffic from all four threads: four ops a cycle, loads and
-               chunk-paired doubleword stores in equal numbers, store data in random
-               order, a snoop offered every cycle, commits as soon as allowed,
-               ``forward_ready`` low at random for 1 to 12 cycles. A phase without
-               commits then fills every entry. Prints the FIGURE lines below.
-forward        Directed forwarding cases (youngest older store across slices, partial
-               cover, data not yet written, atomic, another thread), then random
-               traffic on four chunks per thread with late data and stalls.
-dr1            A store and a younger overlapping load of one chunk, 3 edges before to
-               8 edges after each other, on every pair of ports.
-violation      Store addresses held back so that loads run ahead, snoops to lines that
-               loads read, loads of lines that other threads store to.
-flush          A flush that keeps a store whose address search is still in flight,
-               with a commit offered at once; then a flush every 5 to 20 cycles at
-               full rate, accesses of flushed ops offered late with their old epoch,
-               and every entry allocated once.
-drain          Two doubleword stores to bytes 0-7 of two chunks in one commit, a byte
-               store combined into a halfword entry (and not combined with
-               write-combining off), a load swept from 10 edges before to 10 edges
-               after the drain of a store of its thread, random drain stalls.
-atomic         Release then test-and-set of one lock with ``drain_ready`` low for
-               20 cycles, a swap behind older stores, every misaligned size and
-               offset for loads and stores, an ordering flag of a load followed by a
-               trap of the store just before it while the report port is stalled,
-               random atomics.
-hold           Snoops and drains keep the ordering queue full while a thread commits
-               a younger load whose line was just snooped, and the oldest load of a
-               thread is snooped alone.
-parity         Store data patterns with every 16-bit group at even and odd weight,
-               forwarded and drained, then the parity error count read on the ring.
-ring           Register reads, writes and passing frames, limits, a limit above the
-               hardware size, core resets of 5 ns and 200 ns during a ring write.
-reset          A core reset in traffic while committed stores wait on a stalled drain
-               port, a short core reset, a ring reset in traffic.
-random         All of the above mixed, with random flushes and stalls.
-=============  ==============================================================================
+For triage, ``+trace`` prints every transfer, ``+max_errors=N`` lets a run go
+on after 20 errors, ``+issue_min=N`` holds every access until the Nth edge
+after its dispatch, and the workload takes ``+sticky_pct`` and ``+snoop_pct``.
+
+==========  =======  =================================================================
+test        offers   what it does
+==========  =======  =================================================================
+workload    rotate   Four threads at four ops a cycle. Each block of four ops of a
+                     thread is two loads and one pair of doubleword stores to one
+                     chunk, and the pairs walk the thread's chunks in order, so four
+                     drains in a row cover one line. Loads read chunks that are never
+                     stored, except 10% that read one of the last four pairs. Store
+                     data in random order, a snoop offered in a quarter of the
+                     cycles, ``forward_ready`` and ``drain_ready`` low at random
+                     during the warm-up. A phase without commits then fills every
+                     entry. Prints the FIGURE lines below.
+forward     held     Directed forwarding cases (youngest older store across slices,
+                     partial cover, data not yet written, atomic, another thread),
+                     then random traffic on four chunks per thread with late data
+                     and stalls.
+dr1         held     A store and a younger overlapping load of one chunk, 3 edges
+                     before to 8 edges after each other, on every pair of ports.
+violation   held     Store addresses held back so that loads run ahead, snoops to
+                     lines that loads read, loads of lines that other threads store
+                     to.
+flush       held     A flush that keeps a store whose address search is still in
+                     flight, with a commit offered at once; then a flush every 5 to
+                     20 cycles at full rate, accesses of flushed ops offered late with
+                     their old epoch, accesses of surviving ops that meet the flush,
+                     and every entry allocated once.
+drain       held     Two doubleword stores to bytes 0-7 of two chunks in one commit,
+                     a byte store combined into a halfword entry (and not combined
+                     with write-combining off), a load swept from 10 edges before to
+                     10 edges after the drain of a store of its thread, random drain
+                     stalls.
+atomic      held     Release then test-and-set of one lock with ``drain_ready`` low
+                     for 20 cycles, a swap behind older stores, every misaligned size
+                     and offset for loads and stores, an ordering flag of a load
+                     followed by a trap of the store just before it while the report
+                     port is stalled, random atomics.
+hold        rotate   Two threads that offer in turn with nothing queued; snoops and
+                     drains that keep the ordering queue full while a thread commits
+                     a younger load whose line was just snooped; the oldest load of a
+                     thread snooped alone.
+parity      held     Store data of every parity weight forwarded and drained with no
+                     error; then ``inject`` set to 1, 2 and 3 in turn while eight
+                     stores are written, a group 0 load of each on both pipes, and the
+                     drains and ``parity_errors`` read on the ring; random traffic
+                     with copy 1 bad.
+ring        held     Register reads, writes and passing frames, limits, a limit above
+                     the hardware size, core resets of 5 ns and 200 ns during a ring
+                     write.
+reset       held     A core reset in traffic while committed stores wait on a stalled
+                     drain port, a short core reset, a ring reset in traffic with
+                     limits, control and ``inject`` away from their defaults.
+random      mixed    All of the above mixed, with random flushes and stalls; half the
+                     offers are held on the port.
+==========  =======  =================================================================
+
+"held" runs keep one offer on the port until it transfers, "rotate" runs never
+do, and "mixed" does so half the time. Every run may come back to an offer on
+hold.
 
 Checks
 ------
@@ -93,14 +141,20 @@ commit and drain transferred. The checks are:
   the L1D read must equal the load's value in program order. Retry must be set
   for a store address of the same edge, a chosen atomic, chosen data written
   after the load address, an older store writing a byte the chosen one does
-  not, and a store that is in the buffer or drained within the window. Retry
-  without any overlapping store or buffer entry is an error, and so is retry
-  when no store was committed near the load and no reason applies.
+  not, a store that is in the buffer or drained within the window, and a
+  chosen store whose copy for this pipe had its group 0 parity inverted when
+  the load reads a byte of group 0. Retry without any overlapping store or
+  buffer entry is an error, and so is retry when no store was committed near
+  the load and no reason applies.
 * Drain. Per thread, every drain is a run of consecutive committed stores to
   one chunk, in SSN order, with the union of their masks and the bytes of the
   youngest writer. An atomic drains alone with its kind. With write-combining
-  off, no drain holds two stores. ``drain_poison`` is never set. At the end the
-  drained memory equals the program-order image of every committed store.
+  off, no drain holds two stores. At the end the drained memory equals the
+  program-order image of every committed store.
+* Parity. ``drain_poison`` must be set when the last writer of a group 0 byte
+  in the entry was written with both ``inject`` bits set, and must be clear when
+  no store in the entry can have been. The rise of ``parity_errors`` over a
+  phase must lie between the bounds in the table below.
 * Violations. A store address that finds a younger executed overlapping load
   of its thread, a snoop or another thread's drain that finds an executed
   load of its line (except the exempt oldest load), and a misaligned access
@@ -109,27 +163,48 @@ commit and drain transferred. The checks are:
   first. Every report must match an event of its thread and kind (LSN, SSN and
   trap type included), and the bench answers it with a flush at the named
   point.
-* Commit and flush. ``commit_ready`` is low in the first cycle of every offer,
-  after a report until its flush, and until the searches that could flag the
-  committed loads have reached their edge 8. ``flush_ready`` stays low for 8
-  cycles after a flush. Accesses with an old epoch are discarded.
-* Resets. While a domain is in reset its ready and valid outputs are low.
+* Commit. ``commit_ready[t]`` is low at the first offer after a transfer and in
+  every cycle in which thread ``t`` has not offered since its last transfer. A
+  commit may not transfer before every search that entered the ordering queue
+  up to the edge of the thread's first offer has reached its edge 8, nor while
+  the thread has a report that is not yet flushed. An offer that is not taken
+  within 600 cycles of commit traffic is an error.
+* Flush. ``flush_ready`` stays low for 8 cycles after a flush. Accesses with an
+  old epoch are discarded, also those of ops that survive the flush.
+* Resets. From the third edge after the pin falls up to and including the
+  second edge after it rises, every ready and valid output is low, so the first
+  dispatch after a reset must transfer at the fourth edge after the pin rises.
   After a core reset nothing accepted before it is drained or answered, and
-  the ring registers keep their values; after a ring reset they read their
-  defaults and the limits return to them while traffic continues.
+  the ring registers keep their values. After a ring reset the limits,
+  ``control`` and ``inject`` read their defaults and take effect while traffic
+  continues.
 * Ring. Every word leaves one ring cycle after it enters, frames for other
   nodes pass with one hop less, reads return the register and writes take
   effect within 8 ring and 8 core cycles.
 
 Each directed test also checks that its case happened (for example the number
-of combined drains or of alignment traps), so a test cannot pass by doing
-nothing.
+of combined drains, of alignment traps, of poisoned drains or of accesses
+presented again after a flush), so a test cannot pass by doing nothing.
+
+The ``inject`` bits that a store was written with are known exactly when the
+register had settled before its data transferred and did not change within 16
+edges after. Otherwise the model keeps the bits that are certain and those that
+are possible, and allows either outcome. Per store that reaches the buffer:
+
+======================================  =============================================
+bits written with                       rise of ``parity_errors``
+======================================  =============================================
+none                                    0
+one copy bad                            0 or 1 (the transfer may read the good copy)
+both copies bad                         1 or 2 (one per read, or one per store);
+                                        at least 1 only when the store writes group 0
+======================================  =============================================
 
 Figures
 -------
 
-The workload prints, per core cycle over a 2000-cycle window after 400 cycles
-of warm-up:
+The workload prints, per core cycle over a 2000-cycle window that follows 400
+cycles of warm-up with port stalls and 100 cycles without:
 
 =================================  =========================================================
 figure                             measured as
@@ -144,12 +219,55 @@ loads_in_flight_pct                peak of dispatched, uncommitted loads over 4N
 stores_in_flight_pct               peak of dispatched, uncommitted stores over 128
 =================================  =========================================================
 
-The commit rule bounds the sustained store rate: a commit advances at most 8
-stores, ``commit_ready`` is low in the cycle of the offer and until every search
-that entered the ordering queue up to then has reported. With a snoop every
-cycle the queue stays full, so each commit waits about 16 cycles and stores
-commit at about 0.5 a cycle, whatever the design does. The measured figures
-show this.
+We keep ``forward_ready`` and ``drain_ready`` high in the window. A result FIFO
+that ``forward_ready`` holds full lowers ``load_addr_ready`` by design, so
+stalls there would measure the L1D, not the queue. The run also prints, for the
+window, the commit wait and size, the ops dispatched per cycle, how often each
+ready output was low and each port had nothing to send, the drain rate and the
+mean occupancy. Those lines show where a rate below two is lost.
+
+On the RTL at the time of writing, the default workload run fails because
+an address or data transfer made one edge after its dispatch is lost. The
+figures below therefore come from runs with ``+issue_min=2``, which hold every
+access until the second edge after its dispatch. Both columns are seed 1 and
+pass every check.
+
+=================================  ======  ================  ================
+figure                             goal    offers rotate     one offer held
+=================================  ======  ================  ================
+loads_per_cycle                    1.98    1.078             1.237
+store_addresses_per_cycle          1.98    1.070             1.219
+store_data_per_cycle               1.98    1.070             1.219
+ordering_searches_per_cycle        0.98    0.972             0.520
+loads_in_flight_pct                100     100.0             100.0
+stores_in_flight_pct               100     100.0             100.0
+=================================  ======  ================  ================
+
+The "one offer held" column adds ``+sticky_pct=100``. The rate is lost in the
+path from commit to drain:
+
+* Dispatch is stopped by store entries. In 66% of slot-cycles no store entry
+  is free, while load entries are always free and ``dispatch_ready`` is high.
+  The store queue is full of committed stores that wait for the buffer.
+* The drain port carries 0.77 entries a cycle with 1.36 stores each, and
+  stores wait 66 cycles from commit to drain. In 23% of cycles no drain is
+  offered although committed stores wait, and ``snoop_ready`` is low in 18%,
+  so the full ordering queue stops the drain part of that time.
+* Pairs rarely combine while the threads' commits interleave. With one offer
+  held, each commit moves 16 stores of one thread, the drains carry 2.00
+  stores each and the drain searches of a line merge, so the rate rises to
+  1.22 although only one thread's hold runs at a time.
+* With snoops off the drain runs at 0.98 entries a cycle with 1.05 stores
+  each (1.05 stores a cycle). With a snoop every cycle it runs at 0.50 with
+  2.00 stores each (1.00 a cycle).
+* Commits wait 26 cycles from the first offer to the transfer and carry 7.5
+  stores, because drain searches and snoops keep the ordering queue full.
+
+The drain run shows the combining fault directly: a byte store that reaches
+the buffer behind its thread's halfword entry of the same chunk, with the
+drain port stalled, drains as an entry of its own. Two stores a cycle need a
+drain of a combined pair in every cycle, with the drain searches of a line
+merged.
 
 Readings of the specification
 -----------------------------
@@ -160,11 +278,15 @@ checks nothing beyond it.
 * The L1D reads a load at the edge its load address transfers. With drains
   visible from edge ``d + 3``, a load that transfers at edge ``d + 2`` or
   earlier must be answered with retry; the window of 8 cycles is inclusive.
-* Ops older than a flush point keep their entries, so their later accesses
-  carry the epoch in force after the flush; a flush is made only when no access
-  of a surviving op is on a port. Accesses of flushed ops keep their old epoch.
-* A commit offered before a violation report of its thread, and passing the
-  flush point, is withdrawn. It could never transfer otherwise.
+* The core may change a thread's boundaries once a flush of the thread has
+  transferred, but whether the flush ends the hold is not stated. The bench
+  withdraws an offer whose boundaries pass the flush point and offers again
+  only after the flush. That offer may transfer on the earlier hold, which
+  covered every load up to the old boundaries, so the hold check uses the
+  first offer since the last transfer.
+* ``commit_ready`` may fall before a transfer while a store address among the
+  next 16 stores is searching or a violation is pending, so its fall is not
+  checked. That it rises is checked through the 600-cycle limit.
 * A result, report or drain being offered may be withdrawn only by a flush of
   its thread.
 * A search made by a snoop may flag a load whose address transferred up to
@@ -176,36 +298,37 @@ checks nothing beyond it.
   an atomic of the thread is committed but not yet drained is accepted (with a
   note), because such an atomic still orders the loads behind it; the bench
   does not require the flag in that case.
-* An ordering report may name the thread's commit head instead of a flagged
-  load when a search met a commit of that thread and found loads that the
-  commit retired. The flush at the head drops every flagged load that is still
-  uncommitted, so the report is accepted (with a note).
+* A report that a flush cleared while it was offered may still transfer,
+  because an offered report is held until it is taken. The bench answers it
+  with a flush like any other, at the named point or, where that lies beyond
+  the thread's ops, at the thread's next LSN and SSN, which drops nothing.
+* An ordering report may name the thread's commit head when a search met a
+  commit of that thread and found loads that the commit retired. The flush at
+  the head drops every flagged load that is still uncommitted, so the report
+  is accepted (with a note).
 * A flush clears a store trap only when it drops the trapping store (its SSN
-  at or after the flush boundary). A flush at a load whose LSN equals the
-  store's load colour keeps the store, so its trap must still be reported.
+  at or after the flush boundary). Several store traps of one load colour are
+  ordered by SSN, so a report of the younger one does not stand for the older.
 * A commit that passes a store whose address search has not reached its
   edge 8 is an error only while a live, executed load younger than the store
   could still be flagged; otherwise the bench prints a note.
-* The reset window is taken one edge wider at both ends than its literal
-  definition: outputs must be low from the third rising edge after the pin
-  falls, and the first transfer after the pin rises is accepted at the third or
-  fourth rising edge (the bench prints a note for the fourth). The bench
-  presents random inputs only where the ready outputs must be low under both
-  readings.
 * The write-combining rule is checked exactly only where it is deterministic: a
   store that reaches the buffer behind an older entry of another chunk must
   combine into the youngest entry of its thread.
+* A forwarding read must report a parity error when the load reads a byte of
+  group 0 and the pipe's copy was written with its ``inject`` bit set. Whether
+  a read of other bytes checks group 0 is left open, so retry is allowed there.
+  The same holds for ``drain_poison`` of a store that does not write group 0,
+  and for an entry in which a later store overwrote the bad bytes.
 
 Limits of the bench
 -------------------
 
-* Parity errors cannot be forced from the ports, since parity is formed at the
-  store-data port register and the bench does not reach inside the design. The
-  parity run checks that data of every parity weight is forwarded and drained
-  without retry, poison or a count in ``parity_errors``; the retry on a
-  forwarding parity error, the read of the other copy and ``drain_poison`` are
-  not exercised.
 * The read-port conflict between a load and a committed-store transfer is only
   allowed, not forced: the bench cannot see when a transfer reads.
+* Which transfer port, and so which copy, reads a store first is not visible,
+  so ``parity_errors`` is checked against bounds and not an exact count. The
+  parity run requires that the two single-copy phases count at least one error
+  between them.
 * The exact cycle of write-combining and of the ordering-queue merge of drain
   searches is not checked; the drained image and the search count are.

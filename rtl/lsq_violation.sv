@@ -58,7 +58,7 @@ module lsq_violation
 );
 
   localparam int STORE_STAGES = 5;                 // edges 2 to 6
-  localparam int WINDOW = 6;                       // edges after the flush port register that slices may still flag dropped loads
+  localparam int WINDOW = 7;                       // edges after the flush port register that slices may still flag dropped loads
   localparam int COMMIT_WINDOW = 16;                // most stores one commit may advance
 
   // COMMIT PORT REGISTER
@@ -154,6 +154,11 @@ module lsq_violation
     return precedes;
   endfunction
 
+  // FLUSH WINDOW
+  // Hits compared before the slices applied a flush are dropped for a few edges.
+  logic [THREADS-1:0][2:0]         window_count;
+  logic [THREADS-1:0][LSN_W-1:0]   window_lsn;
+
   // STORE-ADDRESS SEARCHES, EDGES 2 TO 6
   search_t [1:0]                     port_search;
   search_t [STORE_STAGES:1][1:0]     search;          // index i is edge i+1
@@ -214,7 +219,8 @@ module lsq_violation
                            && search_hit[p]
                            && search[STORE_STAGES][p].thread == THREAD_W'(t)
                            && !dropped(search[STORE_STAGES][p].thread, search[STORE_STAGES][p].colour,
-                                       flush_threads_q, flush_lsn_q);
+                                       flush_threads_q, flush_lsn_q)
+                           && !(window_count[t] != '0 && !lsn_before(search[STORE_STAGES][p].colour, window_lsn[t]));
         port_event[p].kind = VIOLATION_STORE;
         port_event[p].lsn = search[STORE_STAGES][p].colour;
         port_event[p].ssn = '0;
@@ -297,9 +303,7 @@ module lsq_violation
   // younger flagged load may hide behind it: such a hit is moved to the commit head,
   // which flushes more than needed but never loses a violation. A commit is held while
   // a slice shows a hit, so the head cannot pass a hit between this move and its record.
-  logic [THREADS-1:0][2:0]         window_count;
   logic [THREADS-1:0][LSN_W-1:0]   head_now;        // load commit head after the commit of the last edge
-  logic [THREADS-1:0][LSN_W-1:0]   window_lsn;
   event_t [THREADS-1:0][1:0]       order_column;
   event_t [THREADS-1:0]            order_event;
 

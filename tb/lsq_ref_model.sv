@@ -51,6 +51,8 @@ package lsq_ref_model_pkg;
     int addr_edge = NEVER;
     bit data_ok;
     int data_edge = NEVER;
+    bit [1:0] inject_must;           // copies whose group 0 parity was certainly inverted
+    bit [1:0] inject_may;            // copies whose group 0 parity may have been inverted
     bit drained;
     int drain_edge = NEVER;
     int in_csb_edge = NEVER;
@@ -157,12 +159,12 @@ package lsq_ref_model_pkg;
     bit [37:0] last_item_line;
     int last_item_thread;
 
-    // COMMIT OFFER (for the protection snapshot of searches)
-    bit offer_active;
-    int offer_thread;
-    int offer_first;
-    int offer_l;
-    int offer_s;
+    // COMMIT OFFERS, ONE PER THREAD
+    bit offer_active[4];
+    int offer_first[4];
+    int offer_l[4];
+    int offer_s[4];
+    int hold_start[4];               // first offer since the last transfer, NEVER without a hold
 
     // QUIET HISTORY (no committed store waiting)
     bit busy_ring[64];
@@ -177,6 +179,10 @@ package lsq_ref_model_pkg;
     int limit_settle[8];
     bit combine_now;
     int combine_settle;
+    bit [1:0] inject_now;
+    bit [1:0] inject_old_any;        // bits set in some earlier value still settling
+    bit [1:0] inject_old_all;        // bits set in every earlier value still settling
+    int inject_settle;
 
     // COUNTS
     int n_dispatch_loads;
@@ -202,6 +208,10 @@ package lsq_ref_model_pkg;
     int n_quiet_checks;
     int n_atomic_exempt_flags;
     int n_head_reports;
+    int n_poisoned;
+    int n_parity_retries;
+    int parity_errors_min;
+    int parity_errors_max;
 
     function new();
       for (int r = 0; r < 8; r++) begin
@@ -211,6 +221,10 @@ package lsq_ref_model_pkg;
       end
       combine_now = 1;
       combine_settle = 0;
+      inject_now = 0;
+      inject_old_any = 0;
+      inject_old_all = 0;
+      inject_settle = 0;
       reset_core(0);
     endfunction
 
@@ -228,7 +242,7 @@ package lsq_ref_model_pkg;
       end
     endfunction
 
-    // SEQUENCE HELPERS
+    // UNBOUNDED SEQUENCE NUMBERS
     function int lsn_unbounded(int t, bit [9:0] lsn);
       return commit_l[t] + int'((lsn - commit_l[t][9:0]) & 10'h3ff);
     endfunction
@@ -237,7 +251,7 @@ package lsq_ref_model_pkg;
       return commit_s[t] + int'((ssn - commit_s[t][8:0]) & 9'h1ff);
     endfunction
 
-    // MEMORY HELPERS
+    // CHUNK READS AND MERGES
     static function bit [127:0] initial_chunk(bit [39:0] chunk);
       bit [127:0] value;
       bit [31:0] x;
@@ -334,7 +348,10 @@ package lsq_ref_model_pkg;
       sources.delete();
       events.delete();
       last_item_drain = 0;
-      offer_active = 0;
+      for (int t = 0; t < 4; t++) begin
+        offer_active[t] = 0;
+        hold_start[t] = NEVER;
+      end
       pointer_known = 0;
       for (int i = 0; i < 64; i++) begin
         busy_ring[i] = 0;
@@ -353,6 +370,28 @@ package lsq_ref_model_pkg;
       end else if (index == 8) begin
         combine_now = value[0];
         combine_settle = settle;
+      end else if (index == 10) begin
+        if (now < inject_settle) begin
+          inject_old_any |= inject_now;
+          inject_old_all &= inject_now;
+        end else begin
+          inject_old_any = inject_now;
+          inject_old_all = inject_now;
+        end
+        inject_now = value[1:0];
+        inject_settle = settle;
+
+        // data that may still wait in a write queue can be written either way
+        for (int t = 0; t < 4; t++) begin
+          for (int q = 0; q < 512; q++) begin
+            if (stores[t][q] != null) begin
+              if (stores[t][q].data_ok && stores[t][q].data_edge >= now - 16) begin
+                stores[t][q].inject_may |= value[1:0];
+                stores[t][q].inject_must &= value[1:0];
+              end
+            end
+          end
+        end
       end
     endfunction
 
@@ -683,6 +722,14 @@ package lsq_ref_model_pkg;
       end
       op.data_ok = 1;
       op.data_edge = now;
+      note($sformatf("store data t%0d ssn %0d port %0d data %h", op.thread, op.sseq, port, op.data));
+      if (now < inject_settle) begin
+        op.inject_must = inject_now & inject_old_all;
+        op.inject_may = inject_now | inject_old_any;
+      end else begin
+        op.inject_must = inject_now;
+        op.inject_may = inject_now;
+      end
     endfunction
 
     function void update_store_complete(lsq_op op);
@@ -795,6 +842,7 @@ package lsq_ref_model_pkg;
       bit required;
       bit allowed;
       bit skip_value;
+      bit parity_possible;
       bit [15:0] covered;
       bit [15:0] expected_mask;
       string why;
@@ -805,6 +853,7 @@ package lsq_ref_model_pkg;
       required = 0;
       allowed = 0;
       skip_value = !ld.check_value;
+      parity_possible = 0;
       covered = 0;
       why = "";
 
@@ -885,13 +934,23 @@ package lsq_ref_model_pkg;
           required = 1;
           why = {why, " an older store writes a byte the chosen one does not"};
         end
+
+        // the pipe reads its own copy, so an injected error there must be seen in group 0
+        parity_possible = chosen.inject_may[ex.pipe];
+        if (chosen.inject_must[ex.pipe] && (ld.mask & chosen.mask & 16'h0003) != 0) begin
+          required = 1;
+          why = {why, $sformatf(" parity of copy %0d of the chosen store is bad", ex.pipe)};
+        end
       end
 
       if (retry) begin
+        if (parity_possible) begin
+          n_parity_retries++;
+        end
         if (!required && !allowed) begin
           fail($sformatf("thread %0d LSN %0d (pipe %0d, accepted at edge %0d) got retry with no older store or buffer entry overlapping",
                          ld.thread, ld.lseq, ex.pipe, a));
-        end else if (!required && quiet_around(a) &&
+        end else if (!required && !parity_possible && quiet_around(a) &&
                      (chosen_state != 0 || data_settled(chosen, a))) begin
           n_quiet_checks++;
           fail($sformatf("thread %0d LSN %0d (pipe %0d, accepted at edge %0d) got retry although no reason applies (no store was committed nearby)",
@@ -1109,13 +1168,11 @@ package lsq_ref_model_pkg;
     function void drain(int t, bit [39:0] chunk, bit [15:0] mask, bit [127:0] data, bit [1:0] kind, bit poison);
       int k;
       n_drains++;
-      if (poison) begin
-        fail($sformatf("drain of thread %0d chunk %h is poisoned, but no parity error can occur", t, chunk));
-      end
       k = match_drain(t, chunk, mask, data, kind, 1);
       if (k == 0) begin
         return;
       end
+      check_poison(t, k, chunk, poison);
       if (k > 1) begin
         n_combined++;
         if (!combine_now && now >= combine_settle && stores[t][drain_ptr[t] & 511].commit_edge >= combine_settle) begin
@@ -1140,6 +1197,47 @@ package lsq_ref_model_pkg;
       note($sformatf("drain t%0d chunk %h mask %h kind %0d (%0d stores)", t, chunk, mask, kind, k));
     endfunction
 
+    // POISON AND TRANSFER-READ ERRORS
+    // Poison is due when the last writer of a group 0 byte was bad in both copies.
+    function void check_poison(int t, int k, bit [39:0] chunk, bit poison);
+      bit must;
+      bit may;
+      must = 0;
+      may = 0;
+      for (int b = 0; b < 2; b++) begin
+        for (int i = k - 1; i >= 0; i--) begin
+          lsq_op st;
+          st = stores[t][(drain_ptr[t] + i) & 511];
+          if (st.mask[b]) begin
+            if (st.inject_must == 2'b11) begin
+              must = 1;
+            end
+            break;
+          end
+        end
+      end
+      for (int i = 0; i < k; i++) begin
+        lsq_op st;
+        st = stores[t][(drain_ptr[t] + i) & 511];
+        if (st.inject_may == 2'b11) begin
+          may = 1;
+        end
+        if (st.inject_must == 2'b11 && (st.mask & 16'h0003) != 0) begin
+          parity_errors_min += 1;
+        end
+        parity_errors_max += (st.inject_may == 2'b11) ? 2 : (st.inject_may != 0) ? 1 : 0;
+      end
+      if (poison) begin
+        n_poisoned++;
+        if (!may) begin
+          fail($sformatf("drain of thread %0d chunk %h is poisoned, but no store in it had a bad parity bit in both copies",
+                         t, chunk));
+        end
+      end else if (must) begin
+        fail($sformatf("drain of thread %0d chunk %h is not poisoned, but group 0 was bad in both copies", t, chunk));
+      end
+    endfunction
+
     // ORDERING SOURCES
     function void add_source(bit [37:0] line, bit [3:0] threads, bit is_drain, int drain_thread);
       lsq_source src;
@@ -1153,9 +1251,9 @@ package lsq_ref_model_pkg;
         int covered_s;
         covered_l = commit_l[t];
         covered_s = commit_s[t];
-        if (offer_active && offer_thread == t && offer_first < now) begin
-          covered_l = offer_l;
-          covered_s = offer_s;
+        if (offer_active[t] && offer_first[t] < now) begin
+          covered_l = offer_l[t];
+          covered_s = offer_s[t];
         end
         src.protect_lsn[t] = covered_l;
         src.protect_atomic[t] = 0;
@@ -1235,9 +1333,11 @@ package lsq_ref_model_pkg;
         fail($sformatf("%s report of thread %0d has trap type %h", kind_name(kind), t, trap_type));
       end
 
-      // a report offered before a flush that cleared it may still transfer
+      // A report offered before a flush that cleared it may still transfer. It is
+      // answered like any other, at a point that drops no more than it must.
       if (stale_report(t, kind, u, first_offer)) begin
-        return 0;
+        answer_point(t, kind, u, s, flush_l, flush_s);
+        return 1;
       end
 
       // A report of a committed load cannot be flushed; the thread is flushed at its heads to go on.
@@ -1254,7 +1354,9 @@ package lsq_ref_model_pkg;
       if (u >= next_l[t] && kind != 3) begin
         fail($sformatf("%s report of thread %0d names LSN %0d, beyond the loads in flight (commit head %0d, next %0d)",
                        kind_name(kind), t, u, commit_l[t], next_l[t]));
-        return 0;
+        answer_point(t, kind, u, s, flush_l, flush_s);
+        report_pending[t] = now;
+        return 1;
       end
       justified = 0;
       case (kind)
@@ -1304,17 +1406,15 @@ package lsq_ref_model_pkg;
       // an unjustified report is still answered, so that one fault does not stop the thread
       if (!justified) begin
         fail($sformatf("%s report of thread %0d LSN %0d (SSN %0d) is not justified by any event", kind_name(kind), t, u, s));
-        if (kind == 3 || loads[t][u & 1023] == null) begin
-          return 0;
-        end
-        if (!loads[t][u & 1023].alive) begin
-          return 0;
-        end
+        answer_point(t, kind, u, s, flush_l, flush_s);
+        report_pending[t] = now;
+        return 1;
       end
 
       // the report stands for its own event and every younger one of the same kind
       foreach (events[i]) begin
-        if (events[i].thread == t && events[i].lsn >= u && !events[i].resolved && events[i].kind == kind) begin
+        if (events[i].thread == t && events[i].lsn >= u && !events[i].resolved && events[i].kind == kind &&
+            !(kind == 3 && events[i].lsn == u && events[i].ssn < s)) begin
           events[i].reported = 1;
         end
       end
@@ -1334,10 +1434,25 @@ package lsq_ref_model_pkg;
       if (flush_l < commit_l[t] || flush_s < commit_s[t]) begin
         fail($sformatf("%s report of thread %0d names LSN %0d / SSN %0d, older than the commit heads %0d / %0d",
                        kind_name(kind), t, flush_l, flush_s, commit_l[t], commit_s[t]));
-        return 0;
+        answer_point(t, kind, u, s, flush_l, flush_s);
       end
       report_pending[t] = now;
       return 1;
+    endfunction
+
+    // Flush point at or before the named one, inside the thread's uncommitted ops.
+    function void answer_point(int t, int kind, int u, int s, output int flush_l, output int flush_s);
+      lsq_op ld;
+      flush_l = (u < commit_l[t]) ? commit_l[t] : (u > next_l[t]) ? next_l[t] : u;
+      flush_s = next_s[t];
+      ld = loads[t][flush_l & 1023];
+      if (kind == 3) begin
+        flush_s = (s < commit_s[t]) ? commit_s[t] : (s > next_s[t]) ? next_s[t] : s;
+      end else if (flush_l < next_l[t] && ld != null) begin
+        if (ld.lseq == flush_l && ld.alive) begin
+          flush_s = ld.sseq;
+        end
+      end
     endfunction
 
     function int commit_edge_of(int t, int l);
@@ -1533,15 +1648,15 @@ package lsq_ref_model_pkg;
     // COMMIT
     function void commit(int t, int new_l, int new_s, int first_offer);
       n_commits++;
-      note($sformatf("commit t%0d lsn %0d ssn %0d (offered from edge %0d)", t, new_l, new_s, first_offer));
-      if (new_s - commit_s[t] > 8) begin
+      note($sformatf("commit t%0d lsn %0d ssn %0d (hold from edge %0d)", t, new_l, new_s, first_offer));
+      if (new_s - commit_s[t] > 16) begin
         fail($sformatf("bench commit of thread %0d advances %0d stores", t, new_s - commit_s[t]));
       end
 
-      // the commit hold: searches entered before the offer must have reached edge 8
-      if (last_search_before(first_offer - 1) + 11 > now) begin
-        fail($sformatf("commit of thread %0d at edge %0d, offered at edge %0d, before the search of edge %0d can have reported",
-                       t, now, first_offer, last_search_before(first_offer - 1)));
+      // the commit hold: searches queued up to the first offer must have reached edge 8
+      if (last_search_before(first_offer) + 11 > now) begin
+        fail($sformatf("commit of thread %0d at edge %0d, first offered at edge %0d, before the search of edge %0d can have reported",
+                       t, now, first_offer, last_search_before(first_offer)));
       end
       foreach (events[i]) begin
         if (events[i].thread == t && events[i].required && !events[i].resolved && events[i].lsn < new_l) begin
@@ -1600,6 +1715,8 @@ package lsq_ref_model_pkg;
       end
       commit_l[t] = new_l;
       commit_s[t] = new_s;
+      offer_active[t] = 0;
+      hold_start[t] = NEVER;
       if (new_l < next_l[t] && loads[t][new_l & 1023] != null) begin
         loads[t][new_l & 1023].oldest_since = now;
       end

@@ -286,8 +286,11 @@ module lsq_tb;
     ring_reset_from = ring_edges + 2;
 
     // the core-side copies follow the pin through their own synchronizer
-    for (int r = 0; r < 9; r++) begin
-      model.config_change(r, (r < 4) ? ALL_LOADS : (r < 8) ? ALL_STORES : 1, core_edges + int'(40.0 / core_period) + 8);
+    for (int r = 0; r <= 10; r++) begin
+      if (r != 9) begin
+        model.config_change(r, (r < 4) ? ALL_LOADS : (r < 8) ? ALL_STORES : (r == 8) ? 1 : 0,
+                            core_edges + int'(40.0 / core_period) + 8);
+      end
     end
     ring_reset_until = 1 << 30;
     #(length_ns);
@@ -302,15 +305,20 @@ module lsq_tb;
   int k_atomic_pct = 0;
   int k_misalign_pct = 0;
   bit k_pair_stores = 0;
+  bit k_balanced = 0;
+  int k_near_pct = 10;
   int k_private_chunks = 32;
   int k_shared_pct = 0;
   int k_load_issue_pct = 100;
   int k_store_issue_pct = 100;
   int k_data_issue_pct = 100;
   int k_issue_delay = 0;
+  int k_issue_min = 2;
   bit k_commit = 0;
   bit [3:0] k_commit_mask = 4'hf;
   int k_commit_pct = 100;
+  int k_reoffer_pct = 50;
+  int k_sticky_pct = 100;
   int k_drain_low_pct = 0;
   int k_drain_low_max = 4;
   int k_forward_low_pct = 0;
@@ -338,6 +346,9 @@ module lsq_tb;
   lsq_op next_op[4];
   bit pair_pending[4];
   bit [39:0] pair_chunk[4];
+  int block_position[4];
+  int block_pair[4];
+  int store_walk[4];
   lsq_op q_load[$];
   lsq_op q_store_addr[$];
   lsq_op q_store_data[$];
@@ -354,12 +365,10 @@ module lsq_tb;
   lsq_op sd_op[2];
   bit [1:0] sd_epoch[2];
 
-  bit commit_busy = 0;
+  bit commit_on = 0;
   int commit_t = 0;
-  int commit_first = 0;
-  int commit_l_target = 0;
-  int commit_s_target = 0;
   int commit_rr = 0;
+  int commit_waited[4];
   int dispatch_rr = 0;
 
   bit flush_busy = 0;
@@ -400,6 +409,24 @@ module lsq_tb;
   int m_commit_wait = 0;
   int m_commit_stores = 0;
   int m_commit_loads = 0;
+  int m_dispatched = 0;
+  int m_dispatch_blocked = 0;
+  int m_slot_no_load = 0;
+  int m_slot_no_store = 0;
+  int m_load_ready_low = 0;
+  int m_store_ready_low = 0;
+  int m_data_ready_low = 0;
+  int m_load_idle = 0;
+  int m_store_idle = 0;
+  int m_data_idle = 0;
+  int m_snoop_ready_low = 0;
+  int m_drains = 0;
+  int m_drained_stores = 0;
+  int m_commit_to_drain = 0;
+  int m_drain_waiting = 0;
+  int m_live_loads = 0;
+  int m_live_stores = 0;
+  int m_undrained = 0;
   int snoop_stalls = 0;
   int last_data_edge = 0;
   int peak_loads = 0;
@@ -410,6 +437,7 @@ module lsq_tb;
   bit [1:0] drain_log_kind[$];
   bit [127:0] drain_log_data[$];
   int last_progress = 0;
+  int n_presented_again = 0;
 
   // ADDRESS MAP
   // Each thread stores only into its own chunks, so program order defines every value it loads.
@@ -470,6 +498,15 @@ module lsq_tb;
     op = new();
     op.thread = t;
     store = pair_pending[t] || chance(k_store_pct);
+
+    // balanced stream: each block of four is two loads and one chunk pair, the pairs walking the thread's lines
+    if (k_balanced && force_type < 0) begin
+      if (block_position[t] == 0) begin
+        block_pair[t] = range(0, 2);
+      end
+      store = block_position[t] == block_pair[t] || block_position[t] == block_pair[t] + 1;
+      block_position[t] = (block_position[t] + 1) % 4;
+    end
     if (force_type >= 0) begin
       store = force_type;
       if (!store) begin
@@ -488,6 +525,15 @@ module lsq_tb;
     end else begin
       chunk = private_chunk(t, range(0, k_private_chunks - 1));
     end
+
+    // balanced loads mostly read chunks that the thread never stores to, and some the last few pairs
+    if (k_balanced && !store) begin
+      if (chance(k_near_pct)) begin
+        chunk = private_chunk(t, (store_walk[t] + k_private_chunks - range(1, 4)) % k_private_chunks);
+      end else begin
+        chunk = private_chunk(t, k_private_chunks + range(0, 63));
+      end
+    end
     if (store && k_pair_stores) begin
       size = SIZE_DOUBLE;
       if (pair_pending[t]) begin
@@ -495,6 +541,10 @@ module lsq_tb;
         offset = 4'd8;
         pair_pending[t] = 0;
       end else begin
+        if (k_balanced) begin
+          chunk = private_chunk(t, store_walk[t] % k_private_chunks);
+          store_walk[t]++;
+        end
         offset = 4'd0;
         pair_pending[t] = 1;
         pair_chunk[t] = chunk;
@@ -573,11 +623,12 @@ module lsq_tb;
     return op.lseq < flush_pending_l[op.thread];
   endfunction
 
+  // Older ops go on issuing while a flush waits, so some of their accesses meet the flush.
   function automatic bit issuable(lsq_op op, int at);
     if (!op.alive || op.committed || op.trapped) begin
       return 0;
     end
-    if (flush_pending[op.thread]) begin
+    if (!survives(op)) begin
       return 0;
     end
     return op.ready_edge <= at;
@@ -635,7 +686,7 @@ module lsq_tb;
   endfunction
 
   // COMMIT POINT
-  // Furthest program point with every op before it complete and at most 8 stores.
+  // Furthest program point with every op before it complete and at most 16 stores.
   function automatic bit commit_point(int t, output int cl, output int cs);
     int stores;
     cl = model.commit_l[t];
@@ -648,7 +699,7 @@ module lsq_tb;
         break;
       end
       if (op.is_store) begin
-        if (stores == 8 || !op.complete) begin
+        if (stores == 16 || !op.complete) begin
           break;
         end
         stores++;
@@ -665,15 +716,23 @@ module lsq_tb;
     return cl > model.commit_l[t] || cs > model.commit_s[t];
   endfunction
 
-  // Random flush point at or after the commit heads.
+  // Random flush point at or after the commit heads, and after the thread's offered commit.
   function automatic bit random_flush_point(int t, output int bl, output int bs);
     lsq_op op;
+    int first;
     bl = 0;
     bs = 0;
-    if (model.prog[t].size() == 0) begin
+    first = 0;
+    if (model.offer_active[t]) begin
+      while (first < model.prog[t].size() &&
+             (model.prog[t][first].lseq < model.offer_l[t] || model.prog[t][first].sseq < model.offer_s[t])) begin
+        first++;
+      end
+    end
+    if (first >= model.prog[t].size()) begin
       return 0;
     end
-    op = model.prog[t][range(0, model.prog[t].size() - 1)];
+    op = model.prog[t][range(first, model.prog[t].size() - 1)];
     bl = op.lseq;
     bs = op.sseq;
     return 1;
@@ -712,6 +771,7 @@ module lsq_tb;
       script_q[t].delete();
       next_op[t] = null;
       pair_pending[t] = 0;
+      block_position[t] = 0;
       flush_pending[t] = 0;
       flush_done_edge[t] = -100;
     end
@@ -728,13 +788,17 @@ module lsq_tb;
       forward_low[p] = 0;
       load_idle[p] = 0;
     end
-    commit_busy = 0;
+    commit_on = 0;
     flush_busy = 0;
     snoop_busy = 0;
     violation_seen = 0;
     drain_seen = 0;
     drain_low = 0;
-    model.offer_active = 0;
+    for (int t = 0; t < 4; t++) begin
+      model.offer_active[t] = 0;
+      model.hold_start[t] = NEVER;
+      commit_waited[t] = 0;
+    end
   endtask
 
   task automatic core_cycle();
@@ -766,6 +830,11 @@ module lsq_tb;
       return;
     end
     core_reset_seen = 0;
+
+    // the ready registers take their first value at the edge that ends the reset
+    if (last == core_reset_until) begin
+      check_reset_outputs(last);
+    end
     if (k_hold_traffic || core_rst_n == 1'b0 || last < core_reset_until || last <= core_reset_until + 1) begin
       last_data_edge = at;
     end
@@ -976,6 +1045,10 @@ module lsq_tb;
     // INPUT PORTS: SNOOP
     decide_snoop(at, do_snoop);
 
+    if (measuring) begin
+      measure_ports(group.size(), do_drain);
+    end
+
     // MODEL: STATE BEFORE THE EDGE
     model.check_offer(dispatch_load_free, dispatch_store_free, dispatch_load_entry, dispatch_store_entry);
     if (do_dispatch) begin
@@ -1009,13 +1082,12 @@ module lsq_tb;
     if (do_commit) begin
       if (measuring) begin
         m_commits++;
-        m_commit_wait += at - commit_first;
-        m_commit_stores += commit_s_target - model.commit_s[commit_t];
-        m_commit_loads += commit_l_target - model.commit_l[commit_t];
+        m_commit_wait += at - model.hold_start[commit_t];
+        m_commit_stores += model.offer_s[commit_t] - model.commit_s[commit_t];
+        m_commit_loads += model.offer_l[commit_t] - model.commit_l[commit_t];
       end
-      model.commit(commit_t, commit_l_target, commit_s_target, commit_first);
-      commit_busy = 0;
-      model.offer_active = 0;
+      model.commit(commit_t, model.offer_l[commit_t], model.offer_s[commit_t], model.hold_start[commit_t]);
+      commit_waited[commit_t] = 0;
       last_progress = at;
     end
     if (do_dispatch) begin
@@ -1028,11 +1100,15 @@ module lsq_tb;
       end
       last_progress = at;
     end
+    // an access of a surviving op that was presented before its flush is discarded and presented again
     for (int p = 0; p < 2; p++) begin
       if (do_store[p]) begin
         model.store_addr(p, sa_op[p], sa_epoch[p]);
         model.update_store_complete(sa_op[p]);
         sa_busy[p] = 0;
+        if (sa_epoch[p] != model.epoch[sa_op[p].thread]) begin
+          present_again(sa_op[p], q_store_addr);
+        end
         if (measuring) m_store_addrs++;
       end
     end
@@ -1041,6 +1117,9 @@ module lsq_tb;
         void'(model.load_addr(p, la_op[p], la_epoch[p]));
         remember_line(la_op[p].line);
         la_busy[p] = 0;
+        if (la_epoch[p] != model.epoch[la_op[p].thread]) begin
+          present_again(la_op[p], q_load);
+        end
         if (measuring) m_loads++;
       end
     end
@@ -1050,6 +1129,9 @@ module lsq_tb;
         model.store_data(p, sd_op[p], sd_epoch[p]);
         model.update_store_complete(sd_op[p]);
         sd_busy[p] = 0;
+        if (sd_epoch[p] != model.epoch[sd_op[p].thread]) begin
+          present_again(sd_op[p], q_store_data);
+        end
         if (measuring) m_store_data++;
       end
     end
@@ -1067,6 +1149,36 @@ module lsq_tb;
     // END OF CYCLE
     end_cycle_checks(at);
   endtask
+
+  // Where the sustained rate goes: which ready is low and which port has nothing to send.
+  function automatic void measure_ports(int ops, bit drained);
+    m_dispatched += ops;
+    if ((dispatch_ready & k_threads) == 0) begin
+      m_dispatch_blocked++;
+    end
+    for (int k = 0; k < 4; k++) begin
+      m_slot_no_load += !dispatch_load_free[k];
+      m_slot_no_store += !dispatch_store_free[k];
+    end
+    for (int p = 0; p < 2; p++) begin
+      m_load_ready_low += !load_addr_ready[p];
+      m_store_ready_low += !store_addr_ready[p];
+      m_data_ready_low += !store_data_ready[p];
+      m_load_idle += !la_busy[p];
+      m_store_idle += !sa_busy[p];
+      m_data_idle += !sd_busy[p];
+    end
+    m_snoop_ready_low += !snoop_ready;
+    m_drains += drained;
+    if (!drain_valid && model.any_undrained()) begin
+      m_drain_waiting++;
+    end
+    m_live_loads += model.total_live_loads();
+    m_live_stores += model.total_live_stores();
+    for (int t = 0; t < 4; t++) begin
+      m_undrained += model.undrained_stores(t);
+    end
+  endfunction
 
   bit search_last_drain = 0;
   bit [37:0] search_last_line = 0;
@@ -1087,13 +1199,21 @@ module lsq_tb;
     return flush_done_edge[t] >= at - 1;
   endfunction
 
+  function automatic void present_again(lsq_op op, ref lsq_op queue[$]);
+    if (op.alive && !op.committed) begin
+      n_presented_again++;
+      op.pin_port = -1;
+      queue.push_back(op);
+    end
+  endfunction
+
   function automatic void remember_line(bit [37:0] line);
     recent_lines[recent_count % 32] = line;
     recent_count++;
   endfunction
 
   function automatic void queue_op(lsq_op op);
-    op.ready_edge = op.disp_edge + 1 + ((k_issue_delay > 0) ? range(0, k_issue_delay) : 0);
+    op.ready_edge = op.disp_edge + k_issue_min + ((k_issue_delay > 0) ? range(0, k_issue_delay) : 0);
     if (op.is_store) begin
       if (!op.hold_addr) begin
         q_store_addr.push_back(op);
@@ -1121,9 +1241,17 @@ module lsq_tb;
 
   // DRAIN
   task automatic take_drain(int at);
+    int mark_drain;
     drain_seen = 0;
+    mark_drain = model.drain_ptr[drain_thread];
     model.drain(drain_thread, drain_addr, drain_mask, drain_data, drain_kind, drain_poison);
     drains_seen++;
+    if (measuring) begin
+      for (int q = mark_drain; q < model.drain_ptr[drain_thread]; q++) begin
+        m_drained_stores++;
+        m_commit_to_drain += at - model.stores[drain_thread][q & 511].commit_edge;
+      end
+    end
     drain_log_chunk.push_back(drain_addr);
     drain_log_mask.push_back(drain_mask);
     drain_log_kind.push_back(drain_kind);
@@ -1160,7 +1288,7 @@ module lsq_tb;
       int bs;
       t = range(0, 3);
       next_random_flush = at + range(k_flush_min, k_flush_max);
-      if (!flush_pending[t] && !(commit_busy && commit_t == t) && random_flush_point(t, bl, bs)) begin
+      if (!flush_pending[t] && random_flush_point(t, bl, bs)) begin
         request_flush(t, bl, bs);
       end
     end
@@ -1170,11 +1298,10 @@ module lsq_tb;
         int t;
         t = (at + i) % 4;
         if (flush_pending[t] && flush_allowed(t)) begin
-          if (commit_busy && commit_t == t) begin
-            // A commit held back by the report would never be taken, so it is withdrawn.
-            commit_busy = 0;
-            commit_valid = 1'b0;
-            model.offer_active = 0;
+          // An offer past the flush point could never be taken, so it is withdrawn.
+          if (model.offer_active[t] && (flush_pending_l[t] < model.offer_l[t] || flush_pending_s[t] < model.offer_s[t])) begin
+            model.offer_active[t] = 0;
+            commit_waited[t] = 0;
           end
           flush_busy = 1;
           flush_t = t;
@@ -1192,20 +1319,10 @@ module lsq_tb;
   endtask
 
   function automatic bit blocks_flush(lsq_op op, bit [1:0] sent_epoch, int t, bit [1:0] after);
-    if (op.thread != t) begin
-      return 0;
-    end
-    if (sent_epoch == after) begin
-      return 1;
-    end
-    if (!op.alive) begin
-      return 0;
-    end
-    return survives(op);
+    return op.thread == t && sent_epoch == after;
   endfunction
 
-  // A flush waits until no access of a surviving op is being offered, and
-  // until no offered access carries the epoch that the flush will make.
+  // A flush waits until no offered access carries the epoch that the flush will make.
   function automatic bit flush_allowed(int t);
     bit [1:0] after;
     after = model.epoch[t] + 2'd1;
@@ -1234,44 +1351,74 @@ module lsq_tb;
   endfunction
 
   // COMMIT PORT
+  // A thread whose hold is over transfers first; otherwise a thread with completed work
+  // starts its hold, and otherwise a thread on hold is offered again.
   task automatic decide_commit(int at, output bit transfer);
+    int cl;
+    int cs;
     transfer = 0;
-    if (!commit_busy && k_commit && chance(k_commit_pct)) begin
-      for (int i = 0; i < 4; i++) begin
+    commit_on = 0;
+    if (k_commit) begin
+      // a core may also keep one offer on the port until it transfers
+      if (commit_valid && model.offer_active[commit_t] && k_commit_mask[commit_t] && chance(k_sticky_pct)) begin
+        commit_on = 1;
+      end
+      for (int i = 0; i < 4 && !commit_on; i++) begin
         int t;
-        int cl;
-        int cs;
         t = (commit_rr + i) % 4;
-        if (flush_pending[t] || model.report_pending[t] >= 0 || !k_commit_mask[t]) begin
+        if (model.offer_active[t] && commit_ready[t]) begin
+          commit_on = 1;
+          commit_t = t;
+        end
+      end
+      for (int i = 0; i < 4 && !commit_on; i++) begin
+        int t;
+        t = (commit_rr + i) % 4;
+        if (model.offer_active[t] || flush_pending[t] || model.report_pending[t] >= 0 || !k_commit_mask[t] ||
+            !chance(k_commit_pct)) begin
           continue;
         end
         if (commit_point(t, cl, cs)) begin
-          commit_busy = 1;
+          commit_on = 1;
           commit_t = t;
-          commit_first = at;
-          commit_l_target = cl;
-          commit_s_target = cs;
-          commit_rr = t + 1;
-          model.offer_active = 1;
-          model.offer_thread = t;
-          model.offer_first = at;
-          model.offer_l = cl;
-          model.offer_s = cs;
-          if (commit_ready[t]) begin
-            fail($sformatf("commit_ready[%0d] is high in the cycle in which a commit is first offered", t));
+          model.offer_active[t] = 1;
+          model.offer_first[t] = at;
+          model.offer_l[t] = cl;
+          model.offer_s[t] = cs;
+          if (model.hold_start[t] == NEVER) begin
+            model.hold_start[t] = at;
+            if (commit_ready[t]) begin
+              fail($sformatf("commit_ready[%0d] is high in the cycle in which a commit is first offered", t));
+            end
           end
-          break;
+        end
+      end
+      for (int i = 0; i < 4 && !commit_on; i++) begin
+        int t;
+        t = (commit_rr + i) % 4;
+        if (model.offer_active[t] && chance(k_reoffer_pct)) begin
+          commit_on = 1;
+          commit_t = t;
         end
       end
     end
-    commit_valid = commit_busy;
+    if (commit_on) begin
+      commit_rr = (commit_t + 1) % 4;
+    end
+    commit_valid = commit_on;
     commit_thread = commit_t;
-    commit_lsn = commit_l_target[9:0];
-    commit_ssn = commit_s_target[8:0];
-    transfer = commit_busy && commit_ready[commit_t];
-    if (commit_busy && at - commit_first > 600) begin
-      fail($sformatf("commit of thread %0d offered since edge %0d is never taken", commit_t, commit_first));
-      commit_first = at;
+    commit_lsn = model.offer_l[commit_t][9:0];
+    commit_ssn = model.offer_s[commit_t][8:0];
+    transfer = commit_on && commit_ready[commit_t];
+
+    // an offer is taken within 600 cycles of commit traffic
+    for (int t = 0; t < 4; t++) begin
+      if (k_commit && model.offer_active[t]) begin
+        commit_waited[t]++;
+        if (commit_waited[t] == 600) begin
+          fail($sformatf("commit of thread %0d offered since edge %0d is never taken", t, model.offer_first[t]));
+        end
+      end
     end
   endtask
 
@@ -1473,6 +1620,11 @@ module lsq_tb;
         ready_idle[t] = 0;
       end
 
+      // a transfer ends the hold, and only an offer starts the next one
+      if (model.hold_start[t] == NEVER && commit_ready[t]) begin
+        fail($sformatf("commit_ready[%0d] is high although the thread has not offered a commit since its last one", t));
+      end
+
       // no commit of a thread with a report that is not yet flushed
       if (model.report_pending[t] >= 0 && model.report_pending[t] < at - 1 && commit_ready[t]) begin
         fail($sformatf("commit_ready[%0d] is high while its violation report of edge %0d is not flushed",
@@ -1533,7 +1685,7 @@ module lsq_tb;
   endtask
 
   // RING NODE MODEL
-  int ring_register[10];
+  int ring_register[11];
   bit ring_header_next = 0;
   bit [1:0] ring_action = 0;
   int ring_action_register = 0;
@@ -1552,6 +1704,7 @@ module lsq_tb;
     end
     ring_register[8] = 1;
     ring_register[9] = 0;
+    ring_register[10] = 0;
     ring_header_next = 1;
   endfunction
 
@@ -1559,6 +1712,7 @@ module lsq_tb;
     if (index < 4) return 9;
     if (index < 8) return 8;
     if (index == 8) return 1;
+    if (index == 10) return 2;
     return 16;
   endfunction
 
@@ -1579,13 +1733,14 @@ module lsq_tb;
       end
     end else begin
       if (ring_action == 2'd1) begin
-        if (ring_action_register < 10) begin
+        // the error count is checked by the test that reads it
+        if (ring_action_register <= 10 && ring_action_register != 9) begin
           care = 16'((1 << ring_width(ring_action_register)) - 1);
           out_word = 16'(ring_register[ring_action_register]);
         end else begin
           care = 0;
         end
-      end else if (ring_action == 2'd2 && ring_action_register < 9) begin
+      end else if (ring_action == 2'd2 && (ring_action_register < 9 || ring_action_register == 10)) begin
         int settle;
         ring_register[ring_action_register] = int'(word) & ((1 << ring_width(ring_action_register)) - 1);
         settle = core_edges + int'((80.0 + 20.0) / core_period) + 12;
@@ -1616,8 +1771,10 @@ module lsq_tb;
         ring_expect_mask.delete();
         ring_expect_edge.delete();
         ring_tx.delete();
-        for (int r = 0; r < 9; r++) begin
-          model.config_change(r, ring_register[r], core_edges + int'(60.0 / core_period) + 12);
+        for (int r = 0; r <= 10; r++) begin
+          if (r != 9) begin
+            model.config_change(r, ring_register[r], core_edges + int'(60.0 / core_period) + 12);
+          end
         end
       end
 
@@ -1698,7 +1855,7 @@ module lsq_tb;
     repeat (12) @(posedge core_clk);
   endtask
 
-  // TEST HELPERS
+  // TEST STEPS
   task automatic cycles(int n);
     repeat (n) @(posedge core_clk);
   endtask
@@ -1846,8 +2003,13 @@ module lsq_tb;
     if (model.any_undrained() || model.outstanding(0) != 0 || model.outstanding(1) != 0) begin
       return 1;
     end
-    if (forward_valid != 0 || drain_valid || violation_valid || commit_busy || flush_busy || snoop_busy) begin
+    if (forward_valid != 0 || drain_valid || violation_valid || flush_busy || snoop_busy) begin
       return 1;
+    end
+    for (int t = 0; t < 4; t++) begin
+      if (model.offer_active[t]) begin
+        return 1;
+      end
     end
     for (int p = 0; p < 2; p++) begin
       if (la_busy[p] || sa_busy[p] || sd_busy[p]) begin
@@ -1870,8 +2032,9 @@ module lsq_tb;
                  op.data_ok, op.results);
       end
     end
-    $display("  pipes: %0d and %0d results outstanding; commit busy %0d (ready %b), flush busy %0d (ready %b)",
-             model.outstanding(0), model.outstanding(1), commit_busy, commit_ready, flush_busy, flush_ready);
+    $display("  pipes: %0d and %0d results outstanding; commit offers %b%b%b%b (ready %b), flush busy %0d (ready %b)",
+             model.outstanding(0), model.outstanding(1), model.offer_active[3], model.offer_active[2],
+             model.offer_active[1], model.offer_active[0], commit_ready, flush_busy, flush_ready);
   endfunction
 
   // Dispatch every entry without executing anything, count them and flush them again.
@@ -1915,20 +2078,32 @@ module lsq_tb;
   // TESTS
   task automatic test_workload();
     int window;
+    int value;
     k_threads = 4'hf;
     k_dispatch_pct = 100;
-    k_store_pct = 33;
+    k_balanced = 1;
     k_pair_stores = 1;
     k_private_chunks = 64;
     k_commit = 1;
+    k_reoffer_pct = 100;
+    k_sticky_pct = 0;
+    k_snoop_pct = 25;
+    k_snoop_hit_pct = 0;
+    k_retry_delay = 3;
+
+    // the offer policy and the snoop rate can be changed to find where the rate is lost
+    if ($value$plusargs("sticky_pct=%d", value)) k_sticky_pct = value;
+    if ($value$plusargs("snoop_pct=%d", value)) k_snoop_pct = value;
+
+    // result and drain ports stall at random during the warm-up only
     k_forward_low_pct = 2;
     k_forward_low_max = 12;
     k_drain_low_pct = 1;
     k_drain_low_max = 3;
-    k_snoop_pct = 100;
-    k_snoop_hit_pct = 0;
-    k_retry_delay = 3;
     cycles(400);
+    k_forward_low_pct = 0;
+    k_drain_low_pct = 0;
+    cycles(100);
 
     window = 2000;
     measuring = 1;
@@ -1960,15 +2135,30 @@ module lsq_tb;
     $display("FIGURE stores_in_flight_pct %0.1f", 100.0 * real'(peak_stores) / real'(ALL_STORES));
     $display("workload: %0d cycles measured, %0d loads completed, %0d commits, %0d drains (%0d combined)",
              m_cycles, model.n_results - model.n_retries, model.n_commits, model.n_drains, model.n_combined);
-    $display("workload: in the window %0d commits, %0.1f cycles from offer to transfer, %0.2f stores and %0.2f loads each",
+    $display("workload: in the window %0d commits, %0.1f cycles from first offer to transfer, %0.2f stores and %0.2f loads each",
              m_commits, real'(m_commit_wait) / real'(m_commits), real'(m_commit_stores) / real'(m_commits),
              real'(m_commit_loads) / real'(m_commits));
+    $display("workload: %0.2f ops dispatched a cycle, no thread ready %0.1f%%, slots without a load entry %0.1f%%, without a store entry %0.1f%%",
+             real'(m_dispatched) / real'(m_cycles), 100.0 * real'(m_dispatch_blocked) / real'(m_cycles),
+             25.0 * real'(m_slot_no_load) / real'(m_cycles), 25.0 * real'(m_slot_no_store) / real'(m_cycles));
+    $display("workload: ready low per port: load %0.1f%%, store address %0.1f%%, store data %0.1f%%, snoop %0.1f%%",
+             50.0 * real'(m_load_ready_low) / real'(m_cycles), 50.0 * real'(m_store_ready_low) / real'(m_cycles),
+             50.0 * real'(m_data_ready_low) / real'(m_cycles), 100.0 * real'(m_snoop_ready_low) / real'(m_cycles));
+    $display("workload: nothing to send per port: load %0.1f%%, store address %0.1f%%, store data %0.1f%%",
+             50.0 * real'(m_load_idle) / real'(m_cycles), 50.0 * real'(m_store_idle) / real'(m_cycles),
+             50.0 * real'(m_data_idle) / real'(m_cycles));
+    $display("workload: %0.3f drains a cycle with %0.2f stores each, %0.1f cycles from commit to drain, no drain offered with committed stores waiting %0.1f%%",
+             real'(m_drains) / real'(m_cycles), real'(m_drained_stores) / real'(m_drains),
+             real'(m_commit_to_drain) / real'(m_drained_stores), 100.0 * real'(m_drain_waiting) / real'(m_cycles));
+    $display("workload: on average %0.1f loads, %0.1f stores and %0.1f committed stores not yet drained",
+             real'(m_live_loads) / real'(m_cycles), real'(m_live_stores) / real'(m_cycles), real'(m_undrained) / real'(m_cycles));
     if (model.n_forwarded == 0 || model.n_combined == 0) begin
       fail("the workload forwarded or combined nothing");
     end
   endtask
 
   task automatic test_random();
+    k_sticky_pct = 50;
     k_threads = 4'hf;
     k_dispatch_pct = 70;
     k_store_pct = 45;
@@ -2262,6 +2452,8 @@ module lsq_tb;
     quiesce(5000);
     require(model.n_flushes >= 100, "flushes");
     require(model.n_discarded >= 10, "accesses discarded by their epoch");
+    $display("flush: %0d accesses of surviving ops discarded by their epoch and presented again", n_presented_again);
+    require(n_presented_again >= 10, "accesses of surviving ops presented again after a flush");
     fill_check();
     quiesce(2000);
   endtask
@@ -2490,6 +2682,33 @@ module lsq_tb;
     traffic_off();
     all_ready();
 
+    // two threads offer in turn with nothing queued, and each hold must end in a transfer
+    k_sticky_pct = 0;
+    k_reoffer_pct = 100;
+    for (int round = 0; round < 4; round++) begin
+      lsq_op first;
+      lsq_op second;
+      int start;
+      k_commit = 0;
+      first = make_load(round % 4, {private_chunk(round % 4, 56), 4'h0}, SIZE_WORD);
+      second = make_load((round + 1) % 4, {private_chunk((round + 1) % 4, 56), 4'h0}, SIZE_WORD);
+      submit(first);
+      submit(second);
+      wait_complete(first);
+      wait_complete(second);
+      cycles(10);
+      start = core_edges;
+      k_commit = 1;
+      while ((!first.committed || !second.committed) && core_edges - start < 100) begin
+        @(posedge core_clk);
+      end
+      if (!first.committed || !second.committed) begin
+        fail($sformatf("commits of threads %0d and %0d, offered in turn from edge %0d with no search queued, not taken in 100 cycles",
+                       round % 4, (round + 1) % 4, start + 1));
+      end
+      quiesce(1000);
+    end
+
     // threads 0 and 3 drain stores and the fabric snoops every cycle, so the ordering queue stays full
     k_threads = 4'b1001;
     k_dispatch_pct = 100;
@@ -2557,6 +2776,7 @@ module lsq_tb;
   task automatic test_parity();
     bit [127:0] patterns[8];
     int value;
+    int errors_seen[4];
     traffic_off();
     all_ready();
     k_commit = 1;
@@ -2568,6 +2788,8 @@ module lsq_tb;
     patterns[5] = {8{16'h7fff}};
     patterns[6] = {16'h0000, 16'h0001, 16'h0003, 16'h0007, 16'h000f, 16'h001f, 16'h003f, 16'h007f};
     patterns[7] = {16'hffff, 16'hfffe, 16'hfffc, 16'hfff8, 16'hfff0, 16'hffe0, 16'hffc0, 16'hff80};
+
+    // every group at even and odd weight, with no error injected
     for (int round = 0; round < 4; round++) begin
       for (int i = 0; i < 8; i++) begin
         lsq_op st;
@@ -2588,13 +2810,97 @@ module lsq_tb;
     k_store_pct = 50;
     k_private_chunks = 8;
     k_drain_low_pct = 5;
-    cycles(1500);
+    cycles(1000);
     quiesce(4000);
+    ring_settle();
     ring_read(9, value);
     if (value != 0) begin
       fail($sformatf("parity error count is %0d after traffic with no injected error", value));
     end
     require(model.n_forwarded > 10, "forwarded results");
+    require(model.n_poisoned == 0 && model.n_parity_retries == 0, "no parity error without injection");
+
+    // copy 0 bad, copy 1 bad, both bad: stores held uncommitted, a group 0 load on each pipe, then drain
+    for (int mode = 1; mode <= 3; mode++) begin
+      lsq_op st[8];
+      int count_before;
+      int low;
+      int high;
+      low = model.parity_errors_min;
+      high = model.parity_errors_max;
+      count_before = value;
+      k_commit = 0;
+      ring_write(10, mode);
+      ring_settle();
+      for (int i = 0; i < 8; i++) begin
+        st[i] = make_store(i % 4, {private_chunk(i % 4, 200 + mode * 8 + i), 4'h0}, (i < 4) ? SIZE_DOUBLE : SIZE_HALF,
+                           patterns[i], KIND_STORE);
+        submit(st[i]);
+      end
+      for (int i = 0; i < 8; i++) begin
+        wait_complete(st[i]);
+      end
+      cycles(12);
+      ring_write(10, 0);
+      ring_settle();
+      for (int i = 0; i < 8; i++) begin
+        for (int p = 0; p < 2; p++) begin
+          lsq_op ld;
+          ld = make_load(i % 4, st[i].addr, (i % 2) ? SIZE_BYTE : SIZE_WORD);
+          ld.hold_addr = 1;
+          ld.expect_kind = mode[p] ? EXPECT_RETRY : EXPECT_FORWARD;
+          ld.expect_mask = ld.mask & st[i].mask;
+          submit(ld);
+          wait_dispatched(ld);
+          pin_addr(ld, p, core_edges + 2);
+          wait_results(ld, 1);
+          ld.expect_kind = EXPECT_NONE;
+        end
+      end
+      k_commit = 1;
+      quiesce(3000);
+      ring_settle();
+      ring_read(9, value);
+      errors_seen[mode] = value - count_before;
+      $display("parity: inject %0d, %0d transfer-read errors counted (%0d to %0d allowed), %0d drains poisoned so far",
+               mode, value - count_before, model.parity_errors_min - low, model.parity_errors_max - high, model.n_poisoned);
+      if (value - count_before < model.parity_errors_min - low || value - count_before > model.parity_errors_max - high) begin
+        fail($sformatf("parity error count rose by %0d with inject %0d, expected %0d to %0d", value - count_before, mode,
+                       model.parity_errors_min - low, model.parity_errors_max - high));
+      end
+    end
+    require(errors_seen[1] + errors_seen[2] > 0, "a transfer read that found one bad copy and read the other");
+    require(model.n_poisoned >= 8, "poisoned drains with both copies bad");
+    require(model.n_parity_retries >= 32, "forwarding retries on a bad copy");
+
+    // random traffic while copy 1 is bad
+    begin
+      int retries;
+      int count_before;
+      int low;
+      int high;
+      retries = model.n_parity_retries;
+      count_before = value;
+      low = model.parity_errors_min;
+      high = model.parity_errors_max;
+      ring_write(10, 2);
+      ring_settle();
+      k_threads = 4'hf;
+      k_private_chunks = 4;
+      cycles(800);
+      traffic_off();
+      ring_write(10, 0);
+      quiesce(4000);
+      ring_settle();
+      ring_read(9, value);
+      $display("parity: random traffic with copy 1 bad, %0d transfer-read errors counted (%0d to %0d allowed)",
+               value - count_before, model.parity_errors_min - low, model.parity_errors_max - high);
+      if (value - count_before < model.parity_errors_min - low || value - count_before > model.parity_errors_max - high) begin
+        fail($sformatf("parity error count rose by %0d in random traffic with copy 1 bad, expected %0d to %0d",
+                       value - count_before, model.parity_errors_min - low, model.parity_errors_max - high));
+      end
+      require(model.n_parity_retries > retries, "forwarding retries in random traffic with copy 1 bad");
+    end
   endtask
 
   // Dispatches loads of one thread until its limit stops it.
@@ -2634,7 +2940,7 @@ module lsq_tb;
     k_commit = 1;
 
     // defaults
-    for (int r = 0; r < 10; r++) begin
+    for (int r = 0; r <= 10; r++) begin
       int expect_value;
       ring_read(r, value);
       expect_value = (r < 4) ? ALL_LOADS : (r < 8) ? ALL_STORES : (r == 8) ? 1 : 0;
@@ -2667,6 +2973,13 @@ module lsq_tb;
     ring_read(9, value);
     if (value != 0) begin
       fail("the parity error count took a write");
+    end
+    for (int written = 3; written >= 0; written--) begin
+      ring_write(10, written);
+      ring_read(10, value);
+      if (value != written) begin
+        fail($sformatf("inject register reads %0d after a write of %0d", value, written));
+      end
     end
     ring_write(8, 1);
     ring_settle();
@@ -2741,14 +3054,10 @@ module lsq_tb;
     while (core_edges < release_edge + 4) begin
       @(posedge core_clk);
     end
-    if (first_dispatch_after_reset != release_edge + 1) begin
-      if (first_dispatch_after_reset == release_edge + 2) begin
-        $display("note: first dispatch after the core reset taken one edge late (edge %0d, reset left at %0d)",
-                 first_dispatch_after_reset, release_edge);
-      end else begin
-        fail($sformatf("first dispatch after the core reset taken at edge %0d, reset left at edge %0d",
-                       first_dispatch_after_reset, release_edge));
-      end
+    // release_edge is the second edge after the pin rose, so the fourth is release_edge + 2
+    if (first_dispatch_after_reset != release_edge + 2) begin
+      fail($sformatf("first dispatch after the core reset taken at edge %0d, expected edge %0d (fourth after the pin rose)",
+                     first_dispatch_after_reset, release_edge + 2));
     end
   endtask
 
@@ -2776,9 +3085,10 @@ module lsq_tb;
     core_reset_in_traffic(6.1);
     cycles(600);
 
-    // ring reset in traffic returns the limits to their defaults
+    // ring reset in traffic returns the limits, control and inject to their defaults
     ring_write(0, 8);
     ring_write(8, 0);
+    ring_write(10, 1);
     ring_settle();
     cycles(200);
     fork
@@ -2806,10 +3116,13 @@ module lsq_tb;
     ring_settle();
     cycles(300);
     quiesce(4000);
-    for (int r = 0; r < 9; r++) begin
+    for (int r = 0; r <= 10; r++) begin
       int expect_value;
+      if (r == 9) begin
+        continue;
+      end
       ring_read(r, value);
-      expect_value = (r < 4) ? ALL_LOADS : (r < 8) ? ALL_STORES : 1;
+      expect_value = (r < 4) ? ALL_LOADS : (r < 8) ? ALL_STORES : (r == 8) ? 1 : 0;
       if (value != expect_value) begin
         fail($sformatf("ring register %0d reads %0d after the ring reset", r, value));
       end
@@ -2823,6 +3136,10 @@ module lsq_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     model.trace = $test$plusargs("trace");
+    void'($value$plusargs("max_errors=%d", model.max_errors));
+
+    // edges from a dispatch to the first access of its ops, 1 by the specification
+    void'($value$plusargs("issue_min=%d", k_issue_min));
     model.test_name = test_name;
     rng_state = seed * 32'h9e3779b1 + 32'h7f4a7c15;
     if (rng_state == 0) rng_state = 1;
