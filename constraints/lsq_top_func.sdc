@@ -28,6 +28,12 @@ source flow/grade/grade.tcl
 # Functional mode: scan shift and the test-mode reset bypass are off.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
+# The timer keeps the setup of a scan input although scan_en at 0 selects the data input. The
+# equivalence check proves each level's netlist, with scan_en held at 0, equal to its RTL, which has
+# no scan path, so the wires between a slice's scan pins and the next chain member carry nothing
+# in this mode.
+set_false_path -to [get_pins {u_slice*/scan_in*}]
+set_false_path -from [get_pins {u_slice*/scan_out*}]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports {core_clk ring_clk}]

@@ -26,7 +26,7 @@ set targets {
         channel 12.0
         pin_sides {
             dispatch_* west store_data_* west commit_* west flush_* west violation_* west
-            ring_* west core_clk west core_rst_n west scan_* west
+            ring_* west core_clk west core_rst_n west {scan_out\[[0-7]\]} north* scan_* west
             load_addr_* notch store_addr_* notch
             forward_* east drain_* east
             snoop_* north
@@ -324,7 +324,7 @@ foreach bterm [$block getBTerms] {
         set side "north over the band"
     }
     incr counted
-    if {$side ne $want} {
+    if {![string match $want $side]} {
         lappend wrong "$name on [expr {$side eq {} ? {no edge} : $side}], not $want"
     }
 }

@@ -60,9 +60,10 @@ proc scan_clock_root {iterm} {
 
 # SCAN STITCH
 # Chains by place: the domain's flops are cut into columns of equal count, one a chain, and each
-# column is walked in bands from north to south, turning at each band. A chain never ends on the
-# first stage of a synchronizer, whose output must not leave the chain untimed.
-proc scan_stitch {domains {band_um 5.0} {first_stage *sync_first*}} {
+# column is walked in bands from north to south (or from south to north), turning at each band. A
+# chain never ends on the first stage of a synchronizer, whose output must not leave the chain
+# untimed.
+proc scan_stitch {domains {band_um 5.0} {first_stage *sync_first*} {northward 0}} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set flops {}
@@ -90,7 +91,7 @@ proc scan_stitch {domains {band_um 5.0} {first_stage *sync_first*}} {
             set column {}
             foreach member [lrange $members $first $last] {
                 lassign $member inst x y
-                set band [expr {int(-$y / $band_um)}]
+                set band [expr {int(($northward ? $y : -$y) / $band_um)}]
                 set along [expr {$band % 2 ? -$x : $x}]
                 lappend column [list $inst $band $along]
             }

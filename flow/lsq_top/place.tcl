@@ -19,8 +19,9 @@ global_placement -density $density
 
 # SCAN CHAINS
 # Eight chains on core_clk and one on ring_clk, stitched by place. None ends on the first stage of a
-# synchronizer (reset_first, sync_first).
-scan_stitch {core_clk {0 1 2 3 4 5 6 7} ring_clk {8}} 5.0 {*_first$*}
+# synchronizer (reset_first, sync_first). Columns are walked from south to north, so that each chain
+# ends at the north edge, where its scan output pin is then placed.
+scan_stitch {core_clk {0 1 2 3 4 5 6 7} ring_clk {8}} 5.0 {*_first$*} 1
 
 # Chain k of every slice is spliced in ahead of the top's own flops of chain k: from the west pin
 # through slices 0, 1, 3 and 2, round the cluster, to the first top flop.
@@ -60,6 +61,47 @@ foreach chain {0 1 2 3 4 5 6 7} {
     $first_flop connect $source
 }
 
+# In functional mode a scan output keeps the budget of any other port, which a chain that ends far
+# from its pin cannot meet. The core chains' outputs therefore stand on the north edge above the
+# last flop of their chain, two M5 tracks clear of any other pin.
+set tech [ord::get_db_tech]
+set die [$block getDieArea]
+lassign [[$block findTrackGrid [$tech findLayer M5]] getGridPatternX 0] track_origin track_count track_step
+set taken {}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        set box [$bpin getBBox]
+        if {[$box yMax] == [$die yMax]} {
+            lappend taken [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+    }
+}
+foreach chain {0 1 2 3 4 5 6 7} {
+    set bterm [$block findBTerm "scan_out\[$chain\]"]
+    set last ""
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set buffer [$iterm getInst]
+            foreach input [[[$buffer findITerm A] getNet] getITerms] {
+                if {[$input isOutputSignal]} {
+                    set last [$input getInst]
+                }
+            }
+        }
+    }
+    if {$last eq ""} {
+        error "place: chain $chain has no last flop"
+    }
+    lassign [$last getLocation] x y
+    set track [expr {$track_origin + round(double($x - $track_origin) / $track_step) * $track_step}]
+    while {[llength $taken] && [tcl::mathfunc::min {*}[lmap other $taken { expr {abs($other - $track)} }]] < 2 * $track_step} {
+        incr track $track_step
+    }
+    lappend taken $track
+    place_pin -pin_name "scan_out\[$chain\]" -layer M5 \
+        -location [list [expr {double($track) / $dbu}] [expr {double([$die yMax]) / $dbu - 0.042}]] -pin_size {0.024 0.084}
+}
+
 # The tie cells that held the scan outputs low drive nothing now.
 foreach inst [$block getInsts] {
     if {[string match TIE* [[$inst getMaster] getName]] && [llength [[[lindex [$inst getITerms] 0] getNet] getITerms]] <= 1} {
@@ -74,6 +116,7 @@ global_placement -timing_driven -skip_initial_place -density $density
 # scan_en is held by case analysis here, yet its sixteen thousand loads need a buffer tree too.
 estimate_parasitics -placement
 repair_design -case_ports
+repair_timing -setup
 detailed_placement
 estimate_parasitics -placement
 
