@@ -33,7 +33,7 @@ set_case_analysis 0 [get_ports scan_mode]
 # no scan path, so the wires between a slice's scan pins and the next chain member carry nothing
 # in this mode.
 set_false_path -to [get_pins {u_slice*/scan_in*}]
-set_false_path -from [get_pins {u_slice*/scan_out*}]
+set_false_path -through [get_pins {u_slice*/scan_out*}]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports {core_clk ring_clk}]
