@@ -367,7 +367,9 @@ Committed stores move from the slices into the 64-entry committed-store buffer
 in SSN order per thread, up to two a cycle. Stores to the same chunk combine
 into the youngest buffer entry of their thread unless that entry is draining
 or an atomic. An atomic always takes an entry of its own. The oldest entry
-drains.
+drains. An entry is draining from the time the drain takes it in turn, which
+is never while an offer waits for ``drain_ready``, and, for the newest entry
+of the buffer, only once no other entry is on its way to the port.
 
 =================  ===  ================================================
 port               dir  description

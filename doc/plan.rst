@@ -423,7 +423,20 @@ Drain order
   is neither draining nor an atomic. Only the youngest entry of a thread takes
   new bytes, so combining never reorders a thread's stores.
 * Each 64x64 macro has one write port. A second store of a cycle that neither
-  combines nor writes the other half of the chunk waits one cycle.
+  combines nor writes the other half of the chunk waits one cycle. After such
+  a wait the buffer requests one store a cycle for 15 cycles, and it renews
+  that while consecutive stores of one thread would still clash.
+* The buffer requests the stores of one thread for up to eight cycles in a
+  row while that thread has committed stores in the slices, and then turns to
+  the next thread round robin. A thread's stores therefore fill consecutive
+  entries, a pair that a commit boundary splits still meets the open entry of
+  its chunk, and the drains of one line follow each other, so their ordering
+  searches merge.
+* An entry becomes draining when the drain marks it, at least two cycles
+  before its read. Nothing is marked while the L1D holds an offer, and the
+  newest entry of the buffer is marked only when no other entry is on its way
+  to the drain port. A lone entry therefore stays open for combining while the
+  drain is busy or stalled, and a stream of entries drains at one a cycle.
 * Write-combining is turned off by clearing bit 0 of the ``control``
   register.
 

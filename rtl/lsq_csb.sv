@@ -62,6 +62,8 @@ module lsq_csb
   localparam int HISTORY_ENTRIES = 8;
   localparam int HISTORY_W = $clog2(HISTORY_ENTRIES);
   localparam logic [HISTORY_W-1:0] HISTORY_LAST_AGE = HISTORY_W'(HISTORY_ENTRIES - 1);
+  localparam int RUN_REQUESTS = 8;                   // transfer requests of one thread in a row
+  localparam int RUN_W = $clog2(RUN_REQUESTS);
 
   // A slice's answer to one transfer request
   typedef struct packed {
@@ -182,10 +184,17 @@ module lsq_csb
     end
   end
 
-  // Round robin over threads with committed stores still in the slices
+  // Threads take turns in runs. The thread of the last request keeps the port while it has
+  // committed stores, for up to RUN_REQUESTS requests, so that its stores fill consecutive
+  // buffer entries, pairs meet the entry of their chunk while it is still open, and the drain
+  // searches of one line follow each other and merge. Then the turn passes round robin.
   logic                pick_valid;
   logic                pick_two;
   logic [THREAD_W-1:0] pick;
+  logic                stay;
+  logic [RUN_W-1:0]    run_left;                   // requests left in the current run
+
+  assign stay = has_one[last_pick] && (run_left != '0);
 
   always_comb begin
     logic [THREAD_W-1:0] candidate;
@@ -197,6 +206,9 @@ module lsq_csb
         pick_valid = 1'b1;
         pick = candidate;
       end
+    end
+    if (stay) begin
+      pick = last_pick;
     end
     pick_valid = pick_valid && (credit != '0);
     pick_two = pick_valid && has_two[pick] && (credit > CREDIT_W'(1)) && (single_cycles == '0);
@@ -210,6 +222,7 @@ module lsq_csb
       transfer_force <= '0;
       transfer_copy <= '0;
       last_pick <= '0;
+      run_left <= '0;
     end else begin
       transfer_valid <= {pick_two, pick_valid};
       if (pick_valid) begin
@@ -218,6 +231,11 @@ module lsq_csb
         transfer_force <= {1'b0, force_pending[pick]};
         transfer_copy <= {1'b0, force_copy[pick]};
         last_pick <= pick;
+        if (pick != last_pick) begin
+          run_left <= RUN_W'(RUN_REQUESTS - 1);
+        end else if (run_left != '0) begin
+          run_left <= run_left - 1'b1;
+        end
       end
     end
   end
@@ -603,11 +621,13 @@ module lsq_csb
 
   // Once a store has had to wait for a write port, a pair of requests would meet the held
   // store and its second half would be asked again, which restarts the thread. Requests
-  // therefore go out singly while consecutive stores keep clashing for a port, which still
-  // matches the drain rate of one entry a cycle for such stores.
+  // therefore go out singly while consecutive stores of one thread keep clashing for a port,
+  // which still matches the drain rate of one entry a cycle for such stores. Stores of
+  // different threads are not compared, since they never meet in one request.
   logic clash;
 
-  assign clash = hold_go || (!hold_valid && (first_valid || second_valid) && take_first && !fits_previous);
+  assign clash = hold_go || (!hold_valid && (first_valid || second_valid) && take_first && !fits_previous
+                             && previous_thread == arrival_thread);
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
@@ -1024,11 +1044,24 @@ module lsq_csb
   logic               readable;
   logic               push;                            // the port stage takes the entry read
   logic               skid_valid;
+  logic               stalled;                         // the port held an offer at the last edge
 
   assign readable = (marked_count == 2'd2) || (marked_count == 2'd1 && !marked_recent);
   assign push = sram_valid && !skid_valid && drain_room;
   assign read = readable && (!sram_valid || push);
-  assign mark = entry_valid[mark_pointer] && (marked_count != 2'd2 || read);
+
+  // Marking is held back to keep entries open to combining where that costs no drain slot.
+  // Nothing is marked while the L1D holds the port off. The newest entry of the buffer is
+  // marked only once the drain path ahead of it is empty, unless an entry follows it.
+  logic               newest;                          // no entry is allocated behind the mark pointer
+  logic               path_empty;
+
+  assign newest = tail == mark_pointer + ENTRY_W'(1);
+  assign path_empty = (marked_count == 2'd0) && !sram_valid && !skid_valid && !drain_valid;
+  assign mark = entry_valid[mark_pointer]
+             && (marked_count != 2'd2 || read)
+             && !stalled
+             && (!newest || path_empty);
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
@@ -1172,8 +1205,10 @@ module lsq_csb
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       fired <= 1'b0;
+      stalled <= 1'b0;
     end else begin
       fired <= drain_valid && drain_ready;
+      stalled <= drain_valid && !drain_ready;
     end
   end
 
