@@ -75,8 +75,12 @@ set_output_delay {*}$outside -max $output_max [get_ports {load_freed* store_drop
 set_output_delay {*}$outside -min 0 [get_ports {load_freed* store_dropped* store_atomic*}]
 
 # TRANSFER RESULTS
-set_output_delay {*}$outside -max $output_max [get_ports {transfer_found* transfer_index* transfer_chunk* transfer_mask* transfer_kind* transfer_data* transfer_parity* transfer_ready* transfer_read_copy*}]
-set_output_delay {*}$outside -min 0 [get_ports {transfer_found* transfer_index* transfer_chunk* transfer_mask* transfer_kind* transfer_data* transfer_parity* transfer_ready* transfer_read_copy*}]
+set_output_delay {*}$outside -max $output_max [get_ports {transfer_found* transfer_index* transfer_chunk* transfer_mask* transfer_half* transfer_kind* transfer_ready* transfer_read_copy*}]
+set_output_delay {*}$outside -min 0 [get_ports {transfer_found* transfer_index* transfer_chunk* transfer_mask* transfer_half* transfer_kind* transfer_ready* transfer_read_copy*}]
+
+# STORE DATA READS
+set_output_delay {*}$outside -max $output_max [get_ports {copy_data* copy_parity*}]
+set_output_delay {*}$outside -min 0 [get_ports {copy_data* copy_parity*}]
 
 # SCAN OUTPUTS
 set_output_delay {*}$outside -max $output_max [get_ports {scan_out*}]

@@ -508,11 +508,49 @@ The slice's ports, in groups:
   the flush (valid, thread, LSN, SSN);
 * committed-store transfers 0 and 1: valid, thread, SSN, copy to read, and
   releases of transferred entries;
-* outputs: per load pipe the candidate store (found, SSN, mask, data, parity,
-  data-valid, atomic, port conflict) and the mask of bytes written by any older
-  store; per store address port a hit; per thread the ordering-search hit and
-  the oldest LSN flagged; the mask of load entries freed by commit or flush and
-  of store entries dropped by flush; per transfer port the store found (local
-  index, chunk, mask, kind, data, parity).
+* outputs: per load pipe the candidate store (found, SSN, mask, data-valid,
+  atomic, port conflict) and the mask of bytes written by any older store; per
+  store address port a hit; per thread the ordering-search hit and the oldest
+  LSN flagged; the mask of load entries freed by commit or flush and of store
+  entries dropped by flush; per transfer port the store found (local index,
+  chunk, mask, kind, ready, copy read); per copy of the store-data memory the
+  half word read from it.
 
 The exact signals are those of ``rtl/lsq_slice.sv``.
+
+Store data leaves a slice once per memory copy, not once per load pipe and
+transfer port. Each copy has one read port, so a slice reads at most two words
+a cycle. Every access is aligned and at most eight bytes long, so it lies in
+one 8-byte half of its chunk, and an older store that overlaps a load lies in
+the load's half. A copy therefore sends only the half that its reader needs,
+and the byte masks are sent folded onto one half with a flag for the upper
+half.
+
+=======================  ===  ============================================================
+port                     dir  description
+=======================  ===  ============================================================
+copy_data[127:0]         out  64 bits per copy ``c``: the half word that the reader of ``c`` needs
+copy_parity[7:0]         out  4 bits per copy: the parity bits of that half word
+forward_mask[15:0]       out  8 bits per pipe: bytes of the chosen store, folded
+forward_cover[15:0]      out  8 bits per pipe: load bytes written by any older store, folded
+forward_half[1:0]        out  per pipe: both masks are of bytes 15 to 8
+transfer_mask[15:0]      out  8 bits per transfer port: bytes of the store found, folded
+transfer_half[1:0]       out  per transfer port: the mask is of bytes 15 to 8
+transfer_read_copy[1:0]  out  per transfer port: the copy that the transfer read
+=======================  ===  ============================================================
+
+The reader of copy ``c`` is the transfer that read it, or else load pipe
+``c``. A load pipe whose copy was taken by a transfer reports
+``forward_conflict``, and its data is not used. The half word is taken from
+the memory read one edge after the address and leaves the slice from the E5
+output register, with the rest of the candidate. Bit ``b`` of a folded mask
+stands for byte ``b + 8`` when the half flag is set and for byte ``b``
+otherwise.
+
+The top rebuilds the 128-bit byte lanes for the forwarding merge and for the
+committed-store buffer by repeating the half word in both halves. The masks
+select the valid bytes, and each repeated 16-bit group keeps its own parity
+bit. Bytes of ``forward_data`` outside ``forward_mask`` carry no defined
+value.
+
+A slice has 1,266 signal pins, all on its north edge.

@@ -707,8 +707,8 @@ the slice port list (estimate, before trial synthesis):
    * - store data, allocation, commit heads and flush
      - 392
      - west end to every slice
-   * - forwarding candidates, transfer results
-     - 766
+   * - forwarding candidates, transfer results, half words read
+     - 314
      - each slice to the NE block
    * - search hits, freed and dropped masks
      - 130
@@ -723,7 +723,7 @@ broadcast nets, one merged set of results per column (about 770 east and 210
 west) and the control nets, about 1,900 tracks. East of the final merge only
 the final results enter the NE block, about 1,200 tracks. Without merging in
 the band, the middle channel alone would carry two slices' results each way
-(2 x 766 and 2 x 130), about 2,700 tracks.
+(2 x 314 and 2 x 130), about 1,800 tracks.
 
 ASAP7 gives about 64 horizontal tracks a micron on M2, M4 and M6 together, of
 which we take about 31 as usable after cells, pins and power. About 1,900

@@ -70,10 +70,9 @@ module lsq_slice
   // FORWARDING CANDIDATES
   output logic [1:0]                           forward_found,
   output logic [2*SSN_W-1:0]                   forward_ssn,
-  output logic [2*MASK_W-1:0]                  forward_mask,                    // bytes of the chosen store
-  output logic [2*MASK_W-1:0]                  forward_cover,                   // load bytes written by any older store
-  output logic [2*DATA_W-1:0]                  forward_data,
-  output logic [2*PARITY_W-1:0]                forward_parity,
+  output logic [2*(MASK_W/2)-1:0]              forward_mask,                    // bytes of the chosen store, folded
+  output logic [2*(MASK_W/2)-1:0]              forward_cover,                   // load bytes written by any older store, folded
+  output logic [1:0]                           forward_half,                    // both masks are of bytes 15 to 8
   output logic [1:0]                           forward_data_valid,
   output logic [1:0]                           forward_atomic,
   output logic [1:0]                           forward_conflict,                // read port taken by a transfer
@@ -92,12 +91,15 @@ module lsq_slice
   output logic [1:0]                           transfer_found,
   output logic [2*STORE_INDEX_W-1:0]           transfer_index,
   output logic [2*CHUNK_W-1:0]                 transfer_chunk,
-  output logic [2*MASK_W-1:0]                  transfer_mask,
+  output logic [2*(MASK_W/2)-1:0]              transfer_mask,                   // folded
+  output logic [1:0]                           transfer_half,                   // the mask is of bytes 15 to 8
   output logic [2*KIND_W-1:0]                  transfer_kind,
-  output logic [2*DATA_W-1:0]                  transfer_data,
-  output logic [2*PARITY_W-1:0]                transfer_parity,
   output logic [1:0]                           transfer_ready,                  // address and data were both valid
-  output logic [1:0]                           transfer_read_copy
+  output logic [1:0]                           transfer_read_copy,
+
+  // STORE DATA READS
+  output logic [2*(DATA_W/2)-1:0]              copy_data,                       // per copy, the half its reader needs
+  output logic [2*(PARITY_W/2)-1:0]            copy_parity
 );
 
   // INPUT REGISTERS
@@ -397,8 +399,7 @@ module lsq_slice
     .forward_ssn        (forward_ssn),
     .forward_mask       (forward_mask),
     .forward_cover      (forward_cover),
-    .forward_data       (forward_data),
-    .forward_parity     (forward_parity),
+    .forward_half       (forward_half),
     .forward_data_valid (forward_data_valid),
     .forward_atomic     (forward_atomic),
     .forward_conflict   (forward_conflict),
@@ -408,11 +409,12 @@ module lsq_slice
     .transfer_index     (transfer_index),
     .transfer_chunk     (transfer_chunk),
     .transfer_mask      (transfer_mask),
+    .transfer_half      (transfer_half),
     .transfer_kind      (transfer_kind),
-    .transfer_data      (transfer_data),
-    .transfer_parity    (transfer_parity),
     .transfer_ready     (transfer_ready),
-    .transfer_read_copy (transfer_read_copy)
+    .transfer_read_copy (transfer_read_copy),
+    .copy_data          (copy_data),
+    .copy_parity        (copy_parity)
   );
 
   // STORE DATA

@@ -50,10 +50,9 @@ module lsq_store_queue
   // FORWARDING CANDIDATES
   output logic [1:0]                           forward_found,
   output logic [1:0][SSN_W-1:0]                forward_ssn,
-  output logic [1:0][MASK_W-1:0]               forward_mask,
-  output logic [1:0][MASK_W-1:0]               forward_cover,
-  output logic [1:0][DATA_W-1:0]               forward_data,
-  output logic [1:0][PARITY_W-1:0]             forward_parity,
+  output logic [1:0][MASK_W/2-1:0]             forward_mask,         // folded onto one half
+  output logic [1:0][MASK_W/2-1:0]             forward_cover,        // folded onto one half
+  output logic [1:0]                           forward_half,         // the masks are of bytes 15 to 8
   output logic [1:0]                           forward_data_valid,
   output logic [1:0]                           forward_atomic,
   output logic [1:0]                           forward_conflict,
@@ -66,13 +65,30 @@ module lsq_store_queue
   output logic [1:0]                           transfer_found,
   output logic [1:0][STORE_INDEX_W-1:0]        transfer_index,
   output logic [1:0][CHUNK_W-1:0]              transfer_chunk,
-  output logic [1:0][MASK_W-1:0]               transfer_mask,
+  output logic [1:0][MASK_W/2-1:0]             transfer_mask,        // folded onto one half
+  output logic [1:0]                           transfer_half,
   output logic [1:0][KIND_W-1:0]               transfer_kind,
-  output logic [1:0][DATA_W-1:0]               transfer_data,
-  output logic [1:0][PARITY_W-1:0]             transfer_parity,
   output logic [1:0]                           transfer_ready,
-  output logic [1:0]                           transfer_read_copy
+  output logic [1:0]                           transfer_read_copy,
+
+  // HALF WORD READ FROM EACH COPY
+  output logic [1:0][DATA_W/2-1:0]             copy_data,
+  output logic [1:0][PARITY_W/2-1:0]           copy_parity
 );
+
+  localparam int HALF_BYTES = MASK_W / 2;
+  localparam int HALF_W = DATA_W / 2;
+  localparam int HALF_PARITY_W = PARITY_W / 2;
+
+  // Accesses are naturally aligned and at most eight bytes, so every mask lies in one
+  // half of the chunk, and so does every store that overlaps a load.
+  function automatic logic upper_half(input logic [MASK_W-1:0] mask);
+    return |(mask >> HALF_BYTES);
+  endfunction
+
+  function automatic logic [HALF_BYTES-1:0] folded(input logic [MASK_W-1:0] mask);
+    return mask[MASK_W-1:HALF_BYTES] | mask[HALF_BYTES-1:0];
+  endfunction
 
   // ENTRY STATE
   logic [STORE_ENTRIES-1:0]                      valid;
@@ -463,7 +479,9 @@ module lsq_store_queue
       forward_conflict <= load_conflict_e4;
       forward_data_valid <= load_data_valid_e4;
       forward_atomic <= load_atomic_e4;
-      forward_cover <= load_cover_e4;
+      for (int p = 0; p < 2; p++) begin
+        forward_cover[p] <= folded(load_cover_e4[p]);
+      end
       transfer_found <= transfer_found_e4;
       transfer_ready <= transfer_ready_e4;
     end
@@ -472,16 +490,15 @@ module lsq_store_queue
   for (genvar p = 0; p < 2; p++) begin : pipe_e5
     logic                          load_clock;
     logic                          transfer_clock;
-    logic [PARITY_W+DATA_W-1:0]    transfer_word;
     logic [SSN_W-1:0]              ssn_r;
-    logic [MASK_W-1:0]             mask_r;
-    logic [PARITY_W+DATA_W-1:0]    load_word_r;
+    logic [HALF_BYTES-1:0]         mask_r;
+    logic                          half_r;
     logic                          copy_r;
     logic [STORE_INDEX_W-1:0]      index_r;
     logic [CHUNK_W-1:0]            chunk_r;
-    logic [MASK_W-1:0]             transfer_mask_r;
+    logic [HALF_BYTES-1:0]         transfer_mask_r;
+    logic                          transfer_half_r;
     logic [KIND_W-1:0]             kind_r;
-    logic [PARITY_W+DATA_W-1:0]    transfer_word_r;
 
     lsq_clock_gate load_gate (
       .clk         (clk),
@@ -492,11 +509,9 @@ module lsq_store_queue
 
     always_ff @(posedge load_clock) begin
       ssn_r <= load_ssn_e4[p];
-      mask_r <= load_mask_e4[p];
-      load_word_r <= read_data[p];
+      mask_r <= folded(load_mask_e4[p]);
+      half_r <= upper_half(load_mask_e4[p]);
     end
-
-    assign transfer_word = transfer_copy_e4[p] ? read_data[1] : read_data[0];
 
     lsq_clock_gate transfer_gate (
       .clk         (clk),
@@ -509,22 +524,66 @@ module lsq_store_queue
       copy_r <= transfer_copy_e4[p];
       index_r <= transfer_index_e4[p];
       chunk_r <= transfer_chunk_e4[p];
-      transfer_mask_r <= transfer_mask_e4[p];
+      transfer_mask_r <= folded(transfer_mask_e4[p]);
+      transfer_half_r <= upper_half(transfer_mask_e4[p]);
       kind_r <= transfer_kind_e4[p];
-      transfer_word_r <= transfer_word;
     end
 
     assign forward_ssn[p] = ssn_r;
     assign forward_mask[p] = mask_r;
-    assign forward_data[p] = load_word_r[DATA_W-1:0];
-    assign forward_parity[p] = load_word_r[PARITY_W+DATA_W-1:DATA_W];
+    assign forward_half[p] = half_r;
     assign transfer_read_copy[p] = copy_r;
     assign transfer_index[p] = index_r;
     assign transfer_chunk[p] = chunk_r;
     assign transfer_mask[p] = transfer_mask_r;
+    assign transfer_half[p] = transfer_half_r;
     assign transfer_kind[p] = kind_r;
-    assign transfer_data[p] = transfer_word_r[DATA_W-1:0];
-    assign transfer_parity[p] = transfer_word_r[PARITY_W+DATA_W-1:DATA_W];
+  end
+
+  // EDGE 5: HALF WORDS
+  // Copy c is read by the transfer that took it, or else by load pipe c. Only the half
+  // of the word that its reader needs leaves the slice. The reader is found from the
+  // edge 4 registers, which keeps it off the read address path.
+  logic [1:0]                                    copy_read;
+  logic [1:0]                                    copy_upper;
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      copy_read[c] = load_found_e4[c];
+      copy_upper[c] = upper_half(load_mask_e4[c]);
+      for (int r = 0; r < 2; r++) begin
+        if (transfer_found_e4[r] && transfer_copy_e4[r] == 1'(c)) begin
+          copy_read[c] = 1'b1;
+          copy_upper[c] = upper_half(transfer_mask_e4[r]);
+        end
+      end
+    end
+  end
+
+  for (genvar c = 0; c < 2; c++) begin : copy_e5
+    logic                          copy_clock;
+    logic [HALF_W-1:0]             data_r;
+    logic [HALF_PARITY_W-1:0]      parity_r;
+
+    lsq_clock_gate copy_gate (
+      .clk         (clk),
+      .enable      (copy_read[c] || core_reset),
+      .test_enable (scan_en),
+      .gated_clk   (copy_clock)
+    );
+
+    always_ff @(posedge copy_clock) begin
+      if (copy_upper[c]) begin
+        data_r <= read_data[c][DATA_W-1:HALF_W];
+        parity_r <= read_data[c][DATA_W+PARITY_W-1:DATA_W+HALF_PARITY_W];
+      end else begin
+        data_r <= read_data[c][HALF_W-1:0];
+        parity_r <= read_data[c][DATA_W+HALF_PARITY_W-1:DATA_W];
+      end
+    end
+
+    assign copy_data[c] = data_r;
+    assign copy_parity[c] = parity_r;
   end
 
   // CHECKS
@@ -533,5 +592,14 @@ module lsq_store_queue
 
   transfer_unique: assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
     $onehot0(transfer_match_q[0]) && $onehot0(transfer_match_q[1]));
+
+  // the folded masks and half words need every access in one half of its chunk
+  for (genvar p = 0; p < 2; p++) begin : check_port
+    store_in_half: assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+      !(address_write[p] && upper_half(address_mask[p]) && |address_mask[p][HALF_BYTES-1:0]));
+
+    load_in_half: assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+      !(load_valid[p] && upper_half(load_mask[p]) && |load_mask[p][HALF_BYTES-1:0]));
+  end
 
 endmodule

@@ -410,6 +410,13 @@ module lsq_top
   logic [SLICES-1:0][2*PARITY_W-1:0]      slice_transfer_parity;
   logic [SLICES-1:0][1:0]                 slice_transfer_ready;
   logic [SLICES-1:0][1:0]                 slice_transfer_read_copy;
+  logic [SLICES-1:0][2*(MASK_W/2)-1:0]    slice_forward_folded_mask;
+  logic [SLICES-1:0][2*(MASK_W/2)-1:0]    slice_forward_folded_cover;
+  logic [SLICES-1:0][1:0]                 slice_forward_half;
+  logic [SLICES-1:0][2*(MASK_W/2)-1:0]    slice_transfer_folded_mask;
+  logic [SLICES-1:0][1:0]                 slice_transfer_half;
+  logic [SLICES-1:0][2*(DATA_W/2)-1:0]    slice_copy_data;
+  logic [SLICES-1:0][2*(PARITY_W/2)-1:0]  slice_copy_parity;
 
   // The layout stitches the slices' scan chains, so their scan outputs stay open here.
   /* verilator lint_off PINCONNECTEMPTY */
@@ -464,10 +471,9 @@ module lsq_top
     .release_entry      (release_entry),
     .forward_found      (slice_forward_found[0]),
     .forward_ssn        (slice_forward_ssn[0]),
-    .forward_mask       (slice_forward_mask[0]),
-    .forward_cover      (slice_forward_cover[0]),
-    .forward_data       (slice_forward_data[0]),
-    .forward_parity     (slice_forward_parity[0]),
+    .forward_mask       (slice_forward_folded_mask[0]),
+    .forward_cover      (slice_forward_folded_cover[0]),
+    .forward_half       (slice_forward_half[0]),
     .forward_data_valid (slice_forward_data_valid[0]),
     .forward_atomic     (slice_forward_atomic[0]),
     .forward_conflict   (slice_forward_conflict[0]),
@@ -480,12 +486,13 @@ module lsq_top
     .transfer_found     (slice_transfer_found[0]),
     .transfer_index     (slice_transfer_index[0]),
     .transfer_chunk     (slice_transfer_chunk[0]),
-    .transfer_mask      (slice_transfer_mask[0]),
+    .transfer_mask      (slice_transfer_folded_mask[0]),
+    .transfer_half      (slice_transfer_half[0]),
     .transfer_kind      (slice_transfer_kind[0]),
-    .transfer_data      (slice_transfer_data[0]),
-    .transfer_parity    (slice_transfer_parity[0]),
     .transfer_ready     (slice_transfer_ready[0]),
-    .transfer_read_copy (slice_transfer_read_copy[0])
+    .transfer_read_copy (slice_transfer_read_copy[0]),
+    .copy_data          (slice_copy_data[0]),
+    .copy_parity        (slice_copy_parity[0])
   );
 
   lsq_slice u_slice1 (
@@ -539,10 +546,9 @@ module lsq_top
     .release_entry      (release_entry),
     .forward_found      (slice_forward_found[1]),
     .forward_ssn        (slice_forward_ssn[1]),
-    .forward_mask       (slice_forward_mask[1]),
-    .forward_cover      (slice_forward_cover[1]),
-    .forward_data       (slice_forward_data[1]),
-    .forward_parity     (slice_forward_parity[1]),
+    .forward_mask       (slice_forward_folded_mask[1]),
+    .forward_cover      (slice_forward_folded_cover[1]),
+    .forward_half       (slice_forward_half[1]),
     .forward_data_valid (slice_forward_data_valid[1]),
     .forward_atomic     (slice_forward_atomic[1]),
     .forward_conflict   (slice_forward_conflict[1]),
@@ -555,12 +561,13 @@ module lsq_top
     .transfer_found     (slice_transfer_found[1]),
     .transfer_index     (slice_transfer_index[1]),
     .transfer_chunk     (slice_transfer_chunk[1]),
-    .transfer_mask      (slice_transfer_mask[1]),
+    .transfer_mask      (slice_transfer_folded_mask[1]),
+    .transfer_half      (slice_transfer_half[1]),
     .transfer_kind      (slice_transfer_kind[1]),
-    .transfer_data      (slice_transfer_data[1]),
-    .transfer_parity    (slice_transfer_parity[1]),
     .transfer_ready     (slice_transfer_ready[1]),
-    .transfer_read_copy (slice_transfer_read_copy[1])
+    .transfer_read_copy (slice_transfer_read_copy[1]),
+    .copy_data          (slice_copy_data[1]),
+    .copy_parity        (slice_copy_parity[1])
   );
 
   lsq_slice u_slice2 (
@@ -614,10 +621,9 @@ module lsq_top
     .release_entry      (release_entry),
     .forward_found      (slice_forward_found[2]),
     .forward_ssn        (slice_forward_ssn[2]),
-    .forward_mask       (slice_forward_mask[2]),
-    .forward_cover      (slice_forward_cover[2]),
-    .forward_data       (slice_forward_data[2]),
-    .forward_parity     (slice_forward_parity[2]),
+    .forward_mask       (slice_forward_folded_mask[2]),
+    .forward_cover      (slice_forward_folded_cover[2]),
+    .forward_half       (slice_forward_half[2]),
     .forward_data_valid (slice_forward_data_valid[2]),
     .forward_atomic     (slice_forward_atomic[2]),
     .forward_conflict   (slice_forward_conflict[2]),
@@ -630,12 +636,13 @@ module lsq_top
     .transfer_found     (slice_transfer_found[2]),
     .transfer_index     (slice_transfer_index[2]),
     .transfer_chunk     (slice_transfer_chunk[2]),
-    .transfer_mask      (slice_transfer_mask[2]),
+    .transfer_mask      (slice_transfer_folded_mask[2]),
+    .transfer_half      (slice_transfer_half[2]),
     .transfer_kind      (slice_transfer_kind[2]),
-    .transfer_data      (slice_transfer_data[2]),
-    .transfer_parity    (slice_transfer_parity[2]),
     .transfer_ready     (slice_transfer_ready[2]),
-    .transfer_read_copy (slice_transfer_read_copy[2])
+    .transfer_read_copy (slice_transfer_read_copy[2]),
+    .copy_data          (slice_copy_data[2]),
+    .copy_parity        (slice_copy_parity[2])
   );
 
   lsq_slice u_slice3 (
@@ -689,10 +696,9 @@ module lsq_top
     .release_entry      (release_entry),
     .forward_found      (slice_forward_found[3]),
     .forward_ssn        (slice_forward_ssn[3]),
-    .forward_mask       (slice_forward_mask[3]),
-    .forward_cover      (slice_forward_cover[3]),
-    .forward_data       (slice_forward_data[3]),
-    .forward_parity     (slice_forward_parity[3]),
+    .forward_mask       (slice_forward_folded_mask[3]),
+    .forward_cover      (slice_forward_folded_cover[3]),
+    .forward_half       (slice_forward_half[3]),
     .forward_data_valid (slice_forward_data_valid[3]),
     .forward_atomic     (slice_forward_atomic[3]),
     .forward_conflict   (slice_forward_conflict[3]),
@@ -705,14 +711,51 @@ module lsq_top
     .transfer_found     (slice_transfer_found[3]),
     .transfer_index     (slice_transfer_index[3]),
     .transfer_chunk     (slice_transfer_chunk[3]),
-    .transfer_mask      (slice_transfer_mask[3]),
+    .transfer_mask      (slice_transfer_folded_mask[3]),
+    .transfer_half      (slice_transfer_half[3]),
     .transfer_kind      (slice_transfer_kind[3]),
-    .transfer_data      (slice_transfer_data[3]),
-    .transfer_parity    (slice_transfer_parity[3]),
     .transfer_ready     (slice_transfer_ready[3]),
-    .transfer_read_copy (slice_transfer_read_copy[3])
+    .transfer_read_copy (slice_transfer_read_copy[3]),
+    .copy_data          (slice_copy_data[3]),
+    .copy_parity        (slice_copy_parity[3])
   );
   /* verilator lint_on PINCONNECTEMPTY */
+
+  // SLICE READS IN BYTE LANES
+  // A slice sends one half word per memory copy and folds its byte masks onto one half,
+  // because no access crosses the middle of its chunk. The half word is repeated in both
+  // halves of the lanes, where the masks pick the bytes, and each repeated 16-bit group
+  // keeps its parity bit. A transfer takes the copy that it read.
+  localparam int HALF_BYTES = MASK_W / 2;
+  localparam int HALF_W = DATA_W / 2;
+  localparam int HALF_PARITY_W = PARITY_W / 2;
+
+  function automatic logic [MASK_W-1:0] unfolded(input logic [HALF_BYTES-1:0] mask, input logic upper);
+    return upper ? {mask, {HALF_BYTES{1'b0}}} : {{HALF_BYTES{1'b0}}, mask};
+  endfunction
+
+  for (genvar s = 0; s < SLICES; s++) begin : slice_lanes
+    for (genvar p = 0; p < 2; p++) begin : port
+      logic [HALF_W-1:0]        transfer_half_data;
+      logic [HALF_PARITY_W-1:0] transfer_half_parity;
+
+      assign slice_forward_mask[s][MASK_W*p +: MASK_W] =
+        unfolded(slice_forward_folded_mask[s][HALF_BYTES*p +: HALF_BYTES], slice_forward_half[s][p]);
+      assign slice_forward_cover[s][MASK_W*p +: MASK_W] =
+        unfolded(slice_forward_folded_cover[s][HALF_BYTES*p +: HALF_BYTES], slice_forward_half[s][p]);
+      assign slice_forward_data[s][DATA_W*p +: DATA_W] = {2{slice_copy_data[s][HALF_W*p +: HALF_W]}};
+      assign slice_forward_parity[s][PARITY_W*p +: PARITY_W] = {2{slice_copy_parity[s][HALF_PARITY_W*p +: HALF_PARITY_W]}};
+
+      assign transfer_half_data = slice_transfer_read_copy[s][p] ? slice_copy_data[s][HALF_W +: HALF_W]
+                                                                 : slice_copy_data[s][0 +: HALF_W];
+      assign transfer_half_parity = slice_transfer_read_copy[s][p] ? slice_copy_parity[s][HALF_PARITY_W +: HALF_PARITY_W]
+                                                                   : slice_copy_parity[s][0 +: HALF_PARITY_W];
+      assign slice_transfer_mask[s][MASK_W*p +: MASK_W] =
+        unfolded(slice_transfer_folded_mask[s][HALF_BYTES*p +: HALF_BYTES], slice_transfer_half[s][p]);
+      assign slice_transfer_data[s][DATA_W*p +: DATA_W] = {2{transfer_half_data}};
+      assign slice_transfer_parity[s][PARITY_W*p +: PARITY_W] = {2{transfer_half_parity}};
+    end
+  end
 
   // FORWARDING MERGE AND RESULT FIFOS
   logic [1:0]                             check_valid;
