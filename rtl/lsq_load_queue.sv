@@ -121,7 +121,7 @@ module lsq_load_queue
 
     // store address compare
     for (genvar p = 0; p < 2; p++) begin : store_port
-      assign store_match[p][i] = store_valid[p] && entry_valid && entry_executed
+      assign store_match[p][i] = store_valid[p] && entry_valid && entry_executed && !flush_drop[i]
                                  && entry_thread == store_thread[p]
                                  && !lsn_before(entry_lsn, store_lsn[p])
                                  && entry_chunk == store_chunk[p]
@@ -159,6 +159,8 @@ module lsq_load_queue
   end
 
   // EDGES 4 AND 5: STORE HITS
+  // A hit on an entry that a flush drops at the compare's edge or the next is left out, since
+  // the flush has dropped that load.
   logic [1:0]                                  store_any_q;
 
   always_ff @(posedge clk) begin
@@ -166,8 +168,8 @@ module lsq_load_queue
       store_any_q <= '0;
       store_hit <= '0;
     end else begin
-      store_any_q[0] <= |store_match_q[0];
-      store_any_q[1] <= |store_match_q[1];
+      store_any_q[0] <= |(store_match_q[0] & ~flush_drop);
+      store_any_q[1] <= |(store_match_q[1] & ~flush_drop);
       store_hit <= store_any_q;
     end
   end
