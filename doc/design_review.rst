@@ -25,8 +25,9 @@ Testbench runs
 --------------
 
 The verification note describes the runs and their checks. Every run passes
-in Verilator and in the simulator. "Passes" below means that the case is
-driven by that run and checked by the reference model.
+in Verilator and in the simulator except |violation|, whose store address
+after a flush fails on the present RTL (model finding 6 below). "Passes" below
+means that the case is driven by that run and checked by the reference model.
 
 .. list-table::
    :header-rows: 1
@@ -49,12 +50,17 @@ driven by that run and checked by the reference model.
        before to 8 edges after each other, on every pair of ports.
    * - |violation|
      - Store addresses held back so that loads run ahead, snoops to lines
-       that loads read, and loads of lines that other threads store to.
+       that loads read, and loads of lines that other threads store to. Then
+       snoops of two groups of slice 1 that must name the oldest load, every
+       load entry filled with the top entries of slices 2 and 3 found by
+       stores, and store addresses one to three edges after a flush.
    * - |flush|
      - A flush that keeps a store whose address search is in flight, with a
        commit offered at once, then a flush every 5 to 20 cycles at full
        rate. Accesses of flushed ops come late with their old epoch, accesses
        of surviving ops meet the flush, and every entry is allocated once.
+       A flush of a thread at the edge at which the report port takes another
+       thread's report.
    * - |drain|
      - Two doubleword stores to bytes 0-7 of two chunks in one commit, a byte
        store combined into a halfword entry (and not combined with
@@ -64,11 +70,14 @@ driven by that run and checked by the reference model.
      - Release then test-and-set of one lock with ``drain_ready`` low for 20
        cycles, a swap behind older stores, every misaligned size and offset,
        an ordering flag followed by a store trap while the report port is
-       stalled, and random atomics.
+       stalled, an atomic alone in slot 3, a lock holder's load while three
+       threads spin on the lock, and random atomics.
    * - |hold|
      - Two threads that offer commits in turn with nothing queued, the
        ordering queue kept full while a thread commits a younger load whose
-       line was just snooped, and the oldest load of a thread snooped alone.
+       line was just snooped, a load with late data and a commit offered late,
+       store searches at the first offer and in an open hold, and the oldest
+       load of a thread snooped alone.
    * - |parity|
      - Store data of every parity weight forwarded and drained, then
        ``inject`` set to 1, 2 and 3 in turn while stores are written, loads of
@@ -307,9 +316,12 @@ were found, and the specification now handles them as shown.
      - serious
      - The tail count of the ordering queue is recorded when the commit is
        first offered.
-     - Covered by the commit check of every run, which times the hold from
-       the first offer, and by |hold| (passes). No run offers a commit long
-       after the loads' results on purpose: test pending.
+     - Covered by |hold| (passes). An older load's result waits 30 cycles in
+       the result FIFO, the line of a younger load read long before is
+       snooped behind the full ordering queue after that, and the commit of
+       both is first offered after the snoop or at its very edge. The younger
+       load must be reported and neither may commit first. Also by the commit
+       check of every run, which times the hold from the first offer.
    * - R2-4
      - A drain's ordering search could run before the L1D showed the new
        data. A load of another thread that read the old data just after the
@@ -328,9 +340,14 @@ were found, and the specification now handles them as shown.
      - The oldest uncommitted load of a thread is exempt from ordering
        searches while the thread holds no atomic in the store queue or the
        buffer and its last drained atomic's searches have reported.
-     - Covered by |hold| for the oldest load snooped alone (passes).
-       Spinners against a lock holder: test pending. The wording is still
-       open (model finding 1).
+     - Covered by |atomic| (passes). Thread 0 holds a lock and loads a word of
+       its line while threads 1 to 3 spin on it with test-and-set, a drain of
+       the line about every 12 cycles. The load must commit within 300 cycles
+       of its data and is never reported; seed 7 shows 12 to 31 cycles from
+       its address to its commit. A load right behind the holder's
+       test-and-set is flagged until that drains, and commits after 1 to 4
+       executions. Also |hold| for the oldest load snooped alone. The wording
+       is still open (model finding 1).
 
 Model-checking findings
 -----------------------
@@ -356,8 +373,11 @@ runs, so each directed case goes into the run named below.
        (only an older atomic still waiting for its drain search ends the
        exemption) and the rule that the core commits no load younger than an
        atomic before it drains are not in it.
-     - ``order_atomic_exemption`` and ``order_load_before_atomic`` in
-       |atomic|. Test pending.
+     - ``order_load_before_atomic`` in |atomic|, against spinners instead of
+       two snoops: the load ahead of a swap is flagged while the swap waits,
+       as the present wording says, and committed after 2 executions at a
+       drain every 12 cycles. It is measured, not bounded, and showed no
+       livelock. ``order_atomic_exemption``: test pending.
    * - 2
      - A hit for a committed load. A search queued after the first offer
        flags a load of that commit, and the report names an LSN older than
@@ -380,8 +400,10 @@ runs, so each directed case goes into the run named below.
        holds (message model, 11 steps).
      - Fixed. A flush withdraws an offered report of its thread at or after
        its boundary.
-     - ``flush_withdraws_report`` in |flush|. The bench allows the
-       withdrawal but no run forces it. Test pending.
+     - ``flush_withdraws_report`` in |flush|, in part: a thread flushed at
+       the edge at which its report would be taken into the port must not
+       report. The bench allows the withdrawal of a report already offered,
+       but no run forces it.
    * - 5
      - A commit offer across a flush. If the hold survives the flush, the
        old offer commits dropped ops (message model, 19 steps).
@@ -395,7 +417,10 @@ runs, so each directed case goes into the run named below.
        a dropped load after the flush (program 3, 16 edges).
      - Fixed. A flush drops the hits of searches that compared before the
        slices applied it, for loads at or after its boundary.
-     - ``flush_drops_search_hit`` in |violation|. Test pending.
+     - ``flush_drops_search_hit`` in |violation|, for store addresses one to
+       three edges after the flush. Fails on the present RTL one edge after
+       the flush: the hit is reported with the store's colour, which is older
+       than the boundary.
    * - 7
      - A merged drain search that keeps its first drain's time misses a load
        read before the second drain is visible (program 4, 38 edges).
@@ -403,4 +428,5 @@ runs, so each directed case goes into the run named below.
        last drain merged into it. The starvation of a search that keeps
        merging is open, and the models suggest at most four drains a search.
      - ``order_merged_drain`` in |drain|. |workload| merges drains of one
-       line but the merge timing is not checked. Test pending.
+       line but the merge timing is not checked, and the merge itself is not
+       visible at the ports. Test pending.

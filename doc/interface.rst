@@ -358,7 +358,11 @@ same thread is reported as well. The core must answer a report with a flush of
 the thread whose load boundary is at or before ``violation_lsn``.
 A flush withdraws an offered report of its thread that names a load at or after
 its boundary, and drops the hits of searches that compared before the slices
-applied the flush for loads at or after the boundary.
+applied the flush for loads at or after the boundary. For a store-address
+search this holds when the store address transfers at the flush's edge or
+later. A store address that transfers before the flush can still report a load
+that the flush drops, naming its load colour as usual; the core answers it
+with another flush.
 
 Committed-store buffer and drain
 --------------------------------

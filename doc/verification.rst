@@ -44,6 +44,11 @@ An offer is withdrawn only when a flush point lies before its boundaries,
 because it could never transfer. Random flushes pick a point at or after the
 thread's offer, so the offer stays and its hold runs across the flush.
 
+Directed tests step on rising edges but change no input there. A snoop they ask
+for goes on the port at the next falling edge like any other input, and an
+access they pin to a port waits at least until the second edge after its
+dispatch.
+
 Runs
 ----
 
@@ -79,12 +84,13 @@ dr1         held     A store and a younger overlapping load of one chunk, 3 edge
                      before to 8 edges after each other, on every pair of ports.
 violation   held     Store addresses held back so that loads run ahead, snoops to
                      lines that loads read, loads of lines that other threads store
-                     to.
+                     to. Then the load-queue phases below.
 flush       held     A flush that keeps a store whose address search is still in
                      flight, with a commit offered at once; then a flush every 5 to
                      20 cycles at full rate, accesses of flushed ops offered late with
                      their old epoch, accesses of surviving ops that meet the flush,
-                     and every entry allocated once.
+                     and every entry allocated once. A flush behind a stalled report
+                     (below).
 drain       held     Two doubleword stores to bytes 0-7 of two chunks in one commit,
                      a byte store combined into a halfword entry (and not combined
                      with write-combining off), a load swept from 10 edges before to
@@ -94,11 +100,13 @@ atomic      held     Release then test-and-set of one lock with ``drain_ready`` 
                      for 20 cycles, a swap behind older stores, every misaligned size
                      and offset for loads and stores, an ordering flag of a load
                      followed by a trap of the store just before it while the report
-                     port is stalled, random atomics.
+                     port is stalled, an atomic in slot 3 and the lock holder (below),
+                     random atomics.
 hold        rotate   Two threads that offer in turn with nothing queued; snoops and
                      drains that keep the ordering queue full while a thread commits
-                     a younger load whose line was just snooped; the oldest load of a
-                     thread snooped alone.
+                     a younger load whose line was just snooped, then late data with a
+                     late offer (below); a store search at the first offer (below);
+                     the oldest load of a thread snooped alone.
 parity      held     Store data of every parity weight forwarded and drained with no
                      error; then ``inject`` set to 1, 2 and 3 in turn while eight
                      stores are written, a group 0 load of each on both pipes, and the
@@ -117,6 +125,89 @@ random      mixed    All of the above mixed, with random flushes and stalls; hal
 "held" runs keep one offer on the port until it transfers, "rotate" runs never
 do, and "mixed" does so half the time. Every run may come back to an offer on
 hold.
+
+Directed phases
+---------------
+
+These phases aim at single cases of the specification, each named in the design
+review or in the mutant record. Besides the model's checks, each checks its own
+outcome and requires that its case happened.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - run
+     - phase
+     - what it checks
+   * - violation
+     - load-queue groups
+     - Thread 0 holds about fifty loads in every slice. Entries 34 to 39 of
+       slice 1 (group 4) read one line and entries 44 to 47 (group 5)
+       another. The snoop of each line must be reported with the oldest LSN of
+       its group. Entry 44's LSN has bit 8 set; the thread's numbers are moved
+       on first when they would not give that. A second fill flags entries 32
+       and 34 alone, and the report must name entry 32.
+   * - violation
+     - top load entries
+     - Four threads fill every load entry, each behind a store whose address
+       is held. Entries 51 and 60 of slice 3 and 62 of slice 2 (on pipe 0)
+       execute while the dispatch port shows another thread, and the store of
+       their thread must report each of them.
+   * - violation
+     - store address after a flush
+     - A store address 1, 2 or 3 edges after a flush of its thread that keeps
+       the store and drops a younger executed load that it overlaps. No
+       store-address report may follow (the ordering models note, finding 6).
+       It fails on the present RTL, see below.
+   * - flush
+     - flush behind a stalled report
+     - Two threads have a store-address violation each while
+       ``violation_ready`` is low. At the edge at which the port takes one
+       report, the other thread is flushed at its flagged load, and its report
+       must not be offered after that.
+   * - atomic
+     - atomic in slot 3
+     - A thread's oldest load has executed. An atomic of the thread is
+       dispatched alone in slot 3, and the load's line is snooped from one edge
+       before to two edges after that dispatch, on every thread. A snoop at or
+       after the dispatch must be reported with the load.
+   * - atomic
+     - lock holder
+     - Thread 0 takes a lock with test-and-set and then loads a word of the
+       lock's line, while threads 1 to 3 spin on the lock with test-and-set and
+       drain to its line about every 12 cycles. The exempt load must commit
+       within 300 cycles of its data with no ordering report (R2-5). The same
+       load right behind the holder's test-and-set must commit within 2000
+       cycles, executed again after each flush. A load ahead of a swap of its
+       thread is run the same way and only measured, because the specification
+       does not exempt it while the swap waits.
+   * - hold
+     - late data, late offer
+     - Thread 1's older load waits 30 cycles in the result FIFO. After its
+       result the line of its younger load, read long before, is snooped behind
+       the full ordering queue, and the commit of both is first offered after
+       the snoop (two rounds) or at the snoop's edge (two rounds). The younger
+       load must be reported, and neither load may commit before that (R2-3).
+   * - hold
+     - store search at the first offer
+     - A commit is first offered one edge after the address of one of its
+       stores, whose search flags a younger load of the commit. The report must
+       come, and the load must not commit.
+   * - hold
+     - store search in an open hold
+     - Each thread offers a commit of one load once and stops, so its hold is
+       open and ``commit_ready`` high with nothing offered. A store address of
+       the thread on either port must then hold ``commit_ready`` low until its
+       search has reported (the ready check below).
+
+The store address after a flush fails at one edge on the present RTL. In
+``+test=violation +seed=4`` thread 0 is flushed at edge 4202 (LSN 129), which
+drops an executed load of LSN 129 and keeps store SSN 128 (colour 128). The
+store's address transfers at edge 4203 on the same chunk, and at edge 4213 the
+port reports a store-address violation of LSN 128 although no live load was hit.
+The same happens in the random traffic of violation seeds 24 and 25, forward
+seeds 24 to 26 and random seed 25.
 
 Checks
 ------
@@ -165,7 +256,11 @@ commit and drain transferred. The checks are:
   trap type included), and the bench answers it with a flush at the named
   point.
 * Commit. ``commit_ready[t]`` is low at the first offer after a transfer and in
-  every cycle in which thread ``t`` has not offered since its last transfer. A
+  every cycle in which thread ``t`` has not offered since its last transfer. It
+  is low from the edge of a store address of one of the thread's next 16
+  stores up to the sixth edge after it, since the search reports at its edge
+  8; stores that meet a commit or flush of the thread in that time are left
+  out. A
   commit may not transfer before every search that entered the ordering queue
   up to the edge of the thread's first offer has reached its edge 8, nor while
   the thread has a report that is not yet flushed. An offer that is not taken
@@ -283,8 +378,8 @@ checks nothing beyond it.
   covered every load up to the old boundaries, so the hold check uses the
   first offer since the last transfer.
 * ``commit_ready`` may fall before a transfer while a store address among the
-  next 16 stores is searching or a violation is pending, so its fall is not
-  checked. That it rises is checked through the 600-cycle limit.
+  next 16 stores is searching or a violation is pending. That it is low during
+  such a search is checked, and that it rises through the 600-cycle limit.
 * A result, report or drain being offered may be withdrawn only by a flush of
   its thread.
 * A search made by a snoop may flag a load whose address transferred up to
@@ -292,10 +387,15 @@ checks nothing beyond it.
   by then, uncommitted, not covered by a commit offered before the snoop, and
   not exempt. Loads that execute later may or may not be flagged.
 * The oldest uncommitted load of a thread is exempt from ordering searches
-  only while the thread has no uncommitted atomic. A report of that load while
-  an atomic of the thread is committed but not yet drained is accepted (with a
-  note), because such an atomic still orders the loads behind it; the bench
-  does not require the flag in that case.
+  only while the thread has no uncommitted atomic. An atomic counts from the
+  edge of its dispatch, so a snoop at or after that edge must flag the load. A
+  report of that load while an atomic of the thread is committed but not yet
+  drained is accepted (with a note), because such an atomic still orders the
+  loads behind it; the bench does not require the flag in that case. A
+  report of that load is also accepted (with a note) when an atomic of the
+  thread was dispatched from three edges before the search's snoop or drain
+  on, even if a flush dropped the atomic before the search compared, because
+  the exemption takes some edges to return.
 * A report that a flush cleared while it was offered may still transfer,
   because an offered report is held until it is taken. The bench answers it
   with a flush like any other, at the named point or, where that lies beyond
@@ -303,7 +403,7 @@ checks nothing beyond it.
 * An ordering report may name the thread's commit head when a search met a
   commit of that thread and found loads that the commit retired. The flush at
   the head drops every flagged load that is still uncommitted, so the report
-  is accepted (with a note).
+  is accepted (with a note), also when the commit left no load in flight.
 * A flush clears a store trap only when it drops the trapping store (its SSN
   at or after the flush boundary). Several store traps of one load colour are
   ordered by SSN, so a report of the younger one does not stand for the older.
@@ -329,4 +429,7 @@ Limits of the bench
   parity run requires that the two single-copy phases count at least one error
   between them.
 * The exact cycle of write-combining and of the ordering-queue merge of drain
-  searches is not checked; the drained image and the search count are.
+  searches is not checked; the drained image and the search count are. The
+  merge is not visible at the ports at all: the specification gives
+  ``snoop_ready`` and ``commit_ready`` only conditions for being high, so a
+  queue that merged less would pass as well.

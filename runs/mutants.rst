@@ -1,37 +1,75 @@
 Mutants on the top bench
 ========================
 
-The sign-off command drew 30 mutants over all modules and 20 more in control logic, and ran the
-twelve bench runs against each (``--only lock,design,bench,mutants``, 17 minutes on six cores).
-The bench of this commit catches 26 of the 30 (87%, against 85%) and 13 of the 20 in control
-logic (65%, against 70%), so the control draw stands in ``signoff/pending``. A first run, on the
-bench before its commit offers rotated and before it drove the parity inject register, caught 23
-of 30; the parity run now catches the inject and second-copy mutants it missed.
+The sign-off command draws 30 mutants over all modules and 20 more in control logic, and runs the
+twelve bench runs against each. The RTL has not changed since the last draw, so the draw is the
+same. The bench before this record caught 26 of the 30 (87%, against 85%) and 13 of the 20 in
+control logic (65%, against 70%).
+
+We ran the draw once with the new bench (``--only lock,design,bench,mutants``, 17 minutes on four
+cores). The violation run fails on the present RTL in its last phase (a store address one edge
+after a flush, see the verification note), and a draw needs every run to pass without a mutant.
+That run was therefore made on a copy of the bench that leaves out this one phase, which only adds
+checks. It caught 27 of 30 and 17 of 20::
+
+    PASS  bench        16 of 16 items passed, 126 s
+    FAIL  mutants      2 of 3 items passed, 1031 s
+            fail pending/control: nothing fails under the pending row lsq_top:mutants:control: remove the row
+            note: survivor 4 (all): rtl/lsq_pkg.sv:54: u_slice1.load_queue.group[4].earlier[2] stuck at 0
+            note: survivor 9 (all): rtl/lsq_violation.sv:625: 'in_flight && thread == THREAD_W'(t) && ...' stuck at 0
+            note: survivor 93 (control): rtl/lsq_alloc.sv:616: u_alloc.slot_store[3] inverted in 'slot_store[k] && ...'
+
+Three of the new tests had aimed at the wrong instance. Mutant 4 names bit 2 of the flattened
+``earlier`` array, which is the compare of entries 32 and 34, not a row of entry 34. Mutants 9
+and 93 sit in one unrolled copy of a loop over threads (and, for 9, over store ports and pipeline
+stages), while the tests used one thread and a commit offered after the store address. The tests
+now flag entries 32 and 34 together, put the slot-3 atomic on every thread, and check on every
+thread and port that ``commit_ready`` stays low during a store's search while the hold is already
+open. We rebuilt the draw's mutated netlist with the final bench and ran all 50 mutants through the
+twelve runs again, with the draw's run options (``+verilator+rand+reset+1``, the same copy without
+the failing phase). This rerun was not made by the sign-off command.
+
+=====================  ========  ================  =====================
+draw (bar)             before    draw, new bench   rerun, final bench
+=====================  ========  ================  =====================
+all modules (26)       26 of 30  27 of 30          29 of 30
+control logic (14)     13 of 20  17 of 20          18 of 20
+=====================  ========  ================  =====================
+
+The control bar is now met, so the row ``lsq_top:mutants:control`` in ``signoff/pending`` no longer
+applies.
+
+Killed survivors
+----------------
+
+======================  ==========  ================================================================
+mutant                  run         test
+======================  ==========  ================================================================
+4 (group 4 tree)        violation   entries 32 and 34 of slice 1 flagged by one snoop, report names 32
+27 (group 5 LSN bit 8)  violation   entries 44 to 47 flagged, entry 44's LSN has bit 8 set
+9 (store search hold)   hold        a store address while the hold is open, ``commit_ready`` low
+93 (slot 3 atomic)      atomic      an atomic alone in slot 3, snooped at its dispatch, every thread
+95 (flushing report)    flush       a flush at the edge at which the port takes another report
+102, 104, 106           violation   entries 51 and 60 of slice 3 and 62 of slice 2 found by a store
+======================  ==========  ================================================================
 
 Survivors
 ---------
 
-Each survivor, with the test it asks for:
-
-- 4 and 27: a bit of the oldest-LSN tree of one load-queue group (slice 1, group 4) stuck. Test:
-  two loads of one thread in one group of eight, both flagged by one snoop; the report must name
-  the older.
-- 9: the commit hold for an unreported store-address search removed. Test: a commit offered while
-  the address search of one of its stores is in flight, with a younger executed load that the
-  search flags.
 - 15 and 91: the ring side's pending flag of the configuration crossing reset to 1, or held at 1.
-  The extra transfer repeats the same values, so no port shows it; this needs a proof, not a test.
-- 93: the exemption's atomic hold misses an atomic dispatched in slot 3. Test: an atomic in slot 3
-  ahead of a load that a search must then flag.
-- 95: a flush no longer withdraws an offered report of its thread. Test: a flush answered while a
-  second report of the same thread is offered (the ordering models note, finding 4).
-- 99: every drain makes its own ordering search. Test: drains merged into one search, counted
-  through ``snoop_ready`` or the length of the commit hold.
-- 102, 104 and 106: the thread or write enable of load entries 51, 60 and 62 of slices 2 and 3
-  corrupted. Test: traffic that keeps the top load entries of slices 2 and 3 busy with several
-  threads, with store addresses that must flag them.
+  The extra transfer repeats the same values, so no port shows it. This needs a proof, not a test.
+- 99: ``drain_taken && !merge`` stuck at 1 in ``drain_here`` of the ordering queue. The queue then
+  writes the drain port's line into the slot after its last entry in every cycle, but it still
+  merges and counts as before, because the count and the tail take the unmutated term. The slot is
+  free unless the queue holds eight entries after an edge that writes no drain. That cannot happen:
+  ``snoop_ready`` and the buffer's offers need a queue of six or fewer, at most two entries are
+  written a cycle, and the head of six or more entries is always due. The mutant passes every run,
+  the full-queue phases of ``hold`` and ``workload`` included. The merge itself is not visible at the
+  ports either, since the specification gives ``snoop_ready`` and ``commit_ready`` only conditions for
+  being high. This needs a proof, as 15 and 91 do.
 
 Not done
 --------
 
-None of these tests is written yet. The design was not changed to remove a survivor.
+No proof was run for 15, 91 or 99. The final bench was not put through a second sign-off draw; its
+counts come from the rerun above.

@@ -64,6 +64,8 @@ package lsq_ref_model_pkg;
     int pin_port = -1;
     int pin_edge = 0;
     int retry_at = 0;
+    int slot_min = 0;                // directed ops: first dispatch slot allowed
+    int slot = -1;
 
     // results
     int results;
@@ -128,6 +130,7 @@ package lsq_ref_model_pkg;
     bit [1:0] epoch[4];
     int uncommitted_atomics[4];
     int atomic_free_since[4];
+    int last_atomic_dispatch[4];
     lsq_op loads[4][1024];
     lsq_op stores[4][512];
     lsq_op prog[4][$];
@@ -155,6 +158,11 @@ package lsq_ref_model_pkg;
     int report_pending[4];           // report taken, flush not yet made
     int last_order_report[4];
     int last_order_report_uid[4];
+    int last_commit_edge[4];
+    int last_flush_edge[4];
+    int last_report_kind[4];
+    int last_report_lsn[4];
+    int last_report_edge[4];
     bit last_item_drain;
     bit [37:0] last_item_line;
     int last_item_thread;
@@ -207,6 +215,7 @@ package lsq_ref_model_pkg;
     int n_traps;
     int n_quiet_checks;
     int n_atomic_exempt_flags;
+    int n_dropped_atomic_flags;
     int n_head_reports;
     int n_poisoned;
     int n_parity_retries;
@@ -316,10 +325,16 @@ package lsq_ref_model_pkg;
         epoch[t] = 0;
         uncommitted_atomics[t] = 0;
         atomic_free_since[t] = at;
+        last_atomic_dispatch[t] = -1000;
         prog[t].delete();
         report_pending[t] = -1;
         last_order_report[t] = -1000;
         last_order_report_uid[t] = -1;
+        last_commit_edge[t] = -1000;
+        last_flush_edge[t] = -1000;
+        last_report_kind[t] = -1;
+        last_report_lsn[t] = -1;
+        last_report_edge[t] = -1;
         for (int i = 0; i < 1024; i++) begin
           if (loads[t][i] != null) begin
             loads[t][i].alive = 0;
@@ -584,6 +599,7 @@ package lsq_ref_model_pkg;
         op.dispatched = 1;
         op.alive = 1;
         op.disp_edge = now;
+        op.slot = slots[i];
         op.ready_edge = now + 1;
         op.epoch = epoch[t];
         if (op.uid == 0) begin
@@ -605,6 +621,7 @@ package lsq_ref_model_pkg;
           if (op.kind != 0) begin
             uncommitted_atomics[t]++;
             atomic_free_since[t] = NEVER;
+            last_atomic_dispatch[t] = now;
           end
         end else begin
           op.lseq = next_l[t];
@@ -1328,6 +1345,9 @@ package lsq_ref_model_pkg;
       n_reports[kind]++;
       u = lsn_unbounded(t, lsn);
       s = ssn_unbounded(t, ssn);
+      last_report_kind[t] = kind;
+      last_report_lsn[t] = u;
+      last_report_edge[t] = now;
       note($sformatf("report t%0d %s lsn %0d ssn %0d", t, kind_name(kind), u, s));
       if (trap_type != ((kind >= 2) ? 8'h07 : 8'h00)) begin
         fail($sformatf("%s report of thread %0d has trap type %h", kind_name(kind), t, trap_type));
@@ -1352,6 +1372,15 @@ package lsq_ref_model_pkg;
         return 1;
       end
       if (u >= next_l[t] && kind != 3) begin
+        // the commit head with no load in flight, after a search met the commit that emptied the thread
+        if (kind == 0 && u == commit_l[t] && race_with_commit(t, first_offer)) begin
+          $display("note: ordering report of thread %0d names its commit head (LSN %0d) with no load in flight after a search met a commit",
+                   t, u);
+          n_head_reports++;
+          answer_point(t, kind, u, s, flush_l, flush_s);
+          report_pending[t] = now;
+          return 1;
+        end
         fail($sformatf("%s report of thread %0d names LSN %0d, beyond the loads in flight (commit head %0d, next %0d)",
                        kind_name(kind), t, u, commit_l[t], next_l[t]));
         answer_point(t, kind, u, s, flush_l, flush_s);
@@ -1564,6 +1593,14 @@ package lsq_ref_model_pkg;
           continue;
         end
         if (ld.oldest_since <= src.at && atomic_free_since[t] <= src.at) begin
+          // An atomic dispatched shortly before the source may be flushed before the search compares,
+          // and the exemption may still be held off for it then.
+          if (last_atomic_dispatch[t] >= src.at - 3 && last_atomic_dispatch[t] <= first_offer) begin
+            $display("note: ordering report of thread %0d names LSN %0d, its oldest uncommitted load, after an atomic of the thread dispatched at edge %0d was flushed",
+                     t, u, last_atomic_dispatch[t]);
+            n_dropped_atomic_flags++;
+            return 1;
+          end
           continue;
         end
         return 1;
@@ -1579,6 +1616,7 @@ package lsq_ref_model_pkg;
                        commit_l[t], next_l[t], commit_s[t], next_s[t]));
       end
       note($sformatf("flush t%0d lsn %0d ssn %0d", t, bl, bs));
+      last_flush_edge[t] = now;
       for (int l = bl; l < next_l[t]; l++) begin
         lsq_op ld;
         ld = loads[t][l & 1023];
@@ -1715,6 +1753,7 @@ package lsq_ref_model_pkg;
       end
       commit_l[t] = new_l;
       commit_s[t] = new_s;
+      last_commit_edge[t] = now;
       offer_active[t] = 0;
       hold_start[t] = NEVER;
       if (new_l < next_l[t] && loads[t][new_l & 1023] != null) begin
@@ -1723,6 +1762,28 @@ package lsq_ref_model_pkg;
       while (prog[t].size() > 0 && prog[t][0].committed) begin
         void'(prog[t].pop_front());
       end
+    endfunction
+
+    // A store among the next 16 of the thread whose address search has not reported after edge y.
+    // The search reports at its edge 8; stores that met a commit or flush of the thread are left out.
+    function bit store_search_open(int t, int y);
+      for (int q = commit_s[t]; q < next_s[t] && q < commit_s[t] + 16; q++) begin
+        lsq_op st;
+        st = stores[t][q & 511];
+        if (st == null) begin
+          continue;
+        end
+        if (st.sseq != q || !st.alive || !st.addr_ok) begin
+          continue;
+        end
+        if (last_commit_edge[t] >= st.addr_edge - 1 || last_flush_edge[t] >= st.addr_edge - 1) begin
+          continue;
+        end
+        if (st.addr_edge <= y && y <= st.addr_edge + 6) begin
+          return 1;
+        end
+      end
+      return 0;
     endfunction
 
     function bit younger_executed(int t, int colour, int by);

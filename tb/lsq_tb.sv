@@ -338,6 +338,9 @@ module lsq_tb;
   bit k_hold_traffic = 0;
   bit k_drain_hold = 0;
   bit k_forward_hold = 0;
+  bit [1:0] k_forward_hold_pipe = 0;
+  int k_idle_thread = -1;
+  int k_offer_with_snoop = -1;
   bit k_snoop_hold = 0;
   bit k_violation_hold = 0;
 
@@ -382,6 +385,10 @@ module lsq_tb;
   int next_random_flush = 0;
 
   bit snoop_busy = 0;
+  int last_snoop_edge = -1;
+  bit snoop_request = 0;
+  bit [37:0] snoop_request_line;
+  bit snoop_directed = 0;
   bit [37:0] recent_lines[32];
   int recent_count = 0;
 
@@ -675,7 +682,7 @@ module lsq_tb;
 
   function automatic lsq_op pick_pinned(ref lsq_op queue[$], input int port, input int at);
     foreach (queue[i]) begin
-      if (queue[i].pin_port == port && queue[i].pin_edge <= at) begin
+      if (queue[i].pin_port == port && queue[i].pin_edge <= at && queue[i].disp_edge + k_issue_min <= at) begin
         lsq_op op;
         op = queue[i];
         queue.delete(i);
@@ -791,6 +798,8 @@ module lsq_tb;
     commit_on = 0;
     flush_busy = 0;
     snoop_busy = 0;
+    snoop_request = 0;
+    snoop_directed = 0;
     violation_seen = 0;
     drain_seen = 0;
     drain_low = 0;
@@ -957,7 +966,7 @@ module lsq_tb;
       if (forward_low[p] > 0) begin
         forward_low[p]--;
         forward_ready[p] = 1'b0;
-      end else if (k_forward_hold) begin
+      end else if (k_forward_hold || k_forward_hold_pipe[p]) begin
         forward_ready[p] = 1'b0;
       end else if (chance(k_forward_low_pct)) begin
         forward_low[p] = range(1, k_forward_low_max) - 1;
@@ -1136,6 +1145,8 @@ module lsq_tb;
       end
     end
     if (do_snoop) begin
+      last_snoop_edge = at;
+      snoop_directed = 0;
       model.n_snoops++;
       count_search(0, snoop_line, 0);
       model.add_source(snoop_line, 4'hf, 0, 0);
@@ -1359,8 +1370,18 @@ module lsq_tb;
     transfer = 0;
     commit_on = 0;
     if (k_commit) begin
+      // a directed offer may start its hold at the edge at which a directed snoop transfers
+      if (k_offer_with_snoop >= 0 && snoop_ready && (snoop_directed || (!snoop_busy && snoop_request))) begin
+        if (!model.offer_active[k_offer_with_snoop] && commit_point(k_offer_with_snoop, cl, cs)) begin
+          commit_on = 1;
+          commit_t = k_offer_with_snoop;
+          start_offer(k_offer_with_snoop, cl, cs, at);
+        end
+        k_offer_with_snoop = -1;
+      end
+
       // a core may also keep one offer on the port until it transfers
-      if (commit_valid && model.offer_active[commit_t] && k_commit_mask[commit_t] && chance(k_sticky_pct)) begin
+      if (!commit_on && commit_valid && model.offer_active[commit_t] && k_commit_mask[commit_t] && chance(k_sticky_pct)) begin
         commit_on = 1;
       end
       for (int i = 0; i < 4 && !commit_on; i++) begin
@@ -1381,16 +1402,7 @@ module lsq_tb;
         if (commit_point(t, cl, cs)) begin
           commit_on = 1;
           commit_t = t;
-          model.offer_active[t] = 1;
-          model.offer_first[t] = at;
-          model.offer_l[t] = cl;
-          model.offer_s[t] = cs;
-          if (model.hold_start[t] == NEVER) begin
-            model.hold_start[t] = at;
-            if (commit_ready[t]) begin
-              fail($sformatf("commit_ready[%0d] is high in the cycle in which a commit is first offered", t));
-            end
-          end
+          start_offer(t, cl, cs, at);
         end
       end
       for (int i = 0; i < 4 && !commit_on; i++) begin
@@ -1422,6 +1434,19 @@ module lsq_tb;
     end
   endtask
 
+  function automatic void start_offer(int t, int cl, int cs, int at);
+    model.offer_active[t] = 1;
+    model.offer_first[t] = at;
+    model.offer_l[t] = cl;
+    model.offer_s[t] = cs;
+    if (model.hold_start[t] == NEVER) begin
+      model.hold_start[t] = at;
+      if (commit_ready[t]) begin
+        fail($sformatf("commit_ready[%0d] is high in the cycle in which a commit is first offered", t));
+      end
+    end
+  endfunction
+
   // DISPATCH PORT
   task automatic decide_dispatch(int at, bit flush_now, ref lsq_op group[$], ref int slots[$],
                                  output int thread, output bit transfer);
@@ -1434,6 +1459,11 @@ module lsq_tb;
     dispatch_op_valid = '0;
     dispatch_op_store = '0;
     dispatch_op_kind = '0;
+
+    // the thread field is free while no group is offered, and a test may set it
+    if (k_idle_thread >= 0) begin
+      dispatch_thread = 2'(k_idle_thread);
+    end
     random_allowed = k_fill || chance(k_dispatch_pct);
     for (int i = 0; i < 4; i++) begin
       int t;
@@ -1454,6 +1484,9 @@ module lsq_tb;
           break;
         end
         op = peek_op(t);
+        if (op.slot_min > k) begin
+          continue;
+        end
 
         // while filling, the next op takes the kind of entry that is still free
         if ((k_fill || k_adapt) && script_q[t].size() == 0) begin
@@ -1576,6 +1609,12 @@ module lsq_tb;
 
   // SNOOP PORT
   task automatic decide_snoop(int at, output bit transfer);
+    if (!snoop_busy && snoop_request) begin
+      snoop_busy = 1;
+      snoop_directed = 1;
+      snoop_line = snoop_request_line;
+      snoop_request = 0;
+    end
     if (!snoop_busy && !k_snoop_hold && chance(k_snoop_pct)) begin
       snoop_busy = 1;
       if (recent_count > 0 && chance(k_snoop_hit_pct)) begin
@@ -1623,6 +1662,12 @@ module lsq_tb;
       // a transfer ends the hold, and only an offer starts the next one
       if (model.hold_start[t] == NEVER && commit_ready[t]) begin
         fail($sformatf("commit_ready[%0d] is high although the thread has not offered a commit since its last one", t));
+      end
+
+      // a store address of the thread holds commit_ready low until its search has reported
+      if (commit_ready[t] && model.store_search_open(t, at - 1)) begin
+        fail($sformatf("commit_ready[%0d] is high after edge %0d while the address search of one of its next 16 stores has not reported",
+                       t, at - 1));
       end
 
       // no commit of a thread with a report that is not yet flushed
@@ -1961,6 +2006,7 @@ module lsq_tb;
     k_violation_low_pct = 0;
     k_drain_hold = 0;
     k_forward_hold = 0;
+    k_forward_hold_pipe = 0;
     k_violation_hold = 0;
   endfunction
 
@@ -2003,7 +2049,7 @@ module lsq_tb;
     if (model.any_undrained() || model.outstanding(0) != 0 || model.outstanding(1) != 0) begin
       return 1;
     end
-    if (forward_valid != 0 || drain_valid || violation_valid || flush_busy || snoop_busy) begin
+    if (forward_valid != 0 || drain_valid || violation_valid || flush_busy || snoop_busy || snoop_request) begin
       return 1;
     end
     for (int t = 0; t < 4; t++) begin
@@ -2073,6 +2119,79 @@ module lsq_tb;
       request_flush(t, model.commit_l[t], model.commit_s[t]);
     end
     k_commit = 1;
+  endtask
+
+  // DIRECTED STEPS
+  // Waits for a report of thread t taken after edge 'since'.
+  task automatic wait_report(int t, int since, int limit);
+    int timeout;
+    timeout = 0;
+    while (model.last_report_edge[t] <= since && timeout < limit) begin
+      @(posedge core_clk);
+      timeout++;
+    end
+  endtask
+
+  task automatic wait_accepted(lsq_op op);
+    int timeout;
+    timeout = 0;
+    while (op.execs == 0 && timeout < 200) begin
+      @(posedge core_clk);
+      timeout++;
+    end
+    require(op.execs > 0, "a directed load address accepted");
+  endtask
+
+  function automatic bit reported(int t, int since, int kind, int lsn);
+    return model.last_report_edge[t] > since && model.last_report_kind[t] == kind && model.last_report_lsn[t] == lsn;
+  endfunction
+
+  task automatic wait_flushed(int t);
+    int timeout;
+    timeout = 0;
+    while ((flush_pending[t] || (flush_busy && flush_t == t)) && timeout < 200) begin
+      @(posedge core_clk);
+      timeout++;
+    end
+  endtask
+
+  // Offered from the next falling edge, as every input.
+  function automatic void snoop_now(bit [37:0] line);
+    snoop_request = 1;
+    snoop_request_line = line;
+  endfunction
+
+  // Ordering searches of a line that entered the queue from edge 'from' to edge 'to'.
+  function automatic int searches_between(bit [37:0] line, bit drains_only, int from, int to);
+    int n;
+    n = 0;
+    foreach (model.sources[i]) begin
+      if (model.sources[i].line == line && model.sources[i].at >= from && model.sources[i].at <= to &&
+          (model.sources[i].is_drain || !drains_only)) begin
+        n++;
+      end
+    end
+    return n;
+  endfunction
+
+  function automatic lsq_op load_in(int slice, int index);
+    return model.load_owner[index * SLICES + slice];
+  endfunction
+
+  task automatic fill_held_loads(int t, int count, bit [39:0] chunk);
+    lsq_op last;
+    last = null;
+    for (int i = 0; i < count; i++) begin
+      last = make_load(t, {chunk, 4'h0}, SIZE_WORD);
+      last.hold_addr = 1;
+      submit(last);
+    end
+    wait_dispatched(last);
+  endtask
+
+  task automatic run_held(lsq_op op, bit [39:0] chunk, int port);
+    set_address(op, chunk, 4'h0, SIZE_WORD);
+    pin_addr(op, port, core_edges + 2);
   endtask
 
   // TESTS
@@ -2393,6 +2512,232 @@ module lsq_tb;
     require(model.n_reports[0] >= 5, "ordering reports");
     require(model.n_reports[1] >= 5, "store-address reports");
     require(model.n_required >= 10, "required violations");
+    group_snoops();
+    entry_searches();
+    flushed_store_hits();
+  endtask
+
+  // A store address transfers one to three edges after a flush of its thread that keeps the store but
+  // drops a younger executed load that the store overlaps. The slices may still hold the load when the
+  // store's search compares, and that hit must not be reported.
+  task automatic flushed_store_hits();
+    traffic_off();
+    all_ready();
+    for (int round = 0; round < 6; round++) begin
+      lsq_op st;
+      lsq_op kept;
+      lsq_op gone;
+      int t;
+      int delay;
+      int since;
+      int flush_edge;
+      t = round % 4;
+      delay = 1 + round % 3;
+      quiesce(1500);
+      k_commit = 0;
+      st = make_store(t, {private_chunk(t, 180 + round), 4'h0}, SIZE_DOUBLE, random_data(), KIND_STORE);
+      st.hold_addr = 1;
+      kept = make_load(t, {private_chunk(t, 190 + round), 4'h0}, SIZE_WORD);
+      gone = make_load(t, {private_chunk(t, 180 + round), 4'h4}, SIZE_WORD);
+      submit(st);
+      submit(kept);
+      submit(gone);
+      wait_complete(kept);
+      wait_complete(gone);
+      wait_complete_data(st);
+      cycles(10);
+      since = model.last_report_edge[t];
+      request_flush(t, gone.lseq, gone.sseq);
+      pin_addr(st, round % 2, core_edges + 2 + delay);
+      cycles(8 + delay);
+      flush_edge = flush_done_edge[t];
+      require(st.addr_ok && st.addr_edge == flush_edge + delay, "a store address at the planned edge after the flush");
+      cycles(30);
+      if (model.last_report_edge[t] > since && model.last_report_kind[t] == 1) begin
+        fail($sformatf("store address of thread %0d (SSN %0d, colour %0d) at edge %0d, %0d after the flush at edge %0d that dropped LSN %0d, was reported at edge %0d",
+                       t, st.sseq, st.lseq, st.addr_edge, delay, flush_edge, gone.lseq, model.last_report_edge[t]));
+      end
+      k_commit = 1;
+    end
+    quiesce(1500);
+  endtask
+
+  // Thread 0 holds about fifty loads in every slice. In slice 1, entries 34 to 39 (group 4) read one
+  // line and entries 44 to 47 (group 5) another, and a snoop of each line must name the oldest.
+  task automatic group_snoops();
+    bit [39:0] chunk_x;
+    bit [39:0] chunk_y;
+    int lsn34;
+    int lsn44;
+    int since;
+    traffic_off();
+    all_ready();
+    quiesce(3000);
+    chunk_x = private_chunk(0, 124);
+    chunk_y = private_chunk(0, 128);
+    k_commit = 0;
+    fill_held_loads(0, 200, private_chunk(0, 160));
+    lsn44 = load_in(1, 44).lseq;
+
+    // Bit 8 of entry 44's LSN must be set, so the thread's numbers are moved on once when it is not.
+    if (lsn44[8] == 1'b0) begin
+      int pad;
+      request_flush(0, model.commit_l[0], model.commit_s[0]);
+      quiesce(2000);
+      pad = (384 - lsn44 % 512 + 512) % 512;
+      for (int i = 0; i < pad; i++) begin
+        submit(make_load(0, {private_chunk(0, 170 + i % 8), 4'h0}, SIZE_WORD));
+      end
+      quiesce(4000);
+      k_commit = 0;
+      fill_held_loads(0, 200, private_chunk(0, 160));
+      lsn44 = load_in(1, 44).lseq;
+    end
+    lsn34 = load_in(1, 34).lseq;
+    require(lsn44[8] == 1'b1, "LSN with bit 8 set in entry 44 of slice 1");
+    for (int i = 35; i < 48; i++) begin
+      if (i != 44) begin
+        require(load_in(1, i).lseq > load_in(1, (i < 44) ? 34 : 44).lseq && (i > 44 || load_in(1, i).lseq < lsn44),
+                "loads of slice 1 in program order from entry 34 to 47");
+      end
+    end
+
+    // group 5 goes first, because its report flushes everything from entry 44 on
+    for (int i = 44; i < 48; i++) begin
+      run_held(load_in(1, i), chunk_y + 40'(i % 4), i % 2);
+    end
+    for (int i = 34; i < 40; i++) begin
+      run_held(load_in(1, i), chunk_x + 40'(i % 4), i % 2);
+    end
+    for (int i = 34; i < 48; i++) begin
+      if (i < 40 || i >= 44) begin
+        wait_results(load_in(1, i), 1);
+      end
+    end
+    cycles(4);
+    since = model.last_report_edge[0];
+    snoop_now(chunk_y[39:2]);
+    wait_report(0, since, 200);
+    if (!reported(0, since, 0, lsn44)) begin
+      fail($sformatf("snoop of group 5 of slice 1 must name entry 44 (LSN %0d), got kind %0d LSN %0d",
+                     lsn44, model.last_report_kind[0], model.last_report_lsn[0]));
+    end
+    wait_flushed(0);
+    cycles(10);
+    since = model.last_report_edge[0];
+    snoop_now(chunk_x[39:2]);
+    wait_report(0, since, 200);
+    if (!reported(0, since, 0, lsn34)) begin
+      fail($sformatf("snoop of group 4 of slice 1 must name entry 34 (LSN %0d), got kind %0d LSN %0d",
+                     lsn34, model.last_report_kind[0], model.last_report_lsn[0]));
+    end
+    wait_flushed(0);
+    request_flush(0, model.commit_l[0], model.commit_s[0]);
+    k_commit = 1;
+    quiesce(3000);
+
+    // group 4 again, with entries 32 and 34 flagged and 33 between them not executed
+    k_commit = 0;
+    fill_held_loads(0, 200, private_chunk(0, 160));
+    require(load_in(1, 32).lseq < load_in(1, 34).lseq, "entry 32 of slice 1 older than entry 34");
+    run_held(load_in(1, 32), chunk_x, 0);
+    run_held(load_in(1, 34), chunk_x + 40'd1, 1);
+    wait_results(load_in(1, 32), 1);
+    wait_results(load_in(1, 34), 1);
+    cycles(4);
+    lsn34 = load_in(1, 32).lseq;
+    since = model.last_report_edge[0];
+    snoop_now(chunk_x[39:2]);
+    wait_report(0, since, 200);
+    if (!reported(0, since, 0, lsn34)) begin
+      fail($sformatf("snoop of entries 32 and 34 of slice 1 must name entry 32 (LSN %0d), got kind %0d LSN %0d",
+                     lsn34, model.last_report_kind[0], model.last_report_lsn[0]));
+    end
+    wait_flushed(0);
+    request_flush(0, model.commit_l[0], model.commit_s[0]);
+    k_commit = 1;
+    quiesce(3000);
+  endtask
+
+  // Every load entry is filled by four threads, each behind a store of its own. Entries 51 and 60 of
+  // slice 3 and 62 of slice 2 then execute while the dispatch port shows another thread, and the
+  // store of their thread must find them.
+  task automatic entry_searches();
+    int targets[3];
+    bit done[3];
+    targets[0] = 51 * SLICES + 3;
+    targets[1] = 60 * SLICES + 3;
+    targets[2] = 62 * SLICES + 2;
+    done = '{0, 0, 0};
+    traffic_off();
+    all_ready();
+    for (int round = 0; round < 4 && !(done[0] && done[1] && done[2]); round++) begin
+      lsq_op st[4];
+      bit used[4];
+      int timeout;
+      quiesce(3000);
+      k_commit = 0;
+      for (int t = 0; t < 4; t++) begin
+        used[t] = 0;
+        st[t] = make_store(t, {private_chunk(t, 140), 4'h0}, SIZE_DOUBLE, random_data(), KIND_STORE);
+        st[t].hold_addr = 1;
+        st[t].hold_data = 1;
+        submit(st[t]);
+        for (int i = 0; i < LOAD_ENTRIES; i++) begin
+          lsq_op ld;
+          ld = make_load(t, {private_chunk(t, 141), 4'h0}, SIZE_WORD);
+          ld.hold_addr = 1;
+          submit(ld);
+        end
+      end
+      timeout = 0;
+      while (model.total_live_loads() < ALL_LOADS && timeout < 400) begin
+        @(posedge core_clk);
+        timeout++;
+      end
+      require(model.total_live_loads() == ALL_LOADS, "every load entry held");
+      for (int i = 0; i < 3; i++) begin
+        lsq_op ld;
+        int t;
+        int since;
+        bit [39:0] chunk;
+        if (done[i]) begin
+          continue;
+        end
+        ld = model.load_owner[targets[i]];
+        if (ld == null) begin
+          continue;
+        end
+        t = ld.thread;
+        if (used[t]) begin
+          continue;
+        end
+        used[t] = 1;
+        k_idle_thread = (t + 1) % 4;
+        cycles(4);
+        chunk = private_chunk(t, 150 + i);
+        run_held(ld, chunk, (targets[i] % SLICES == 2) ? 0 : i % 2);
+        wait_results(ld, 1);
+        since = model.last_report_edge[t];
+        set_address(st[t], chunk, 4'h0, SIZE_DOUBLE);
+        pin_addr(st[t], i % 2, core_edges + 2);
+        release_data(st[t]);
+        wait_report(t, since, 100);
+        if (!reported(t, since, 1, st[t].lseq)) begin
+          fail($sformatf("store of thread %0d did not report load entry %0d (slice %0d, index %0d), executed with thread %0d on the dispatch port",
+                         t, targets[i], targets[i] % SLICES, targets[i] / SLICES, k_idle_thread));
+        end
+        done[i] = 1;
+        wait_flushed(t);
+      end
+      k_idle_thread = -1;
+      for (int t = 0; t < 4; t++) begin
+        request_flush(t, model.commit_l[t], model.commit_s[t]);
+      end
+      k_commit = 1;
+      quiesce(3000);
+    end
+    require(done[0] && done[1] && done[2], "loads in entries 51 and 60 of slice 3 and 62 of slice 2 found by a store");
   endtask
 
   task automatic test_flush();
@@ -2432,6 +2777,51 @@ module lsq_tb;
       k_commit = 1;
       cycles(40);
       require(model.n_reports[1] > reports, "store-address report after a flush that kept the store");
+      quiesce(1000);
+    end
+
+    // Two threads have a store-address violation each while the report port is stalled. One report is
+    // offered, and the other thread is flushed, dropping its flagged load, at the edge at which the port
+    // takes the first. The flushed thread's report must not follow.
+    for (int round = 0; round < 4; round++) begin
+      lsq_op st[2];
+      lsq_op ld[2];
+      int th[2];
+      int first;
+      int other;
+      int since;
+      th[0] = round;
+      th[1] = (round + 1 + round / 2) % 4;
+      k_commit = 0;
+      for (int i = 0; i < 2; i++) begin
+        st[i] = make_store(th[i], {private_chunk(th[i], 12 + round), 4'h0}, SIZE_DOUBLE, random_data(), KIND_STORE);
+        st[i].hold_addr = 1;
+        ld[i] = make_load(th[i], {private_chunk(th[i], 12 + round), 4'h0}, SIZE_WORD);
+        submit(st[i]);
+        submit(ld[i]);
+      end
+      for (int i = 0; i < 2; i++) begin
+        wait_complete(ld[i]);
+        wait_complete_data(st[i]);
+      end
+      k_violation_hold = 1;
+      pin_addr(st[0], 0, core_edges + 2);
+      pin_addr(st[1], 1, core_edges + 2);
+      cycles(30);
+      require(violation_valid, "a report offered while the port is stalled");
+      first = (violation_thread == th[0]) ? 0 : 1;
+      other = 1 - first;
+      since = model.last_report_edge[th[other]];
+      request_flush(th[other], st[other].lseq, st[other].sseq + 1);
+      k_violation_hold = 0;
+      cycles(30);
+      require(flush_done_edge[th[other]] == model.last_report_edge[th[first]],
+              "a flush of one thread at the edge that takes the other thread's report");
+      if (model.last_report_edge[th[other]] > since) begin
+        fail($sformatf("thread %0d reported LSN %0d after a flush at edge %0d dropped the load",
+                       th[other], model.last_report_lsn[th[other]], flush_done_edge[th[other]]));
+      end
+      k_commit = 1;
       quiesce(1000);
     end
 
@@ -2642,8 +3032,7 @@ module lsq_tb;
       wait_complete(next);
       wait_complete(older);
       k_violation_hold = 1;
-      snoop_line = next.line;
-      snoop_busy = 1;
+      snoop_now(next.line);
       cycles(20);
       release_addr(bad);
       while (!bad.trapped) begin
@@ -2654,6 +3043,8 @@ module lsq_tb;
       quiesce(1500);
     end
     require(model.n_reports[3] >= 4 + 34, "a report of every store trap");
+    slot3_atomics();
+    lock_holder();
 
     // random atomics among stores and loads
     k_threads = 4'hf;
@@ -2671,6 +3062,252 @@ module lsq_tb;
     cycles(2500);
     quiesce(5000);
     require(model.n_atomic_drains > 20, "atomic drains");
+  endtask
+
+  // A thread's oldest load has executed when an atomic of the thread is dispatched alone in slot 3, and
+  // the load's line is snooped from one edge before to two edges after that dispatch. From the
+  // dispatch on, the load is no longer exempt.
+  task automatic slot3_atomics();
+    traffic_off();
+    all_ready();
+    for (int round = 0; round < 16; round++) begin
+      lsq_op ld;
+      lsq_op atom;
+      bit [127:0] data;
+      int offset;
+      int since;
+      int t;
+      t = round / 4;
+      offset = round % 4 - 1;
+      quiesce(1500);
+      k_commit = 0;
+      ld = make_load(t, {private_chunk(t, 40 + round), 4'h0}, SIZE_WORD);
+      submit(ld);
+      wait_complete(ld);
+      cycles(5);
+      data = random_data();
+      if (round % 2 == 0) begin
+        data[8*3 +: 8] = 8'hff;
+        atom = make_store(t, {private_chunk(t, 60 + round), 4'h3}, SIZE_BYTE, data, KIND_TAS);
+      end else begin
+        atom = make_store(t, {private_chunk(t, 60 + round), 4'h4}, SIZE_WORD, data, KIND_SWAP);
+      end
+      atom.slot_min = 3;
+      since = model.last_report_edge[t];
+      if (offset < 0) begin
+        snoop_now(ld.line);
+        cycles(-offset);
+        submit(atom);
+      end else begin
+        submit(atom);
+        cycles(offset);
+        snoop_now(ld.line);
+      end
+      wait_dispatched(atom);
+      cycles(40);
+      require(atom.slot == 3, "an atomic dispatched in slot 3");
+      require(last_snoop_edge - atom.disp_edge == offset, "a snoop at the planned edge from the atomic's dispatch");
+      if (offset >= 0 && !reported(t, since, 0, ld.lseq)) begin
+        fail($sformatf("snoop at edge %0d must flag thread %0d's oldest load (LSN %0d) behind the atomic dispatched in slot 3 at edge %0d",
+                       last_snoop_edge, t, ld.lseq, atom.disp_edge));
+      end
+      k_commit = 1;
+    end
+    quiesce(1500);
+  endtask
+
+  // SPINNERS
+  bit spin_on = 0;
+  int spinners = 0;
+  int spin_drains = 0;
+  int spin_start = 0;
+
+  // Test-and-set of a lock, again and again, each a few cycles after the last one drained.
+  task automatic spinner(int t, bit [43:0] lock);
+    spinners++;
+    while (spin_on) begin
+      lsq_op tas;
+      bit [127:0] data;
+      int timeout;
+      // forked spinners take no random numbers, so the run is the same in every simulator
+      data = {16{8'h5a}};
+      data[8*lock[3:0] +: 8] = 8'hff;
+      tas = make_store(t, lock, SIZE_BYTE, data, KIND_TAS);
+      submit(tas);
+      timeout = 0;
+      while (!tas.drained && timeout < 800) begin
+        @(posedge core_clk);
+        timeout++;
+      end
+      spin_drains += tas.drained;
+      cycles(1 + t);
+    end
+    spinners--;
+  endtask
+
+  task automatic stop_spinners();
+    spin_on = 0;
+    while (spinners > 0) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  // Runs a load of thread 0 again after every flush until one commits; returns the executions.
+  task automatic load_until_committed(bit [43:0] address, bit [43:0] atomic_address, bit atomic_first, int limit,
+                                      output lsq_op word, output int runs, output int cycles_taken);
+    lsq_op atom;
+    int start;
+    int released;
+    bit atom_sent;
+    runs = 0;
+    word = null;
+    atom = null;
+    released = 0;
+    atom_sent = 0;
+    start = core_edges;
+    while (core_edges - start < limit) begin
+      if (word == null || (!word.alive && !word.committed)) begin
+        bit [127:0] data;
+        data = random_data();
+        // a flush at the load keeps an older test-and-set
+        if (atomic_first && !atom_sent) begin
+          atom_sent = 1;
+          data[8*atomic_address[3:0] +: 8] = 8'hff;
+          atom = make_store(0, atomic_address, SIZE_BYTE, data, KIND_TAS);
+          submit(atom);
+        end
+        word = make_load(0, address, SIZE_WORD);
+        word.check_value = 0;
+        submit(word);
+        if (!atomic_first) begin
+          atom = make_store(0, atomic_address, SIZE_WORD, data, KIND_SWAP);
+          atom.hold_addr = 1;
+          submit(atom);
+          released = 0;
+        end
+        runs++;
+      end
+
+      // the swap's address comes 40 cycles after the load's data, as after a TLB miss
+      if (!atomic_first && !released && word.complete && core_edges - word.last_edge > 40 && atom.alive) begin
+        release_addr(atom);
+        released = 1;
+      end
+      if (word.committed) begin
+        break;
+      end
+      @(posedge core_clk);
+    end
+    cycles_taken = core_edges - start;
+    if (!atomic_first && !released && atom.alive) begin
+      release_addr(atom);
+    end
+  endtask
+
+  // Thread 0 takes a lock with test-and-set and then loads a word of the lock's line, while threads 1
+  // to 3 spin on the lock with test-and-set and drain to its line every few cycles.
+  task automatic lock_holder();
+    bit [43:0] lock;
+    bit [43:0] word_address;
+    lsq_op take;
+    bit [127:0] data;
+    int total_searches;
+    traffic_off();
+    all_ready();
+    quiesce(1500);
+    lock = {private_chunk(0, 88), 4'h0};
+    k_commit = 1;
+    k_commit_mask = 4'hf;
+    data = random_data();
+    data[7:0] = 8'hff;
+    take = make_store(0, lock, SIZE_BYTE, data, KIND_TAS);
+    submit(take);
+    wait_complete(take);
+    while (!take.drained) begin
+      @(posedge core_clk);
+    end
+    spin_on = 1;
+    spin_drains = 0;
+    spin_start = core_edges;
+    fork
+      spinner(1, lock);
+      spinner(2, lock);
+      spinner(3, lock);
+    join_none
+    cycles(60);
+
+    // the holder's load is its oldest and the thread holds no atomic, so it is exempt and commits
+    total_searches = 0;
+    for (int round = 0; round < 6; round++) begin
+      lsq_op word;
+      int since;
+      int start;
+      int searches;
+      since = model.last_report_edge[0];
+      word = make_load(0, {private_chunk(0, 89), 4'(4 * (round % 4))}, SIZE_WORD);
+      word.check_value = 0;
+      submit(word);
+      wait_complete(word);
+      start = core_edges;
+      while (!word.committed && word.alive && core_edges - start < 300) begin
+        @(posedge core_clk);
+      end
+      searches = searches_between(lock[43:6], 1, word.first_exec - 3, word.commit_edge - 1);
+      total_searches += searches;
+      $display("atomic: lock holder's load of the lock line executed at edge %0d, committed at edge %0d, %0d spinner drain searches of the line in between",
+               word.first_exec, word.commit_edge, searches);
+      if (!word.committed) begin
+        fail($sformatf("the lock holder's oldest load (LSN %0d) did not commit within 300 cycles of its data while threads spin on the lock",
+                       word.lseq));
+      end
+      if (model.last_report_edge[0] > since) begin
+        fail($sformatf("the lock holder's oldest load (LSN %0d) was reported (kind %0d LSN %0d), although it is exempt",
+                       word.lseq, model.last_report_kind[0], model.last_report_lsn[0]));
+      end
+      cycles(7 * round);
+    end
+    require(total_searches >= 6, "spinner drain searches of the lock line while the holder's load waited to commit");
+    $display("atomic: the spinners drained to the lock line %0d times in %0d cycles", spin_drains, core_edges - spin_start);
+
+    // the load right behind a test-and-set of its thread is not exempt until that drains and its search reports
+    for (int round = 0; round < 3; round++) begin
+      lsq_op word;
+      int runs;
+      int taken_cycles;
+      load_until_committed({private_chunk(0, 89), 4'h8}, lock, 1, 2000, word, runs, taken_cycles);
+      $display("atomic: load behind its thread's test-and-set of the lock committed after %0d executions in %0d cycles",
+               runs, taken_cycles);
+      if (!word.committed) begin
+        fail($sformatf("a load behind thread 0's test-and-set was flagged in all of %0d executions over %0d cycles while threads spin on the lock",
+                       runs, taken_cycles));
+      end
+    end
+
+    // The load before a swap of its thread is not exempt while the swap waits in the store queue. The
+    // specification allows this to go on while the line is written, so the run only measures it.
+    for (int round = 0; round < 2; round++) begin
+      lsq_op word;
+      int runs;
+      int taken_cycles;
+      load_until_committed({private_chunk(0, 89), 4'h8}, {private_chunk(0, 96), 4'h4}, 0, 2000, word, runs, taken_cycles);
+      if (word.committed) begin
+        $display("atomic: load before a swap of its thread committed after %0d executions in %0d cycles", runs, taken_cycles);
+      end else begin
+        $display("atomic: load before a swap of its thread flagged in all of %0d executions over %0d cycles while threads spin on its line",
+                 runs, taken_cycles);
+      end
+      stop_spinners();
+      quiesce(2000);
+      spin_on = 1;
+      fork
+        spinner(1, lock);
+        spinner(2, lock);
+        spinner(3, lock);
+      join_none
+      cycles(60);
+    end
+    stop_spinners();
+    quiesce(2000);
   endtask
 
   task automatic test_hold();
@@ -2735,12 +3372,11 @@ module lsq_tb;
 
       // A is snooped behind the full queue
       k_snoop_hold = 1;
-      while (snoop_busy) begin
+      while (snoop_request || snoop_busy) begin
         @(posedge core_clk);
       end
-      snoop_line = younger.line;
-      snoop_busy = 1;
-      while (snoop_busy) begin
+      snoop_now(younger.line);
+      while (snoop_request || snoop_busy) begin
         @(posedge core_clk);
       end
       k_snoop_hold = 0;
@@ -2753,7 +3389,149 @@ module lsq_tb;
     end
     $display("hold: the snoop port stalled %0d cycles", snoop_stalls - full_seen);
     require(snoop_stalls > full_seen, "a full ordering queue");
+
+    // Thread 1's older load returns its data late, held in the result FIFO, and the line of its younger
+    // load, read long before, is snooped behind the full queue after that. The commit of both is first
+    // offered only then, so its hold must cover the snoop and the younger load must be flagged.
+    for (int round = 0; round < 4; round++) begin
+      lsq_op late;
+      lsq_op early;
+      int since;
+      int timeout;
+      int snoop_edge;
+      k_commit_mask = 4'b1001;
+      late = make_load(1, {private_chunk(1, 32 + round), 4'h0}, SIZE_DOUBLE);
+      early = make_load(1, {private_chunk(1, 36 + round), 4'h8}, SIZE_DOUBLE);
+      late.hold_addr = 1;
+      early.hold_addr = 1;
+      submit(late);
+      submit(early);
+      wait_dispatched(early);
+      pin_addr(early, 1, core_edges + 2);
+      wait_complete(early);
+      pin_addr(late, 0, core_edges + 2);
+      wait_accepted(late);
+      k_forward_hold_pipe[0] = 1'b1;
+      cycles(30);
+      require(late.results == 0, "a result held in the FIFO for 30 cycles");
+      k_forward_hold_pipe[0] = 1'b0;
+      wait_complete(late);
+
+      // The snoop waits for the full queue. In the last two rounds the commit is first offered at the
+      // edge at which the snoop transfers, and the hold must still count it.
+      k_snoop_hold = 1;
+      while (snoop_request || snoop_busy) begin
+        @(posedge core_clk);
+      end
+      since = model.last_report_edge[1];
+      if (round >= 2) begin
+        k_offer_with_snoop = 1;
+      end
+      snoop_now(early.line);
+      while (snoop_request || snoop_busy) begin
+        @(posedge core_clk);
+      end
+      snoop_edge = last_snoop_edge;
+      k_snoop_hold = 0;
+      k_commit_mask = 4'b1011;
+      timeout = 0;
+      while (!model.offer_active[1] && timeout < 50) begin
+        @(posedge core_clk);
+        timeout++;
+      end
+      if (round >= 2) begin
+        require(model.offer_active[1] && model.offer_l[1] > early.lseq && model.offer_first[1] == snoop_edge,
+                "a commit of both loads first offered at the edge of the snoop");
+      end else begin
+        require(model.offer_active[1] && model.offer_l[1] > early.lseq && model.offer_first[1] > snoop_edge &&
+                model.offer_first[1] < snoop_edge + 11,
+                "a commit of both loads first offered after the snoop and before its search can report");
+      end
+      wait_report(1, since, 300);
+      if (!reported(1, since, 0, early.lseq)) begin
+        fail($sformatf("snoop of edge %0d, before the first commit offer at edge %0d, must flag thread 1's younger load (LSN %0d)",
+                       snoop_edge, model.offer_first[1], early.lseq));
+      end
+      require(!late.committed && !early.committed, "no commit of the two loads before the snoop's search reported");
+      wait_committed(late);
+      require(late.committed && !early.alive, "the older load committed alone after the flush");
+    end
     quiesce(3000);
+
+    // A commit is first offered one edge after the address of one of its stores, whose search flags a
+    // younger load of the commit.
+    traffic_off();
+    all_ready();
+    k_commit_mask = 4'hf;
+    k_sticky_pct = 100;
+    for (int round = 0; round < 4; round++) begin
+      lsq_op st;
+      lsq_op young;
+      int since;
+      int timeout;
+      k_commit = 0;
+      st = make_store(3, {private_chunk(3, 100 + round), 4'h0}, SIZE_DOUBLE, random_data(), KIND_STORE);
+      st.hold_addr = 1;
+      young = make_load(3, {private_chunk(3, 100 + round), 4'h4 * round[0]}, SIZE_WORD);
+      submit(st);
+      submit(young);
+      wait_complete(young);
+      wait_complete_data(st);
+      cycles(10);
+      since = model.last_report_edge[3];
+      pin_addr(st, round % 2, core_edges + 2);
+      while (!st.addr_ok) begin
+        @(posedge core_clk);
+      end
+      k_commit = 1;
+      timeout = 0;
+      while (!model.offer_active[3] && timeout < 20) begin
+        @(posedge core_clk);
+        timeout++;
+      end
+      require(model.offer_active[3] && model.offer_first[3] == st.addr_edge + 1 && model.offer_s[3] > st.sseq &&
+              model.offer_l[3] > young.lseq, "a commit of the store and the load first offered one edge after the store address");
+      wait_report(3, since, 100);
+      if (!reported(3, since, 1, st.lseq)) begin
+        fail($sformatf("store address of edge %0d must flag thread 3's younger load (LSN %0d) before the commit offered at edge %0d",
+                       st.addr_edge, young.lseq, model.offer_first[3]));
+      end
+      require(!young.committed, "no commit of the flagged load");
+      quiesce(1000);
+    end
+    k_sticky_pct = 0;
+    quiesce(3000);
+
+    // Each thread offers a commit of one load once and then stops, so its hold is open while nothing
+    // is offered. A store address of the thread must then keep commit_ready low until its search
+    // has reported, which the ready rules check every cycle.
+    for (int round = 0; round < 8; round++) begin
+      lsq_op ld;
+      lsq_op st;
+      int t;
+      t = round % 4;
+      k_commit = 0;
+      ld = make_load(t, {private_chunk(t, 110 + round), 4'h0}, SIZE_WORD);
+      st = make_store(t, {private_chunk(t, 120 + round), 4'h0}, SIZE_DOUBLE, random_data(), KIND_STORE);
+      st.hold_addr = 1;
+      submit(ld);
+      submit(st);
+      wait_complete(ld);
+      wait_complete_data(st);
+      k_commit = 1;
+      while (!model.offer_active[t]) begin
+        @(posedge core_clk);
+      end
+      k_commit = 0;
+      cycles(20);
+      @(negedge core_clk);
+      require(commit_ready[t] && !ld.committed, "an open hold with no commit offered");
+      pin_addr(st, round / 4, core_edges + 2);
+      cycles(20);
+      require(st.addr_ok, "a store address while the hold is open");
+      k_commit = 1;
+      quiesce(1000);
+    end
 
     // the oldest load of a thread with no atomic is not flagged
     k_commit = 0;
@@ -2762,8 +3540,7 @@ module lsq_tb;
       submit(alone);
       wait_complete(alone);
       reports = model.n_reports[0];
-      snoop_line = alone.line;
-      snoop_busy = 1;
+      snoop_now(alone.line);
       cycles(40);
       require(model.n_reports[0] == reports, "no report for the exempt oldest load");
       k_commit = 1;
@@ -3138,7 +3915,7 @@ module lsq_tb;
     model.trace = $test$plusargs("trace");
     void'($value$plusargs("max_errors=%d", model.max_errors));
 
-    // edges from a dispatch to the first access of its ops, 1 by the specification
+    // edges from a dispatch to the first access of its ops, 2 by the specification
     void'($value$plusargs("issue_min=%d", k_issue_min));
     model.test_name = test_name;
     rng_state = seed * 32'h9e3779b1 + 32'h7f4a7c15;
