@@ -11,6 +11,7 @@
     "rtl/lsq_store_queue.sv",
     "rtl/lsq_store_data.sv",
     "rtl/lsq_slice.sv",
+    "rtl/lsq_west_port.sv",
     "rtl/lsq_port_stage.sv",
     "rtl/lsq_alloc.sv",
     "rtl/lsq_forward_merge.sv",

@@ -21,6 +21,7 @@
       "rtl/lsq_sync.sv",
       "rtl/lsq_reset_sync.sv",
       "rtl/lsq_sram_64x64.sv",
+      "rtl/lsq_west_port.sv",
       "rtl/lsq_port_stage.sv",
       "rtl/lsq_alloc.sv",
       "rtl/lsq_forward_merge.sv",

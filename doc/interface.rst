@@ -168,13 +168,27 @@ store_addr_size[3:0]    in   access size (swap: word; test-and-set: byte)
 ======================  ===  ===============================================
 
 A transfer carries the thread's epoch as the core held it when it first
-presented the transfer. A transfer whose epoch differs from its thread's current
-epoch is accepted and discarded. The comparison is made against the epoch after
-any flush that transfers at the same edge. So a transfer presented before a
-flush is discarded even if its operation survives the flush, and the core
-presents it again with the new epoch. A core must not flush thread ``t`` while it still
-holds an unaccepted transfer of thread ``t`` whose epoch equals the epoch that
-the flush will produce.
+presented the transfer. A transfer whose epoch differs from its thread's epoch
+is accepted and discarded. On the address ports a flush takes effect two edges
+after it transfers. Let a flush of thread ``t`` transfer at edge ``f``:
+
+* an address of thread ``t`` that transfers at edge ``f`` or ``f + 1`` is
+  compared with the epoch before the flush. If it carries that epoch, it is
+  taken as if it had transferred before the flush. Its operation keeps it if
+  the flush does not drop the operation, and the core must not present it
+  again. If the flush drops the operation, the address is dropped with it and
+  its load gets no result that the core must take (see "Flush").
+  An address that carries the new epoch at these two edges is discarded.
+* an address that transfers at edge ``f + 2`` or later is compared with the
+  epoch after the flush.
+
+Store data is compared with the epoch after any flush that transfers at the
+same edge, so store data presented before a flush is discarded even if its
+store survives the flush, and the core presents it again with the new epoch.
+An address presented before a flush whose operation survives is discarded in
+the same way when it transfers at edge ``f + 2`` or later. A core must not
+flush thread ``t`` while it still holds an unaccepted transfer of thread ``t``
+whose epoch equals the epoch that the flush will produce.
 
 A load address is accepted at edge 1 of the forwarding pipeline
 (see the plan, "Forwarding pipeline"). It marks its entry executed at edge 3
@@ -300,9 +314,16 @@ covers only the loads whose data had returned by the first offer.
 * the core domain is not in reset.
 
 A transfer ends the thread's hold, and so does a flush of the thread, so
-every commit is offered at least once with ``commit_ready`` low. A store
-address of the thread that transfers at an edge lowers ``commit_ready`` of the
-thread from that edge until its search has reported. The hold lasts as long as the ordering queue takes to
+every commit is offered at least once with ``commit_ready`` low. After the
+first offer, ``commit_ready`` can rise at the earliest at the third edge.
+``commit_ready[t]`` is low from the edge at which a commit of ``t`` transfers,
+and from the edge at which a flush of ``t`` transfers until ``flush_ready[t]``
+rises again. A store address of the thread that transfers at edge ``e`` lowers
+``commit_ready`` of the thread from edge ``e + 2`` until its search has
+reported, so a commit of the thread can still transfer at edges ``e + 1`` and
+``e + 2``. The core commits a store only after its address has transferred,
+and the hold starts at the first offer, so such a commit never covers that
+store. The hold lasts as long as the ordering queue takes to
 report, about 20 cycles when searches run at one a cycle, so each commit should
 carry everything that has completed; 16 stores a commit for each of four
 threads sustain two stores a cycle.
@@ -332,6 +353,17 @@ dropped entries, and drops every forwarding result in flight or waiting in a
 result FIFO for a load at or after the boundary. ``flush_ready[t]`` stays low
 for 8 cycles after a flush of thread ``t``.
 
+A flush of thread ``t`` that transfers at edge ``f`` acts on the result ports
+from the edge after it:
+
+* a result of a dropped load can still transfer at edges ``f`` and ``f + 1``
+  (the core discards it by thread and LSN),
+* no result of thread ``t`` is offered after edge ``f + 1`` until edge
+  ``f + 3``, so none transfers at edges ``f + 2`` and ``f + 3``; a result of
+  ``t`` that is offered at edge ``f + 1`` and not taken then is withdrawn,
+* from edge ``f + 3`` on, the results of loads before the boundary are
+  offered again in their order, and no result of a dropped load appears.
+
 Violations and traps
 --------------------
 
@@ -356,13 +388,16 @@ the oldest event per thread, and offers one thread's report at a time in
 round-robin order. Each event is reported once. A later, older event of the
 same thread is reported as well. The core must answer a report with a flush of
 the thread whose load boundary is at or before ``violation_lsn``.
-A flush withdraws an offered report of its thread that names a load at or after
-its boundary, and drops the hits of searches that compared before the slices
+A flush of thread ``t`` withdraws an offered report of ``t`` at the edge it
+transfers, whatever load the report names. A report that transfers at that
+edge stands. A report whose event survives the flush is offered again later.
+The flush also drops the hits of searches that compared before the slices
 applied the flush for loads at or after the boundary. For a store-address
 search this holds when the store address transfers at the flush's edge or
 later. A store address that transfers before the flush can still report a load
 that the flush drops, naming its load colour as usual; the core answers it
-with another flush.
+with another flush. After a report leaves the port, the next one is offered at
+the earliest three edges later.
 
 Committed-store buffer and drain
 --------------------------------
@@ -474,10 +509,10 @@ both store-data ports on one slice, same edge         both accepted; port 0 writ
 two loads to one entry's chunk, same edge             independent; each gets its own result
 flush and dispatch of the flushing thread, same edge  flush first; the new operations follow the boundary
 flush and allocation of another thread                independent
-flush and an address of a dropped entry               the address is discarded by its epoch
+flush and an address of a dropped entry               at the flush edge or the next: taken and dropped with the entry; later: discarded by its epoch
 flush and a queued store-data write                   the write is cancelled; data-valid stays clear
 flush and a committed-store transfer                  independent; committed stores are not flushed
-flush and a forwarding result in flight               the result is dropped if its load is at or after the boundary
+flush and a forwarding result in flight               dropped if its load is at or after the boundary; can still transfer at the edge after the flush
 drain and a load of the same thread                   retry for 8 cycles after the drain when bytes overlap
 drain and a load of another thread                    ordering search at least four edges after the drain
 snoop and a drain, same edge                          the snoop's search is queued first

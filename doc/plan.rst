@@ -128,16 +128,21 @@ Top units
 
    * - unit
      - contents
+   * - ``lsq_west_port``
+     - Port registers of dispatch, commit, flush and violations, at the west
+       pins: the ready registers, the capture of every transfer, the offered
+       entries and the report register. The flush hold and the rotating slice
+       pointer.
    * - ``lsq_port_stage``
      - Port registers of the two load and two store address ports and the
-       two store-data ports (E1). Between them and the slices: alignment and
-       epoch checks, byte masks, parity, and the compare of store and load
-       addresses that transfer at the same edge.
+       two store-data ports (E1). In front of them: alignment and epoch
+       checks, byte masks, parity, and the compare of store and load
+       addresses that transfer at the same edge. Per-thread epochs.
    * - ``lsq_alloc``
-     - Port registers of dispatch, commit and flush. Dispatch of up to four
-       operations of one thread a cycle. Per-thread next LSN, next SSN,
-       epoch, occupancy and limits, the free vector of each slice and the
-       rotating slice pointer. Commit heads and flush.
+     - Dispatch of up to four operations of one thread a cycle, from the
+       west port registers. Per-thread next LSN, next SSN, occupancy and
+       limits, the free vector and reserve of each slice. Commit heads and
+       flush.
    * - ``lsq_forward_merge``
      - Column merges (E6) and final merge (E7), the retry rules, the two
        result FIFOs, the credit counts behind ``load_addr_ready``, and the
@@ -188,9 +193,14 @@ Flush
 
 Each thread has a 2-bit flush epoch. A flush of a thread increments it, and
 the core sends the epoch with every address and store-data transfer. The port
-stage discards a transfer whose epoch differs from the thread's epoch after any
-flush of the same edge. Work that was accepted before the flush is removed by
-compare with the flush boundary (thread, LSN, SSN) wherever it is:
+stage discards a transfer whose epoch differs from the thread's epoch. The
+store-data ports sit at the west end beside the flush pins and compare with
+the epoch after any flush of the same edge. The address ports sit in the NE
+block, more than 500 um from the flush pins, and keep their own copy of the
+epochs, which the flush port register updates one edge after the flush. An
+address of the flushed thread at the flush edge or the next one is therefore
+taken as before the flush. Work that was accepted before the flush is removed
+by compare with the flush boundary (thread, LSN, SSN) wherever it is:
 
 * slices drop the thread's entries at or after the boundary and return the
   mask of dropped entries, which the top ORs into its free vectors,
@@ -199,6 +209,14 @@ compare with the flush boundary (thread, LSN, SSN) wherever it is:
 * violation and trap records for loads at or after the boundary are cleared,
 * queued store-data writes to dropped entries are cancelled, and data-valid
   stays clear.
+
+The violation unit and the forwarding merge register the flush once more
+beside their logic and make every boundary compare from that copy, two edges
+after the flush. That still covers the addresses taken at the edge after the
+flush, which are in the E1 registers then. The result port reads the flush
+port register only for a thread compare. It hides the flushed thread's results
+from the edge after the flush until the compare has marked the dropped ones, so
+a dropped result can transfer at the flush edge and at the next one.
 
 ``flush_ready`` of a thread stays low for 8 cycles after its flush, which
 covers every edge from a port register to a result FIFO. The core may not
@@ -252,9 +270,9 @@ Forwarding pipeline
 ====  ==============  =============================================================
 edge  where           work
 ====  ==============  =============================================================
-E1    top, NE block   load port register, followed by the alignment and epoch
-                      checks, byte mask and compare with store addresses of the
-                      same edge
+E1    top, NE block   load port register, which takes the result of the
+                      alignment and epoch checks, the byte mask and the compare
+                      with store addresses of the same edge
 E2    slice           input register
 E3    slice           store-queue compare registered (match vector, per-byte
                       cover), the owning slice writes the load entry and marks it
@@ -274,9 +292,8 @@ Store-address search
 ====  ==============  =============================================================
 edge  where           work
 ====  ==============  =============================================================
-E1    top, NE block   store port register, followed by the alignment and epoch
-                      checks, byte mask and compare with load addresses of the
-                      same edge
+E1    top, NE block   store port register, which takes the result of the
+                      alignment and epoch checks and the byte mask
 E2    slice           input register
 E3    slice           the owning slice writes the store entry (address-valid),
                       every slice registers its load-queue compare (hit vector,
@@ -313,8 +330,8 @@ Store data
 ====  ==============  =============================================================
 edge  where           work
 ====  ==============  =============================================================
-E1    top, west end   store-data port register, followed by the epoch check,
-                      parity and the shadow count
+E1    top, west end   store-data port register, which takes the result of the
+                      epoch check and the parity, followed by the shadow count
 E2    slice           input register
 E3    slice           write enqueued in the 4-entry write queue
 E4    slice           earliest write to both copies, data-valid set
@@ -348,9 +365,15 @@ After the buffer write the top sends a release of the store entry.
 Allocation, commit heads, flushes and releases all follow one pattern. They
 are registered in the top at E1, registered at the slice input at E2 and
 applied at E3. Freed and dropped masks leave the slice from a register.
-Every input of the top is captured in a port register before any logic. For
-dispatch, commit and flush that register comes one edge before their E1, so
-they take effect one cycle later than in the first RTL. The slice writes a new
+The ports of dispatch, commit, flush and violations are registered in
+``lsq_west_port`` at the west pins, and the units further east see every
+transfer from that register one edge later. Their ready registers are fed from
+registered state of those units, so each closes for the cycles that the state
+takes to catch up after a transfer of its thread. For dispatch, commit and flush
+the port register comes one edge before their E1, so they take effect one
+cycle later than in the first RTL. The address and data ports instead do their
+checks in front of the E1 register, because the slices must be driven
+straight from flops and the TLB pins are beside the port stage. The slice writes a new
 entry one edge later as a result, and an address or store data may follow its
 dispatch only from the second cycle after it.
 

@@ -1,48 +1,48 @@
 // Dispatch, sequence numbers, commit heads, flush and the free entries of every slice.
 module lsq_alloc
   import lsq_pkg::*;
+#(
+  parameter int ROOM_STEPS = 13
+)
 (
   input  logic                                  core_clk,
   input  logic                                  core_reset,
-  input  logic                                  core_reset_next,   // the reset after this edge, for the port flops
+  input  logic                                  core_reset_next,   // the reset after this edge, for the checks
 
   // CONFIGURATION
   input  logic [THREADS*9-1:0]                  load_limit,
   input  logic [THREADS*8-1:0]                  store_limit,
 
-  // DISPATCH
-  input  logic                                  dispatch_valid,
-  input  logic [THREAD_W-1:0]                   dispatch_thread,
-  input  logic [3:0]                            dispatch_op_valid,
-  input  logic [3:0]                            dispatch_op_store,
-  input  logic [4*KIND_W-1:0]                   dispatch_op_kind,
-  output logic [THREADS-1:0]                    dispatch_ready,
-  output logic [3:0]                            dispatch_load_free,
-  output logic [3:0]                            dispatch_store_free,
-  output logic [4*LOAD_ENTRY_W-1:0]             dispatch_load_entry,
-  output logic [4*STORE_ENTRY_W-1:0]            dispatch_store_entry,
+  // DISPATCH TAKEN AT THE LAST EDGE
+  input  logic                                  dispatch_done,
+  input  logic [THREAD_W-1:0]                   dispatch_thread_q,
+  input  logic [3:0]                            dispatch_op_valid_q,
+  input  logic [3:0]                            dispatch_op_store_q,
+  input  logic [4*KIND_W-1:0]                   dispatch_op_kind_q,
+  input  logic [SLICE_W-1:0]                    dispatch_rotate_q, // slice of slot 0
 
-  // COMMIT
-  input  logic                                  commit_valid,
-  input  logic [THREADS-1:0]                    commit_ready,
-  input  logic [THREAD_W-1:0]                   commit_thread,
-  input  logic [LSN_W-1:0]                      commit_lsn,
-  input  logic [SSN_W-1:0]                      commit_ssn,
+  // RESERVED ENTRIES AND ROOM, FOR THE DISPATCH PORT
+  output logic [SLICES*3-1:0]                   reserve_load_valid,
+  output logic [SLICES*3*LOAD_INDEX_W-1:0]      reserve_load,
+  output logic [SLICES*3-1:0]                   reserve_store_valid,
+  output logic [SLICES*3*STORE_INDEX_W-1:0]     reserve_store,
+  output logic [THREADS*ROOM_STEPS-1:0]         load_room,         // bit j: room for 4 + j loads
+  output logic [THREADS*ROOM_STEPS-1:0]         store_room,
 
-  // FLUSH
-  input  logic                                  flush_valid,
-  output logic [THREADS-1:0]                    flush_ready,
-  input  logic [THREAD_W-1:0]                   flush_thread,
-  input  logic [LSN_W-1:0]                      flush_lsn,
-  input  logic [SSN_W-1:0]                      flush_ssn,
-  output logic                                  flush_now,         // a flush transferred at the last edge
-  output logic [THREADS-1:0]                    flush_now_threads, // the same, one bit for its thread
-  output logic [THREAD_W-1:0]                   flush_now_thread,
-  output logic [LSN_W-1:0]                      flush_now_lsn,
-  output logic [SSN_W-1:0]                      flush_now_ssn,
+  // COMMIT TAKEN AT THE LAST EDGE
+  input  logic                                  commit_done,
+  input  logic [THREAD_W-1:0]                   commit_thread_q,
+  input  logic [LSN_W-1:0]                      commit_lsn_q,
+  input  logic [SSN_W-1:0]                      commit_ssn_q,
+
+  // FLUSH TAKEN AT THE LAST EDGE
+  input  logic                                  flush_done,
+  input  logic [THREADS-1:0]                    flush_done_threads,
+  input  logic [THREAD_W-1:0]                   flush_thread_q,
+  input  logic [LSN_W-1:0]                      flush_lsn_q,
+  input  logic [SSN_W-1:0]                      flush_ssn_q,
 
   // THREAD STATE
-  output logic [THREADS*EPOCH_W-1:0]            epoch,
   output logic [THREADS*LSN_W-1:0]              head_lsn,          // load commit heads
   output logic [THREADS*SSN_W-1:0]              head_ssn,          // store commit heads
   output logic [THREADS-1:0]                    exempt_enable,
@@ -75,7 +75,6 @@ module lsq_alloc
 
   localparam int LOAD_LIMIT_W = 9;
   localparam int STORE_LIMIT_W = 8;
-  localparam int FLUSH_HOLD = 7;              // counted from the port register, one edge after the flush
   localparam int ATOMIC_HOLD = 7;             // dispatch to the slices' atomic flags, with margin
 
   // FIRST FREE ENTRY
@@ -101,82 +100,14 @@ module lsq_alloc
     return found;
   endfunction
 
-  // PORT REGISTERS
-  // Every port is registered as it stands and worked on in the next cycle. Beside them a
-  // flop per port records whether the offer transferred, from the same valid and ready
-  // terms that the offer and ready registers already decode.
-  logic [THREAD_W-1:0]      dispatch_thread_q;
-  logic [3:0]               dispatch_op_valid_q;
-  logic [3:0]               dispatch_op_store_q;
-  logic [4*KIND_W-1:0]      dispatch_op_kind_q;
-  logic                     dispatch_done;
-  logic [THREAD_W-1:0]      commit_thread_q;
-  logic [LSN_W-1:0]         commit_lsn_q;
-  logic [SSN_W-1:0]         commit_ssn_q;
-  logic                     commit_done;
-  logic [THREAD_W-1:0]      flush_thread_q;
-  logic [LSN_W-1:0]         flush_lsn_q;
-  logic [SSN_W-1:0]         flush_ssn_q;
-  logic                     flush_done;
-  logic [THREADS-1:0]       flush_done_threads;
-  logic [THREADS-1:0]       dispatch_ready_q;
-  logic [THREADS-1:0]       flush_ready_q;
-
-  always_ff @(posedge core_clk) begin
-    dispatch_thread_q <= dispatch_thread;
-    dispatch_op_valid_q <= dispatch_op_valid;
-    dispatch_op_store_q <= dispatch_op_store;
-    dispatch_op_kind_q <= dispatch_op_kind;
-    commit_thread_q <= commit_thread;
-    commit_lsn_q <= commit_lsn;
-    commit_ssn_q <= commit_ssn;
-    flush_thread_q <= flush_thread;
-    flush_lsn_q <= flush_lsn;
-    flush_ssn_q <= flush_ssn;
-  end
-
-  // A dispatch at this edge only moves the offer registers and the slice pointer on.
-  logic dispatch_fire;
-
-  assign dispatch_fire = dispatch_valid && dispatch_ready_q[dispatch_thread];
-
-  always_ff @(posedge core_clk) begin
-    if (core_reset) begin
-      dispatch_done <= 1'b0;
-      commit_done <= 1'b0;
-      flush_done <= 1'b0;
-      flush_done_threads <= '0;
-    end else begin
-      dispatch_done <= dispatch_fire;
-      commit_done <= commit_valid && commit_ready[commit_thread];
-      flush_done <= flush_valid && flush_ready_q[flush_thread];
-      for (int t = 0; t < THREADS; t++) begin
-        flush_done_threads[t] <= flush_valid && flush_thread == THREAD_W'(t) && flush_ready_q[t];
-      end
-    end
-  end
-
-  assign flush_now = flush_done;
-  assign flush_now_threads = flush_done_threads;
-  assign flush_now_thread = flush_thread_q;
-  assign flush_now_lsn = flush_lsn_q;
-  assign flush_now_ssn = flush_ssn_q;
-
   // THREAD STATE
   logic [THREADS-1:0][LSN_W-1:0]   next_lsn;
   logic [THREADS-1:0][SSN_W-1:0]   next_ssn;
-  logic [THREADS-1:0][EPOCH_W-1:0] epoch_q;
   logic [THREADS-1:0][LSN_W-1:0]   head_lsn_q;
   logic [THREADS-1:0][SSN_W-1:0]   head_ssn_q;
   logic [THREADS-1:0][SSN_W-1:0]   released_ssn;       // stores handed back by the buffer
-  logic [THREADS-1:0][3:0]         flush_hold;
   logic [THREADS-1:0][2:0]         atomic_hold;
   logic [THREADS-1:0]              exempt_q;
-  logic [SLICE_W-1:0]              rotate;             // slice of slot 0
-  logic [SLICE_W-1:0]              rotate_seen;        // slice of slot 0 at the last edge
-
-  assign dispatch_ready = dispatch_ready_q;
-  assign flush_ready = flush_ready_q;
 
   // SLOTS OF THE GROUP
   logic [3:0]                   slot_load;
@@ -206,7 +137,7 @@ module lsq_alloc
   logic [LSN_W-1:0]  lsn_base;
   logic [SSN_W-1:0]  ssn_base;
 
-  assign flush_same = flush_now && flush_thread_q == dispatch_thread_q;
+  assign flush_same = flush_done && flush_thread_q == dispatch_thread_q;
   assign lsn_base = flush_same ? flush_lsn_q : next_lsn[dispatch_thread_q];
   assign ssn_base = flush_same ? flush_ssn_q : next_ssn[dispatch_thread_q];
 
@@ -215,10 +146,8 @@ module lsq_alloc
     if (core_reset) begin
       next_lsn <= '0;
       next_ssn <= '0;
-      epoch_q <= '0;
       head_lsn_q <= '0;
       head_ssn_q <= '0;
-      flush_hold <= '0;
     end else begin
       for (int t = 0; t < THREADS; t++) begin
         logic flush_this;
@@ -235,13 +164,6 @@ module lsq_alloc
           next_ssn[t] <= flush_ssn_q;
         end
 
-        if (flush_this) begin
-          epoch_q[t] <= epoch_q[t] + 1'b1;
-          flush_hold[t] <= 4'(FLUSH_HOLD);
-        end else if (flush_hold[t] != '0) begin
-          flush_hold[t] <= flush_hold[t] - 1'b1;
-        end
-
         if (commit_done && commit_thread_q == THREAD_W'(t)) begin
           head_lsn_q[t] <= commit_lsn_q;
           head_ssn_q[t] <= commit_ssn_q;
@@ -250,24 +172,13 @@ module lsq_alloc
     end
   end
 
-  // FLUSH READY
-  // A flush of this edge closes its thread's port at once, the hold counter takes over
-  // from the port register. The port closes at the edge that puts the logic into reset.
-  always_ff @(posedge core_clk) begin
-    for (int t = 0; t < THREADS; t++) begin
-      flush_ready_q[t] <= !core_reset_next
-                       && (core_reset || (!(flush_done_threads[t]) && flush_hold[t] <= 4'd1))
-                       && !(flush_valid && flush_thread == THREAD_W'(t) && flush_ready_q[t]);
-    end
-  end
-
   // SLICE OF EACH SLOT AT THE LAST EDGE
-  // Slot k went to slice (rotate + k) mod 4, so slice s served slot (s - rotate) mod 4.
+  // Slot k went to slice (r + k) mod 4, so slice s served slot (s - r) mod 4.
   logic [SLICES-1:0][1:0] slice_slot;
 
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      slice_slot[s] = 2'(s) - rotate_seen;
+      slice_slot[s] = 2'(s) - dispatch_rotate_q;
     end
   end
 
@@ -386,69 +297,17 @@ module lsq_alloc
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (core_reset) begin
-      rotate <= '0;
-      rotate_seen <= '0;
-    end else begin
-      rotate <= dispatch_fire ? rotate + 1'b1 : rotate;
-      rotate_seen <= rotate;
-    end
-  end
-
-  // OFFERED ENTRIES
-  // Both choices come from registers, and this edge's dispatch only picks one of them.
-  logic [3:0]                      load_free_q;
-  logic [3:0]                      store_free_q;
-  logic [3:0][LOAD_ENTRY_W-1:0]    load_entry_q;
-  logic [3:0][STORE_ENTRY_W-1:0]   store_entry_q;
-  logic [3:0]                      load_free_moved;
-  logic [3:0]                      store_free_moved;
-  logic [3:0][LOAD_ENTRY_W-1:0]    load_entry_moved;
-  logic [3:0][STORE_ENTRY_W-1:0]   store_entry_moved;
-  logic [3:0]                      load_free_kept;
-  logic [3:0]                      store_free_kept;
-  logic [3:0][LOAD_ENTRY_W-1:0]    load_entry_kept;
-  logic [3:0][STORE_ENTRY_W-1:0]   store_entry_kept;
-
+  // RESERVES FOR THE DISPATCH PORT
   always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      logic [SLICE_W-1:0] moved;
-      logic [SLICE_W-1:0] kept;
-
-      moved = rotate + SLICE_W'(k + 1);
-      kept = rotate + SLICE_W'(k);
-      load_free_moved[k] = load_next_valid[moved][1];
-      store_free_moved[k] = store_next_valid[moved][1];
-      load_entry_moved[k] = {load_next[moved][1], moved};
-      store_entry_moved[k] = {store_next[moved][1], moved};
-      load_free_kept[k] = load_next_valid[kept][0];
-      store_free_kept[k] = store_next_valid[kept][0];
-      load_entry_kept[k] = {load_next[kept][0], kept};
-      store_entry_kept[k] = {store_next[kept][0], kept};
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (core_reset) begin
-      load_free_q <= '1;
-      store_free_q <= '1;
-      for (int k = 0; k < 4; k++) begin
-        load_entry_q[k] <= LOAD_ENTRY_W'(k);
-        store_entry_q[k] <= STORE_ENTRY_W'(k);
+    for (int s = 0; s < SLICES; s++) begin
+      for (int r = 0; r < 3; r++) begin
+        reserve_load_valid[3*s+r] = load_reserve_valid[s][r];
+        reserve_load[LOAD_INDEX_W*(3*s+r) +: LOAD_INDEX_W] = load_reserve[s][r];
+        reserve_store_valid[3*s+r] = store_reserve_valid[s][r];
+        reserve_store[STORE_INDEX_W*(3*s+r) +: STORE_INDEX_W] = store_reserve[s][r];
       end
-    end else begin
-      load_free_q <= dispatch_fire ? load_free_moved : load_free_kept;
-      store_free_q <= dispatch_fire ? store_free_moved : store_free_kept;
-      load_entry_q <= dispatch_fire ? load_entry_moved : load_entry_kept;
-      store_entry_q <= dispatch_fire ? store_entry_moved : store_entry_kept;
     end
   end
-
-  assign dispatch_load_free = load_free_q;
-  assign dispatch_store_free = store_free_q;
-  assign dispatch_load_entry = load_entry_q;
-  assign dispatch_store_entry = store_entry_q;
 
   // ALLOCATION REGISTERS
   logic [SLICES-1:0]                     alloc_load_valid_q;
@@ -498,7 +357,7 @@ module lsq_alloc
     if (core_reset) begin
       slice_flush_valid <= 1'b0;
     end else begin
-      slice_flush_valid <= flush_now;
+      slice_flush_valid <= flush_done;
     end
   end
 
@@ -512,6 +371,8 @@ module lsq_alloc
   // The buffer releases entries without a thread, so the top keeps each store entry's
   // thread to count what every thread still holds.
   logic [SLICES-1:0][STORE_ENTRIES-1:0][THREAD_W-1:0] store_owner;
+  logic [1:0]                                         release_seen;
+  logic [1:0][THREAD_W-1:0]                           release_owner;
   logic [THREADS-1:0][1:0]                            release_count;
 
   always_ff @(posedge core_clk) begin
@@ -522,14 +383,24 @@ module lsq_alloc
     end
   end
 
+  // The owner is looked up in one cycle and counted in the next. An entry is not given
+  // out again before the release has freed it, so its owner still stands at the lookup.
+  always_ff @(posedge core_clk) begin
+    for (int r = 0; r < 2; r++) begin
+      release_owner[r] <= store_owner[release_entry[STORE_ENTRY_W*r +: SLICE_W]][release_entry[STORE_ENTRY_W*r+SLICE_W +: STORE_INDEX_W]];
+    end
+    if (core_reset) begin
+      release_seen <= '0;
+    end else begin
+      release_seen <= release_valid;
+    end
+  end
+
   always_comb begin
     release_count = '0;
     for (int r = 0; r < 2; r++) begin
-      logic [THREAD_W-1:0] owner;
-
-      owner = store_owner[release_entry[STORE_ENTRY_W*r +: SLICE_W]][release_entry[STORE_ENTRY_W*r+SLICE_W +: STORE_INDEX_W]];
-      if (release_valid[r]) begin
-        release_count[owner] = release_count[owner] + 2'd1;
+      if (release_seen[r]) begin
+        release_count[release_owner[r]] = release_count[release_owner[r]] + 2'd1;
       end
     end
   end
@@ -544,25 +415,21 @@ module lsq_alloc
     end
   end
 
-  // DISPATCH READY
-  // Room is taken from the counters and the dispatch in the port register. A thread whose
-  // port is open may also be dispatching at this edge, which shows only one cycle later,
-  // so its room must cover that group too. A commit, flush or release shows one cycle
-  // later, which only delays the ready.
-  logic [THREADS-1:0] room_next;
-  logic               limits_open;
+  // ROOM PER THREAD
+  // The room is registered as a row of compares, so the dispatch port only selects the
+  // one that fits the dispatches it has taken since. A commit, flush or release shows
+  // two cycles later, which only delays the ready.
+  logic [THREADS-1:0][ROOM_STEPS-1:0] load_room_q;
+  logic [THREADS-1:0][ROOM_STEPS-1:0] store_room_q;
 
-  always_comb begin
-    limits_open = 1'b1;
+  always_ff @(posedge core_clk) begin
     for (int t = 0; t < THREADS; t++) begin
       logic [LOAD_LIMIT_W-1:0]  load_cap;
       logic [STORE_LIMIT_W-1:0] store_cap;
       logic [LSN_W-1:0]         loads_held;
       logic [SSN_W-1:0]         stores_held;
-      logic [LSN_W+1:0]         load_room;
-      logic [SSN_W+1:0]         store_room;
-      logic [3:0]               loads_now;
-      logic [3:0]               stores_now;
+      logic [LSN_W+1:0]         loads_left;
+      logic [SSN_W+1:0]         stores_left;
 
       load_cap = load_limit[LOAD_LIMIT_W*t +: LOAD_LIMIT_W];
       if (load_cap > LOAD_LIMIT_W'(SLICES * LOAD_ENTRIES)) begin
@@ -575,27 +442,17 @@ module lsq_alloc
 
       loads_held = next_lsn[t] - head_lsn_q[t];
       stores_held = next_ssn[t] - released_ssn[t];
-      load_room = (LSN_W+2)'(load_cap) - (LSN_W+2)'(loads_held);
-      store_room = (SSN_W+2)'(store_cap) - (SSN_W+2)'(stores_held);
-
-      loads_now = (dispatch_done && dispatch_thread_q == THREAD_W'(t)) ? 4'(load_count) : 4'd0;
-      stores_now = (dispatch_done && dispatch_thread_q == THREAD_W'(t)) ? 4'(store_count) : 4'd0;
-      if (dispatch_ready_q[t]) begin
-        loads_now = loads_now + 4'd4;
-        stores_now = stores_now + 4'd4;
+      loads_left = (LSN_W+2)'(load_cap) - (LSN_W+2)'(loads_held);
+      stores_left = (SSN_W+2)'(store_cap) - (SSN_W+2)'(stores_held);
+      for (int j = 0; j < ROOM_STEPS; j++) begin
+        load_room_q[t][j] <= $signed(loads_left) >= $signed((LSN_W+2)'(4 + j));
+        store_room_q[t][j] <= $signed(stores_left) >= $signed((SSN_W+2)'(4 + j));
       end
-
-      room_next[t] = $signed(load_room) >= $signed((LSN_W+2)'(loads_now) + (LSN_W+2)'(4))
-                  && $signed(store_room) >= $signed((SSN_W+2)'(stores_now) + (SSN_W+2)'(4));
-      limits_open = limits_open && load_cap >= LOAD_LIMIT_W'(4) && store_cap >= STORE_LIMIT_W'(4);
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    for (int t = 0; t < THREADS; t++) begin
-      dispatch_ready_q[t] <= !core_reset_next && (core_reset ? limits_open : room_next[t]);
-    end
-  end
+  assign load_room = load_room_q;
+  assign store_room = store_room_q;
 
   // EXEMPTION OF THE OLDEST LOAD
   // An atomic reaches the slices' flags some edges after its dispatch, so the exemption
@@ -639,7 +496,6 @@ module lsq_alloc
     end
   end
 
-  assign epoch = epoch_q;
   assign head_lsn = head_lsn_q;
   assign head_ssn = head_ssn_q;
   assign exempt_enable = exempt_q;
@@ -660,21 +516,10 @@ module lsq_alloc
         for (int k = 0; k < 4; k++) begin
           logic [SLICE_W-1:0] slice;
 
-          slice = rotate_seen + SLICE_W'(k);
+          slice = dispatch_rotate_q + SLICE_W'(k);
           load_slot_was_offered: assert (!slot_load[k] || load_reserve_valid[slice][0]);
           store_slot_was_offered: assert (!slot_store[k] || store_reserve_valid[slice][0]);
         end
-      end
-      for (int k = 0; k < 4; k++) begin
-        logic [SLICE_W-1:0] slice;
-        logic [1:0]         place;
-
-        slice = rotate + SLICE_W'(k);
-        place = 2'(dispatch_done);
-        load_offer_is_reserved: assert (!load_free_q[k]
-          || (load_reserve_valid[slice][place] && load_entry_q[k] == {load_reserve[slice][place], slice}));
-        store_offer_is_reserved: assert (!store_free_q[k]
-          || (store_reserve_valid[slice][place] && store_entry_q[k] == {store_reserve[slice][place], slice}));
       end
     end
   end

@@ -7,15 +7,11 @@ module lsq_forward_merge
   input  logic                                  core_reset_next,   // the reset after this edge, for the port flops
   input  logic                                  scan_en,
 
-  // FLUSH AT THIS EDGE, FOR THE VALID OUTPUT ONLY
-  input  logic                                  flush_valid,
-  input  logic [THREADS-1:0]                    flush_ready,
-  input  logic [THREAD_W-1:0]                   flush_thread,
-
-  // FLUSH OF THE LAST EDGE
-  input  logic                                  flush_valid_q,
-  input  logic [THREAD_W-1:0]                   flush_thread_q,
-  input  logic [LSN_W-1:0]                      flush_lsn_q,
+  // FLUSH TAKEN AT THE LAST EDGE
+  input  logic                                  flush_done,
+  input  logic [THREADS-1:0]                    flush_done_threads,  // one bit for the flushed thread
+  input  logic [THREAD_W-1:0]                   flush_done_thread,
+  input  logic [LSN_W-1:0]                      flush_done_lsn,
 
   // LOAD PORT CREDITS
   output logic [1:0]                            load_addr_ready,
@@ -151,6 +147,32 @@ module lsq_forward_merge
     return result;
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
+
+  // FLUSH VIEW
+  // The flush port register is far away, so only a thread compare reads it directly. The
+  // flush is registered here once more, and the sequence number compares start from that
+  // copy two edges after the flush. Its thread's results stay hidden from the port until
+  // they are known to survive.
+  logic                flush_valid_q;
+  logic [THREAD_W-1:0] flush_thread_q;
+  logic [LSN_W-1:0]    flush_lsn_q;
+  logic [THREADS-1:0]  flush_hiding;
+
+  always_ff @(posedge core_clk) begin
+    flush_thread_q <= flush_done_thread;
+    flush_lsn_q <= flush_done_lsn;
+    if (core_reset) begin
+      flush_valid_q <= 1'b0;
+    end else begin
+      flush_valid_q <= flush_done;
+    end
+  end
+
+  always_comb begin
+    for (int t = 0; t < THREADS; t++) begin
+      flush_hiding[t] = flush_done_threads[t] || (flush_valid_q && flush_thread_q == THREAD_W'(t));
+    end
+  end
 
   logic [1:0] credit_ready;
 
@@ -381,7 +403,7 @@ module lsq_forward_merge
     // the head took. A flush only clears live bits, so dead entries are dropped at the head.
     logic                      head_live;
     result_t                   head;
-    logic [BUFFER_ENTRIES-1:0] buffer_alive;        // live and not dropped by the flush of the last edge
+    logic [BUFFER_ENTRIES-1:0] buffer_live;
     result_t                   buffer [BUFFER_ENTRIES];
     logic [POINTER_W-1:0]      read_pointer;
     logic [POINTER_W-1:0]      write_pointer;
@@ -400,6 +422,8 @@ module lsq_forward_merge
     result_t                   first;
     logic                      buffer_first_live;
     result_t                   buffer_first;
+    logic                      first_blocked;
+    logic                      head_doomed;
     logic                      head_killed;
 
     assign drawn = first_seen && (!live_seen || (shown_seen && ready_seen));
@@ -409,31 +433,34 @@ module lsq_forward_merge
 
     // the pointers stay below the buffer size, so the read is a plain select
     always_comb begin
-      buffer_first_live = buffer_alive[0];
+      buffer_first_live = buffer_live[0];
       buffer_first = buffer[0];
       for (int b = 1; b < BUFFER_ENTRIES; b++) begin
         if (first_pointer == POINTER_W'(b)) begin
-          buffer_first_live = buffer_alive[b];
+          buffer_first_live = buffer_live[b];
           buffer_first = buffer[b];
         end
       end
     end
 
-    assign first_exists = from_buffer || final_live;
+    // While the flush in view is compared with the buffer, the head takes nothing of its
+    // thread, so the live bits it reads are settled. A head of that thread is marked doomed
+    // and killed one edge later.
     assign first = from_buffer ? buffer_first : result;
-    assign first_live = from_buffer ? buffer_first_live : final_live && !result_killed;
-    assign head_killed = flushed(head.thread, head.lsn, flush_valid_q, flush_thread_q, flush_lsn_q);
+    assign first_blocked = flush_valid_q && first.thread == flush_thread_q;
+    assign first_exists = (from_buffer || final_live) && !first_blocked;
+    assign first_live = from_buffer ? buffer_first_live : final_live;
+    assign head_killed = head_doomed;
 
     // HEAD REGISTER
     // The head moves on when it is empty or its result transfers. The valid output has a
-    // register of its own: a flush that transfers at this edge hides a result of its
-    // thread for one cycle, until the flush port register tells whether the flush drops
-    // it. Only this thread compare and the select by forward_ready sit behind the ports.
+    // register of its own, which hides a result of a flushed thread for the two cycles
+    // until the doomed mark tells whether the flush drops it.
     logic first_flushing;
     logic head_flushing;
 
-    assign first_flushing = flush_valid && flush_thread == first.thread && flush_ready[first.thread];
-    assign head_flushing = flush_valid && flush_thread == head.thread && flush_ready[head.thread];
+    assign first_flushing = flush_hiding[first.thread];
+    assign head_flushing = flush_hiding[head.thread];
 
     logic head_clock;
     logic port_valid;
@@ -449,12 +476,15 @@ module lsq_forward_merge
       if (core_reset || core_reset_next) begin
         head_live <= 1'b0;
         port_valid <= 1'b0;
+        head_doomed <= 1'b0;
       end else if (head_moves) begin
         head_live <= first_exists && first_live;
         port_valid <= first_shown;
+        head_doomed <= 1'b0;
       end else begin
         head_live <= !head_killed;
         port_valid <= head_shown;
+        head_doomed <= head_doomed || flushed(head.thread, head.lsn, flush_valid_q, flush_thread_q, flush_lsn_q);
       end
     end
 
@@ -504,12 +534,12 @@ module lsq_forward_merge
     for (genvar b = 0; b < BUFFER_ENTRIES; b++) begin : slot
       logic    write_here;
       logic    live_q;
-      logic    alive;
+      logic    doomed;
       result_t entry_q;
       logic    slot_clock;
 
       assign write_here = final_live && write_pointer == POINTER_W'(b);
-      assign alive = live_q && !flushed(entry_q.thread, entry_q.lsn, flush_valid_q, flush_thread_q, flush_lsn_q);
+      assign doomed = flushed(entry_q.thread, entry_q.lsn, flush_valid_q, flush_thread_q, flush_lsn_q);
 
       always_ff @(posedge core_clk) begin
         if (core_reset) begin
@@ -517,7 +547,7 @@ module lsq_forward_merge
         end else if (write_here) begin
           live_q <= !result_killed;
         end else begin
-          live_q <= alive;
+          live_q <= live_q && !doomed;
         end
       end
 
@@ -532,7 +562,7 @@ module lsq_forward_merge
         entry_q <= result;
       end
 
-      assign buffer_alive[b] = alive;
+      assign buffer_live[b] = live_q;
       assign buffer[b] = entry_q;
     end
 

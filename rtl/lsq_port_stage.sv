@@ -7,13 +7,13 @@ module lsq_port_stage
   input  logic                              core_reset_next,    // the reset after this edge, for the port flops
   input  logic                              scan_en,
 
-  // EPOCHS AND THE FLUSH OF THE LAST EDGE
-  input  logic [THREADS*EPOCH_W-1:0]        epoch,              // before that flush
-  input  logic [THREADS-1:0]                flush_threads_q,    // one bit for the flushed thread
+  // FLUSHES, ONE BIT FOR THE FLUSHED THREAD
+  input  logic [THREADS-1:0]                flush_fire,         // transfers at this edge
+  input  logic [THREADS-1:0]                flush_done_threads, // transferred at the last edge
 
   // LOAD ADDRESS PORTS
   input  logic [1:0]                        load_addr_valid,
-  input  logic [1:0]                        load_addr_ready,    // from the credit counts
+  input  logic [1:0]                        load_addr_ready,    // the credit registers
   input  logic [2*LOAD_ENTRY_W-1:0]         load_addr_entry,
   input  logic [2*THREAD_W-1:0]             load_addr_thread,
   input  logic [2*LSN_W-1:0]                load_addr_lsn,
@@ -24,7 +24,7 @@ module lsq_port_stage
 
   // STORE ADDRESS PORTS
   input  logic [1:0]                        store_addr_valid,
-  input  logic [1:0]                        store_addr_ready,
+  input  logic [1:0]                        store_addr_ready,   // a register
   input  logic [2*STORE_ENTRY_W-1:0]        store_addr_entry,
   input  logic [2*THREAD_W-1:0]             store_addr_thread,
   input  logic [2*SSN_W-1:0]                store_addr_ssn,
@@ -70,42 +70,81 @@ module lsq_port_stage
   output logic [2*PARITY_W-1:0]             data_parity
 );
 
-  // EPOCH AFTER THE FLUSH OF THE SAME EDGE
-  // The ports are registered as they stand, so the epoch check, the alignment check and
-  // the byte masks run in the cycle after the transfer, next to the flush port register.
-  logic [THREADS-1:0][EPOCH_W-1:0] epoch_now;
+  // EPOCHS
+  // Each group of ports checks the epoch in front of its registers, so every output to
+  // the slices comes straight from a flop. The address ports sit far from the flush pins
+  // and see a flush from the edge after its port register, two edges after it transferred.
+  // The data ports sit next to the flush port and see it at once. The two copies count
+  // the same flushes and are kept apart for their placement.
+  logic [THREADS-1:0][EPOCH_W-1:0] address_epoch;
+  logic [THREADS-1:0][EPOCH_W-1:0] data_epoch;
+  logic [THREADS-1:0][EPOCH_W-1:0] data_epoch_now;
 
-  always_comb begin
-    for (int t = 0; t < THREADS; t++) begin
-      epoch_now[t] = epoch[EPOCH_W*t +: EPOCH_W];
-      if (flush_threads_q[t]) begin
-        epoch_now[t] = epoch_now[t] + 1'b1;
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      address_epoch <= '0;
+      data_epoch <= '0;
+    end else begin
+      for (int t = 0; t < THREADS; t++) begin
+        if (flush_done_threads[t]) begin
+          address_epoch[t] <= address_epoch[t] + 1'b1;
+          data_epoch[t] <= data_epoch[t] + 1'b1;
+        end
       end
     end
   end
 
+  // a thread flushes at most once in eight cycles
+  always_comb begin
+    for (int t = 0; t < THREADS; t++) begin
+      data_epoch_now[t] = data_epoch[t] + EPOCH_W'(flush_done_threads[t] || flush_fire[t]);
+    end
+  end
+
   // LOAD ADDRESS REGISTERS
+  logic [1:0]              load_accept;
+  logic [1:0]              load_live;
+  logic [1:0][SSN_W-1:0]   load_ssn_in;
+  logic [1:0][CHUNK_W-1:0] load_chunk_in;
+  logic [1:0][MASK_W-1:0]  load_mask_in;
+  logic [1:0][THREAD_W-1:0] load_thread_in;
+
   for (genvar p = 0; p < 2; p++) begin : load_port
-    logic                    valid_q;
-    logic                    ready_seen;
-    logic                    accept;
     logic                    current;
-    logic                    misaligned_q;
+    logic                    misaligned_in;
+    logic                    taken_q;
+    logic                    valid_q;
+    logic                    trap_q;
     logic                    gated_clock;
     logic [LOAD_ENTRY_W-1:0] entry_q;
     logic [THREAD_W-1:0]     thread_q;
     logic [LSN_W-1:0]        lsn_q;
     logic [SSN_W-1:0]        ssn_q;
-    logic [EPOCH_W-1:0]      epoch_q;
-    logic [ADDR_W-1:0]       addr_q;
-    logic [1:0]              size_q;
+    logic [CHUNK_W-1:0]      chunk_q;
+    logic [MASK_W-1:0]       mask_q;
+    logic [3:0]              offset;
+    logic [1:0]              size;
+
+    assign offset = load_addr_addr[ADDR_W*p +: 4];
+    assign size = load_addr_size[2*p +: 2];
+    assign load_thread_in[p] = load_addr_thread[THREAD_W*p +: THREAD_W];
+    assign load_ssn_in[p] = load_addr_ssn[SSN_W*p +: SSN_W];
+    assign load_chunk_in[p] = load_addr_addr[ADDR_W*p+4 +: CHUNK_W];
+    assign load_mask_in[p] = byte_mask(offset, size);
+    assign load_accept[p] = load_addr_valid[p] && load_addr_ready[p];
+    assign current = load_addr_epoch[EPOCH_W*p +: EPOCH_W] == address_epoch[load_thread_in[p]];
+    assign misaligned_in = misaligned(offset, size);
+    assign load_live[p] = load_accept[p] && current && !misaligned_in;
 
     always_ff @(posedge core_clk) begin
-      valid_q <= load_addr_valid[p];
       if (core_reset) begin
-        ready_seen <= 1'b0;
+        taken_q <= 1'b0;
+        valid_q <= 1'b0;
+        trap_q <= 1'b0;
       end else begin
-        ready_seen <= load_addr_ready[p];
+        taken_q <= load_accept[p];
+        valid_q <= load_live[p];
+        trap_q <= load_accept[p] && current && misaligned_in;
       end
     end
 
@@ -118,51 +157,65 @@ module lsq_port_stage
 
     always_ff @(posedge gated_clock) begin
       entry_q <= load_addr_entry[LOAD_ENTRY_W*p +: LOAD_ENTRY_W];
-      thread_q <= load_addr_thread[THREAD_W*p +: THREAD_W];
+      thread_q <= load_thread_in[p];
       lsn_q <= load_addr_lsn[LSN_W*p +: LSN_W];
-      ssn_q <= load_addr_ssn[SSN_W*p +: SSN_W];
-      epoch_q <= load_addr_epoch[EPOCH_W*p +: EPOCH_W];
-      addr_q <= load_addr_addr[ADDR_W*p +: ADDR_W];
-      size_q <= load_addr_size[2*p +: 2];
+      ssn_q <= load_ssn_in[p];
+      chunk_q <= load_chunk_in[p];
+      mask_q <= load_mask_in[p];
     end
 
-    assign accept = valid_q && ready_seen;
-    assign current = epoch_q == epoch_now[thread_q];
-    assign misaligned_q = misaligned(addr_q[3:0], size_q);
-
-    assign load_taken[p] = accept;
-    assign load_valid[p] = accept && current && !misaligned_q;
-    assign load_trap[p] = accept && current && misaligned_q;
+    assign load_taken[p] = taken_q;
+    assign load_valid[p] = valid_q;
+    assign load_trap[p] = trap_q;
     assign load_entry[LOAD_ENTRY_W*p +: LOAD_ENTRY_W] = entry_q;
     assign load_thread[THREAD_W*p +: THREAD_W] = thread_q;
     assign load_lsn[LSN_W*p +: LSN_W] = lsn_q;
     assign load_ssn[SSN_W*p +: SSN_W] = ssn_q;
-    assign load_chunk[CHUNK_W*p +: CHUNK_W] = addr_q[ADDR_W-1:4];
-    assign load_mask[MASK_W*p +: MASK_W] = byte_mask(addr_q[3:0], size_q);
+    assign load_chunk[CHUNK_W*p +: CHUNK_W] = chunk_q;
+    assign load_mask[MASK_W*p +: MASK_W] = mask_q;
   end
 
   // STORE ADDRESS REGISTERS
+  logic [1:0]               store_live;
+  logic [1:0][SSN_W-1:0]    store_ssn_in;
+  logic [1:0][CHUNK_W-1:0]  store_chunk_in;
+  logic [1:0][MASK_W-1:0]   store_mask_in;
+  logic [1:0][THREAD_W-1:0] store_thread_in;
+
   for (genvar p = 0; p < 2; p++) begin : store_port
-    logic                     valid_q;
-    logic                     ready_seen;
     logic                     accept;
     logic                     current;
-    logic                     misaligned_q;
+    logic                     misaligned_in;
+    logic                     valid_q;
+    logic                     trap_q;
     logic                     gated_clock;
     logic [STORE_ENTRY_W-1:0] entry_q;
     logic [THREAD_W-1:0]      thread_q;
     logic [SSN_W-1:0]         ssn_q;
     logic [LSN_W-1:0]         lsn_q;
-    logic [EPOCH_W-1:0]       epoch_q;
-    logic [ADDR_W-1:0]        addr_q;
-    logic [1:0]               size_q;
+    logic [CHUNK_W-1:0]       chunk_q;
+    logic [MASK_W-1:0]        mask_q;
+    logic [3:0]               offset;
+    logic [1:0]               size;
+
+    assign offset = store_addr_addr[ADDR_W*p +: 4];
+    assign size = store_addr_size[2*p +: 2];
+    assign store_thread_in[p] = store_addr_thread[THREAD_W*p +: THREAD_W];
+    assign store_ssn_in[p] = store_addr_ssn[SSN_W*p +: SSN_W];
+    assign store_chunk_in[p] = store_addr_addr[ADDR_W*p+4 +: CHUNK_W];
+    assign store_mask_in[p] = byte_mask(offset, size);
+    assign accept = store_addr_valid[p] && store_addr_ready[p];
+    assign current = store_addr_epoch[EPOCH_W*p +: EPOCH_W] == address_epoch[store_thread_in[p]];
+    assign misaligned_in = misaligned(offset, size);
+    assign store_live[p] = accept && current && !misaligned_in;
 
     always_ff @(posedge core_clk) begin
-      valid_q <= store_addr_valid[p];
       if (core_reset) begin
-        ready_seen <= 1'b0;
+        valid_q <= 1'b0;
+        trap_q <= 1'b0;
       end else begin
-        ready_seen <= store_addr_ready[p];
+        valid_q <= store_live[p];
+        trap_q <= accept && current && misaligned_in;
       end
     end
 
@@ -175,65 +228,75 @@ module lsq_port_stage
 
     always_ff @(posedge gated_clock) begin
       entry_q <= store_addr_entry[STORE_ENTRY_W*p +: STORE_ENTRY_W];
-      thread_q <= store_addr_thread[THREAD_W*p +: THREAD_W];
-      ssn_q <= store_addr_ssn[SSN_W*p +: SSN_W];
+      thread_q <= store_thread_in[p];
+      ssn_q <= store_ssn_in[p];
       lsn_q <= store_addr_lsn[LSN_W*p +: LSN_W];
-      epoch_q <= store_addr_epoch[EPOCH_W*p +: EPOCH_W];
-      addr_q <= store_addr_addr[ADDR_W*p +: ADDR_W];
-      size_q <= store_addr_size[2*p +: 2];
+      chunk_q <= store_chunk_in[p];
+      mask_q <= store_mask_in[p];
     end
 
-    assign accept = valid_q && ready_seen;
-    assign current = epoch_q == epoch_now[thread_q];
-    assign misaligned_q = misaligned(addr_q[3:0], size_q);
-
-    assign store_valid[p] = accept && current && !misaligned_q;
-    assign store_trap[p] = accept && current && misaligned_q;
+    assign store_valid[p] = valid_q;
+    assign store_trap[p] = trap_q;
     assign store_entry[STORE_ENTRY_W*p +: STORE_ENTRY_W] = entry_q;
     assign store_thread[THREAD_W*p +: THREAD_W] = thread_q;
     assign store_ssn[SSN_W*p +: SSN_W] = ssn_q;
     assign store_lsn[LSN_W*p +: LSN_W] = lsn_q;
-    assign store_chunk[CHUNK_W*p +: CHUNK_W] = addr_q[ADDR_W-1:4];
-    assign store_mask[MASK_W*p +: MASK_W] = byte_mask(addr_q[3:0], size_q);
+    assign store_chunk[CHUNK_W*p +: CHUNK_W] = chunk_q;
+    assign store_mask[MASK_W*p +: MASK_W] = mask_q;
   end
 
   // SAME-EDGE STORE AND LOAD COMPARE
   // Both arrays are written at edge 3, after both searches have run, so a store and a
   // younger load of the same edge miss each other. The load is answered with retry.
+  // The compare runs on the ports and is registered with the loads.
+  logic [1:0] retry_in;
+  logic [1:0] retry_q;
+
   always_comb begin
     for (int l = 0; l < 2; l++) begin
-      load_retry[l] = 1'b0;
+      retry_in[l] = 1'b0;
       for (int s = 0; s < 2; s++) begin
         // the load's own checks are left out, as retry is read only with a live load
-        if (store_valid[s]
-            && store_thread[THREAD_W*s +: THREAD_W] == load_thread[THREAD_W*l +: THREAD_W]
-            && ssn_before(store_ssn[SSN_W*s +: SSN_W], load_ssn[SSN_W*l +: SSN_W])
-            && store_chunk[CHUNK_W*s +: CHUNK_W] == load_chunk[CHUNK_W*l +: CHUNK_W]
-            && |(store_mask[MASK_W*s +: MASK_W] & load_mask[MASK_W*l +: MASK_W])) begin
-          load_retry[l] = 1'b1;
+        if (store_live[s]
+            && store_thread_in[s] == load_thread_in[l]
+            && ssn_before(store_ssn_in[s], load_ssn_in[l])
+            && store_chunk_in[s] == load_chunk_in[l]
+            && |(store_mask_in[s] & load_mask_in[l])) begin
+          retry_in[l] = 1'b1;
         end
       end
     end
   end
 
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      retry_q <= '0;
+    end else begin
+      retry_q <= retry_in & load_live;
+    end
+  end
+
+  assign load_retry = retry_q;
+
   // STORE DATA REGISTERS
   logic data_ready_q;
 
   for (genvar p = 0; p < 2; p++) begin : data_port
+    logic                     current;
     logic                     valid_q;
-    logic                     ready_seen;
     logic                     gated_clock;
     logic [STORE_ENTRY_W-1:0] entry_q;
-    logic [THREAD_W-1:0]      thread_q;
-    logic [EPOCH_W-1:0]       epoch_q;
     logic [DATA_W-1:0]        data_q;
+    logic [PARITY_W-1:0]      parity_q;
+
+    assign current = store_data_epoch[EPOCH_W*p +: EPOCH_W]
+                  == data_epoch_now[store_data_thread[THREAD_W*p +: THREAD_W]];
 
     always_ff @(posedge core_clk) begin
-      valid_q <= store_data_valid[p];
       if (core_reset) begin
-        ready_seen <= 1'b0;
+        valid_q <= 1'b0;
       end else begin
-        ready_seen <= data_ready_q;
+        valid_q <= store_data_valid[p] && data_ready_q && current;
       end
     end
 
@@ -246,15 +309,14 @@ module lsq_port_stage
 
     always_ff @(posedge gated_clock) begin
       entry_q <= store_data_entry[STORE_ENTRY_W*p +: STORE_ENTRY_W];
-      thread_q <= store_data_thread[THREAD_W*p +: THREAD_W];
-      epoch_q <= store_data_epoch[EPOCH_W*p +: EPOCH_W];
       data_q <= store_data_data[DATA_W*p +: DATA_W];
+      parity_q <= odd_parity(store_data_data[DATA_W*p +: DATA_W]);
     end
 
-    assign data_valid[p] = valid_q && ready_seen && epoch_q == epoch_now[thread_q];
+    assign data_valid[p] = valid_q;
     assign data_entry[STORE_ENTRY_W*p +: STORE_ENTRY_W] = entry_q;
     assign data_data[DATA_W*p +: DATA_W] = data_q;
-    assign data_parity[PARITY_W*p +: PARITY_W] = odd_parity(data_q);
+    assign data_parity[PARITY_W*p +: PARITY_W] = parity_q;
   end
 
   // WRITE QUEUE SHADOW COUNTS

@@ -211,13 +211,110 @@ module lsq_top
     .parity_error        (parity_error)
   );
 
-  // ALLOCATION, COMMIT AND FLUSH
-  logic                                   flush_now;
-  logic [THREADS-1:0]                     flush_now_threads;
-  logic [THREAD_W-1:0]                    flush_now_thread;
-  logic [LSN_W-1:0]                       flush_now_lsn;
-  logic [SSN_W-1:0]                       flush_now_ssn;
-  logic [THREADS*EPOCH_W-1:0]             epoch;
+  // DISPATCH, COMMIT, FLUSH AND VIOLATION PORTS
+  localparam int ROOM_STEPS = 13;
+
+  logic                                   dispatch_done;
+  logic [THREAD_W-1:0]                    dispatch_thread_q;
+  logic [3:0]                             dispatch_op_valid_q;
+  logic [3:0]                             dispatch_op_store_q;
+  logic [4*KIND_W-1:0]                    dispatch_op_kind_q;
+  logic [SLICE_W-1:0]                     dispatch_rotate_q;
+  logic [SLICES*3-1:0]                    reserve_load_valid;
+  logic [SLICES*3*LOAD_INDEX_W-1:0]       reserve_load;
+  logic [SLICES*3-1:0]                    reserve_store_valid;
+  logic [SLICES*3*STORE_INDEX_W-1:0]      reserve_store;
+  logic [THREADS*ROOM_STEPS-1:0]          load_room;
+  logic [THREADS*ROOM_STEPS-1:0]          store_room;
+  logic                                   commit_offer_q;
+  logic                                   commit_done;
+  logic [THREAD_W-1:0]                    commit_thread_q;
+  logic [LSN_W-1:0]                       commit_lsn_q;
+  logic [SSN_W-1:0]                       commit_ssn_q;
+  logic [THREADS-1:0]                     commit_open;
+  logic [THREADS-1:0]                     flush_fire;
+  logic                                   flush_done;
+  logic [THREADS-1:0]                     flush_done_threads;
+  logic [THREAD_W-1:0]                    flush_thread_q;
+  logic [LSN_W-1:0]                       flush_lsn_q;
+  logic [SSN_W-1:0]                       flush_ssn_q;
+  logic                                   report_push;
+  logic [THREAD_W-1:0]                    report_thread;
+  logic [1:0]                             report_kind;
+  logic [LSN_W-1:0]                       report_lsn;
+  logic [SSN_W-1:0]                       report_ssn;
+  logic                                   report_pop;
+  logic                                   report_taken;
+  logic                                   report_flushed;
+
+  lsq_west_port #(
+    .ROOM_STEPS (ROOM_STEPS)
+  ) u_west_port (
+    .core_clk             (core_clk),
+    .core_reset           (core_reset),
+    .core_reset_next      (core_reset_sync),
+    .dispatch_valid       (dispatch_valid),
+    .dispatch_thread      (dispatch_thread),
+    .dispatch_op_valid    (dispatch_op_valid),
+    .dispatch_op_store    (dispatch_op_store),
+    .dispatch_op_kind     (dispatch_op_kind),
+    .dispatch_ready       (dispatch_ready),
+    .dispatch_load_free   (dispatch_load_free),
+    .dispatch_store_free  (dispatch_store_free),
+    .dispatch_load_entry  (dispatch_load_entry),
+    .dispatch_store_entry (dispatch_store_entry),
+    .commit_valid         (commit_valid),
+    .commit_ready         (commit_ready),
+    .commit_thread        (commit_thread),
+    .commit_lsn           (commit_lsn),
+    .commit_ssn           (commit_ssn),
+    .flush_valid          (flush_valid),
+    .flush_ready          (flush_ready),
+    .flush_thread         (flush_thread),
+    .flush_lsn            (flush_lsn),
+    .flush_ssn            (flush_ssn),
+    .violation_valid      (violation_valid),
+    .violation_ready      (violation_ready),
+    .violation_thread     (violation_thread),
+    .violation_kind       (violation_kind),
+    .violation_lsn        (violation_lsn),
+    .violation_ssn        (violation_ssn),
+    .violation_trap_type  (violation_trap_type),
+    .dispatch_done        (dispatch_done),
+    .dispatch_thread_q    (dispatch_thread_q),
+    .dispatch_op_valid_q  (dispatch_op_valid_q),
+    .dispatch_op_store_q  (dispatch_op_store_q),
+    .dispatch_op_kind_q   (dispatch_op_kind_q),
+    .dispatch_rotate_q    (dispatch_rotate_q),
+    .load_reserve_valid   (reserve_load_valid),
+    .load_reserve         (reserve_load),
+    .store_reserve_valid  (reserve_store_valid),
+    .store_reserve        (reserve_store),
+    .load_room            (load_room),
+    .store_room           (store_room),
+    .commit_offer_q       (commit_offer_q),
+    .commit_done          (commit_done),
+    .commit_thread_q      (commit_thread_q),
+    .commit_lsn_q         (commit_lsn_q),
+    .commit_ssn_q         (commit_ssn_q),
+    .commit_open          (commit_open),
+    .flush_fire           (flush_fire),
+    .flush_done           (flush_done),
+    .flush_done_threads   (flush_done_threads),
+    .flush_thread_q       (flush_thread_q),
+    .flush_lsn_q          (flush_lsn_q),
+    .flush_ssn_q          (flush_ssn_q),
+    .report_push          (report_push),
+    .report_thread        (report_thread),
+    .report_kind          (report_kind),
+    .report_lsn           (report_lsn),
+    .report_ssn           (report_ssn),
+    .report_pop           (report_pop),
+    .report_taken         (report_taken),
+    .report_flushed       (report_flushed)
+  );
+
+  // ALLOCATION, COMMIT HEADS AND FLUSH
   logic [THREADS*LSN_W-1:0]               head_lsn;
   logic [THREADS*SSN_W-1:0]               head_ssn;
   logic [THREADS-1:0]                     exempt_enable;
@@ -241,38 +338,35 @@ module lsq_top
   logic [2*STORE_ENTRY_W-1:0]             release_entry;
   logic [THREADS-1:0]                     atomic_pending;
 
-  lsq_alloc u_alloc (
+  lsq_alloc #(
+    .ROOM_STEPS (ROOM_STEPS)
+  ) u_alloc (
     .core_clk             (core_clk),
     .core_reset           (core_reset),
     .core_reset_next      (core_reset_sync),
     .load_limit           (load_limit),
     .store_limit          (store_limit),
-    .dispatch_valid       (dispatch_valid),
-    .dispatch_thread      (dispatch_thread),
-    .dispatch_op_valid    (dispatch_op_valid),
-    .dispatch_op_store    (dispatch_op_store),
-    .dispatch_op_kind     (dispatch_op_kind),
-    .dispatch_ready       (dispatch_ready),
-    .dispatch_load_free   (dispatch_load_free),
-    .dispatch_store_free  (dispatch_store_free),
-    .dispatch_load_entry  (dispatch_load_entry),
-    .dispatch_store_entry (dispatch_store_entry),
-    .commit_valid         (commit_valid),
-    .commit_ready         (commit_ready),
-    .commit_thread        (commit_thread),
-    .commit_lsn           (commit_lsn),
-    .commit_ssn           (commit_ssn),
-    .flush_valid          (flush_valid),
-    .flush_ready          (flush_ready),
-    .flush_thread         (flush_thread),
-    .flush_lsn            (flush_lsn),
-    .flush_ssn            (flush_ssn),
-    .flush_now            (flush_now),
-    .flush_now_threads    (flush_now_threads),
-    .flush_now_thread     (flush_now_thread),
-    .flush_now_lsn        (flush_now_lsn),
-    .flush_now_ssn        (flush_now_ssn),
-    .epoch                (epoch),
+    .dispatch_done        (dispatch_done),
+    .dispatch_thread_q    (dispatch_thread_q),
+    .dispatch_op_valid_q  (dispatch_op_valid_q),
+    .dispatch_op_store_q  (dispatch_op_store_q),
+    .dispatch_op_kind_q   (dispatch_op_kind_q),
+    .dispatch_rotate_q    (dispatch_rotate_q),
+    .reserve_load_valid   (reserve_load_valid),
+    .reserve_load         (reserve_load),
+    .reserve_store_valid  (reserve_store_valid),
+    .reserve_store        (reserve_store),
+    .load_room            (load_room),
+    .store_room           (store_room),
+    .commit_done          (commit_done),
+    .commit_thread_q      (commit_thread_q),
+    .commit_lsn_q         (commit_lsn_q),
+    .commit_ssn_q         (commit_ssn_q),
+    .flush_done           (flush_done),
+    .flush_done_threads   (flush_done_threads),
+    .flush_thread_q       (flush_thread_q),
+    .flush_lsn_q          (flush_lsn_q),
+    .flush_ssn_q          (flush_ssn_q),
     .head_lsn             (head_lsn),
     .head_ssn             (head_ssn),
     .exempt_enable        (exempt_enable),
@@ -329,8 +423,8 @@ module lsq_top
     .core_reset        (core_reset),
     .core_reset_next   (core_reset_sync),
     .scan_en           (scan_en),
-    .epoch             (epoch),
-    .flush_threads_q   (flush_now_threads),
+    .flush_fire        (flush_fire),
+    .flush_done_threads (flush_done_threads),
     .load_addr_valid   (load_addr_valid),
     .load_addr_ready   (load_addr_ready),
     .load_addr_entry   (load_addr_entry),
@@ -769,12 +863,10 @@ module lsq_top
     .core_reset       (core_reset),
     .core_reset_next  (core_reset_sync),
     .scan_en          (scan_en),
-    .flush_valid      (flush_valid),
-    .flush_ready      (flush_ready),
-    .flush_thread     (flush_thread),
-    .flush_valid_q    (flush_now),
-    .flush_thread_q   (flush_now_thread),
-    .flush_lsn_q      (flush_now_lsn),
+    .flush_done       (flush_done),
+    .flush_done_threads (flush_done_threads),
+    .flush_done_thread (flush_thread_q),
+    .flush_done_lsn   (flush_lsn_q),
     .load_addr_ready  (load_addr_ready),
     .load_taken       (load_taken),
     .load_valid       (load_valid),
@@ -815,17 +907,13 @@ module lsq_top
   lsq_violation u_violation (
     .core_clk            (core_clk),
     .core_reset          (core_reset),
-    .core_reset_next     (core_reset_sync),
-    .flush_valid         (flush_valid),
-    .flush_ready         (flush_ready),
-    .flush_thread        (flush_thread),
-    .flush_threads_q     (flush_now_threads),
-    .flush_lsn_q         (flush_now_lsn),
-    .flush_ssn_q         (flush_now_ssn),
-    .commit_valid        (commit_valid),
-    .commit_thread       (commit_thread),
-    .commit_lsn          (commit_lsn),
-    .commit_ready        (commit_ready),
+    .flush_done_threads  (flush_done_threads),
+    .flush_done_lsn      (flush_lsn_q),
+    .flush_done_ssn      (flush_ssn_q),
+    .commit_offer_q      (commit_offer_q),
+    .commit_done         (commit_done),
+    .commit_thread_q     (commit_thread_q),
+    .commit_open         (commit_open),
     .head_lsn            (head_lsn),
     .head_ssn            (head_ssn),
     .order_tail          (order_tail),
@@ -838,18 +926,17 @@ module lsq_top
     .store_thread        (store_thread),
     .store_ssn           (store_ssn),
     .store_lsn           (store_lsn),
-    .store_addr_valid    (store_addr_valid),
-    .store_addr_thread   (store_addr_thread),
     .slice_store_hit     (slice_store_hit),
     .slice_order_hit     (slice_order_hit),
     .slice_order_lsn     (slice_order_lsn),
-    .violation_valid     (violation_valid),
-    .violation_ready     (violation_ready),
-    .violation_thread    (violation_thread),
-    .violation_kind      (violation_kind),
-    .violation_lsn       (violation_lsn),
-    .violation_ssn       (violation_ssn),
-    .violation_trap_type (violation_trap_type)
+    .report_push         (report_push),
+    .report_thread       (report_thread),
+    .report_kind         (report_kind),
+    .report_lsn          (report_lsn),
+    .report_ssn          (report_ssn),
+    .report_pop          (report_pop),
+    .report_taken        (report_taken),
+    .report_flushed      (report_flushed)
   );
 
   // ORDERING SEQUENCER

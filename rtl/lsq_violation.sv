@@ -1,26 +1,20 @@
-// Violation and trap records per thread, the violation port and the commit hold.
+// Violation and trap records per thread, the reports to the violation port and the commit hold.
 module lsq_violation
   import lsq_pkg::*;
 (
   input  logic                                  core_clk,
   input  logic                                  core_reset,
-  input  logic                                  core_reset_next,     // the reset after this edge, for the port flops
 
-  // FLUSH AT THIS EDGE, FOR THE REPORT REGISTER ONLY
-  input  logic                                  flush_valid,
-  input  logic [THREADS-1:0]                    flush_ready,
-  input  logic [THREAD_W-1:0]                   flush_thread,
+  // FLUSH TAKEN AT THE LAST EDGE
+  input  logic [THREADS-1:0]                    flush_done_threads,  // one bit for the flushed thread
+  input  logic [LSN_W-1:0]                      flush_done_lsn,
+  input  logic [SSN_W-1:0]                      flush_done_ssn,
 
-  // FLUSH OF THE LAST EDGE
-  input  logic [THREADS-1:0]                    flush_threads_q,     // one bit for the flushed thread
-  input  logic [LSN_W-1:0]                      flush_lsn_q,
-  input  logic [SSN_W-1:0]                      flush_ssn_q,
-
-  // COMMIT
-  input  logic                                  commit_valid,
-  input  logic [THREAD_W-1:0]                   commit_thread,
-  input  logic [LSN_W-1:0]                      commit_lsn,
-  output logic [THREADS-1:0]                    commit_ready,
+  // COMMIT OFFERED AT THE LAST EDGE
+  input  logic                                  commit_offer_q,
+  input  logic                                  commit_done,         // and taken
+  input  logic [THREAD_W-1:0]                   commit_thread_q,
+  output logic [THREADS-1:0]                    commit_open,         // the commit port may open
   input  logic [THREADS*LSN_W-1:0]              head_lsn,
   input  logic [THREADS*SSN_W-1:0]              head_ssn,
 
@@ -38,35 +32,44 @@ module lsq_violation
   input  logic [2*SSN_W-1:0]                    store_ssn,
   input  logic [2*LSN_W-1:0]                    store_lsn,
 
-  // STORE ADDRESSES AT THIS EDGE
-  input  logic [1:0]                            store_addr_valid,
-  input  logic [2*THREAD_W-1:0]                 store_addr_thread,
-
   // SEARCH RESULTS OF THE FOUR SLICES (EDGE 5)
   input  logic [SLICES*2-1:0]                   slice_store_hit,     // port p of slice s at index 2s+p
   input  logic [SLICES*THREADS-1:0]             slice_order_hit,
   input  logic [SLICES*THREADS*LSN_W-1:0]       slice_order_lsn,
 
-  // VIOLATION PORT
-  output logic                                  violation_valid,
-  input  logic                                  violation_ready,
-  output logic [THREAD_W-1:0]                   violation_thread,
-  output logic [1:0]                            violation_kind,
-  output logic [LSN_W-1:0]                      violation_lsn,
-  output logic [SSN_W-1:0]                      violation_ssn,
-  output logic [7:0]                            violation_trap_type
+  // REPORTS TO THE VIOLATION PORT
+  output logic                                  report_push,
+  output logic [THREAD_W-1:0]                   report_thread,
+  output logic [1:0]                            report_kind,
+  output logic [LSN_W-1:0]                      report_lsn,
+  output logic [SSN_W-1:0]                      report_ssn,
+  input  logic                                  report_pop,          // the port register emptied at the last edge
+  input  logic                                  report_taken,        // by a transfer
+  input  logic                                  report_flushed       // by a transfer that met a flush of its thread
 );
 
   localparam int STORE_STAGES = 5;                 // edges 2 to 6
-  localparam int WINDOW = 7;                       // edges after the flush port register that slices may still flag dropped loads
+  localparam int WINDOW = 4;                       // edges after the flush view that slices may still flag dropped loads
   localparam int COMMIT_WINDOW = 16;                // most stores one commit may advance
 
-  // COMMIT PORT REGISTER
-  logic                     commit_valid_q;
-  logic [THREAD_W-1:0]      commit_thread_q;
-  logic [LSN_W-1:0]         commit_lsn_q;
-  logic                     commit_done;          // the commit in the port register transferred
-  logic [THREADS-1:0]       ready_q;
+  // FLUSH VIEW
+  // The flush reaches this unit from the port register one edge later, so that all the
+  // compares below start from local registers. Every kill here runs two edges after the
+  // flush transferred, which still covers the accesses that the ports take at the edge
+  // after the flush.
+  logic [THREADS-1:0]       flush_threads_q;
+  logic [LSN_W-1:0]         flush_lsn_q;
+  logic [SSN_W-1:0]         flush_ssn_q;
+
+  always_ff @(posedge core_clk) begin
+    flush_lsn_q <= flush_done_lsn;
+    flush_ssn_q <= flush_done_ssn;
+    if (core_reset) begin
+      flush_threads_q <= '0;
+    end else begin
+      flush_threads_q <= flush_done_threads;
+    end
+  end
 
   typedef struct packed {
     logic               valid;
@@ -83,8 +86,6 @@ module lsq_violation
   } search_t;
 
   // FLUSH KILL
-  // Everything here runs behind the flush port register: a record or an event in flight
-  // is dropped one edge after the flush transferred.
   function automatic logic dropped(input logic [THREAD_W-1:0] thread, input logic [LSN_W-1:0] lsn,
                                    input logic [THREADS-1:0] flushing, input logic [LSN_W-1:0] boundary);
     return flushing[thread] && !lsn_before(lsn, boundary);
@@ -155,7 +156,10 @@ module lsq_violation
   endfunction
 
   // FLUSH WINDOW
-  // Hits compared before the slices applied a flush are dropped for a few edges.
+  // Hits compared before the slices applied a flush are dropped for a few edges. The slices drop
+  // the entries two edges after the flush view and report a compare two edges after it, so the
+  // window closes with the last search that compared before the drop. A longer window would also
+  // drop hits on the loads that take the freed LSNs after the flush.
   logic [THREADS-1:0][2:0]         window_count;
   logic [THREADS-1:0][LSN_W-1:0]   window_lsn;
 
@@ -329,14 +333,11 @@ module lsq_violation
     end
   end
 
-  // The heads move one edge after the commit transfers, so the transfer is read here
-  // from the commit port register.
+  // The heads move one edge after the commit transfers, and a record that a commit has
+  // passed meanwhile is moved to the head below.
   always_comb begin
     for (int t = 0; t < THREADS; t++) begin
       head_now[t] = head_lsn[LSN_W*t +: LSN_W];
-      if (commit_done && commit_thread_q == THREAD_W'(t)) begin
-        head_now[t] = commit_lsn_q;
-      end
     end
   end
 
@@ -387,7 +388,8 @@ module lsq_violation
   // RECORDS, EDGE 8
   event_t [THREADS-1:0] record;
   logic [THREADS-1:0]   record_reported;
-  logic [THREADS-1:0]   record_offered;        // the report register holds this record
+  logic [THREADS-1:0]   record_offered;       // pushed to the port and not booked back
+  logic [THREADS-1:0]   record_moves;         // a commit has passed the load it names
   logic [THREADS-1:0]   record_kept;          // the record survives this edge unchanged
   logic [THREADS-1:0]   record_stable;        // the same, told from the inputs alone
   logic [THREADS-1:0]   incoming;
@@ -399,7 +401,14 @@ module lsq_violation
       logic [3:0]   valid;
       logic [2:0]   first;
 
+      // A hit can reach the record after a commit that the port let pass while it was on
+      // its way, so the record names the commit head instead, as the ordering stage does.
       candidates[0] = record[t];
+      record_moves[t] = record[t].valid && record[t].kind != VIOLATION_STORE_TRAP
+                     && lsn_before(record[t].lsn, head_now[t]);
+      if (record_moves[t]) begin
+        candidates[0].lsn = head_now[t];
+      end
       candidates[1] = order_event[t];
       candidates[2] = store_event[t];
       candidates[3] = trap_event[t];
@@ -414,20 +423,17 @@ module lsq_violation
       record_next[t] = first[2] ? candidates[first[1:0]] : '0;
       record_next[t].valid = first[2];
 
-      record_kept[t] = first == 3'b100;
+      record_kept[t] = first == 3'b100 && !record_moves[t];
 
-      // with nothing arriving and no flush of the thread the record cannot change
-      record_stable[t] = record[t].valid && !incoming[t] && !(flush_threads_q[t]);
+      // with nothing arriving, no move and no flush of the thread the record cannot change
+      record_stable[t] = record[t].valid && !incoming[t] && !record_moves[t] && !flush_threads_q[t];
     end
   end
 
   // REPORT CHOICE
-  // The report register is the only one that sees violation_ready: it takes the chosen
-  // record when it is empty or its report transfers. The choice is made one cycle ahead
-  // into a candidate register and checked again when it is taken, so the register's
-  // inputs stay short. What became of it is booked one edge later from port copies.
-  logic                    report_valid;
-  logic [THREAD_W-1:0]     report_thread;
+  // The choice is made one cycle ahead into a candidate register and checked again when
+  // it is pushed. One report is on its way to the port at a time, and the port books it
+  // back one edge after it leaves, taken or withdrawn.
   logic [THREADS-1:0]      eligible;
   logic [THREAD_W-1:0]     turn;
   logic                    choose;
@@ -435,72 +441,20 @@ module lsq_violation
   logic                    candidate_valid;
   logic [THREAD_W-1:0]     candidate_thread;
   logic                    candidate_ok;
-  logic                    ready_seen;
-  logic                    valid_seen;
-  logic [THREAD_W-1:0]     thread_seen;
-  logic                    ok_seen;
-  logic [THREAD_W-1:0]     candidate_seen;
-  logic                    report_taken;          // the report transferred at the last edge
-  logic                    report_loaded;         // the register took a new report at the last edge
+  logic                    push;
+  logic                    report_flight;
+  logic [THREAD_W-1:0]     flight_thread;
+  logic [THREADS-1:0]      answer_wait;
 
-  always_ff @(posedge core_clk) begin
-    ready_seen <= violation_ready;
-    thread_seen <= report_thread;
-    candidate_seen <= candidate_thread;
-    candidate_thread <= chosen;
-    if (core_reset) begin
-      valid_seen <= 1'b0;
-      ok_seen <= 1'b0;
-      candidate_valid <= 1'b0;
-    end else begin
-      valid_seen <= report_valid;
-      ok_seen <= candidate_ok && !candidate_flushing;
-      candidate_valid <= choose;
-    end
-  end
-
-  assign report_taken = valid_seen && ready_seen;
-  assign report_loaded = (!valid_seen || ready_seen) && ok_seen;
-
-  // ONE REPORT PER THREAD UNTIL ITS FLUSH
   // After a report of a thread transfers, the thread's next report waits for the flush
-  // that answers it, so a report never meets the flush of the one before. A report whose
-  // record a flush cleared while it was offered needs no answer.
-  logic [THREADS-1:0] answer_wait;
-  logic               report_flushed;
-  logic               flushed_seen;
-
-  always_ff @(posedge core_clk) begin
-    if (core_reset) begin
-      answer_wait <= '0;
-      report_flushed <= 1'b0;
-      flushed_seen <= 1'b0;
-    end else begin
-      for (int t = 0; t < THREADS; t++) begin
-        if (flush_threads_q[t]) begin
-          answer_wait[t] <= 1'b0;
-        end else if (report_taken && thread_seen == THREAD_W'(t)) begin
-          answer_wait[t] <= !flushed_seen;
-        end
-      end
-      flushed_seen <= report_flushed;
-      if (!report_valid || violation_ready) begin
-        report_flushed <= 1'b0;
-      end else begin
-        report_flushed <= report_flushed || (flush_threads_q[report_thread]);
-      end
-    end
-  end
-
+  // that answers it, so a report never meets the flush of the one before. A report that
+  // transferred with a flush of its thread needs no answer.
   always_comb begin
     for (int t = 0; t < THREADS; t++) begin
       eligible[t] = record_stable[t]
                  && !record_reported[t]
                  && !record_offered[t]
-                 && !answer_wait[t]
-                 && !(report_valid && report_thread == THREAD_W'(t))
-                 && !(report_taken && thread_seen == THREAD_W'(t))
-                 && !(report_loaded && candidate_seen == THREAD_W'(t));
+                 && !answer_wait[t];
     end
     choose = 1'b0;
     chosen = turn;
@@ -516,6 +470,40 @@ module lsq_violation
   end
 
   assign candidate_ok = candidate_valid && eligible[candidate_thread];
+  assign push = candidate_ok && !report_flight;
+
+  always_ff @(posedge core_clk) begin
+    candidate_thread <= chosen;
+    if (push) begin
+      flight_thread <= candidate_thread;
+    end
+    if (core_reset) begin
+      candidate_valid <= 1'b0;
+      report_flight <= 1'b0;
+      report_push <= 1'b0;
+      answer_wait <= '0;
+    end else begin
+      candidate_valid <= choose;
+      report_flight <= push || (report_flight && !report_pop);
+      report_push <= push;
+      for (int t = 0; t < THREADS; t++) begin
+        if (flush_threads_q[t]) begin
+          answer_wait[t] <= 1'b0;
+        end else if (report_pop && report_taken && flight_thread == THREAD_W'(t)) begin
+          answer_wait[t] <= !report_flushed;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (push) begin
+      report_thread <= candidate_thread;
+      report_kind <= record[candidate_thread].kind;
+      report_lsn <= record[candidate_thread].lsn;
+      report_ssn <= record[candidate_thread].ssn;
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
@@ -529,49 +517,18 @@ module lsq_violation
         if (!record_kept[t]) begin
           record_reported[t] <= 1'b0;
           record_offered[t] <= 1'b0;
-        end else if (report_taken && thread_seen == THREAD_W'(t) && record_offered[t]) begin
-          record_reported[t] <= 1'b1;
-          record_offered[t] <= 1'b0;
-        end else if (report_loaded && candidate_seen == THREAD_W'(t)) begin
+        end else if (push && candidate_thread == THREAD_W'(t)) begin
           record_offered[t] <= 1'b1;
+        end else if (report_pop && flight_thread == THREAD_W'(t) && record_offered[t]) begin
+          record_reported[t] <= report_taken;
+          record_offered[t] <= 1'b0;
         end
       end
-      if (report_loaded) begin
-        turn <= candidate_seen + 1'b1;
+      if (push) begin
+        turn <= candidate_thread + 1'b1;
       end
     end
   end
-
-  // REPORT REGISTER
-  // A record that a flush of this edge may clear is not taken. Only that thread compare
-  // and violation_ready sit behind the ports. The port closes at the edge that puts the
-  // logic into reset.
-  logic candidate_flushing;
-
-  assign candidate_flushing = flush_valid && flush_thread == candidate_thread && flush_ready[candidate_thread];
-
-  always_ff @(posedge core_clk) begin
-    if (core_reset) begin
-      report_valid <= 1'b0;
-    end else if (!report_valid || violation_ready) begin
-      report_valid <= candidate_ok && !candidate_flushing && !core_reset_next;
-    end else begin
-      report_valid <= !core_reset_next;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (!report_valid || violation_ready) begin
-      report_thread <= candidate_thread;
-      violation_kind <= record[candidate_thread].kind;
-      violation_lsn <= record[candidate_thread].lsn;
-      violation_ssn <= record[candidate_thread].ssn;
-      violation_trap_type <= record[candidate_thread].kind[1] ? TRAP_NOT_ALIGNED : 8'h00;
-    end
-  end
-
-  assign violation_valid = report_valid;
-  assign violation_thread = report_thread;
 
   // COMMIT HOLD
   // The first offer of a thread, seen in the port register, starts its hold and takes
@@ -581,17 +538,6 @@ module lsq_violation
   logic [THREADS-1:0]       hold_active;
   logic [THREADS-1:0][7:0]  hold_tail;
   logic [THREADS-1:0]       pending;
-
-  always_ff @(posedge core_clk) begin
-    commit_valid_q <= commit_valid;
-    commit_thread_q <= commit_thread;
-    commit_lsn_q <= commit_lsn;
-    if (core_reset) begin
-      commit_done <= 1'b0;
-    end else begin
-      commit_done <= commit_valid && ready_q[commit_thread];
-    end
-  end
 
   always_comb begin
     for (int t = 0; t < THREADS; t++) begin
@@ -636,7 +582,7 @@ module lsq_violation
         logic offered;
         logic done;
 
-        offered = commit_valid_q && commit_thread_q == THREAD_W'(t);
+        offered = commit_offer_q && commit_thread_q == THREAD_W'(t);
         done = commit_done && commit_thread_q == THREAD_W'(t);
         if (done || (flush_threads_q[t])) begin
           hold_active[t] <= 1'b0;
@@ -655,28 +601,21 @@ module lsq_violation
     end
   end
 
-  // A commit or a store address of the thread at this edge closes the port at once;
-  // the rest is known from registers.
+  // The port register adds what this unit cannot see yet: the commit and the flush of
+  // the last edges.
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
-      ready_q <= '0;
+      commit_open <= '0;
     end else begin
       for (int t = 0; t < THREADS; t++) begin
         logic done;
         logic searching;
-        logic open;
 
         done = commit_done && commit_thread_q == THREAD_W'(t);
         searching = 8'(order_reported - hold_tail[t]) >= 8'd128;
-        open = hold_active[t] && !done && !searching && !pending[t] && !core_reset_next;
-        ready_q[t] <= open
-                   && !(commit_valid && commit_thread == THREAD_W'(t) && ready_q[t])
-                   && !(store_addr_valid[0] && store_addr_thread[THREAD_W-1:0] == THREAD_W'(t))
-                   && !(store_addr_valid[1] && store_addr_thread[THREAD_W +: THREAD_W] == THREAD_W'(t));
+        commit_open[t] <= hold_active[t] && !done && !searching && !pending[t] && !flush_threads_q[t];
       end
     end
   end
-
-  assign commit_ready = ready_q;
 
 endmodule
