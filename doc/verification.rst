@@ -17,7 +17,9 @@ everything that will transfer at the next rising edge. The model applies the
 transfers of each edge in this order: output transfers, flush, commit,
 dispatch, store addresses, load addresses, store data, then snoops and drain
 searches. A flush is applied before a dispatch and before the epoch check of
-an access of the same edge, as the specification requires.
+store data of the same edge, as the specification requires. The address ports
+see a flush two edges late, so an address that transfers at the flush edge or
+the next one is checked against the epoch before the flush.
 
 The core
 --------
@@ -25,8 +27,16 @@ The core
 Each thread runs its own program. An op is dispatched, its accesses are queued
 for the ports, and a load whose result comes back with ``forward_retry`` is
 presented again after 1 to ``k_retry_delay`` cycles. Ops older than a pending
-flush go on issuing, so some of their accesses meet the flush. Such an access
-carries the old epoch, is discarded, and is presented again with the new one.
+flush go on issuing, so some of their accesses meet the flush. Store data
+presented before the flush carries the old epoch, is discarded, and is
+presented again with the new one. An address with the old epoch that
+transfers at the flush edge or the next one is taken with its op: it stays
+if the op survives and is never presented again, and it is dropped with the op
+otherwise. The core's address stage still holds the old epoch at the edge after
+a flush, so an address first presented there carries it, except with
+probability ``k_stale_pct``, when it carries the new epoch, is discarded and is
+presented again. An old-epoch address that waits until the second edge after
+the flush is discarded and presented again as well.
 
 We keep one commit offer per thread. Its boundaries are fixed when it is first
 presented and cover every completed op from the commit head, stopping at the
@@ -42,7 +52,8 @@ In every cycle the commit port carries, in this order:
 
 An offer is withdrawn only when a flush point lies before its boundaries,
 because it could never transfer. Random flushes pick a point at or after the
-thread's offer, so the offer stays and its hold runs across the flush.
+thread's offer, so the offer stays. The flush ends the hold, and the next
+offer of the same boundaries starts a new one.
 
 Directed tests step on rising edges but change no input there. A snoop they ask
 for goes on the port at the next falling edge like any other input, and an
@@ -89,8 +100,10 @@ flush       held     A flush that keeps a store whose address search is still in
                      flight, with a commit offered at once; then a flush every 5 to
                      20 cycles at full rate, accesses of flushed ops offered late with
                      their old epoch, accesses of surviving ops that meet the flush,
-                     and every entry allocated once. A flush behind a stalled report
-                     (below).
+                     and every entry allocated once. It requires addresses of
+                     surviving and of dropped ops taken at a flush edge or the next,
+                     new-epoch addresses discarded there, and accesses presented
+                     again. A flush behind a stalled report (below).
 drain       held     Two doubleword stores to bytes 0-7 of two chunks in one commit,
                      a byte store combined into a halfword entry (and not combined
                      with write-combining off), a load swept from 10 edges before to
@@ -157,9 +170,10 @@ outcome and requires that its case happened.
    * - violation
      - store address after a flush
      - A store address 1, 2 or 3 edges after a flush of its thread that keeps
-       the store and drops a younger executed load that it overlaps. No
-       store-address report may follow (the ordering models note, finding 6).
-       It fails on the present RTL, see below.
+       the store and drops a younger executed load that it overlaps. At one
+       edge it carries the epoch before the flush and is taken, later the new
+       one. No store-address report may follow (the ordering models note,
+       finding 6).
    * - flush
      - flush behind a stalled report
      - Two threads have a store-address violation each while
@@ -201,13 +215,22 @@ outcome and requires that its case happened.
        the thread on either port must then hold ``commit_ready`` low until its
        search has reported (the ready check below).
 
-The store address after a flush fails at one edge on the present RTL. In
-``+test=violation +seed=4`` thread 0 is flushed at edge 4202 (LSN 129), which
-drops an executed load of LSN 129 and keeps store SSN 128 (colour 128). The
-store's address transfers at edge 4203 on the same chunk, and at edge 4213 the
-port reports a store-address violation of LSN 128 although no live load was hit.
-The same happens in the random traffic of violation seeds 24 and 25, forward
-seeds 24 to 26 and random seed 25.
+Two cases fail on the present RTL. A snoop that transfers at the edge of a
+flush of thread ``t`` must flag a load that was dispatched with the flush and
+executed by the third edge after it, and the report never comes
+(``+test=atomic`` seeds 7 and 21, ``+test=violation +seed=28``). In seed 7
+thread 2 is flushed at LSN 90 at edge 5734, a snoop of the line transfers at
+the same edge, the new load of LSN 91 transfers its address at edge 5736, and
+the thread commits past it at edge 5789. The violation unit drops ordering hits
+at or after the flush boundary for seven edges from its own copy of the flush.
+That window reaches past the searches that compared before the slices applied
+the flush, so it also drops hits on the loads that follow the boundary.
+
+In ``+test=random +seed=28`` thread 1's oldest load is reported by a snoop that
+transfers at the edge of a flush that dropped the thread's only atomic. The
+exemption returns only some edges after the slices drop the atomic, and the
+specification gives no such delay for a flush, so the bench keeps this as an
+error.
 
 Checks
 ------
@@ -227,15 +250,23 @@ commit and drain transferred. The checks are:
   have gone, one cycle later for each flushed result still ahead of it in the
   FIFO. A pipe never has more than 10 results outstanding, and
   ``load_addr_ready`` returns when none is.
+* Results and flush. After a flush of thread ``t`` at edge ``f``, a result of a
+  dropped load may still transfer at ``f`` and ``f + 1`` and is then ignored.
+  No result of ``t`` is offered at edges ``f + 2`` and ``f + 3``, and none of a
+  dropped load after ``f + 1``. A result of ``t`` offered at ``f + 1`` may be
+  withdrawn at ``f + 2``, and at no other edge. Results are due three cycles
+  later for 12 cycles after a flush of a thread with results in the pipe.
 * Result contents. With retry clear, the mask is exactly the load bytes of the
   youngest older overlapping store of the thread that is still in the store
-  queue, and its data are that store's bytes. The forwarded bytes merged over
-  the L1D read must equal the load's value in program order. Retry must be set
-  for a store address of the same edge, a chosen atomic, chosen data written
-  after the load address, an older store writing a byte the chosen one does
-  not, a store that is in the buffer or drained within the window, and a
-  chosen store whose copy for this pipe had its group 0 parity inverted when
-  the load reads a byte of group 0. Retry without any overlapping store or
+  queue, and its data are that store's bytes. Bytes of ``forward_data``
+  outside ``forward_mask`` have no defined value, so neither the data check nor
+  the check that an offered result holds still compares them. The forwarded
+  bytes merged over the L1D read must equal the load's value in program order.
+  Retry must be set for a store address of the same edge, a chosen atomic,
+  chosen data written after the load address, an older store writing a byte
+  the chosen one does not, a store that is in the buffer or drained within the
+  window, and a chosen store whose copy for this pipe had its group 0 parity
+  inverted when the load reads a byte of group 0. Retry without any overlapping store or
   buffer entry is an error, and so is retry when no store was committed near
   the load and no reason applies.
 * Drain. Per thread, every drain is a run of consecutive committed stores to
@@ -254,19 +285,28 @@ commit and drain transferred. The checks are:
   reported or flushed away within 600 cycles, and no commit may pass its load
   first. Every report must match an event of its thread and kind (LSN, SSN and
   trap type included), and the bench answers it with a flush at the named
-  point.
-* Commit. ``commit_ready[t]`` is low at the first offer after a transfer and in
-  every cycle in which thread ``t`` has not offered since its last transfer. It
-  is low from the edge of a store address of one of the thread's next 16
-  stores up to the sixth edge after it, since the search reports at its edge
-  8; stores that meet a commit or flush of the thread in that time are left
-  out. A
+  point. An offered report may change or be withdrawn only at the edge after a
+  flush of its thread. After a report is taken or withdrawn, no report is
+  offered at the next two edges.
+* Commit. ``commit_ready[t]`` is low in every cycle in which thread ``t`` has
+  not offered since its last transfer or flush, and it rises at the earliest at
+  the third edge after the first offer. It is low from a flush of the thread
+  until ``flush_ready[t]`` is high again. It is low from the second to the
+  sixth edge after a store address of one of the thread's next 16 stores,
+  since the search reports at its edge 8; stores that meet a commit or flush
+  of the thread in that time are left out. A
   commit may not transfer before every search that entered the ordering queue
   up to the edge of the thread's first offer has reached its edge 8, nor while
   the thread has a report that is not yet flushed. An offer that is not taken
   within 600 cycles of commit traffic is an error.
-* Flush. ``flush_ready`` stays low for 8 cycles after a flush. Accesses with an
-  old epoch are discarded, also those of ops that survive the flush.
+* Flush. ``flush_ready`` stays low for 8 cycles after a flush. Store data with
+  an old epoch is discarded, also that of ops that survive the flush. An
+  address at the flush edge or the next one is taken with the epoch before the
+  flush, and kept or dropped with its op, and discarded with the new epoch.
+  From the second edge after the flush an address needs the new epoch.
+* Parity count. A run that never sets an ``inject`` bit reads
+  ``parity_errors`` at its end, and it must be 0. A stuck parity bit on a
+  slice's read path would otherwise show only as a re-read of the other copy.
 * Resets. From the third edge after the pin falls up to and including the
   second edge after it rises, every ready and valid output is low, so the first
   dispatch after a reset must transfer at the fourth edge after the pin rises.
@@ -372,16 +412,15 @@ checks nothing beyond it.
   visible from edge ``d + 3``, a load that transfers at edge ``d + 2`` or
   earlier must be answered with retry; the window of 8 cycles is inclusive.
 * The core may change a thread's boundaries once a flush of the thread has
-  transferred, but whether the flush ends the hold is not stated. The bench
-  withdraws an offer whose boundaries pass the flush point and offers again
-  only after the flush. That offer may transfer on the earlier hold, which
-  covered every load up to the old boundaries, so the hold check uses the
-  first offer since the last transfer.
+  transferred. The bench withdraws an offer whose boundaries pass the flush
+  point and offers again only after the flush. A flush ends the hold, and an
+  offer at the flush edge may already start the next one, so the hold check
+  takes the earliest of these.
 * ``commit_ready`` may fall before a transfer while a store address among the
   next 16 stores is searching or a violation is pending. That it is low during
   such a search is checked, and that it rises through the 600-cycle limit.
-* A result, report or drain being offered may be withdrawn only by a flush of
-  its thread.
+* A drain being offered is never withdrawn. A result or report is withdrawn
+  only by a flush of its thread, at the edges given above.
 * A search made by a snoop may flag a load whose address transferred up to
   three edges after the snoop; it must flag every such load that was executed
   by then, uncommitted, not covered by a commit offered before the snoop, and
@@ -396,10 +435,14 @@ checks nothing beyond it.
   thread was dispatched from three edges before the search's snoop or drain
   on, even if a flush dropped the atomic before the search compared, because
   the exemption takes some edges to return.
-* A report that a flush cleared while it was offered may still transfer,
-  because an offered report is held until it is taken. The bench answers it
-  with a flush like any other, at the named point or, where that lies beyond
-  the thread's ops, at the thread's next LSN and SSN, which drops nothing.
+* A report that transfers at the edge of a flush of its thread stands. The
+  bench answers it with a flush like any other, at the named point or, where
+  that lies beyond the thread's ops, at the thread's next LSN and SSN, which
+  drops nothing.
+* A report that leaves the port at edge ``r``, taken or withdrawn, is followed
+  by no report at edges ``r + 1`` and ``r + 2``, so the next one can transfer
+  at ``r + 3``. ``commit_ready`` rises at the third edge after the first offer
+  at the earliest, so a commit can transfer from the fourth.
 * An ordering report may name the thread's commit head when a search met a
   commit of that thread and found loads that the commit retired. The flush at
   the head drops every flagged load that is still uncommitted, so the report

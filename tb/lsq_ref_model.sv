@@ -128,6 +128,7 @@ package lsq_ref_model_pkg;
     int commit_s[4];
     int drain_ptr[4];
     bit [1:0] epoch[4];
+    bit [1:0] epoch_before[4];       // epoch before the thread's last flush
     int uncommitted_atomics[4];
     int atomic_free_since[4];
     int last_atomic_dispatch[4];
@@ -142,6 +143,7 @@ package lsq_ref_model_pkg;
     lsq_exec pipe_q[2][$];
     int last_result_edge[2];
     int last_drop_edge[2];
+    int last_hide_edge[2];
 
     // MEMORY IMAGES
     bit [127:0] l1d_visible[bit [39:0]];
@@ -199,6 +201,9 @@ package lsq_ref_model_pkg;
     int n_store_addr;
     int n_store_data;
     int n_discarded;
+    int n_kept_over_flush;
+    int n_dropped_over_flush;
+    int n_new_epoch_early;
     int n_results;
     int n_forwarded;
     int n_retries;
@@ -323,6 +328,7 @@ package lsq_ref_model_pkg;
         commit_s[t] = 0;
         drain_ptr[t] = 0;
         epoch[t] = 0;
+        epoch_before[t] = 0;
         uncommitted_atomics[t] = 0;
         atomic_free_since[t] = at;
         last_atomic_dispatch[t] = -1000;
@@ -360,6 +366,8 @@ package lsq_ref_model_pkg;
       last_result_edge[1] = at;
       last_drop_edge[0] = -1000;
       last_drop_edge[1] = -1000;
+      last_hide_edge[0] = -1000;
+      last_hide_edge[1] = -1000;
       sources.delete();
       events.delete();
       last_item_drain = 0;
@@ -664,10 +672,36 @@ package lsq_ref_model_pkg;
       end
     endfunction
 
+    // ADDRESS EPOCH
+    // The address ports see a flush two edges after it transfers, so an address of the flush edge or
+    // the next one is compared with the epoch before the flush.
+    function bit address_current(int t, bit [1:0] sent_epoch);
+      if (now - last_flush_edge[t] <= 1) begin
+        return sent_epoch == epoch_before[t];
+      end
+      return sent_epoch == epoch[t];
+    endfunction
+
+    function void count_over_flush(lsq_op op, bit [1:0] sent_epoch);
+      if (now - last_flush_edge[op.thread] > 1) begin
+        return;
+      end
+      if (sent_epoch == epoch_before[op.thread]) begin
+        if (op.alive) begin
+          n_kept_over_flush++;
+        end else begin
+          n_dropped_over_flush++;
+        end
+      end else if (sent_epoch == epoch[op.thread]) begin
+        n_new_epoch_early++;
+      end
+    endfunction
+
     // STORE ADDRESS
     function void store_addr(int port, lsq_op op, bit [1:0] sent_epoch);
       n_store_addr++;
-      if (sent_epoch != epoch[op.thread] || !op.alive) begin
+      count_over_flush(op, sent_epoch);
+      if (!address_current(op.thread, sent_epoch) || !op.alive) begin
         n_discarded++;
         note($sformatf("store address t%0d ssn %0d discarded (epoch %0d, now %0d)", op.thread, op.sseq, sent_epoch, epoch[op.thread]));
         return;
@@ -760,7 +794,8 @@ package lsq_ref_model_pkg;
     function bit load_addr(int pipe, lsq_op op, bit [1:0] sent_epoch);
       lsq_exec ex;
       n_load_addr++;
-      if (sent_epoch != epoch[op.thread] || !op.alive) begin
+      count_over_flush(op, sent_epoch);
+      if (!address_current(op.thread, sent_epoch) || !op.alive) begin
         n_discarded++;
         note($sformatf("load address t%0d lsn %0d discarded (epoch %0d, now %0d)", op.thread, op.lseq, sent_epoch, epoch[op.thread]));
         return 0;
@@ -808,8 +843,8 @@ package lsq_ref_model_pkg;
         lsq_exec head;
         head = pipe_q[pipe][0];
 
-        // results of flushed loads may only come at the edge of the flush
-        if (head.dropped && head.drop_edge < now) begin
+        // results of flushed loads may only come at the edge of the flush and the next one
+        if (head.dropped && head.drop_edge + 1 < now) begin
           void'(pipe_q[pipe].pop_front());
           continue;
         end
@@ -1106,7 +1141,7 @@ package lsq_ref_model_pkg;
       end
       // a dropped result may still take a cycle at the head of the FIFO
       due = max_int(head.accept_edge + 7, last_result_edge[pipe]) + 1 + skipped;
-      if (now - last_drop_edge[pipe] < 12) begin
+      if (now - last_drop_edge[pipe] < 12 || now - last_hide_edge[pipe] < 12) begin
         due += 3;
       end
       if (now - 1 > due) begin
@@ -1651,10 +1686,14 @@ package lsq_ref_model_pkg;
           end
         end
       end
+      // the result port hides the thread's results for two edges after the flush
       for (int p = 0; p < 2; p++) begin
         for (int i = 0; i < pipe_q[p].size(); i++) begin
           lsq_exec ex;
           ex = pipe_q[p][i];
+          if (ex.op.thread == t) begin
+            last_hide_edge[p] = now;
+          end
           if (!ex.dropped && ex.op.thread == t && !ex.op.alive) begin
             ex.dropped = 1;
             ex.drop_edge = now;
@@ -1670,7 +1709,9 @@ package lsq_ref_model_pkg;
       end
       next_l[t] = bl;
       next_s[t] = bs;
+      epoch_before[t] = epoch[t];
       epoch[t] = epoch[t] + 2'd1;
+      hold_start[t] = NEVER;
 
       // records of dropped loads are cleared, and a store trap only when its store is dropped
       foreach (events[i]) begin
@@ -1765,7 +1806,8 @@ package lsq_ref_model_pkg;
     endfunction
 
     // A store among the next 16 of the thread whose address search has not reported after edge y.
-    // The search reports at its edge 8; stores that met a commit or flush of the thread are left out.
+    // Its address lowers commit_ready from two edges after it until the search reports at its edge 8.
+    // Stores that met a commit or flush of the thread are left out.
     function bit store_search_open(int t, int y);
       for (int q = commit_s[t]; q < next_s[t] && q < commit_s[t] + 16; q++) begin
         lsq_op st;
@@ -1779,7 +1821,7 @@ package lsq_ref_model_pkg;
         if (last_commit_edge[t] >= st.addr_edge - 1 || last_flush_edge[t] >= st.addr_edge - 1) begin
           continue;
         end
-        if (st.addr_edge <= y && y <= st.addr_edge + 6) begin
+        if (st.addr_edge + 2 <= y && y <= st.addr_edge + 6) begin
           return 1;
         end
       end

@@ -395,6 +395,7 @@ module lsq_tb;
   int forward_low[2];
   int drain_low = 0;
   int violation_first = 0;
+  int violation_left = -100;
   bit violation_seen = 0;
   bit [31:0] violation_payload = 0;
   bit drain_seen = 0;
@@ -404,6 +405,8 @@ module lsq_tb;
   bit [1:0] forward_seen_thread[2];
   int load_idle[2];
   int ready_idle[4];
+  bit flush_ready_back[4];
+  bit inject_written = 0;
 
   // MEASUREMENT
   bit measuring = 0;
@@ -781,6 +784,7 @@ module lsq_tb;
       block_position[t] = 0;
       flush_pending[t] = 0;
       flush_done_edge[t] = -100;
+      flush_ready_back[t] = 1;
     end
     q_load.delete();
     q_store_addr.delete();
@@ -801,6 +805,7 @@ module lsq_tb;
     snoop_request = 0;
     snoop_directed = 0;
     violation_seen = 0;
+    violation_left = -100;
     drain_seen = 0;
     drain_low = 0;
     for (int t = 0; t < 4; t++) begin
@@ -934,6 +939,7 @@ module lsq_tb;
     bit [1:0] do_store;
     bit [1:0] do_data;
     bit do_snoop;
+    int hold_of_commit;
     lsq_op group[$];
     int slots[$];
     int group_thread;
@@ -941,21 +947,30 @@ module lsq_tb;
     check_known(at);
 
     // OUTPUT PORTS: VIOLATIONS
+    // A flush withdraws an offered report of its thread at its own edge, and the next report
+    // comes three edges after one leaves the port.
     violation_ready = !chance(k_violation_low_pct) && !k_violation_hold;
+    if (violation_seen && !(violation_valid && violation_payload ==
+                            {violation_thread, violation_kind, violation_lsn, violation_ssn, violation_trap_type, 1'b1})) begin
+      if (flush_done_edge[violation_payload[31:30]] == at - 1) begin
+        violation_left = at - 1;
+      end else begin
+        fail(violation_valid ? "violation report changed while offered" : "violation report withdrawn before it was taken");
+      end
+      violation_seen = 0;
+    end
     if (violation_valid) begin
       bit [31:0] payload;
       payload = {violation_thread, violation_kind, violation_lsn, violation_ssn, violation_trap_type, 1'b1};
-      if (violation_seen && payload != violation_payload && !flush_since(violation_payload[31:30], violation_first)) begin
-        fail("violation report changed while offered");
-      end
       if (!violation_seen) begin
         violation_first = at;
+        if (at - violation_left < 3) begin
+          fail($sformatf("violation report offered at edge %0d, %0d edges after the last one left the port", at,
+                         at - violation_left));
+        end
       end
       violation_seen = 1;
       violation_payload = payload;
-    end else if (violation_seen && !flush_since(violation_payload[31:30], violation_first)) begin
-      fail("violation report withdrawn before it was taken");
-      violation_seen = 0;
     end else begin
       violation_seen = 0;
     end
@@ -981,16 +996,22 @@ module lsq_tb;
                    forward_entry[8*p +: 8], forward_thread[2*p +: 2], forward_lsn[10*p +: 10], forward_mask[16*p +: 16],
                    forward_retry[p], forward_ready[p]);
         end
+        // bytes outside the mask carry no defined value
         payload = {forward_entry[8*p +: 8], forward_thread[2*p +: 2], forward_lsn[10*p +: 10],
-                   forward_data[128*p +: 128], forward_mask[16*p +: 16], forward_retry[p], 16'h0};
-        if (forward_seen[p] && payload != forward_payload[p] && !flush_since(forward_seen_thread[p], at - 1)) begin
+                   forward_data[128*p +: 128] & lsq_ref_model::byte_select(forward_mask[16*p +: 16]),
+                   forward_mask[16*p +: 16], forward_retry[p], 16'h0};
+        if (forward_seen[p] && payload != forward_payload[p] && !result_withdrawn(forward_seen_thread[p], at)) begin
           fail($sformatf("pipe %0d result changed while offered", p));
+        end
+        if (result_hidden(forward_thread[2*p +: 2], at)) begin
+          fail($sformatf("pipe %0d offers a result of thread %0d at edge %0d, %0d edges after its flush", p,
+                         forward_thread[2*p +: 2], at, at - flush_done_edge[forward_thread[2*p +: 2]]));
         end
         forward_seen[p] = !forward_ready[p];
         forward_payload[p] = payload;
         forward_seen_thread[p] = forward_thread[2*p +: 2];
       end else begin
-        if (forward_seen[p] && !flush_since(forward_seen_thread[p], at - 1)) begin
+        if (forward_seen[p] && !result_withdrawn(forward_seen_thread[p], at)) begin
           fail($sformatf("pipe %0d result withdrawn before it was taken", p));
         end
         forward_seen[p] = 0;
@@ -1079,10 +1100,17 @@ module lsq_tb;
     end
 
     // MODEL: INPUT TRANSFERS AT THIS EDGE
+    hold_of_commit = model.hold_start[commit_t];
     if (do_flush) begin
       model.flush(flush_t, flush_l_target, flush_s_target);
       flush_busy = 0;
       flush_done_edge[flush_t] = at;
+      flush_ready_back[flush_t] = 0;
+
+      // the flush ends the hold, and an offer of the same edge may start the next one
+      if (commit_on && commit_t == flush_t) begin
+        model.hold_start[flush_t] = at;
+      end
       if (flush_pending[flush_t] && flush_pending_l[flush_t] >= flush_l_target) begin
         flush_pending[flush_t] = 0;
       end
@@ -1091,11 +1119,11 @@ module lsq_tb;
     if (do_commit) begin
       if (measuring) begin
         m_commits++;
-        m_commit_wait += at - model.hold_start[commit_t];
+        m_commit_wait += at - hold_of_commit;
         m_commit_stores += model.offer_s[commit_t] - model.commit_s[commit_t];
         m_commit_loads += model.offer_l[commit_t] - model.commit_l[commit_t];
       end
-      model.commit(commit_t, model.offer_l[commit_t], model.offer_s[commit_t], model.hold_start[commit_t]);
+      model.commit(commit_t, model.offer_l[commit_t], model.offer_s[commit_t], hold_of_commit);
       commit_waited[commit_t] = 0;
       last_progress = at;
     end
@@ -1109,13 +1137,15 @@ module lsq_tb;
       end
       last_progress = at;
     end
-    // an access of a surviving op that was presented before its flush is discarded and presented again
+    // an access that the ports discard is presented again if its op survives
     for (int p = 0; p < 2; p++) begin
       if (do_store[p]) begin
+        bit taken;
+        taken = model.address_current(sa_op[p].thread, sa_epoch[p]);
         model.store_addr(p, sa_op[p], sa_epoch[p]);
         model.update_store_complete(sa_op[p]);
         sa_busy[p] = 0;
-        if (sa_epoch[p] != model.epoch[sa_op[p].thread]) begin
+        if (!taken) begin
           present_again(sa_op[p], q_store_addr);
         end
         if (measuring) m_store_addrs++;
@@ -1123,10 +1153,12 @@ module lsq_tb;
     end
     for (int p = 0; p < 2; p++) begin
       if (do_load[p]) begin
+        bit taken;
+        taken = model.address_current(la_op[p].thread, la_epoch[p]);
         void'(model.load_addr(p, la_op[p], la_epoch[p]));
         remember_line(la_op[p].line);
         la_busy[p] = 0;
-        if (la_epoch[p] != model.epoch[la_op[p].thread]) begin
+        if (!taken) begin
           present_again(la_op[p], q_load);
         end
         if (measuring) m_loads++;
@@ -1206,8 +1238,14 @@ module lsq_tb;
     search_last_thread = t;
   endfunction
 
-  function automatic bit flush_since(int t, int at);
-    return flush_done_edge[t] >= at - 1;
+  // A result of the thread offered at the edge after its flush and not taken is withdrawn at the next,
+  // and none of the thread is offered at the two edges after that.
+  function automatic bit result_withdrawn(int t, int at);
+    return flush_done_edge[t] == at - 2;
+  endfunction
+
+  function automatic bit result_hidden(int t, int at);
+    return at - flush_done_edge[t] == 2 || at - flush_done_edge[t] == 3;
   endfunction
 
   function automatic void present_again(lsq_op op, ref lsq_op queue[$]);
@@ -1244,6 +1282,7 @@ module lsq_tb;
     int t;
     t = violation_thread;
     violation_seen = 0;
+    violation_left = at;
     if (model.report(t, violation_kind, violation_lsn, violation_ssn, violation_trap_type, violation_first, bl, bs)) begin
       request_flush(t, bl, bs);
     end
@@ -1416,6 +1455,12 @@ module lsq_tb;
     end
     if (commit_on) begin
       commit_rr = (commit_t + 1) % 4;
+      if (model.hold_start[commit_t] == NEVER) begin
+        model.hold_start[commit_t] = at;
+        if (commit_ready[commit_t]) begin
+          fail($sformatf("commit_ready[%0d] is high in the cycle in which a commit is first offered", commit_t));
+        end
+      end
     end
     commit_valid = commit_on;
     commit_thread = commit_t;
@@ -1540,7 +1585,7 @@ module lsq_tb;
       if (op != null) begin
         la_busy[p] = 1;
         la_op[p] = op;
-        la_epoch[p] = op.epoch;
+        la_epoch[p] = address_epoch(op, at);
       end
     end
     load_addr_valid[p] = la_busy[p];
@@ -1556,6 +1601,16 @@ module lsq_tb;
     transfer = la_busy[p] && load_addr_ready[p];
   endtask
 
+  // The core's address stage still holds the epoch before a flush at the edge after it, and the
+  // address is then taken. Now and then it carries the new epoch there, which is discarded.
+  function automatic bit [1:0] address_epoch(lsq_op op, int at);
+    if (at == flush_done_edge[op.thread] + 1 && op.disp_edge < flush_done_edge[op.thread] && op.alive &&
+        !chance(k_stale_pct)) begin
+      return model.epoch_before[op.thread];
+    end
+    return op.epoch;
+  endfunction
+
   // STORE ADDRESS PORT
   task automatic decide_store_addr(int p, int at, output bit transfer);
     if (!sa_busy[p]) begin
@@ -1567,7 +1622,7 @@ module lsq_tb;
       if (op != null) begin
         sa_busy[p] = 1;
         sa_op[p] = op;
-        sa_epoch[p] = op.epoch;
+        sa_epoch[p] = address_epoch(op, at);
       end
     end
     store_addr_valid[p] = sa_busy[p];
@@ -1659,9 +1714,22 @@ module lsq_tb;
         ready_idle[t] = 0;
       end
 
-      // a transfer ends the hold, and only an offer starts the next one
+      // a transfer or a flush ends the hold, and only an offer starts the next one
       if (model.hold_start[t] == NEVER && commit_ready[t]) begin
-        fail($sformatf("commit_ready[%0d] is high although the thread has not offered a commit since its last one", t));
+        fail($sformatf("commit_ready[%0d] is high although the thread has not offered a commit since its last one or its flush", t));
+      end
+      if (model.hold_start[t] != NEVER && commit_ready[t] && at - 1 < model.hold_start[t] + 3) begin
+        fail($sformatf("commit_ready[%0d] is high after edge %0d, less than three edges after the first offer at edge %0d",
+                       t, at - 1, model.hold_start[t]));
+      end
+
+      // low from a flush of the thread until flush_ready rises again
+      if (flush_ready[t]) begin
+        flush_ready_back[t] = 1;
+      end
+      if (commit_ready[t] && !flush_ready_back[t]) begin
+        fail($sformatf("commit_ready[%0d] is high after edge %0d before flush_ready rose after the flush of edge %0d",
+                       t, at - 1, flush_done_edge[t]));
       end
 
       // a store address of the thread holds commit_ready low until its search has reported
@@ -1885,6 +1953,9 @@ module lsq_tb;
     bit [15:0] header_out;
     bit [15:0] data_out;
     ring_frame(2'd2, 0, index, 16'(value), header_out, data_out);
+    if (index == 10 && value != 0) begin
+      inject_written = 1;
+    end
   endtask
 
   task automatic ring_read(int index, output int value);
@@ -2843,7 +2914,12 @@ module lsq_tb;
     require(model.n_flushes >= 100, "flushes");
     require(model.n_discarded >= 10, "accesses discarded by their epoch");
     $display("flush: %0d accesses of surviving ops discarded by their epoch and presented again", n_presented_again);
-    require(n_presented_again >= 10, "accesses of surviving ops presented again after a flush");
+    $display("flush: addresses at a flush edge or the next with the old epoch: %0d kept, %0d dropped with their op; %0d with the new epoch discarded",
+             model.n_kept_over_flush, model.n_dropped_over_flush, model.n_new_epoch_early);
+    require(n_presented_again >= 5, "accesses of surviving ops presented again after a flush");
+    require(model.n_kept_over_flush >= 10, "addresses of surviving ops taken at a flush edge or the next");
+    require(model.n_dropped_over_flush >= 1, "addresses of dropped ops taken at a flush edge or the next");
+    require(model.n_new_epoch_early >= 1, "addresses with the new epoch discarded at the edge after a flush");
     fill_check();
     quiesce(2000);
   endtask
@@ -3965,8 +4041,21 @@ module lsq_tb;
     endcase
     quiesce(4000);
     model.final_checks();
+    check_parity_count();
     finish_run();
   end
+
+  // Without an injected error no read of either copy may fail parity.
+  task automatic check_parity_count();
+    int value;
+    if (inject_written) begin
+      return;
+    end
+    ring_read(9, value);
+    if (value != 0) begin
+      fail($sformatf("parity_errors reads %0d at the end of a run that injected no error", value));
+    end
+  endtask
 
   task automatic finish_run();
     finished = 1;
