@@ -476,3 +476,17 @@ Limits of the bench
   merge is not visible at the ports at all: the specification gives
   ``snoop_ready`` and ``commit_ready`` only conditions for being high, so a
   queue that merged less would pass as well.
+
+Known failures
+--------------
+
+Seeds outside the twelve runs of the sign-off list were run as well (21 to 28 of
+every test, 96 runs). One fails, and stays failing:
+
+* ``+test=random +seed=28``: a flush at edge 77 drops thread 1's only atomic,
+  dispatched at edge 70, and a snoop of the line of the thread's oldest load
+  transfers at the same edge. The load is reported at edge 93. The design
+  restores the oldest-load exemption only when the slices' atomic flags, cleared
+  by the flush, have passed back to the slices, so a search in between still
+  flags the load. This costs a needless flush, not a wrong result. The
+  specification does not allow it, so the bench keeps the error.
