@@ -292,8 +292,9 @@ commit_ssn[8:0]     in   new store commit head: every store before this SSN comm
 A commit transfers when ``commit_valid`` and ``commit_ready[commit_thread]``
 are high. It advances the thread's commit heads; it may advance the store head
 by at most 16 stores. A committed load leaves its entry at once. A committed
-store stays in its entry until its data has been written into the
-committed-store buffer.
+store stays in its entry until the committed-store buffer takes it for its
+write. From then on a load that misses it in the store queue meets it in the
+buffer's check, which answers with retry.
 
 An offer of a thread whose ``commit_ready`` bit is low does not transfer. The
 first such offer starts the thread's commit hold: the LSQ records the count of

@@ -229,8 +229,8 @@ Commit
 
 The core commits by moving a thread's load and store commit heads
 (``commit_lsn``, ``commit_ssn``). A committed load frees its entry at once. A
-committed store keeps its entry until its data has been written into the
-buffer, and is then released.
+committed store keeps its entry until the buffer takes it for its write, and
+is then released.
 
 The interface specification gives the three cases in which ``commit_ready``
 is low. The first of them, the commit hold, uses two counts of

@@ -186,8 +186,10 @@ module lsq_alloc
   // Each slice keeps three free entries in reserve, in order. Without a dispatch in the
   // port register the first is offered. With one, the first is the entry that dispatch
   // was offered and the second is offered now. The port register tells whether the first
-  // was taken, and the reserve then moves on by one and refills its last place from the
-  // free vector. An offered entry that was not taken stays free and goes back to the pool.
+  // was taken, and the reserve then moves on by one and refills its first empty place from
+  // the free vector. A load entry that was offered and not taken goes back to the pool.
+  // A store entry stays in front until a store takes it, so that an entry released into
+  // an empty reserve is not passed over by dispatches without a store in its slice.
   // A dispatch at this edge only picks which reserved entry the offer registers show.
   logic [SLICES-1:0][LOAD_ENTRIES-1:0]       load_free;
   logic [SLICES-1:0][STORE_ENTRIES-1:0]      store_free;
@@ -255,6 +257,8 @@ module lsq_alloc
       end
       if (dispatch_done) begin
         load_kept = {(LOAD_INDEX_W+1)'(0), load_kept[2], load_kept[1]};
+      end
+      if (store_take[s]) begin
         store_kept = {(STORE_INDEX_W+1)'(0), store_kept[2], store_kept[1]};
       end
       for (int r = 2; r >= 0; r--) begin

@@ -716,6 +716,13 @@ module lsq_csb
     hold <= hold_takes_first ? arrival[0] : arrival[1];
   end
 
+  // STORE-QUEUE RELEASE (E9)
+  // An entry is released from the write stage registers, as soon as its store is bound for
+  // the buffer. The slices clear it at E11, the edge at which the buffer entry is written,
+  // and a load that misses it there checks the buffer four edges later.
+  assign release_valid = {second_valid, first_valid};
+  assign release_entry = {second.entry, first.entry};
+
   // ENTRY CHOICE (E9 CYCLE)
   // A store joins the youngest entry of its thread when the chunk matches and that entry is
   // open: not an atomic and not yet marked for the drain.
@@ -866,8 +873,6 @@ module lsq_csb
   logic                     update_second_valid;
   update_t                  update_first;
   update_t                  update_second;
-  logic [1:0]               written;
-  logic [STORE_ENTRY_W-1:0] written_entry [2];
   logic [1:0]               returned_join;
   logic                     write_clock;
 
@@ -876,13 +881,11 @@ module lsq_csb
       memory_write <= '0;
       update_first_valid <= 1'b0;
       update_second_valid <= 1'b0;
-      written <= '0;
       returned_join <= '0;
     end else begin
       memory_write <= memory_write_next;
       update_first_valid <= first_valid;
       update_second_valid <= second_valid && !pair;
-      written <= {second_valid, first_valid};
       returned_join <= 2'(join_first) + 2'(second_valid && !fresh_second);
     end
   end
@@ -900,8 +903,6 @@ module lsq_csb
     memory_bytes <= memory_bytes_next;
     update_first <= update_first_next;
     update_second <= update_second_next;
-    written_entry[0] <= first.entry;
-    written_entry[1] <= second.entry;
   end
 
   // BUFFER WRITE (E11)
@@ -1001,19 +1002,6 @@ module lsq_csb
     assign entry_parity[e] = parity;
     assign entry_kind[e] = kind;
     assign entry_poison[e] = poison;
-  end
-
-  // Store-queue entries are released once their data is in the buffer
-  always_ff @(posedge core_clk) begin
-    if (core_reset) begin
-      release_valid <= '0;
-    end else begin
-      release_valid <= written;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    release_entry <= {written_entry[1], written_entry[0]};
   end
 
   // CREDITS

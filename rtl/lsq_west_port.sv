@@ -138,20 +138,30 @@ module lsq_west_port
   // OFFERED ENTRIES
   // The reserve registers already hold the entries of the next two dispatches of every
   // slice, so the offer is a select by the dispatch of the last edge and by this one.
-  // An entry that refills an empty reserve place is offered one cycle later.
+  // An entry that refills an empty reserve place is offered one cycle later. A load
+  // reserve moves on at every dispatch, a store reserve only when its slice took a store.
+  logic [SLICES-1:0]                         store_done;        // the dispatch of the last edge took a store here
+  logic [3:0]                                store_slot;        // slot k of this edge's group holds a store
   logic [SLICES-1:0][1:0]                    load_place_valid;
   logic [SLICES-1:0][1:0][LOAD_INDEX_W-1:0]  load_place;
   logic [SLICES-1:0][1:0]                    store_place_valid;
   logic [SLICES-1:0][1:0][STORE_INDEX_W-1:0] store_place;
 
+  assign store_slot = dispatch_op_valid & dispatch_op_store;
+
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
+      logic [SLICE_W-1:0] slot;
+
+      slot = SLICE_W'(s) - dispatch_rotate_q;
+      store_done[s] = dispatch_done && dispatch_op_valid_q[slot] && dispatch_op_store_q[slot];
       for (int r = 0; r < 2; r++) begin
         int from;
 
         from = dispatch_done ? 3 * s + r + 1 : 3 * s + r;
         load_place_valid[s][r] = load_reserve_valid[from];
         load_place[s][r] = load_reserve[LOAD_INDEX_W*from +: LOAD_INDEX_W];
+        from = store_done[s] ? 3 * s + r + 1 : 3 * s + r;
         store_place_valid[s][r] = store_reserve_valid[from];
         store_place[s][r] = store_reserve[STORE_INDEX_W*from +: STORE_INDEX_W];
       end
@@ -164,17 +174,20 @@ module lsq_west_port
   logic [3:0][STORE_ENTRY_W-1:0]   store_entry_q;
 
   // In reset the reserves hold entries 0 to 2 and nothing fires, so the offers reset with them.
+  // After a dispatch, slot k meets the slice that slot k + 1 of the group went to.
   always_ff @(posedge core_clk) begin
     for (int k = 0; k < 4; k++) begin
       logic [SLICE_W-1:0] moved;
       logic [SLICE_W-1:0] kept;
+      logic               step;
 
       moved = rotate + SLICE_W'(k + 1);
       kept = rotate + SLICE_W'(k);
+      step = store_slot[(k + 1) % 4];
       load_free_q[k] <= dispatch_fire ? load_place_valid[moved][1] : load_place_valid[kept][0];
-      store_free_q[k] <= dispatch_fire ? store_place_valid[moved][1] : store_place_valid[kept][0];
+      store_free_q[k] <= dispatch_fire ? store_place_valid[moved][step] : store_place_valid[kept][0];
       load_entry_q[k] <= dispatch_fire ? {load_place[moved][1], moved} : {load_place[kept][0], kept};
-      store_entry_q[k] <= dispatch_fire ? {store_place[moved][1], moved} : {store_place[kept][0], kept};
+      store_entry_q[k] <= dispatch_fire ? {store_place[moved][step], moved} : {store_place[kept][0], kept};
     end
   end
 
