@@ -2,7 +2,7 @@
 # their inputs changes (build/LEVEL/STAGE/inputs.sha), not their dates.
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE all grade lint model synth floorplan place early record \
+.PHONY: FORCE all grade lint model pictures synth floorplan place early record \
         synth-slice floorplan-slice place-slice early-slice record-slice \
         synth-top floorplan-top place-top early-top record-top views-slice check-floorplan \
         equiv equiv-slice equiv-top
@@ -144,6 +144,23 @@ check-floorplan: $(BUILD)/$(LEVEL)/place/$(LEVEL).odb
 # The grade set-up is generated from the installed kit and committed; CI compares the two.
 grade:
 	tclsh flow/grade/make_grade.tcl flow/grade/grade.tcl
+
+# PICTURES
+# The README's layout pictures, from each level's placed DEF: drawn fine enough to show the cells,
+# then scaled down to 1,000 pixels across.
+PICTURE_LEFS_lsq_slice = $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+PICTURE_LEFS_lsq_top = $(BUILD)/lsq_slice/abstract/lsq_slice.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+PICTURE_RESOLUTION_lsq_slice = 0.1
+PICTURE_RESOLUTION_lsq_top = 0.12
+
+pictures: doc/images/lsq_slice_placed.png doc/images/lsq_top_placed.png
+
+doc/images/%_placed.png: FORCE
+	cd $(CURDIR) && env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) \
+	    PICTURE_DEF=$(BUILD)/$*/place/$*.def PICTURE_PNG=$(BUILD)/$*/place/picture.png \
+	    PICTURE_LEFS="$(PICTURE_LEFS_$*)" PICTURE_RESOLUTION=$(PICTURE_RESOLUTION_$*) \
+	    openroad -no_splash -exit flow/picture.tcl > $(BUILD)/$*/place/picture.log 2>&1
+	convert $(BUILD)/$*/place/picture.png -resize 1000x -colors 64 -strip $@
 
 # LINT
 LINT_MODELS = model/ICGx1_ASAP7_75t_L.v model/fakeregfile_32x46.v model/fakeregfile_64x64.v

@@ -1,5 +1,6 @@
 # Run in OpenROAD with QT_QPA_PLATFORM=offscreen: picture of a level's placed or routed DEF.
-# Environment: PICTURE_DEF, PICTURE_PNG, PLATFORM_DIR, PICTURE_LEFS (extra LEF files).
+# Environment: PICTURE_DEF, PICTURE_PNG, PLATFORM_DIR, PICTURE_LEFS (extra LEF files) and
+# PICTURE_RESOLUTION (um a pixel; at 0.4 the top's cells are too small to draw).
 set platform $env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {L R SL} {
@@ -16,4 +17,4 @@ set options {}
 foreach control {Nets/Power Nets/Ground Layers/M5 Layers/M6 Layers/M7 Layers/M8 Layers/M9 Layers/V4 Layers/V5 Layers/V6 Layers/V7 Layers/V8} {
     lappend options [list $control false]
 }
-save_image -resolution 0.4 {*}[concat {*}[lmap option $options {list -display_option $option}]] $env(PICTURE_PNG)
+save_image -resolution $env(PICTURE_RESOLUTION) {*}[concat {*}[lmap option $options {list -display_option $option}]] $env(PICTURE_PNG)
