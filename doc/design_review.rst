@@ -231,9 +231,12 @@ First round
        band over that column. The outline is fixed only after the band shows
        no overflow.
      - Open. The first top global route overflows (run record "First global
-       route of the top"), and after the port registers the band still has
-       33,930 tracks of overflow (run record "Port registers on every input
-       of the top"). The outline is not fixed.
+       route of the top"), and after the port registers the band still had
+       33,930 tracks of overflow. With one data half per memory copy the
+       slice has 1,266 pins instead of 1,718, and the band's overflow fell
+       to a few hundred to 2,100 tracks at 60 um, but the middle channel now
+       overflows by about 15,000 (run record "Top placement: timing repair,
+       fewer slice pins, and the middle channel"). The outline is not fixed.
    * - DR-12
      - The output register of a south-row slice drives about 109 um of M7
        over the north row, about 17 fF. An SDFHx1 then gives about 204 ps of
@@ -303,7 +306,12 @@ were found, and the specification now handles them as shown.
      - Every address and data transfer carries the thread's 2-bit flush
        epoch, and the port stage discards a transfer whose epoch does not
        match. Results and hits in flight are removed by compare with the
-       flush boundary. Queued store-data writes to dropped entries are
+       flush boundary. Since the flush pins are far from the address ports
+       and the result port, an address at the flush's edge or the next is
+       judged by the epoch before the flush, and a result of a dropped load
+       can still transfer at those two edges; no load dispatched after the
+       flush can have a result by then, and the core discards them by
+       thread and LSN. Queued store-data writes to dropped entries are
        cancelled. The core may not reuse an epoch while it still holds a
        transfer of it.
      - Covered by |flush| (passes). The message model fails with results

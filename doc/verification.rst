@@ -362,45 +362,39 @@ window, the commit wait and size, the ops dispatched per cycle, how often each
 ready output was low and each port had nothing to send, the drain rate and the
 mean occupancy. Those lines show where a rate below two is lost.
 
-The figures below are seed 1 of the default workload and of the same run with
-``+sticky_pct=100``; both pass every check.
+The figures below are seed 1 of the default workload (25% snoops), of the same
+run with ``+sticky_pct=100`` and of the default with ``+snoop_pct=50``; each
+passes every check.
 
-=================================  ======  ================  ================
-figure                             goal    offers rotate     one offer held
-=================================  ======  ================  ================
-loads_per_cycle                    1.98    1.078             1.237
-store_addresses_per_cycle          1.98    1.070             1.219
-store_data_per_cycle               1.98    1.070             1.219
-ordering_searches_per_cycle        0.98    0.972             0.520
-loads_in_flight_pct                100     100.0             100.0
-stores_in_flight_pct               100     100.0             100.0
-=================================  ======  ================  ================
+=================================  ======  =========  ==============  ===========
+figure                             goal    default    one offer held  50% snoops
+=================================  ======  =========  ==============  ===========
+loads_per_cycle                    1.98    1.948      1.093           1.639
+store_addresses_per_cycle          1.98    1.932      1.082           1.621
+store_data_per_cycle               1.98    1.933      1.082           1.621
+ordering_searches_per_cycle        0.98    0.784      0.532           0.981
+loads_in_flight_pct                100     100.0      100.0           100.0
+stores_in_flight_pct               100     100.0      100.0           100.0
+=================================  ======  =========  ==============  ===========
 
-The "one offer held" column adds ``+sticky_pct=100``. The rate is lost in the
-path from commit to drain:
+In the default run the queue takes 3.88 of 4 ops a cycle. The address ports
+have nothing to send 2 to 3% of the time, and 5.9% of dispatch slots find no
+free store entry. The drain carries 0.95 entries a cycle with 2.00 stores each,
+and a commit waits 16.6 cycles from its first offer.
 
-* Dispatch is stopped by store entries. In 66% of slot-cycles no store entry
-  is free, while load entries are always free and ``dispatch_ready`` is high.
-  The store queue is full of committed stores that wait for the buffer.
-* The drain port carries 0.77 entries a cycle with 1.36 stores each, and
-  stores wait 66 cycles from commit to drain. In 23% of cycles no drain is
-  offered although committed stores wait, and ``snoop_ready`` is low in 18%,
-  so the full ordering queue stops the drain part of that time.
-* Pairs rarely combine while the threads' commits interleave. With one offer
-  held, each commit moves 16 stores of one thread, the drains carry 2.00
-  stores each and the drain searches of a line merge, so the rate rises to
-  1.22 although only one thread's hold runs at a time.
-* With snoops off the drain runs at 0.98 entries a cycle with 1.05 stores
-  each (1.05 stores a cycle). With a snoop every cycle it runs at 0.50 with
-  2.00 stores each (1.00 a cycle).
-* Commits wait 26 cycles from the first offer to the transfer and carry 7.5
-  stores, because drain searches and snoops keep the ordering queue full.
+The store rate and the search rate cannot both reach their goals with this
+workload. Drains of one line share a search, yet each drained entry still costs
+about half a search, so with snoops added the single ordering-search port is
+the limit. At 50% snoops the port runs at 0.98 searches a cycle, ``snoop_ready``
+is low 19% of the time, the full ordering queue holds the drain back (no drain
+offered with committed stores waiting in 19% of cycles) and stores wait 91
+cycles from commit to drain, so dispatch finds no store entry in 34% of slots.
+Scanning ``+snoop_pct`` from 25 to 75 gives 1.95, 1.86, 1.64, 1.44 and 1.29
+loads against 0.78, 0.92, 0.98, 1.00 and 1.00 searches a cycle.
 
-The drain run shows the combining fault directly: a byte store that reaches
-the buffer behind its thread's halfword entry of the same chunk, with the
-drain port stalled, drains as an entry of its own. Two stores a cycle need a
-drain of a combined pair in every cycle, with the drain searches of a line
-merged.
+With one offer held, only one thread's commit hold runs at a time, and each
+commit moves 16 stores, so the store queue waits on commits (62% of slots
+without a store entry) and the rate falls to 1.09.
 
 Readings of the specification
 -----------------------------
