@@ -68,8 +68,30 @@ Survivors
   ports either, since the specification gives ``snoop_ready`` and ``commit_ready`` only conditions for
   being high. This needs a proof, as 15 and 91 do.
 
+Draw on the retimed RTL
+-----------------------
+
+The RTL then changed (one data half per memory copy, the west port block, the store reserves), so
+the sign-off command drew a new set. Its run on the RTL of commit 7a528bd
+(``--only lock,design,bench,mutants``, 11 minutes for the mutants) caught 28 of 30 (one more proved
+equivalent) and 18 of 20 in control logic, so both bars are met and the row in
+``signoff/pending`` is removed::
+
+    PASS  bench        16 of 16 items passed, 135 s
+    FAIL  mutants      2 of 3 items passed, 644 s
+            fail pending/control: nothing fails under the pending row lsq_top:mutants:control: remove the row
+            note: survivor 7 (all): rtl/lsq_order_seq.sv:155: the value after 'entry_wait[i] <= '0;' stuck at 1
+            note: survivor 17 (all): rtl/lsq_config_sync.sv:53: bit 0 of a constant inverted in 'if (ring_reset) begin'
+            note: survivor 91 (control): rtl/lsq_config_sync.sv:60: 'config_pending | ring_changed' stuck at 1
+            note: survivor 98 (control): rtl/lsq_order_seq.sv:147: 'drain_taken && !merge' stuck at 1
+
+Survivors 17 and 91 are the ring side's pending flag again, and 98 is the drain merge of 99 above.
+Survivor 7 changes the reset value of an ordering-queue entry's wait count. Reading the RTL, every
+write of an entry sets the count anew before the entry can issue, and an empty queue issues
+nothing, so the mutant changes no behaviour; this was not proved.
+
 Not done
 --------
 
-No proof was run for 15, 91 or 99. The final bench was not put through a second sign-off draw; its
-counts come from the rerun above.
+No proof was run for the ring-side flag, the drain merge or the wait count's reset value. They
+ask for formal properties of the crossing and of the ordering queue.

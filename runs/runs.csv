@@ -9,3 +9,7 @@ lsq_top,place,-797.7,-632295.4,-22.1,79633,,16255.3,116651,uncommitted
 lsq_top,place,-1169.2,-785712.5,-21.0,75020,,16665.3,121116,uncommitted
 lsq_top,place,-762.2,-124076.3,-18.0,68750,,17651.8,123138,92de77d
 lsq_slice,place,5.3,0.0,-22.4,5,,11742.2,85068,3b73a08
+lsq_top,place,-213.4,-1564.0,-19.6,71570,,17369.0,117927,37c2c1f
+lsq_top,place,-240.7,-7802.5,-19.3,19588,,16664.7,111956,f337c90
+lsq_slice,place,31.5,0.0,-22.4,4,,11324.8,80892,7a528bd
+lsq_top,place,-327.1,-47724.7,-18.7,23065,,16753.0,112635,7a528bd
