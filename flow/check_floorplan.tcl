@@ -361,7 +361,7 @@ proc scan_next {net chain} {
                 lappend found [list flop $inst]
             } elseif {[$master isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> bit]} {
                 lappend found [list block [$inst findITerm "scan_out\[$bit\]"]]
-            } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+            } elseif {[regexp {^(BUF|INV|HB|CKINV)} [$master getName]]} {
                 foreach other [$inst getITerms] {
                     if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
                         lappend queue [$other getNet]

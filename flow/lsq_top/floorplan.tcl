@@ -126,6 +126,12 @@ foreach row [$block getRows] {
 set strip 15.0
 create_blockage -region [list $core_left $band_bottom [expr {$core_left + $cluster_width}] [expr {$band_bottom + $strip}]] -max_density 20
 
+# EAST STRIP
+# Between the cluster and the notch, below the band, lies the only way from the middle channel to the
+# NE block. The south row's wires to the port stage and the buffer take it, so no cell is placed
+# there and its tracks stay with them.
+create_blockage -region [list [expr {$core_left + $cluster_width}] $core_bottom [expr {$notch_x - $margin}] $band_bottom]
+
 # SLICES
 # Slices 0 and 1 form the north row and 2 and 3 the south row, so that each column holds the pair
 # that its column merge joins. All are R0 with their pins on the north edge: the north row faces the
