@@ -234,8 +234,9 @@ First round
        route of the top"), and after the port registers the band still had
        33,930 tracks of overflow. With one data half per memory copy the
        slice has 1,266 pins instead of 1,718, and the band's overflow fell
-       to a few hundred to 2,100 tracks at 60 um, but the middle channel now
-       overflows by about 15,000 (run record "Top placement: timing repair,
+       to 179 tracks at 60 um once the strip between the cluster and the
+       notch was kept free of cells, but the middle channel's mouth still
+       overflows by about 5,800 (run record "Top placement: timing repair,
        fewer slice pins, and the middle channel"). The outline is not fixed.
    * - DR-12
      - The output register of a south-row slice drives about 109 um of M7

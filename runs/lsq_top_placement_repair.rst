@@ -57,6 +57,10 @@ V1   M, column merge registers held over their     -5,528    -1,379.7   187,652 
      column (full band height)
 V2   V1 and the answer registers                   -6,343    -1,411.0   331,249  >= 491,590
 V3   the answer registers alone                    -3,354    -1,361.2   286,208  >= 455,156
+W    the final RTL (commit 7a528bd)                -327      -47.7      1,162    23,065
+X    W, no cell in the strip between the cluster   -52       -0.1       179      7,760
+     and the notch below the band
+Y    W, that strip held to 20% of its area         -160      -1.0       483      16,449
 ===  ============================================  ========  =========  =======  ==========
 
 Runs K to O and V1 to V3 have every west-pin handshake in a port block at the west pins (committed
@@ -91,14 +95,31 @@ What the runs show
       -205.9  u_alloc.flush_done_threads[1] -> u_slice3/data_valid[0]            247 um
       -192.8  u_slice2/core_clk -> u_csb...answer_column_q[178]                  333 um
 
+The strip between the cluster and the notch
+-------------------------------------------
+
+The middle channel opens at its east end into a strip 32 um wide between the cluster and the
+notch, below the band, and every south-row wire that leaves by the channel crosses it to reach the
+NE block. The placer had filled that strip with the port stage's registers for the TLB addresses,
+since it lies between the notch pins and the slices. With no cell allowed there (X) the port stage
+moves into the NE block, the strip's tracks go to the wires, and the overflow falls to 7,760
+tracks (5,796 of them at the channel's mouth). Only three endpoints then fail::
+
+    -51.7  u_slice2/core_clk -> u_csb.g_answer_column[2].g_port[1].answer_column_q[169]   289 um
+    -37.3  u_slice2/core_clk -> u_csb.g_answer_column[2].g_port[0].answer_column_q[200]   299 um
+    -36.1  u_order_seq.order_line[9] -> u_slice3/order_line[9]                            191 um
+
+Holding the strip to 20% instead (Y) keeps enough cells there to undo most of the gain.
+
 Decision
 --------
 
-The band stays at 60 um and the outline stays open. The south row needs fewer wires that travel
-along the channel: the next step is to merge each column inside the cluster, so that the south
-slice's results go up on M7 into the north slice beside it and only merged results enter the band,
-and to cut the broadcast inputs further (one store-data port per slice, commit heads as a
-per-cycle update).
+The band stays at 60 um and the strip between the cluster and the notch stays free of cells. The
+outline stays open while the channel's mouth still overflows by about 5,800 tracks and the south
+row's paths to the buffer miss by up to 52 ps. The next step is to merge each column inside the
+cluster, so that the south slice's results go up on M7 into the north slice beside it and only
+merged results enter the band, and to cut the broadcast inputs further (one store-data port per
+slice, commit heads as a per-cycle update).
 
 Not checked
 -----------

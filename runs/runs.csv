@@ -13,3 +13,4 @@ lsq_top,place,-213.4,-1564.0,-19.6,71570,,17369.0,117927,37c2c1f
 lsq_top,place,-240.7,-7802.5,-19.3,19588,,16664.7,111956,f337c90
 lsq_slice,place,31.5,0.0,-22.4,4,,11324.8,80892,7a528bd
 lsq_top,place,-327.1,-47724.7,-18.7,23065,,16753.0,112635,7a528bd
+lsq_top,place,-51.7,-125.1,-19.1,7760,,16564.1,110874,7ddcb7d
