@@ -129,8 +129,10 @@ create_blockage -region [list $core_left $band_bottom [expr {$core_left + $clust
 # EAST STRIP
 # Between the cluster and the notch, below the band, lies the only way from the middle channel to the
 # NE block. The south row's wires to the port stage and the buffer take it, so no cell is placed
-# there and its tracks stay with them.
+# there, nor in the first 30 um of the NE block beside it, where those wires fan out.
+set fan_out 30.0
 create_blockage -region [list [expr {$core_left + $cluster_width}] $core_bottom [expr {$notch_x - $margin}] $band_bottom]
+create_blockage -region [list [expr {$notch_x - $margin}] [expr {$notch_y + $margin}] [expr {$notch_x + $fan_out}] $band_bottom]
 
 # SLICES
 # Slices 0 and 1 form the north row and 2 and 3 the south row, so that each column holds the pair
