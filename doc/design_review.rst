@@ -234,10 +234,11 @@ First round
        route of the top"), and after the port registers the band still had
        33,930 tracks of overflow. With one data half per memory copy the
        slice has 1,266 pins instead of 1,718, and the band's overflow fell
-       to 179 tracks at 60 um once the strip between the cluster and the
-       notch was kept free of cells, but the middle channel's mouth still
-       overflows by about 5,800 (run record "Top placement: timing repair,
-       fewer slice pins, and the middle channel"). The outline is not fixed.
+       to about 100 tracks at 60 um once the strip between the cluster and
+       the notch and the NE block's edge beside it were kept free of cells;
+       M7 over the north row's top edge still overflows by about 1,400 (run
+       record "Top placement: timing repair, fewer slice pins, and the
+       middle channel"). The outline is not fixed.
    * - DR-12
      - The output register of a south-row slice drives about 109 um of M7
        over the north row, about 17 fF. An SDFHx1 then gives about 204 ps of

@@ -61,6 +61,10 @@ W    the final RTL (commit 7a528bd)                -327      -47.7      1,162   
 X    W, no cell in the strip between the cluster   -52       -0.1       179      7,760
      and the notch below the band
 Y    W, that strip held to 20% of its area         -160      -1.0       483      16,449
+Z1   X, and a 30 x 40 um box of the NE block       -123      -0.1       99       1,466
+     beside the strip kept free
+Z2   X, and the NE block's first 30 um beside the  -56       -0.1       106      1,478
+     strip kept free up to the band
 ===  ============================================  ========  =========  =======  ==========
 
 Runs K to O and V1 to V3 have every west-pin handshake in a port block at the west pins (committed
@@ -109,14 +113,25 @@ tracks (5,796 of them at the channel's mouth). Only three endpoints then fail::
     -37.3  u_slice2/core_clk -> u_csb.g_answer_column[2].g_port[0].answer_column_q[200]   299 um
     -36.1  u_order_seq.order_line[9] -> u_slice3/order_line[9]                            191 um
 
-Holding the strip to 20% instead (Y) keeps enough cells there to undo most of the gain.
+Holding the strip to 20% instead (Y) keeps enough cells there to undo most of the gain. The wires
+that leave the strip then fan out into the NE block's west edge, which held the port stage's next
+cells; keeping the first 30 um of the NE block free as well, up to the band (Z2), empties the
+channel's overflow (1 track left) and leaves 1,478 tracks in all, nearly all of them where the
+south row's wires climb on M7 over the north row's top edge. Two endpoints still fail::
+
+    -55.9  u_port_stage.store_port[0].mask_q[12] -> u_slice3/store_mask[12]      185 um, routed 618
+    -30.7  u_csb.transfer_ssn[16] -> u_slice3/transfer_ssn[16]                  247 um, routed 411
+
+A smaller free box (Z1) clears the channel as well, but its worst path, from slice 2 to the
+buffer, is routed two and a half times its distance (-123 ps).
 
 Decision
 --------
 
-The band stays at 60 um and the strip between the cluster and the notch stays free of cells. The
-outline stays open while the channel's mouth still overflows by about 5,800 tracks and the south
-row's paths to the buffer miss by up to 52 ps. The next step is to merge each column inside the
+The band stays at 60 um, and the strip between the cluster and the notch and the NE block's first
+30 um beside it stay free of cells (Z2). The outline stays open while the south row's wires still
+overflow M7 over the north row's top edge by about 1,400 tracks, the band by about 100, and two of
+the south row's input paths miss by up to 56 ps. The next step is to merge each column inside the
 cluster, so that the south slice's results go up on M7 into the north slice beside it and only
 merged results enter the band, and to cut the broadcast inputs further (one store-data port per
 slice, commit heads as a per-cycle update).
