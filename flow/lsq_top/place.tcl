@@ -114,9 +114,14 @@ global_placement -timing_driven -skip_initial_place -density $density
 
 # REPAIR
 # scan_en is held by case analysis here, yet its sixteen thousand loads need a buffer tree too.
+# Legalizing moves the buffers that the timing repair put into the strips kept free for wires, so
+# the repair runs once more on the legal placement, then on every failing endpoint.
 estimate_parasitics -placement
 repair_design -case_ports
 repair_timing -setup
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
 detailed_placement
 estimate_parasitics -placement
 
