@@ -65,6 +65,8 @@ Z1   X, and a 30 x 40 um box of the NE block       -123      -0.1       99      
      beside the strip kept free
 Z2   X, and the NE block's first 30 um beside the  -56       -0.1       106      1,478
      strip kept free up to the band
+AA   Z2, the repair run again on the legal         +52       0          96       1,487
+     placement and on every failing endpoint
 ===  ============================================  ========  =========  =======  ==========
 
 Runs K to O and V1 to V3 have every west-pin handshake in a port block at the west pins (committed
@@ -125,13 +127,33 @@ south row's wires climb on M7 over the north row's top edge. Two endpoints still
 A smaller free box (Z1) clears the channel as well, but its worst path, from slice 2 to the
 buffer, is routed two and a half times its distance (-123 ps).
 
+Repair on the legal placement
+-----------------------------
+
+In Z2 the timing repair ended with +32 ps and no failing endpoint, yet the placed top read
+-55.9 ps after legalizing: the repair had put buffers into the strips kept free for wires, and
+legalizing moved them out. Running the repair once more on the legal placement, on every failing
+endpoint rather than the worst ones, and legalizing again (AA) gives +52.2 ps with no failing
+endpoint; legalizing after the second repair moves little. From the placement's log::
+
+    final |    4815 |   88375 |     1006 |      0 |    57 |    -0.4% |   31.977 |        0.0 |      0 |
+    final |    1420 |   64881 |     1359 |      0 |    20 |    +0.1% |   52.218 |        0.0 |      0 |
+
+    setup WNS 52.2 ps, TNS 0.0 ps, hold WNS -21.5 ps (SS with derates, placed, ideal clocks)
+    setup WNS -115.6 ps with global-route parasitics
+    threshold mix: LVT 13212, RVT 84211, SLVT 13757 (12.4% SLVT)
+
+With the global route's parasitics the top still reads -115.6 ps, so the routed top will need
+the repair again after the clock tree and routing.
+
 Decision
 --------
 
 The band stays at 60 um, and the strip between the cluster and the notch and the NE block's first
-30 um beside it stay free of cells (Z2). The outline stays open while the south row's wires still
-overflow M7 over the north row's top edge by about 1,400 tracks, the band by about 100, and two of
-the south row's input paths miss by up to 56 ps. The next step is to merge each column inside the
+30 um beside it stay free of cells (Z2, AA). Both levels now meet the placement target. The
+outline stays open while the band still shows 96 tracks of overflow, one to four tracks on each
+of 80 gcell edges, most of them in a few columns over slice 1 where the M5 straps' via stacks
+stand, and the south row's wires overflow M7 over the north row's top edge by about 1,400. The next step is to merge each column inside the
 cluster, so that the south slice's results go up on M7 into the north slice beside it and only
 merged results enter the band, and to cut the broadcast inputs further (one store-data port per
 slice, commit heads as a per-cycle update).
