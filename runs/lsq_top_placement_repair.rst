@@ -67,6 +67,8 @@ Z2   X, and the NE block's first 30 um beside the  -56       -0.1       106     
      strip kept free up to the band
 AA   Z2, the repair run again on the legal         +52       0          96       1,487
      placement and on every failing endpoint
+AB   AA, pin strip held to 10% instead of 20%      +34       0          97       1,458
+AC   AA, pin strip 20 um tall instead of 15 um     +29       0          110      1,465
 ===  ============================================  ========  =========  =======  ==========
 
 Runs K to O and V1 to V3 have every west-pin handshake in a port block at the west pins (committed
@@ -153,7 +155,9 @@ The band stays at 60 um, and the strip between the cluster and the notch and the
 30 um beside it stay free of cells (Z2, AA). Both levels now meet the placement target. The
 outline stays open while the band still shows 96 tracks of overflow, one to four tracks on each
 of 80 gcell edges, most of them in a few columns over slice 1 where the M5 straps' via stacks
-stand, and the south row's wires overflow M7 over the north row's top edge by about 1,400. The next step is to merge each column inside the
+stand, and the south row's wires overflow M7 over the north row's top edge by about 1,400. A
+sparser or taller pin strip (AB, AC) leaves the band's overflow where it is, so the cells in the
+strip are not its cause. The next step is to merge each column inside the
 cluster, so that the south slice's results go up on M7 into the north slice beside it and only
 merged results enter the band, and to cut the broadcast inputs further (one store-data port per
 slice, commit heads as a per-cycle update).
