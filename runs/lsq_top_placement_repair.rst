@@ -154,8 +154,9 @@ Decision
 The band stays at 60 um, and the strip between the cluster and the notch and the NE block's first
 30 um beside it stay free of cells (Z2, AA). Both levels now meet the placement target. The
 outline stays open while the band still shows 96 tracks of overflow, one to four tracks on each
-of 80 gcell edges, most of them in a few columns over slice 1 where the M5 straps' via stacks
-stand, and the south row's wires overflow M7 over the north row's top edge by about 1,400. A
+of 80 gcell edges, most of them in a few gcell columns over slice 1 (near x = 303 and 314 um)
+that fall on the M5 straps' pitch, so the straps' via stacks are the likely cause (not yet
+checked), and the south row's wires overflow M7 over the north row's top edge by about 1,400. A
 sparser or taller pin strip (AB, AC) leaves the band's overflow where it is, so the cells in the
 strip are not its cause. The next step is to merge each column inside the
 cluster, so that the south slice's results go up on M7 into the north slice beside it and only
