@@ -2,9 +2,9 @@
 # their inputs changes (build/LEVEL/STAGE/inputs.sha), not their dates.
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE all grade lint model pictures synth floorplan place early record \
-        synth-slice floorplan-slice place-slice early-slice record-slice \
-        synth-top floorplan-top place-top early-top record-top views-slice check-floorplan \
+.PHONY: FORCE all grade lint model pictures synth floorplan place cts route final early record \
+        synth-slice floorplan-slice place-slice cts-slice route-slice final-slice early-slice record-slice \
+        synth-top floorplan-top place-top cts-top route-top final-top early-top record-top views-slice check-floorplan \
         equiv equiv-slice equiv-top
 
 include tools/flow.mk
@@ -25,6 +25,7 @@ lsq_slice_BLOCKS =
 lsq_slice_RESETS = core_reset
 lsq_slice_PARAMETERS =
 lsq_slice_VIEWS =
+lsq_slice_LAYOUTS =
 
 # TOP
 lsq_top_DESIGN = design.json
@@ -36,6 +37,7 @@ lsq_top_BLOCKS = lsq_slice
 lsq_top_RESETS =
 lsq_top_PARAMETERS =
 lsq_top_VIEWS = $(BUILD)/lsq_slice/abstract/lsq_slice.lef $(BUILD)/lsq_slice/abstract/lsq_slice_SS.lib
+lsq_top_LAYOUTS = $(BUILD)/lsq_slice/final/lsq_slice.gds
 
 all: place-slice
 
@@ -72,6 +74,29 @@ $(BUILD)/$(1)/place/$(1).odb: $(BUILD)/$(1)/place/inputs.sha
 # The placement writes its netlist beside the database; the last stage's is proved equal to the RTL.
 $(BUILD)/$(1)/place/$(1).v: $(BUILD)/$(1)/place/$(1).odb ;
 
+$(BUILD)/$(1)/cts/inputs.sha: $(BUILD)/$(1)/place/$(1).odb $$($(1)_VIEWS) FORCE
+	$$(call digest,$$@,$$< $$($(1)_SDC) $$($(1)_VIEWS) flow/$(1)/setup.tcl flow/$(1)/cts.tcl $$(COMMON_FLOW),$$(LAYOUT_SETTINGS) $$($(1)_MACROS))
+
+$(BUILD)/$(1)/cts/$(1).odb: $(BUILD)/$(1)/cts/inputs.sha
+	$$(call lay_out,$(1),cts,$(BUILD)/$(1)/place/$(1).odb)
+
+$(BUILD)/$(1)/route/inputs.sha: $(BUILD)/$(1)/cts/$(1).odb $$($(1)_VIEWS) FORCE
+	$$(call digest,$$@,$$< $$($(1)_SDC) $$($(1)_VIEWS) flow/$(1)/setup.tcl flow/$(1)/route.tcl $$(COMMON_FLOW),$$(LAYOUT_SETTINGS) $$($(1)_MACROS))
+
+$(BUILD)/$(1)/route/$(1).odb: $(BUILD)/$(1)/route/inputs.sha
+	$$(call lay_out,$(1),route,$(BUILD)/$(1)/cts/$(1).odb)
+
+# The final stage fills, reports and writes the DEF and netlist; the GDS is merged from it with the
+# cells' and blocks' layouts.
+$(BUILD)/$(1)/final/inputs.sha: $(BUILD)/$(1)/route/$(1).odb $$($(1)_VIEWS) $$($(1)_LAYOUTS) FORCE
+	$$(call digest,$$@,$$< $$($(1)_SDC) $$($(1)_VIEWS) $$($(1)_LAYOUTS) flow/$(1)/setup.tcl flow/$(1)/final.tcl flow/merge_gds.py $$(COMMON_FLOW),$$(LAYOUT_SETTINGS) $$($(1)_MACROS))
+
+$(BUILD)/$(1)/final/$(1).odb: $(BUILD)/$(1)/final/inputs.sha
+	$$(call lay_out,$(1),final,$(BUILD)/$(1)/route/$(1).odb)
+	$$(call merge_gds,$(1))
+
+$(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).v $(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).odb ;
+
 $(BUILD)/$(1)/equiv/inputs.sha: $(BUILD)/$(1)/$(EQUIV_STAGE)/$(1).v FORCE
 	$$(call digest,$$@,$$< $$($(1)_FILES) $$($(1)_SDC) tools/equiv.tcl,$$(EQUIV_SETTINGS) $$($(1)_MACROS) $$($(1)_BLOCKS))
 
@@ -79,6 +104,20 @@ $(BUILD)/$(1)/equiv/verdict.txt: $(BUILD)/$(1)/equiv/inputs.sha
 	$$(call prove_equivalent,$(1),$(BUILD)/$(1)/$(EQUIV_STAGE)/$(1).v)
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_stages,$(level))))
+
+# GDS
+# $(call merge_gds,LEVEL): the final DEF streamed with the cells' layouts and those of LEVEL's blocks
+define merge_gds
+	cd $(CURDIR) && env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) \
+	    GDS_DEF=$(BUILD)/$(1)/final/$(1).def \
+	    GDS_OUTPUT=$(BUILD)/$(1)/final/$(1).gds \
+	    GDS_MACROS="$($(1)_MACROS)" \
+	    GDS_LAYOUTS="$($(1)_LAYOUTS)" \
+	    GDS_VIEWS="$(filter %.lef,$($(1)_VIEWS))" \
+	    klayout -zz -r flow/merge_gds.py \
+	    > $(BUILD)/$(1)/final/gds.log 2>&1 \
+	    || { tail -30 $(BUILD)/$(1)/final/gds.log; exit 1; }
+endef
 
 # SLICE VIEWS
 # LEF and Liberty of the slice for the top, one corner a session, from its latest layout; until the
@@ -98,15 +137,24 @@ $(SLICE_VIEWS) &: $(BUILD)/lsq_slice/abstract/inputs.sha
 synth-slice: $(BUILD)/lsq_slice/synth/lsq_slice.v
 floorplan-slice: $(BUILD)/lsq_slice/floorplan/lsq_slice.odb
 place-slice: $(BUILD)/lsq_slice/place/lsq_slice.odb
+cts-slice: $(BUILD)/lsq_slice/cts/lsq_slice.odb
+route-slice: $(BUILD)/lsq_slice/route/lsq_slice.odb
+final-slice: $(BUILD)/lsq_slice/final/lsq_slice.odb
 
 views-slice: $(SLICE_VIEWS)
 synth-top: $(BUILD)/lsq_top/synth/lsq_top.v
 floorplan-top: $(BUILD)/lsq_top/floorplan/lsq_top.odb
 place-top: $(BUILD)/lsq_top/place/lsq_top.odb
+cts-top: $(BUILD)/lsq_top/cts/lsq_top.odb
+route-top: $(BUILD)/lsq_top/route/lsq_top.odb
+final-top: $(BUILD)/lsq_top/final/lsq_top.odb
 
 synth: $(BUILD)/$(LEVEL)/synth/$(LEVEL).v
 floorplan: $(BUILD)/$(LEVEL)/floorplan/$(LEVEL).odb
 place: $(BUILD)/$(LEVEL)/place/$(LEVEL).odb
+cts: $(BUILD)/$(LEVEL)/cts/$(LEVEL).odb
+route: $(BUILD)/$(LEVEL)/route/$(LEVEL).odb
+final: $(BUILD)/$(LEVEL)/final/$(LEVEL).odb
 
 equiv-slice: $(BUILD)/lsq_slice/equiv/verdict.txt
 equiv-top: $(BUILD)/lsq_top/equiv/verdict.txt
