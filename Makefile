@@ -272,3 +272,140 @@ ci-top: ci-slice-placed
 	$(MAKE) --no-print-directory check-floorplan LEVEL=lsq_top
 	signoff run signoff/lsq_top.toml --early $(BUILD)/lsq_top/place/lsq_top.def -j 4 --out $(CI)/early-top > $(CI)/early-top.log 2>&1; status=$$?; tail -20 $(CI)/early-top.log; exit $$status
 	echo pass > $(CI)/$@.result
+
+# OWN CHECKS
+# The targets that sign-off does not measure (threshold mix, clock layers, skew and insertion delay),
+# flat timing across the levels and the scan and reset simulations. They judge one stage of the
+# layout (CHECK_STAGE, final by default) as built in CHECK_BUILD, build nothing themselves, and
+# fail on a missing input. Logs go to build/checks/LEVEL/STAGE.
+include tools/checks.mk
+
+CHECK_STAGE ?= final
+CHECK_BUILD ?= $(BUILD)
+CHECKS = $(BUILD)/checks
+CHECK_CELLS = $(CHECKS)/cells
+CHECK_MACRO_MODELS = model/fakeregfile_32x46.v model/fakeregfile_64x64.v
+CHECK_PARTS_lsq_slice = check-vt check-clock-layers check-skew check-scan
+CHECK_PARTS_lsq_top = check-vt check-clock-layers check-skew check-scan check-flat check-reset
+.PHONY: checks checks-all check-vt check-clock-layers check-floorplan-layout check-parasitics check-skew check-skew-SS check-skew-FF \
+        check-flat check-flat-SS check-flat-FF check-flat-parasitics check-scan check-reset check-cases
+
+check_layout = $(or $(CHECK_INPUT),$(CHECK_BUILD)/$(1)/$(CHECK_STAGE)/$(1).odb)
+check_netlist = $(CHECK_BUILD)/$(1)/$(CHECK_STAGE)/$(1).v
+check_views = $(or $(CHECK_VIEWS),$(subst $(BUILD)/,$(CHECK_BUILD)/,$($(1)_VIEWS)))
+# The stage's own SPEF if it wrote one, else the one extracted here from its wires
+check_spef = $(firstword $(wildcard $(CHECK_BUILD)/$(1)/$(CHECK_STAGE)/$(1).spef $(CHECKS)/$(1)/$(CHECK_STAGE)/$(1).spef))
+
+# Every part runs, and the level fails if any part does.
+checks:
+	@failed=0; for part in $(CHECK_PARTS_$(LEVEL)); do \
+	    echo "== $$part $(LEVEL) $(CHECK_STAGE)"; \
+	    $(MAKE) --no-print-directory -k $$part LEVEL=$(LEVEL) || failed=$$((failed + 1)); \
+	done; \
+	echo "checks: $(LEVEL) at $(CHECK_STAGE), $$failed of $(words $(CHECK_PARTS_$(LEVEL))) failed"; test $$failed -eq 0
+
+checks-all:
+	@failed=0; for level in $(LEVELS); do $(MAKE) --no-print-directory checks LEVEL=$$level || failed=1; done; test $$failed -eq 0
+
+# LAYOUT
+check-vt:
+	$(call run_layout_check,$(LEVEL),flow/checks/vt_mix.tcl,$(call check_layout,$(LEVEL)),,vt_mix)
+
+check-clock-layers:
+	$(call run_layout_check,$(LEVEL),flow/checks/clock_layers.tcl,$(call check_layout,$(LEVEL)),,clock_layers)
+
+# The floorplan check on any stage's layout, without building it; it holds the slices' channels and
+# utilization.
+check-floorplan-layout:
+	$(call run_layout_check,$(LEVEL),flow/check_floorplan.tcl,$(call check_layout,$(LEVEL)),,check_floorplan)
+
+check-parasitics:
+	$(if $(wildcard $(CHECK_BUILD)/$(LEVEL)/$(CHECK_STAGE)/$(LEVEL).spef),@echo "NOTE  parasitics of $(LEVEL) from the stage's own SPEF",$(call run_layout_check,$(LEVEL),flow/checks/parasitics.tcl,$(call check_layout,$(LEVEL)),,parasitics))
+
+check-skew: check-skew-SS check-skew-FF
+
+check-skew-SS check-skew-FF: check-skew-%: $(if $(CHECK_INPUT),,check-parasitics)
+	$(call run_layout_check,$(LEVEL),flow/checks/clock_skew.tcl,$(call check_layout,$(LEVEL)),$*,clock_skew_$*,FLOW_SPEF=$(call check_spef,$(LEVEL)))
+
+# FLAT TIMING
+# The top's netlist with the slice's under each copy, and each level's parasitics
+FLAT_TOP_NETLIST ?= $(call check_netlist,lsq_top)
+FLAT_BLOCK_NETLIST ?= $(call check_netlist,lsq_slice)
+FLAT_SDC ?= $(lsq_top_SDC)
+FLAT_PARASITICS ?= check-flat-parasitics
+
+check-flat: check-flat-SS check-flat-FF
+
+check-flat-parasitics:
+	@$(MAKE) --no-print-directory check-parasitics LEVEL=lsq_slice
+	@$(MAKE) --no-print-directory check-parasitics LEVEL=lsq_top
+
+check-flat-SS check-flat-FF: check-flat-%: $(FLAT_PARASITICS)
+	$(call run_layout_check,lsq_top,flow/checks/flat_timing.tcl,$(FLAT_TOP_NETLIST),$*,flat_timing_$*,\
+	    FLOW_SDC="$(FLAT_SDC)" FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_BLOCK_NETLIST=$(FLAT_BLOCK_NETLIST) \
+	    FLAT_TOP_SPEF=$(if $(FLAT_PARASITICS),$(call check_spef,lsq_top)) FLAT_BLOCK_SPEF=$(if $(FLAT_PARASITICS),$(call check_spef,lsq_slice)))
+
+# SIMULATION
+# The kit's cell models name one threshold flavour; each flavour gets a renamed copy.
+$(CHECK_CELLS)/models.done:
+	mkdir -p $(CHECK_CELLS)
+	for file in $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v $(PLATFORM_DIR)/verilog/stdcell/empty.v; do \
+	    for flavour in R L SL; do \
+	        sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$file > $(CHECK_CELLS)/$$(basename $$file .v)_$$flavour.v; \
+	    done; \
+	done
+	touch $@
+
+# Scan shift through every chain of the level's netlist; the top's takes the slice's netlist under
+# each copy, whose chains are spliced into its own. The bound is the longest chain a run can measure.
+SCAN_BOUND_lsq_slice = 2048
+SCAN_BOUND_lsq_top = 10000
+SCAN_BOUND ?= $(SCAN_BOUND_$(LEVEL))
+SCAN_NETLISTS_lsq_slice = $(call check_netlist,lsq_slice)
+SCAN_NETLISTS_lsq_top = $(call check_netlist,lsq_slice) $(call check_netlist,lsq_top)
+SCAN_NETLISTS ?= $(SCAN_NETLISTS_$(LEVEL))
+SCAN_FLOPS_lsq_slice = $$(grep -cE '^\s*SDFH\w+ ' $(SCAN_NETLISTS))
+SCAN_FLOPS_lsq_top = $$(( $$(grep -cE '^\s*SDFH\w+ ' $(call check_netlist,lsq_top)) + \
+    $$(grep -cE '^\s*lsq_slice ' $(call check_netlist,lsq_top)) * $$(grep -cE '^\s*SDFH\w+ ' $(call check_netlist,lsq_slice)) ))
+
+check-scan: $(CHECK_CELLS)/models.done
+	@for file in $(SCAN_NETLISTS); do test -f $$file || { echo "FAIL  scan_shift: $$file is missing"; exit 1; }; done
+	$(call simulate_scan,$(LEVEL),$(SCAN_NETLISTS),$(SCAN_FLOPS_$(LEVEL)),$(SCAN_BOUND),$(if $(filter lsq_top,$(LEVEL)),-DSCAN_TOP))
+
+# No control output of lsq_top unknown in and after reset, on the RTL (RESET_SOURCE=rtl) or on the
+# checked stage's netlists (RESET_SOURCE=netlist)
+RESET_SOURCE ?= rtl
+RESET_FILES_rtl = $(LINT_MODELS) $(lsq_top_FILES)
+RESET_FILES_netlist = $(CHECK_CELLS)/*.v $(CHECK_MACRO_MODELS) rtl/lsq_pkg.sv \
+    $(call check_netlist,lsq_slice) $(call check_netlist,lsq_top)
+RESET_FILES ?= $(RESET_FILES_$(RESET_SOURCE))
+
+check-reset: $(if $(filter netlist,$(RESET_SOURCE)),$(CHECK_CELLS)/models.done)
+	@for file in $(RESET_FILES); do test -f $$file || { echo "FAIL  reset_known: $$file is missing"; exit 1; }; done
+	$(call simulate_reset,$(RESET_FILES),$(if $(filter netlist,$(RESET_SOURCE)),$(RESET_NETLIST_OPTIONS)),$(CHECKS)/lsq_top/$(if $(filter rtl,$(RESET_SOURCE)),rtl,$(CHECK_STAGE))/reset_known.log)
+
+# BAD INPUTS
+# Each check is run on its case in tests/cases and must fail there with the named FAIL line.
+# $(call expect_failure,NAME,FAIL LINE,MAKE ARGUMENTS)
+define expect_failure
+	@mkdir -p $(CHECKS)/cases
+	@if $(MAKE) --no-print-directory $(3) CHECK_STAGE=cases > $(CHECKS)/cases/$(1).log 2>&1; then \
+	    echo "FAIL  $(1): the check passed on its bad input"; exit 1; \
+	elif line=$$(grep -m1 '^FAIL  $(2)' $(CHECKS)/cases/$(1).log); then \
+	    echo "PASS  $(1): $$line"; \
+	else \
+	    echo "FAIL  $(1): failed without the line 'FAIL  $(2)', see $(CHECKS)/cases/$(1).log"; exit 1; \
+	fi
+endef
+
+check-cases: $(CHECK_CELLS)/models.done
+	$(call expect_failure,vt_mix,slvt_share,check-vt LEVEL=lsq_slice CHECK_INPUT=tests/cases/vt_mix_slvt.def)
+	$(call expect_failure,clock_layers,clock_layer_share,check-clock-layers LEVEL=lsq_slice CHECK_INPUT=tests/cases/clock_low_layers.def)
+	$(call expect_failure,clock_skew,clock_tree,check-skew-SS LEVEL=lsq_slice CHECK_INPUT=tests/cases/clock_no_tree.def)
+	$(call expect_failure,flat_timing,setup_SS,check-flat-SS FLAT_PARASITICS= FLAT_SDC=tests/cases/flat_slow.sdc \
+	    FLAT_TOP_NETLIST=tests/cases/flat_slow_top.v FLAT_BLOCK_NETLIST=tests/cases/flat_slow_slice.v)
+	$(call expect_failure,scan_shift,chain_3,check-scan LEVEL=lsq_slice SCAN_NETLISTS=tests/cases/scan_broken_slice.v SCAN_BOUND=16)
+	$(call expect_failure,reset_known,after_reset.drain_valid,check-reset RESET_FILES="rtl/lsq_pkg.sv tests/cases/reset_unknown_top.sv")
+	$(call expect_failure,channels,channels,check-floorplan-layout LEVEL=lsq_top CHECK_INPUT=tests/cases/channels_wide_top.def \
+	    CHECK_VIEWS=tests/cases/slice_outline.lef)
+	$(call expect_failure,utilization,utilization,check-floorplan-layout LEVEL=lsq_slice CHECK_INPUT=tests/cases/utilization_full_slice.def)
