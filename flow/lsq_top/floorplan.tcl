@@ -45,6 +45,17 @@ set margin 1.08
 set channel_x [expr {floor(12.0 / $site_width) * $site_width}]
 set channel_y [expr {floor(12.0 / $row_height) * $row_height}]
 set band 60.0
+
+# The global router's gcells are 0.57 um squares from the die's origin (the boxes of its congestion
+# report). A slice's pins lie just inside its obstruction, and where its north edge falls in the upper
+# half of a gcell, the router counts that gcell's edge above as closed on M3 and M5, so every pin's
+# wire overflows it. The north row is lowered off the row grid until its edge stands 0.1 um above a
+# gcell's lower edge, which puts the pins wholly into the gcell above. The channel holds no rows.
+set gcell 0.57
+set pin_clearance 0.1
+set north_top [expr {$margin + 2 * $slice_height + $channel_y}]
+set north_top [expr {floor(($north_top - $pin_clearance) / $gcell) * $gcell + $pin_clearance}]
+set channel_y [expr {$north_top - $margin - 2 * $slice_height}]
 set cluster_width [expr {2 * $slice_width + $channel_x}]
 set cluster_height [expr {2 * $slice_height + $channel_y}]
 set rows [expr {int(ceil(($cluster_height + $band) / $row_height))}]
@@ -97,15 +108,18 @@ foreach layer [$tech getLayers] {
     odb::dbObstruction_create $block $layer {*}[lmap value [list $notch_x 0 $die_width $top] { expr {round($value * $dbu)} }]
 }
 
-# CLUSTER CHANNELS
+# CLUSTER CHANNELS AND EAST STRIP
 # The channels inside the cluster are left to the slices' wires: the south row's pins open into the
-# middle channel, and from there climb to M7 over the north row. Rows beside the cluster start east
-# of it, with the same halo as at a block.
+# middle channel, and from there climb to M7 over the north row. Between the cluster and the notch,
+# below the band, lies the only way from the middle channel to the NE block. The south row's wires to
+# the port stage and the buffer take it, and fan out over the first 30 um of the NE block. Rows below
+# the band therefore start 30 um east of the notch's west edge, and those beside the notch go.
 set halo 1.0
-set row_start [expr {round(($core_left + ceil(($cluster_width + $halo) / $site_width) * $site_width) * $dbu)}]
+set fan_out 30.0
+set row_start [expr {round(($core_left + ceil(($notch_x + $fan_out - $core_left) / $site_width) * $site_width) * $dbu)}]
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMax] > round($band_bottom * $dbu) || [$box xMin] >= $row_start} {
+    if {[$box yMin] >= round($band_bottom * $dbu) || [$box xMin] >= $row_start} {
         continue
     }
     set site [$row getSite]
@@ -125,14 +139,6 @@ foreach row [$block getRows] {
 # area, so that the wires can turn there.
 set strip 15.0
 create_blockage -region [list $core_left $band_bottom [expr {$core_left + $cluster_width}] [expr {$band_bottom + $strip}]] -max_density 20
-
-# EAST STRIP
-# Between the cluster and the notch, below the band, lies the only way from the middle channel to the
-# NE block. The south row's wires to the port stage and the buffer take it, so no cell is placed
-# there, nor in the first 30 um of the NE block beside it, where those wires fan out.
-set fan_out 30.0
-create_blockage -region [list [expr {$core_left + $cluster_width}] $core_bottom [expr {$notch_x - $margin}] $band_bottom]
-create_blockage -region [list [expr {$notch_x - $margin}] [expr {$notch_y + $margin}] [expr {$notch_x + $fan_out}] $band_bottom]
 
 # SLICES
 # Slices 0 and 1 form the north row and 2 and 3 the south row, so that each column holds the pair
