@@ -26,6 +26,7 @@ lsq_slice_RESETS = core_reset
 lsq_slice_PARAMETERS =
 lsq_slice_VIEWS =
 lsq_slice_LAYOUTS =
+lsq_slice_CORNER_VIEWS =
 
 # TOP
 lsq_top_DESIGN = design.json
@@ -38,6 +39,8 @@ lsq_top_RESETS =
 lsq_top_PARAMETERS =
 lsq_top_VIEWS = $(BUILD)/lsq_slice/abstract/lsq_slice.lef $(BUILD)/lsq_slice/abstract/lsq_slice_SS.lib
 lsq_top_LAYOUTS = $(BUILD)/lsq_slice/final/lsq_slice.gds
+# From the clock tree on, the top is also timed at the fast corner.
+lsq_top_CORNER_VIEWS = $(BUILD)/lsq_slice/abstract/lsq_slice_FF.lib
 
 all: place-slice
 
@@ -74,22 +77,22 @@ $(BUILD)/$(1)/place/$(1).odb: $(BUILD)/$(1)/place/inputs.sha
 # The placement writes its netlist beside the database; the last stage's is proved equal to the RTL.
 $(BUILD)/$(1)/place/$(1).v: $(BUILD)/$(1)/place/$(1).odb ;
 
-$(BUILD)/$(1)/cts/inputs.sha: $(BUILD)/$(1)/place/$(1).odb $$($(1)_VIEWS) FORCE
-	$$(call digest,$$@,$$< $$($(1)_SDC) $$($(1)_VIEWS) flow/$(1)/setup.tcl flow/$(1)/cts.tcl $$(COMMON_FLOW),$$(LAYOUT_SETTINGS) $$($(1)_MACROS))
+$(BUILD)/$(1)/cts/inputs.sha: $(BUILD)/$(1)/place/$(1).odb $$($(1)_VIEWS) $$($(1)_CORNER_VIEWS) FORCE
+	$$(call digest,$$@,$$< $$($(1)_SDC) $$($(1)_VIEWS) $$($(1)_CORNER_VIEWS) flow/$(1)/setup.tcl flow/$(1)/cts.tcl $$(COMMON_FLOW),$$(LAYOUT_SETTINGS) $$($(1)_MACROS))
 
 $(BUILD)/$(1)/cts/$(1).odb: $(BUILD)/$(1)/cts/inputs.sha
 	$$(call lay_out,$(1),cts,$(BUILD)/$(1)/place/$(1).odb)
 
-$(BUILD)/$(1)/route/inputs.sha: $(BUILD)/$(1)/cts/$(1).odb $$($(1)_VIEWS) FORCE
-	$$(call digest,$$@,$$< $$($(1)_SDC) $$($(1)_VIEWS) flow/$(1)/setup.tcl flow/$(1)/route.tcl $$(COMMON_FLOW),$$(LAYOUT_SETTINGS) $$($(1)_MACROS))
+$(BUILD)/$(1)/route/inputs.sha: $(BUILD)/$(1)/cts/$(1).odb $$($(1)_VIEWS) $$($(1)_CORNER_VIEWS) FORCE
+	$$(call digest,$$@,$$< $$($(1)_SDC) $$($(1)_VIEWS) $$($(1)_CORNER_VIEWS) flow/$(1)/setup.tcl flow/$(1)/route.tcl $$(COMMON_FLOW),$$(LAYOUT_SETTINGS) $$($(1)_MACROS))
 
 $(BUILD)/$(1)/route/$(1).odb: $(BUILD)/$(1)/route/inputs.sha
 	$$(call lay_out,$(1),route,$(BUILD)/$(1)/cts/$(1).odb)
 
 # The final stage fills, reports and writes the DEF and netlist; the GDS is merged from it with the
 # cells' and blocks' layouts.
-$(BUILD)/$(1)/final/inputs.sha: $(BUILD)/$(1)/route/$(1).odb $$($(1)_VIEWS) $$($(1)_LAYOUTS) FORCE
-	$$(call digest,$$@,$$< $$($(1)_SDC) $$($(1)_VIEWS) $$($(1)_LAYOUTS) flow/$(1)/setup.tcl flow/$(1)/final.tcl flow/merge_gds.py $$(COMMON_FLOW),$$(LAYOUT_SETTINGS) $$($(1)_MACROS))
+$(BUILD)/$(1)/final/inputs.sha: $(BUILD)/$(1)/route/$(1).odb $$($(1)_VIEWS) $$($(1)_CORNER_VIEWS) $$($(1)_LAYOUTS) FORCE
+	$$(call digest,$$@,$$< $$($(1)_SDC) $$($(1)_VIEWS) $$($(1)_CORNER_VIEWS) $$($(1)_LAYOUTS) flow/$(1)/setup.tcl flow/$(1)/final.tcl flow/merge_gds.py $$(COMMON_FLOW),$$(LAYOUT_SETTINGS) $$($(1)_MACROS))
 
 $(BUILD)/$(1)/final/$(1).odb: $(BUILD)/$(1)/final/inputs.sha
 	$$(call lay_out,$(1),final,$(BUILD)/$(1)/route/$(1).odb)

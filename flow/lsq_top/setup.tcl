@@ -1,26 +1,47 @@
 # LIBRARIES
-# The slice comes as its LEF and slow Liberty view, made from its latest layout.
+# The slice comes as its LEF and Liberty views, made from its latest layout, one Liberty file a
+# corner in one folder. A stage that times several corners names them in corners before it sources
+# this file; the slow corner comes first.
+if {![info exists corners]} {
+    set corners SS
+}
 set platform $::env(PLATFORM_DIR)
 set library $platform/lib/NLDM
+set views $::env(FLOW_VIEWS)
 set liberty {}
-foreach flavour {LVT RVT SLVT} {
-    foreach part {AO INVBUF OA SEQ SIMPLE} {
-        lappend liberty [lindex [lsort [glob $library/asap7sc7p5t_${part}_${flavour}_SS_nldm_2*.lib*]] 0]
+foreach corner $corners {
+    foreach flavour {LVT RVT SLVT} {
+        foreach part {AO INVBUF OA SEQ SIMPLE} {
+            dict lappend liberty $corner [lindex [lsort [glob $library/asap7sc7p5t_${part}_${flavour}_${corner}_nldm_2*.lib*]] 0]
+        }
+    }
+    # The memories have a typical view only, which serves every corner under the grade's derates.
+    foreach macro $::env(FLOW_MACROS) {
+        dict lappend liberty $corner $library/$macro.lib
+    }
+    foreach view [lsearch -all -inline $views *_SS.lib] {
+        set view [regsub {_SS\.lib$} $view _$corner.lib]
+        if {![file exists $view]} {
+            error "setup: no $corner view $view"
+        }
+        dict lappend liberty $corner $view
     }
 }
-foreach macro $::env(FLOW_MACROS) {
-    lappend liberty $library/$macro.lib
+
+proc read_libraries {} {
+    define_corners {*}$::corners
+    dict for {corner files} $::liberty {
+        foreach file $files {
+            read_liberty -corner $corner $file
+        }
+    }
 }
-set views $::env(FLOW_VIEWS)
-lappend liberty {*}[lsearch -all -inline $views *.lib]
 
 # DESIGN
 set input $::env(FLOW_INPUT)
 if {[file extension $input] eq ".odb"} {
     read_db $input
-    foreach file $liberty {
-        read_liberty $file
-    }
+    read_libraries
 } else {
     read_lef $platform/lef/asap7_tech_1x_201209.lef
     foreach flavour {L R SL} {
@@ -32,9 +53,7 @@ if {[file extension $input] eq ".odb"} {
     foreach view [lsearch -all -inline $views *.lef] {
         read_lef $view
     }
-    foreach file $liberty {
-        read_liberty $file
-    }
+    read_libraries
     read_verilog $input
     link_design $::env(FLOW_LEVEL)
 }
