@@ -233,12 +233,15 @@ First round
      - Open. The first top global route overflows (run record "First global
        route of the top"), and after the port registers the band still had
        33,930 tracks of overflow. With one data half per memory copy the
-       slice has 1,266 pins instead of 1,718, and the band's overflow fell
-       to about 100 tracks at 60 um once the strip between the cluster and
-       the notch and the NE block's edge beside it were kept free of cells;
-       M7 over the north row's top edge still overflows by about 1,400 (run
-       record "Top placement: timing repair, fewer slice pins, and the
-       middle channel"). The outline is not fixed.
+       slice has 1,266 pins instead of 1,718, and with the strip between the
+       cluster and the notch kept free of cells the band fell to about 100
+       tracks (run record "Top placement: timing repair, fewer slice pins,
+       and the middle channel"). The 1,391 tracks over the north row's top
+       edge came from the router's gcells, and went once the north row's
+       edge stood just above a gcell edge. The band keeps 39 tracks, one or
+       two on each of about 30 gcell edges beside the M5 straps' via stacks
+       (run record "Top placement: the north row's edge and the router's
+       gcells"). The outline is not fixed.
    * - DR-12
      - The output register of a south-row slice drives about 109 um of M7
        over the north row, about 17 fF. An SDFHx1 then gives about 204 ps of
