@@ -63,3 +63,7 @@ with global-route parasitics run A3 reads -134.1 ps. The placed top at A3 has 11
 Not done: the band's last tracks are not removed, so the outline is not fixed. The vias under the
 M5 straps could go up in fewer places, for instance through M3 straps under them, which was not
 tried.
+
+A later trial kept the stacks' M3 and M4 pads on the routing tracks (``-ongrid``). With the
+placement unchanged it took the route from 56 tracks to 32, but placed anew the band read 43, so
+it was dropped.
