@@ -333,24 +333,17 @@ module lsq_port_stage
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
       logic [2:0] at_edge_two;
-      logic [1:0] accepted_now;
       logic [2:0] after_edge_two;
 
       queue_registered[s] = 2'(data_valid[0] && data_entry[SLICE_W-1:0] == SLICE_W'(s))
                           + 2'(data_valid[1] && data_entry[STORE_ENTRY_W +: SLICE_W] == SLICE_W'(s));
-      // this edge's transfers show only in the port registers, so both may be for this slice
-      accepted_now = data_ready_q ? 2'd2 : 2'd0;
-
       queue_count_next[s] = queue_count[s] - 3'(queue_count[s] != 3'd0) + 3'(queue_arriving[s]);
       at_edge_two = queue_count_next[s] - 3'(queue_count_next[s] != 3'd0) + 3'(queue_registered[s]);
       after_edge_two = at_edge_two - 3'(at_edge_two != 3'd0);
 
-      // a transfer at the next edge may add two more to what this edge's transfers leave
-      case (accepted_now)
-        2'd0: slice_room[s] = after_edge_two <= 3'd3;
-        2'd1: slice_room[s] = after_edge_two <= 3'd2;
-        default: slice_room[s] = after_edge_two <= 3'd1;
-      endcase
+      // both ports share one ready, so this edge's transfers, which show only in the port registers,
+      // may both be for this slice, and a transfer at the next edge may add two more
+      slice_room[s] = after_edge_two <= (data_ready_q ? 3'd1 : 3'd3);
     end
   end
 
