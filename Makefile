@@ -234,7 +234,7 @@ endif
 CI_STEPS = ci-docs ci-grade ci-function ci-slice ci-top
 CI = $(BUILD)/ci
 CI_JOBS ?= 3
-CI_FUNCTION ?= lock,design,bench,mutants
+CI_FUNCTION ?= lock,design,bench,mutants,coverage
 .PHONY: ci $(CI_STEPS) ci-slice-placed
 
 ci:

@@ -106,8 +106,9 @@ flush       held     A flush that keeps a store whose address search is still in
                      again. A flush behind a stalled report (below).
 drain       held     Two doubleword stores to bytes 0-7 of two chunks in one commit,
                      a byte store combined into a halfword entry (and not combined
-                     with write-combining off), a load swept from 10 edges before to
-                     10 edges after the drain of a store of its thread, random drain
+                     with write-combining off), a store that meets the split pair of
+                     another thread (below), a load swept from 10 edges before to 10
+                     edges after the drain of a store of its thread, random drain
                      stalls.
 atomic      held     Release then test-and-set of one lock with ``drain_ready`` low
                      for 20 cycles, a swap behind older stores, every misaligned size
@@ -125,9 +126,9 @@ parity      held     Store data of every parity weight forwarded and drained wit
                      stores are written, a group 0 load of each on both pipes, and the
                      drains and ``parity_errors`` read on the ring; random traffic
                      with copy 1 bad.
-ring        held     Register reads, writes and passing frames, limits, a limit above
-                     the hardware size, core resets of 5 ns and 200 ns during a ring
-                     write.
+ring        held     Register reads, writes and passing frames, load and store limits,
+                     a limit of each kind above the hardware size, two writes back to
+                     back, core resets of 5 ns and 200 ns during a ring write.
 reset       held     A core reset in traffic while committed stores wait on a stalled
                      drain port, a short core reset, a ring reset in traffic with
                      limits, control and ``inject`` away from their defaults.
@@ -143,7 +144,7 @@ Directed phases
 ---------------
 
 These phases aim at single cases of the specification, each named in the design
-review or in the mutant record. Besides the model's checks, each checks its own
+review, in the mutant record or in the coverage report. Besides the model's checks, each checks its own
 outcome and requires that its case happened.
 
 .. list-table::
@@ -180,6 +181,22 @@ outcome and requires that its case happened.
        ``violation_ready`` is low. At the edge at which the port takes one
        report, the other thread is flushed at its flagged load, and its report
        must not be offered after that.
+   * - drain
+     - store beside a split pair
+     - Thread 1's first store waits at the stalled drain port and its second
+       keeps an entry open. Thread 0 then commits 16 stores to bytes 0-7,
+       the last to another chunk, so the last request of its run is a pair
+       that cannot be written in one cycle. A store of thread 1 to bytes
+       8-15 of the open entry's chunk follows that request and must combine
+       with the open entry, and the 15 stores to one chunk must drain as one
+       entry. That the store reaches the buffer right behind the pair is not
+       visible at the ports, and only the coverage report shows it.
+   * - ring
+     - writes back to back
+     - Two write frames of thread 1's load limit (20, then 10) follow each
+       other, so the second arrives while the first is still crossing to the
+       core clock. The thread must then stop at 10 loads. A store limit of
+       200 must be taken as 128.
    * - atomic
      - atomic in slot 3
      - A thread's oldest load has executed. An atomic of the thread is
@@ -470,6 +487,46 @@ Limits of the bench
   merge is not visible at the ports at all: the specification gives
   ``snoop_ready`` and ``commit_ready`` only conditions for being high, so a
   queue that merged less would pass as well.
+
+Coverage
+--------
+
+The sign-off coverage check builds the bench with line coverage and adds up
+the twelve runs, counting each module once however often it is placed. It
+asks for 90% of the RTL's lines and of its branches (both arms of every
+``if`` and ``?:``, and every case item). The figures below are from
+``signoff run signoff/lsq_top.toml --only coverage``.
+
+==================================  ==================  ==================
+state                               lines               branches
+==================================  ==================  ==================
+before the three phases below       99.75% (2030/2035)  99.14% (579/584)
+with them, before the exclusions    99.95% (2034/2035)  99.66% (582/584)
+dead item removed, exclusion made     100% (2030/2030)    100% (577/577)
+==================================  ==================  ==================
+
+Three places in the RTL were reached by no run, and each now has a directed
+phase (see Directed phases): the store limit above the hardware size and the
+second of two back-to-back ring writes (``ring``), and a store of one thread
+that joins its open entry in the cycle after a split pair of another thread
+(``drain``).
+
+The case item for one accepted store-data transfer in the port stage's
+write-queue room could not be reached either: both store-data ports share one
+ready register, so an edge accepts none or two. It was dead code and was
+removed from the RTL. The last row is from the run that also drew the
+mutants, 28 of 30 and 18 of 20 caught, as before.
+
+One point cannot be reached by any input, and is excluded in the COVERAGE
+section of the sign-off configuration with its reason:
+
+* ``lsq_csb``, the saturation of ``errors_waiting`` at 7. It needs eight
+  parity errors waiting at once, while one leaves each cycle. A transfer-read
+  error restarts its thread, whose next answer comes at least nine cycles
+  later, and the buffer's own read finds an error only if a bit of its memory
+  flips. With a probe on the count (outside the bench), the twelve runs and
+  four runs of random store traffic with one or both copies bad (about 1,100
+  errors each) never had more than one error waiting.
 
 Known failures
 --------------

@@ -65,3 +65,9 @@ scheme = "other"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "scan_mode holds both synchronized resets inactive while shifting, so the reset pins reach no register's function"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "lsq_csb"
+text = ["errors_waiting <= (errors_left > 4'd7)"]
+reason = "the count saturates only with eight errors waiting, while one leaves each cycle. A transfer-read error restarts its thread, whose next answer comes at least nine cycles later, so at most eight such errors arrive in any nine cycles. A drain-read error needs a bit of the buffer memory to flip, because the buffer forms its parity from the data it writes."

@@ -1958,6 +1958,24 @@ module lsq_tb;
     end
   endtask
 
+  // Two write frames back to back
+  task automatic ring_write_pair(int first_index, int first_value, int second_index, int second_value);
+    int timeout;
+    ring_rx.delete();
+    ring_tx.push_back({2'd2, 6'd0, 8'(first_index)});
+    ring_tx.push_back(16'(first_value));
+    ring_tx.push_back({2'd2, 6'd0, 8'(second_index)});
+    ring_tx.push_back(16'(second_value));
+    timeout = 0;
+    while (ring_rx.size() < 4 && timeout < 40) begin
+      @(posedge ring_clk);
+      timeout++;
+    end
+    if (ring_rx.size() < 4) begin
+      fail("back-to-back ring writes did not come back");
+    end
+  endtask
+
   task automatic ring_read(int index, output int value);
     bit [15:0] header_out;
     bit [15:0] data_out;
@@ -2984,6 +3002,75 @@ module lsq_tb;
       end
     end
 
+    // A store of thread 1 meets the held second store of a pair of thread 0 and joins the open
+    // entry of its own chunk beside it. The drain port waits on thread 1's first store, so no
+    // entry behind it drains meanwhile.
+    begin
+      lsq_op waiting;
+      lsq_op open_store;
+      lsq_op joining;
+      lsq_op run[$];
+      bit [39:0] joined_chunk;
+      bit [39:0] run_chunk;
+      int joined_drains;
+      int run_drains;
+      joined_chunk = private_chunk(1, 13);
+      run_chunk = private_chunk(0, 14);
+      k_commit = 0;
+      k_drain_hold = 1;
+      waiting = make_store(1, {private_chunk(1, 12), 4'h0}, SIZE_DOUBLE, random_data(), KIND_STORE);
+      open_store = make_store(1, {joined_chunk, 4'h0}, SIZE_DOUBLE, random_data(), KIND_STORE);
+      submit(waiting);
+      submit(open_store);
+      wait_complete(open_store);
+      k_commit_mask = 4'b0010;
+      k_commit = 1;
+      wait_committed(open_store);
+      cycles(30);
+
+      // 15 stores to one half of a chunk, then one to the same half of another chunk, so the
+      // last request of the run is a pair that must split
+      k_commit = 0;
+      for (int i = 0; i < 16; i++) begin
+        lsq_op st;
+        st = make_store(0, {(i < 15) ? run_chunk : private_chunk(0, 15), 4'h0}, SIZE_DOUBLE, random_data(),
+                        KIND_STORE);
+        submit(st);
+        run.push_back(st);
+      end
+      joining = make_store(1, {joined_chunk, 4'h8}, SIZE_DOUBLE, random_data(), KIND_STORE);
+      submit(joining);
+      wait_complete(joining);
+      foreach (run[i]) begin
+        wait_complete(run[i]);
+      end
+      mark = drains_seen;
+      k_commit_mask = 4'b0001;
+      k_commit = 1;
+      wait_committed(run[15]);
+      k_commit_mask = 4'b0010;
+      wait_committed(joining);
+      cycles(40);
+      k_drain_hold = 0;
+      k_commit_mask = 4'hf;
+      wait_drained(300);
+      require(run[0].commit_edge == run[15].commit_edge, "16 stores of thread 0 committed at once");
+      require(joining.commit_edge > run[15].commit_edge, "the joining store committed after the run");
+      joined_drains = 0;
+      run_drains = 0;
+      for (int d = mark; d < drains_seen; d++) begin
+        if (drain_log_chunk[d] == joined_chunk) begin
+          joined_drains++;
+          require(drain_log_mask[d] == 16'hffff, "the joining store combined with the open entry of its chunk");
+        end
+        if (drain_log_chunk[d] == run_chunk) begin
+          run_drains++;
+        end
+      end
+      require(joined_drains == 1, "one drain for the open entry and the store that joined it");
+      require(run_drains == 1, "one drain for the 15 stores to one chunk");
+    end
+
     // load swept around the drain of a store of its thread
     dr2_seen.delete();
     for (int k = -10; k <= 10; k++) begin
@@ -3756,15 +3843,17 @@ module lsq_tb;
     end
   endtask
 
-  // Dispatches loads of one thread until its limit stops it.
-  task automatic limit_probe(int t, int limit);
+  // Dispatches loads or stores of one thread until its limit stops it.
+  task automatic limit_probe(int t, int limit, bit stores);
     int held;
     int timeout;
     k_cap_loads = 1000;
     k_threads = 4'b1 << t;
     k_dispatch_pct = 100;
-    k_store_pct = 0;
+    k_store_pct = stores ? 100 : 0;
     k_load_issue_pct = 0;
+    k_store_issue_pct = 0;
+    k_data_issue_pct = 0;
     k_commit = 0;
     timeout = 0;
     while (timeout < 200 && (dispatch_ready[t] || timeout < 20)) begin
@@ -3773,13 +3862,16 @@ module lsq_tb;
     end
     k_threads = 0;
     cycles(10);
-    held = model.live_loads(t);
+    held = stores ? model.live_stores(t) : model.live_loads(t);
     if (held > limit || held < limit - 3 || dispatch_ready[t]) begin
-      fail($sformatf("thread %0d holds %0d loads under a limit of %0d (dispatch_ready %b)", t, held, limit, dispatch_ready[t]));
+      fail($sformatf("thread %0d holds %0d %s under a limit of %0d (dispatch_ready %b)", t, held,
+                     stores ? "stores" : "loads", limit, dispatch_ready[t]));
     end
     next_op[t] = null;
     request_flush(t, model.commit_l[t], model.commit_s[t]);
     k_load_issue_pct = 100;
+    k_store_issue_pct = 100;
+    k_data_issue_pct = 100;
     k_commit = 1;
     quiesce(1000);
   endtask
@@ -3840,10 +3932,16 @@ module lsq_tb;
     // limits take effect
     ring_write(1, 8);
     ring_settle();
-    limit_probe(1, 8);
+    limit_probe(1, 8, 0);
     ring_write(1, 300);
     ring_settle();
-    limit_probe(1, ALL_LOADS);
+    limit_probe(1, ALL_LOADS, 0);
+
+    // The second write arrives while the first is still crossing to the core clock, so it
+    // must follow once the first is acknowledged.
+    ring_write_pair(1, 20, 1, 10);
+    ring_settle();
+    limit_probe(1, 10, 0);
 
     // a core reset during a ring write keeps the written limit
     for (int pass = 0; pass < 2; pass++) begin
@@ -3858,33 +3956,20 @@ module lsq_tb;
         end
       join
       ring_settle();
-      limit_probe(2, limit);
+      limit_probe(2, limit, 0);
       ring_read(2, value);
       if (value != limit) begin
         fail($sformatf("load limit of thread 2 reads %0d after a core reset during its write of %0d", value, limit));
       end
     end
 
-    // store limits
+    // store limits, the second above the hardware size
     ring_write(7, 6);
     ring_settle();
-    k_threads = 4'b1000;
-    k_dispatch_pct = 100;
-    k_store_pct = 100;
-    k_store_issue_pct = 0;
-    k_data_issue_pct = 0;
-    k_commit = 0;
-    cycles(60);
-    k_threads = 0;
-    cycles(10);
-    if (model.live_stores(3) > 6 || model.live_stores(3) < 3 || dispatch_ready[3]) begin
-      fail($sformatf("thread 3 holds %0d stores under a store limit of 6", model.live_stores(3)));
-    end
-    next_op[3] = null;
-    request_flush(3, model.commit_l[3], model.commit_s[3]);
-    k_store_issue_pct = 100;
-    k_data_issue_pct = 100;
-    quiesce(1000);
+    limit_probe(3, 6, 1);
+    ring_write(7, 200);
+    ring_settle();
+    limit_probe(3, ALL_STORES, 1);
     for (int r = 0; r < 8; r++) begin
       ring_write(r, (r < 4) ? ALL_LOADS : ALL_STORES);
     end
@@ -3980,7 +4065,7 @@ module lsq_tb;
         fail($sformatf("ring register %0d reads %0d after the ring reset", r, value));
       end
     end
-    limit_probe(0, ALL_LOADS);
+    limit_probe(0, ALL_LOADS, 0);
     require(model.n_drains > 50, "drains");
   endtask
 
