@@ -123,9 +123,10 @@ define merge_gds
 endef
 
 # SLICE VIEWS
-# LEF and Liberty of the slice for the top, one corner a session, from its latest layout; until the
-# slice is routed they are trial views of the placed slice.
-SLICE_LAYOUT ?= $(BUILD)/lsq_slice/place/lsq_slice.odb
+# LEF and Liberty of the slice for the top, one corner a session, from the final slice: routed,
+# filled and extracted. SLICE_LAYOUT=$(BUILD)/lsq_slice/place/lsq_slice.odb gives trial views of the
+# placed slice instead.
+SLICE_LAYOUT ?= $(BUILD)/lsq_slice/final/lsq_slice.odb
 SLICE_VIEWS = $(addprefix $(BUILD)/lsq_slice/abstract/,lsq_slice.lef lsq_slice_SS.lib lsq_slice_TT.lib lsq_slice_FF.lib)
 
 $(BUILD)/lsq_slice/abstract/inputs.sha: $(SLICE_LAYOUT) FORCE

@@ -1,5 +1,6 @@
 source flow/lsq_slice/setup.tcl
 source flow/common/scan.tcl
+source flow/common/tracks.tcl
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -86,6 +87,7 @@ foreach bank [lsort -integer [dict keys $pairs]] {
     place_macro -macro_name [[dict get $pairs $bank 1] getName] -location [list $east $macro_y] -orientation R0 -exact
 }
 foreach inst $macros {
+    snap_to_pin_tracks $inst rclk M4
     $inst setPlacementStatus FIRM
 }
 

@@ -1,23 +1,42 @@
 # LIBRARIES
+# One corner unless the stage names more: stages that repair hold set flow_corners to {SS FF}
+# before this file, and every library is then read for its own corner.
 set platform $::env(PLATFORM_DIR)
 set library $platform/lib/NLDM
+if {![info exists flow_corners]} {
+    set flow_corners SS
+}
 set liberty {}
-foreach flavour {LVT RVT SLVT} {
-    foreach part {AO INVBUF OA SEQ SIMPLE} {
-        lappend liberty [lindex [lsort [glob $library/asap7sc7p5t_${part}_${flavour}_SS_nldm_2*.lib*]] 0]
+foreach corner $flow_corners {
+    foreach flavour {LVT RVT SLVT} {
+        foreach part {AO INVBUF OA SEQ SIMPLE} {
+            dict lappend liberty $corner [lindex [lsort [glob $library/asap7sc7p5t_${part}_${flavour}_${corner}_nldm_2*.lib*]] 0]
+        }
+    }
+    foreach macro $::env(FLOW_MACROS) {
+        dict lappend liberty $corner $library/$macro.lib
     }
 }
-foreach macro $::env(FLOW_MACROS) {
-    lappend liberty $library/$macro.lib
+proc read_corner_libraries {} {
+    if {[llength $::flow_corners] > 1} {
+        define_corners {*}$::flow_corners
+        dict for {corner files} $::liberty {
+            foreach file $files {
+                read_liberty -corner $corner $file
+            }
+        }
+    } else {
+        foreach file [dict get $::liberty $::flow_corners] {
+            read_liberty $file
+        }
+    }
 }
 
 # DESIGN
 set input $::env(FLOW_INPUT)
 if {[file extension $input] eq ".odb"} {
     read_db $input
-    foreach file $liberty {
-        read_liberty $file
-    }
+    read_corner_libraries
 } else {
     read_lef $platform/lef/asap7_tech_1x_201209.lef
     foreach flavour {L R SL} {
@@ -26,9 +45,7 @@ if {[file extension $input] eq ".odb"} {
     foreach macro $::env(FLOW_MACROS) {
         read_lef $platform/lef/$macro.lef
     }
-    foreach file $liberty {
-        read_liberty $file
-    }
+    read_corner_libraries
     read_verilog $input
     link_design $::env(FLOW_LEVEL)
 }

@@ -51,7 +51,7 @@ foreach net [$block getNets] {
     }
 }
 if {$routed} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
     set_propagated_clock [all_clocks]
 } else {
     estimate_parasitics -placement

@@ -100,17 +100,40 @@ set core_tree [tree_nets $core_root]
 # corners. A slice's insertion delay is that of its view, midway between its shortest and longest
 # clock tree path; the memories have none.
 set ::clock_tree_built 1
+# A routed view gives the path against the clock's transition at the pin; it is read at 40 ps, about
+# what the top's branch gives.
 proc insertion_delay {view} {
     set channel [open $view]
     set text [read $channel]
     close $channel
+    set slew 40.0
     set delays {}
     foreach kind {min max} {
-        set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)}]
-        if {![regexp $pattern $text -> value]} {
+        set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\((\w+)\) \{\s*values\("([-0-9.,]+)"\)}]
+        if {![regexp $pattern $text -> template values]} {
             error "cts: $view gives no ${kind}_clock_tree_path"
         }
-        lappend delays $value
+        set values [split $values ,]
+        if {$template eq "scalar"} {
+            lappend delays [lindex $values 0]
+            continue
+        }
+        set pattern [string map [list NAME $template] {lu_table_template\(NAME\) \{[^\}]*index_1\("([-0-9.,]+)"\)}]
+        if {![regexp $pattern $text -> index]} {
+            error "cts: $view has no index for $template"
+        }
+        set index [split $index ,]
+        set delay [lindex $values end]
+        for {set i 1} {$i < [llength $index]} {incr i} {
+            set low [lindex $index [expr {$i - 1}]]
+            set high [lindex $index $i]
+            if {$slew <= $high} {
+                set share [expr {($slew - $low) / ($high - $low)}]
+                set delay [expr {[lindex $values [expr {$i - 1}]] + $share * ([lindex $values $i] - [lindex $values [expr {$i - 1}]])}]
+                break
+            }
+        }
+        lappend delays $delay
     }
     return [expr {([lindex $delays 0] + [lindex $delays 1]) / 2}]
 }

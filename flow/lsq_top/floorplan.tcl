@@ -1,5 +1,6 @@
 source flow/lsq_top/setup.tcl
 source flow/common/scan.tcl
+source flow/common/tracks.tcl
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -171,6 +172,7 @@ foreach {index x orient} [list 0 $west MY 1 $east R0] {
     set x [expr {$core_left + round(($x - $core_left) / $site_width) * $site_width}]
     set inst [dict get $memories $index]
     place_macro -macro_name [$inst getName] -location [list $x $memory_y] -orientation $orient -exact
+    snap_to_pin_tracks $inst rclk M4
     $inst setPlacementStatus FIRM
 }
 
