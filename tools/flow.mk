@@ -62,7 +62,6 @@ endef
 # The netlist of the last stage is proved equal to the RTL. The scan stitch rewires the ports below:
 # the outputs are not compared, and the inputs of hardened blocks are wired as in the RTL. The
 # budget is the checker's wall time; at 1200 s it gave no answer on the slice that 2400 s proves.
-EQUIV_STAGE ?= place
 EQUIV_BUDGET_S ?= 3600
 EQUIV_SCAN_OUTPUTS = scan_out
 EQUIV_SCAN_INPUTS = scan_in
