@@ -2,7 +2,7 @@
 # their inputs changes (build/LEVEL/STAGE/inputs.sha), not their dates.
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE all grade lint model pictures synth floorplan place cts route final early record \
+.PHONY: FORCE all grade lint model pictures bumps synth floorplan place cts route final early record \
         synth-slice floorplan-slice place-slice cts-slice route-slice final-slice early-slice record-slice \
         synth-top floorplan-top place-top cts-top route-top final-top early-top record-top views-slice check-floorplan \
         equiv equiv-slice equiv-top
@@ -27,6 +27,8 @@ lsq_slice_PARAMETERS =
 lsq_slice_VIEWS =
 lsq_slice_LAYOUTS =
 lsq_slice_CORNER_VIEWS =
+# The last stage that the flow reaches, whose netlist is proved equal to the RTL
+lsq_slice_LAST = final
 
 # TOP
 lsq_top_DESIGN = design.json
@@ -41,6 +43,7 @@ lsq_top_VIEWS = $(BUILD)/lsq_slice/abstract/lsq_slice.lef $(BUILD)/lsq_slice/abs
 lsq_top_LAYOUTS = $(BUILD)/lsq_slice/final/lsq_slice.gds
 # From the clock tree on, the top is also timed at the fast corner.
 lsq_top_CORNER_VIEWS = $(BUILD)/lsq_slice/abstract/lsq_slice_FF.lib
+lsq_top_LAST = place
 
 all: place-slice
 
@@ -100,11 +103,11 @@ $(BUILD)/$(1)/final/$(1).odb: $(BUILD)/$(1)/final/inputs.sha
 
 $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).v $(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).odb ;
 
-$(BUILD)/$(1)/equiv/inputs.sha: $(BUILD)/$(1)/$(EQUIV_STAGE)/$(1).v FORCE
+$(BUILD)/$(1)/equiv/inputs.sha: $(BUILD)/$(1)/$$($(1)_LAST)/$(1).v FORCE
 	$$(call digest,$$@,$$< $$($(1)_FILES) $$($(1)_SDC) tools/equiv.tcl,$$(EQUIV_SETTINGS) $$($(1)_MACROS) $$($(1)_BLOCKS))
 
 $(BUILD)/$(1)/equiv/verdict.txt: $(BUILD)/$(1)/equiv/inputs.sha
-	$$(call prove_equivalent,$(1),$(BUILD)/$(1)/$(EQUIV_STAGE)/$(1).v)
+	$$(call prove_equivalent,$(1),$(BUILD)/$(1)/$$($(1)_LAST)/$(1).v)
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_stages,$(level))))
 
@@ -121,6 +124,13 @@ define merge_gds
 	    > $(BUILD)/$(1)/final/gds.log 2>&1 \
 	    || { tail -30 $(BUILD)/$(1)/final/gds.log; exit 1; }
 endef
+
+# BUMPS
+# The top's supply feed points for the drop analysis, from its floorplan; the committed copy is
+# compared in CI.
+bumps: $(BUILD)/lsq_top/floorplan/lsq_top.odb
+	$(call lay_out,lsq_top,bumps,$<,,flow/bumps.tcl)
+	cp $(BUILD)/lsq_top/bumps/lsq_top.toml signoff/lsq_top_bumps.toml
 
 # SLICE VIEWS
 # LEF and Liberty of the slice for the top, one corner a session, from the final slice: routed,
@@ -231,12 +241,16 @@ endif
 
 # CONTINUOUS INTEGRATION
 # The README's test command. Each step leaves build/ci/STEP.result; a step that cannot run fails.
-# The bench checks run beside the layout; the top waits for the placed slice, whose views it reads.
-CI_STEPS = ci-docs ci-grade ci-function ci-slice ci-top
+# The bench checks run beside the layout. Each level is built from scratch to its last stage, its
+# last netlist is proved equal to the RTL, and the sign-off command judges the layout's constraints,
+# placement, macros, supplies, routing and slack; what fails there must be listed in
+# signoff/pending. The top reads the final slice's views.
+CI_STEPS = ci-docs ci-grade ci-function ci-checks ci-slice ci-top
 CI = $(BUILD)/ci
 CI_JOBS ?= 3
 CI_FUNCTION ?= lock,design,bench,mutants,coverage
-.PHONY: ci $(CI_STEPS) ci-slice-placed
+CI_LAYOUT ?= constrained,exceptions,placement,macros,grid,routing,antenna,slack
+.PHONY: ci $(CI_STEPS) ci-slice-built
 
 ci:
 	@rm -rf $(CI); mkdir -p $(CI)
@@ -261,19 +275,28 @@ ci-function:
 	signoff run signoff/lsq_top.toml --only $(CI_FUNCTION) -j 4 --out $(CI)/function > $(CI)/function.log 2>&1; status=$$?; tail -20 $(CI)/function.log; exit $$status
 	echo pass > $(CI)/$@.result
 
-ci-slice-placed:
-	$(MAKE) --no-print-directory place-slice
-
-ci-slice: ci-slice-placed
-	$(MAKE) --no-print-directory equiv-slice
-	$(MAKE) --no-print-directory check-floorplan LEVEL=lsq_slice
-	signoff run signoff/lsq_slice.toml --early $(BUILD)/lsq_slice/place/lsq_slice.def -j 4 --out $(CI)/early-slice > $(CI)/early-slice.log 2>&1; status=$$?; tail -20 $(CI)/early-slice.log; exit $$status
+# Each own check fails on its bad input.
+ci-checks:
+	$(MAKE) --no-print-directory check-cases
 	echo pass > $(CI)/$@.result
 
-ci-top: ci-slice-placed
-	$(MAKE) --no-print-directory place-top
+ci-slice-built:
+	$(MAKE) --no-print-directory $(lsq_slice_LAST)-slice views-slice
+
+ci-slice: ci-slice-built
+	$(MAKE) --no-print-directory equiv-slice
+	$(MAKE) --no-print-directory check-floorplan LEVEL=lsq_slice
+	$(MAKE) --no-print-directory checks LEVEL=lsq_slice CHECK_STAGE=$(lsq_slice_LAST)
+	signoff run signoff/lsq_slice.toml --only $(CI_LAYOUT) -j 4 --out $(CI)/layout-slice > $(CI)/layout-slice.log 2>&1; status=$$?; tail -20 $(CI)/layout-slice.log; exit $$status
+	echo pass > $(CI)/$@.result
+
+# Until the top routes, it is built through placement and judged by the early sign-off.
+ci-top: ci-slice-built
+	$(MAKE) --no-print-directory $(lsq_top_LAST)-top
 	$(MAKE) --no-print-directory equiv-top
 	$(MAKE) --no-print-directory check-floorplan LEVEL=lsq_top
+	$(call lay_out,lsq_top,bumps,$(BUILD)/lsq_top/floorplan/lsq_top.odb,,flow/bumps.tcl)
+	cmp $(BUILD)/lsq_top/bumps/lsq_top.toml signoff/lsq_top_bumps.toml
 	signoff run signoff/lsq_top.toml --early $(BUILD)/lsq_top/place/lsq_top.def -j 4 --out $(CI)/early-top > $(CI)/early-top.log 2>&1; status=$$?; tail -20 $(CI)/early-top.log; exit $$status
 	echo pass > $(CI)/$@.result
 

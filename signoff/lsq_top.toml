@@ -1,4 +1,4 @@
-include = "signoff/lsq_top.limits.toml"
+include = ["signoff/lsq_top.limits.toml", "signoff/lsq_top_bumps.toml"]
 design = "design.json"
 patience = 3
 
