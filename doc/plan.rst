@@ -628,6 +628,14 @@ because the drops of the two levels add. The macros are taken at 1.5 mW per
 32x46 and 2.5 mW per 64x64, which is 9 mW in a slice and 5 mW in the top's
 buffer.
 
+The top is fed from flip-chip bumps on a 40 um grid that starts 20 um inside
+the die's corner, with VDD and VSS alternating like a chequerboard, so that each
+rail has a bump every 57 um on the diagonal. Bumps over the notch are left out,
+which leaves 42 for VDD and 41 for VSS. Each bump's 16 um pad feeds the M9
+straps of its rail that lie under it, and the drop analysis takes those points
+as its sources (``make bumps`` writes them from the top's floorplan). The slice
+is fed at its M6 pins, where the top's M7 straps cross them every 21.6 um.
+
 Clock tree
 ~~~~~~~~~~
 
