@@ -226,7 +226,7 @@ foreach master [dict get $target block_rows] {
 }
 
 # SLICE CLUSTER
-# Four slices in a 2 x 2 cluster against the west and south edges, west of the notch, with narrow
+# Four slices in a 2 x 2 cluster at the west and south edges, west of the notch, with narrow
 # channels, and the band above it at least as high as planned.
 if {[dict exists $target channel]} {
     set slices {}
@@ -246,8 +246,9 @@ if {[dict exists $target channel]} {
         set channel_y [microns [expr {[lindex $ys 1] - [lindex $ys 0] - $height}]]
         verdict channels [expr {$channel_x >= 0 && $channel_y >= 0 && $channel_x <= [dict get $target channel] && $channel_y <= [dict get $target channel]}] \
             [format "%.3f um between columns, %.3f um between rows (at most %g)" $channel_x $channel_y [dict get $target channel]]
-        set west [expr {[lindex $xs 0] == [$core xMin]}]
-        set south [expr {[lindex $ys 0] == [$core yMin]}]
+        # The slices stand on the tracks' common grid, within half a micron of the core's edges.
+        set west [expr {[lindex $xs 0] >= [$core xMin] && [microns [expr {[lindex $xs 0] - [$core xMin]}]] < 0.5}]
+        set south [expr {[lindex $ys 0] >= [$core yMin] && [microns [expr {[lindex $ys 0] - [$core yMin]}]] < 0.5}]
         set east_end [expr {[lindex $xs 1] + $width}]
         set clear [expr {![llength $notch] || $east_end <= [lindex $notch 0]}]
         verdict cluster_place [expr {$west && $south && $clear}] \

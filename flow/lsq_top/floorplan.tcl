@@ -38,27 +38,45 @@ set slice_width [microns [$slice_master getWidth]]
 set slice_height [microns [$slice_master getHeight]]
 
 # OUTLINE
-# The slices form a 2 x 2 cluster in the south-west, with channels just under 12 um on the site
-# and row grid. The north band above it carries the broadcast buses and the merged results; its
-# height comes from its routing demand, checked at the first global route. The die is then a 2:1
-# rectangle, with the data TLB's notch (a third of the width, 40% of the height) in the south-east.
+# The slices form a 2 x 2 cluster in the south-west, with channels just under 12 um. The north band
+# above it carries the broadcast buses and the merged results; its height comes from its routing
+# demand, checked at the first global route. The die is then a 2:1 rectangle, with the data TLB's
+# notch (a third of the width, 40% of the height) in the south-east.
 set margin 1.08
-set channel_x [expr {floor(12.0 / $site_width) * $site_width}]
-set channel_y [expr {floor(12.0 / $row_height) * $row_height}]
+set channel 12.0
 set band 60.0
 
+# SLICE GRID
+# A slice's pins stand on its own M3 and M5 tracks and hold an M4 track. The router reaches them only
+# where they do so on the top's tracks too, so the slices stand on a grid of 0.144 um in x and
+# 0.192 um in y, on which the tracks of M3 to M6 of both levels coincide.
 # The global router's gcells are 0.57 um squares from the die's origin (the boxes of its congestion
-# report). A slice's pins lie just inside its obstruction, and where its north edge falls in the upper
-# half of a gcell, the router counts that gcell's edge above as closed on M3 and M5, so every pin's
-# wire overflows it. The north row is lowered off the row grid until its edge stands 0.1 um above a
-# gcell's lower edge, which puts the pins wholly into the gcell above. The channel holds no rows.
+# report). Where a slice's north edge falls in the upper half of a gcell, the router counts that
+# gcell's edge above as closed on M3 and M5, so every pin's wire overflows it. Each row therefore
+# takes the grid step whose north edge lies in the lower half of a gcell, at least 0.05 um above its
+# lower edge, the south row the first above the core's edge and the north row the last within the
+# channel.
+set grid_x 0.144
+set grid_y 0.192
 set gcell 0.57
-set pin_clearance 0.1
-set north_top [expr {$margin + 2 * $slice_height + $channel_y}]
-set north_top [expr {floor(($north_top - $pin_clearance) / $gcell) * $gcell + $pin_clearance}]
-set channel_y [expr {$north_top - $margin - 2 * $slice_height}]
-set cluster_width [expr {2 * $slice_width + $channel_x}]
-set cluster_height [expr {2 * $slice_height + $channel_y}]
+proc open_edge {bottom} {
+    set depth [expr {fmod($bottom + $::slice_height, $::gcell)}]
+    return [expr {$depth >= 0.05 && $depth < $::gcell / 2}]
+}
+set west_x [expr {ceil($margin / $grid_x) * $grid_x}]
+set east_x [expr {floor(($west_x + $slice_width + $channel) / $grid_x) * $grid_x}]
+set south_y [expr {ceil($margin / $grid_y) * $grid_y}]
+while {![open_edge $south_y]} {
+    set south_y [expr {$south_y + $grid_y}]
+}
+set north_y [expr {floor(($south_y + $slice_height + $channel) / $grid_y) * $grid_y}]
+while {![open_edge $north_y]} {
+    set north_y [expr {$north_y - $grid_y}]
+}
+set channel_x [expr {$east_x - $west_x - $slice_width}]
+set channel_y [expr {$north_y - $south_y - $slice_height}]
+set cluster_width [expr {$east_x + $slice_width - $margin}]
+set cluster_height [expr {$north_y + $slice_height - $margin}]
 set rows [expr {int(ceil(($cluster_height + $band) / $row_height))}]
 set die_height [expr {$rows * $row_height + 2 * $margin}]
 set sites [expr {int(round((2 * $die_height - 2 * $margin) / $site_width))}]
@@ -148,8 +166,8 @@ create_blockage -region [list $core_left $band_bottom [expr {$core_left + $clust
 foreach index {0 1 2 3} {
     set column [expr {$index % 2}]
     set north [expr {$index < 2}]
-    set x [expr {$core_left + $column * ($slice_width + $channel_x)}]
-    set y [expr {$core_bottom + $north * ($slice_height + $channel_y)}]
+    set x [expr {$column ? $east_x : $west_x}]
+    set y [expr {$north ? $north_y : $south_y}]
     set inst [dict get $slices $index]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
     $inst setPlacementStatus FIRM
