@@ -37,7 +37,18 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload +seed=1"]
+    "plusargs": ["+test=workload +seed=1",
+                 "+test=forward +seed=2",
+                 "+test=dr1 +seed=3",
+                 "+test=violation +seed=4",
+                 "+test=flush +seed=5",
+                 "+test=drain +seed=6",
+                 "+test=atomic +seed=7",
+                 "+test=hold +seed=8",
+                 "+test=parity +seed=9",
+                 "+test=ring +seed=10",
+                 "+test=reset +seed=11",
+                 "+test=random +seed=12"]
   },
   "spec": "doc/plan.rst",
   "model": "tb/lsq_ref_model.sv",
