@@ -98,7 +98,8 @@ tapcell -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R -
 
 # POWER GRID
 # Rails on M1, doubled on M2, straps on M5 and M6 every 5.4 um; the pins are on M6, where the
-# top's M7 stubs land. The macros' M4 rails join the M5 straps that cross them.
+# top's M7 stubs land. Each memory draws about 7.5 mW, so its grid has M5 straps of its own every
+# 1.44 um, which join its M4 rails to the core's M6 straps.
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
@@ -112,7 +113,9 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 define_pdn_grid -name memories -voltage_domains CORE -macro -orient {R0 MY} -halo [list $halo $halo $halo $halo] -default
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 1.44 -offset 0.3
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
 pdngen
 
 # SCAN
