@@ -43,7 +43,7 @@ lsq_top_VIEWS = $(BUILD)/lsq_slice/abstract/lsq_slice.lef $(BUILD)/lsq_slice/abs
 lsq_top_LAYOUTS = $(BUILD)/lsq_slice/final/lsq_slice.gds
 # From the clock tree on, the top is also timed at the fast corner.
 lsq_top_CORNER_VIEWS = $(BUILD)/lsq_slice/abstract/lsq_slice_FF.lib
-lsq_top_LAST = place
+lsq_top_LAST = final
 
 all: place-slice
 
@@ -290,15 +290,32 @@ ci-slice: ci-slice-built
 	signoff run signoff/lsq_slice.toml --only $(CI_LAYOUT) -j 4 --out $(CI)/layout-slice > $(CI)/layout-slice.log 2>&1; status=$$?; tail -20 $(CI)/layout-slice.log; exit $$status
 	echo pass > $(CI)/$@.result
 
-# Until the top routes, it is built through placement and judged by the early sign-off.
 ci-top: ci-slice-built
 	$(MAKE) --no-print-directory $(lsq_top_LAST)-top
 	$(MAKE) --no-print-directory equiv-top
 	$(MAKE) --no-print-directory check-floorplan LEVEL=lsq_top
 	$(call lay_out,lsq_top,bumps,$(BUILD)/lsq_top/floorplan/lsq_top.odb,,flow/bumps.tcl)
 	cmp $(BUILD)/lsq_top/bumps/lsq_top.toml signoff/lsq_top_bumps.toml
-	signoff run signoff/lsq_top.toml --early $(BUILD)/lsq_top/place/lsq_top.def -j 4 --out $(CI)/early-top > $(CI)/early-top.log 2>&1; status=$$?; tail -20 $(CI)/early-top.log; exit $$status
+	signoff run signoff/lsq_top.toml --only $(CI_LAYOUT) -j 4 --out $(CI)/layout-top > $(CI)/layout-top.log 2>&1; status=$$?; tail -20 $(CI)/layout-top.log; exit $$status
 	echo pass > $(CI)/$@.result
+
+# SIGN-OFF
+# Every level from its sources to GDS, the sign-off command on each, slice first, and the own checks
+# of both levels. Each part runs; the target fails if any does. Outside CI.
+SIGNOFF = $(BUILD)/signoff
+.PHONY: signoff
+
+signoff:
+	@rm -rf $(SIGNOFF); mkdir -p $(SIGNOFF)
+	$(MAKE) --no-print-directory final-slice views-slice final-top
+	@failed=0; \
+	for level in $(LEVELS); do \
+	    signoff run signoff/$$level.toml -j 4 --out $(SIGNOFF)/$$level > $(SIGNOFF)/$$level.log 2>&1 || failed=$$((failed + 1)); \
+	    tail -1 $(SIGNOFF)/$$level.log; \
+	done; \
+	$(MAKE) --no-print-directory checks-all > $(SIGNOFF)/checks.log 2>&1 || failed=$$((failed + 1)); \
+	grep -E '^(FAIL|checks:)' $(SIGNOFF)/checks.log; \
+	echo "signoff: $$failed of 3 parts failed"; test $$failed -eq 0
 
 # OWN CHECKS
 # The targets that sign-off does not measure (threshold mix, clock layers, skew and insertion delay),
