@@ -241,15 +241,16 @@ endif
 
 # CONTINUOUS INTEGRATION
 # The README's test command. Each step leaves build/ci/STEP.result; a step that cannot run fails.
-# The bench checks run beside the layout. Each level is built from scratch to its last stage, its
-# last netlist is proved equal to the RTL, and the sign-off command judges the layout's constraints,
-# placement, macros, supplies, routing and slack; what fails there must be listed in
-# signoff/pending. The top reads the final slice's views.
+# The bench checks run beside the layout. Each level is built from scratch to its last stage, which
+# stops on a router violation or an open wire, its last netlist is proved equal to the RTL, and the
+# sign-off command judges the layout's constraints, placement, macros, supplies and slack; what fails
+# there must be listed in signoff/pending. Its slower routing and deck checks run in make signoff.
+# The top reads the final slice's views.
 CI_STEPS = ci-docs ci-grade ci-function ci-checks ci-slice ci-top
 CI = $(BUILD)/ci
 CI_JOBS ?= 3
 CI_FUNCTION ?= lock,design,bench,mutants,coverage
-CI_LAYOUT ?= constrained,exceptions,placement,macros,grid,routing,antenna,slack
+CI_LAYOUT ?= constrained,exceptions,placement,macros,grid,antenna,slack
 .PHONY: ci $(CI_STEPS) ci-slice-built
 
 ci:

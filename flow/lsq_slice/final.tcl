@@ -34,6 +34,7 @@ if {[file exists $reports/drc.rpt]} {
     set violations [regexp -all -line {^\s*violation type} [read $report]]
     close $report
 }
+set faults [check_wiring]
 
 # SAVE
 # Database and DEF go out before extraction. The netlist leaves out the fill, which has no signal
@@ -89,7 +90,7 @@ foreach scene [sta::scenes] {
 set setup_scene [lindex [sta::scenes] [lsearch [lmap scene [sta::scenes] {$scene name}] SS]]
 set wns [expr {[sta::worst_slack_scene $setup_scene max] * 1e12}]
 set tns [expr {min(0, [sta::total_negative_slack_scene_cmd $setup_scene max] * 1e12)}]
-lappend lines "router check: $violations violations"
+lappend lines "router check: $violations violations, $faults wiring faults (opens, dead ends, rings)"
 lappend lines [format "cells %d (fill, taps and macros aside), cell area %.1f um2" $cells $area]
 set summary [open $reports/summary.rpt w]
 puts $summary [join $lines \n]
@@ -99,3 +100,8 @@ set row [open $reports/summary.csv w]
 puts -nonewline $row [format "%s,final,%.1f,%.1f,%.1f,,%d,%.1f,%d" $::env(FLOW_LEVEL) $wns $tns \
     [tcl::mathfunc::min {*}$hold] $violations $area $cells]
 close $row
+
+# A router violation or an open wire stops the flow here, after the layout and reports are out.
+if {$violations || $faults} {
+    error "final: $violations router violations and $faults wiring faults; see $reports/drc.rpt"
+}
