@@ -20,6 +20,17 @@ add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 
+# ROUTER CHECK
+# The fillers' M1 is checked against the routed wires, and every net for opens and dead ends.
+detailed_route -check_only -output_drc $reports/drc.rpt
+set violations 0
+if {[file exists $reports/drc.rpt]} {
+    set report [open $reports/drc.rpt]
+    set violations [regexp -all -line {^\s*violation type} [read $report]]
+    close $report
+}
+set faults [check_wiring]
+
 # SAVE
 # Before the extraction, which drops the router's patches. Sign-off reads the DEF.
 write_db $::env(FLOW_OUTPUT).odb
@@ -71,7 +82,13 @@ foreach corner $corners {
 }
 lappend lines [format "setup TNS %.1f ps, hold TNS %.1f ps (worst of both corners)" \
     [expr {[sta::total_negative_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd min] * 1e12}]]
+lappend lines "router check: $violations violations, $faults wiring faults (opens, dead ends, rings)"
 set summary [open $reports/summary.rpt w]
 puts $summary [join $lines \n]
 close $summary
 puts [join $lines \n]
+
+# A router violation or an open wire stops the flow here, after the layout and reports are out.
+if {$violations || $faults} {
+    error "final: $violations router violations and $faults wiring faults; see $reports/drc.rpt"
+}
