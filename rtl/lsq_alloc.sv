@@ -505,8 +505,20 @@ module lsq_alloc
   assign exempt_enable = exempt_q;
 
   // CHECKS
+`ifndef SYNTHESIS
+  // The checks wait for a first reset, because a random start can hold the reset register at 0.
+  /* verilator lint_off PROCASSINIT */
+  logic checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always @(posedge core_clk) begin
+    if (core_reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
-    if (!core_reset && !core_reset_next) begin
+    if (checks_armed && !core_reset && !core_reset_next) begin
       for (int s = 0; s < SLICES; s++) begin
         freed_load_was_held: assert ((load_freed_q[s] & load_free[s]) == '0);
         dropped_store_was_held: assert ((store_dropped_q[s] & store_free[s]) == '0);
@@ -527,5 +539,6 @@ module lsq_alloc
       end
     end
   end
+`endif
 
 endmodule

@@ -1421,8 +1421,20 @@ module lsq_csb
     end
   end
 
+`ifndef SYNTHESIS
+  // The checks wait for a first reset, because a random start can hold the reset register at 0.
+  /* verilator lint_off PROCASSINIT */
+  logic checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always @(posedge core_clk) begin
+    if (core_reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
-    if (!core_reset) begin
+    if (checks_armed && !core_reset) begin
       for (int p = 0; p < 2; p++) begin
         one_slice_answers: assert (!flight_valid[COLUMN_STAGE+1][p] || (answering[p] & (answering[p] - 1'b1)) == '0);
         store_in_one_half: assert (!answered[p] || (answer_mask[p] != '0
@@ -1451,5 +1463,6 @@ module lsq_csb
                              || update_first.index != update_second.index);
     end
   end
+`endif
 
 endmodule

@@ -600,13 +600,26 @@ module lsq_forward_merge
     assign credit_ready[p] = ready_q;
 
     // CHECKS
+`ifndef SYNTHESIS
+    // The checks wait for a first reset, because a random start can hold the reset register at 0.
+    /* verilator lint_off PROCASSINIT */
+    logic checks_armed = 1'b0;
+    /* verilator lint_on PROCASSINIT */
+
+    always @(posedge core_clk) begin
+      if (core_reset) begin
+        checks_armed <= 1'b1;
+      end
+    end
+
     always_ff @(posedge core_clk) begin
-      if (!core_reset) begin
+      if (checks_armed && !core_reset) begin
         credits_bound: assert (credits_used <= CREDIT_W'(RESULT_FIFO_ENTRIES));
         buffer_bound: assert (buffer_count <= CREDIT_W'(BUFFER_ENTRIES));
         no_result_lost: assert (!(final_live && buffer_count - CREDIT_W'(drawn) == CREDIT_W'(BUFFER_ENTRIES)));
       end
     end
+`endif
   end
 
 endmodule

@@ -233,10 +233,23 @@ module lsq_order_seq
   assign order_tail = order_queued + 8'(taken);
 
   // CHECKS
+`ifndef SYNTHESIS
+  // The checks wait for a first reset, because a random start can hold the reset register at 0.
+  /* verilator lint_off PROCASSINIT */
+  logic checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always @(posedge core_clk) begin
+    if (core_reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
-    if (!core_reset) begin
+    if (checks_armed && !core_reset) begin
       queue_overflow: assert ({1'b0, count_after_issue} + {3'b0, taken} <= (COUNT_W + 1)'(ORDER_QUEUE_ENTRIES));
     end
   end
+`endif
 
 endmodule

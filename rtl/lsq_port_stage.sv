@@ -367,12 +367,25 @@ module lsq_port_stage
   assign store_data_ready = {2{data_ready_q}};
 
   // CHECKS
+`ifndef SYNTHESIS
+  // The checks wait for a first reset, because a random start can hold the reset register at 0.
+  /* verilator lint_off PROCASSINIT */
+  logic checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always @(posedge core_clk) begin
+    if (core_reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
-    if (!core_reset) begin
+    if (checks_armed && !core_reset) begin
       for (int s = 0; s < SLICES; s++) begin
         write_queue_bound: assert (queue_count[s] <= 3'(WRITE_QUEUE_ENTRIES));
       end
     end
   end
+`endif
 
 endmodule

@@ -439,8 +439,22 @@ module lsq_slice
   // The chains are stitched in the layout; scan_in is read only there.
   assign scan_out = '0;
 
+  // CHECKS
+`ifndef SYNTHESIS
+  // The checks wait for a first reset, because a random start can hold the reset register at 0.
+  /* verilator lint_off PROCASSINIT */
+  logic checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always @(posedge core_clk) begin
+    if (core_reset_q) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // The two pipes never write one load entry at the same edge.
-  load_write_collision: assert property (@(posedge core_clk) disable iff (core_reset_q !== 1'b0)
+  load_write_collision: assert property (@(posedge core_clk) disable iff (core_reset_q !== 1'b0 || !checks_armed)
     !(&load_write && load_index[0] == load_index[1]));
+`endif
 
 endmodule

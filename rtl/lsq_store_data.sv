@@ -138,7 +138,20 @@ module lsq_store_data
   end
 
   // CHECKS
-  write_queue_overflow: assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+`ifndef SYNTHESIS
+  // The checks wait for a first reset, because a random start can hold the reset register at 0.
+  /* verilator lint_off PROCASSINIT */
+  logic checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always @(posedge clk) begin
+    if (core_reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  write_queue_overflow: assert property (@(posedge clk) disable iff (core_reset !== 1'b0 || !checks_armed)
     occupancy <= 4'(SLOTS));
+`endif
 
 endmodule

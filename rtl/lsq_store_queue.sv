@@ -587,19 +587,32 @@ module lsq_store_queue
   end
 
   // CHECKS
-  address_port_collision: assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+`ifndef SYNTHESIS
+  // The checks wait for a first reset, because a random start can hold the reset register at 0.
+  /* verilator lint_off PROCASSINIT */
+  logic checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always @(posedge clk) begin
+    if (core_reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  address_port_collision: assert property (@(posedge clk) disable iff (core_reset !== 1'b0 || !checks_armed)
     !(&address_write && address_index[0] == address_index[1]));
 
-  transfer_unique: assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+  transfer_unique: assert property (@(posedge clk) disable iff (core_reset !== 1'b0 || !checks_armed)
     $onehot0(transfer_match_q[0]) && $onehot0(transfer_match_q[1]));
 
   // the folded masks and half words need every access in one half of its chunk
   for (genvar p = 0; p < 2; p++) begin : check_port
-    store_in_half: assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+    store_in_half: assert property (@(posedge clk) disable iff (core_reset !== 1'b0 || !checks_armed)
       !(address_write[p] && upper_half(address_mask[p]) && |address_mask[p][HALF_BYTES-1:0]));
 
-    load_in_half: assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+    load_in_half: assert property (@(posedge clk) disable iff (core_reset !== 1'b0 || !checks_armed)
       !(load_valid[p] && upper_half(load_mask[p]) && |load_mask[p][HALF_BYTES-1:0]));
   end
+`endif
 
 endmodule

@@ -353,10 +353,23 @@ module lsq_west_port
   assign violation_thread = report_thread_q;
 
   // CHECKS
+`ifndef SYNTHESIS
+  // The checks wait for a first reset, because a random start can hold the reset register at 0.
+  /* verilator lint_off PROCASSINIT */
+  logic checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always @(posedge core_clk) begin
+    if (core_reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
-    if (!core_reset) begin
+    if (checks_armed && !core_reset) begin
       push_into_empty: assert (!report_push || !report_valid);
     end
   end
+`endif
 
 endmodule
