@@ -38,10 +38,10 @@ lib = { slow = "$build/lsq_slice/abstract/lsq_slice_SS.lib", typical = "$build/l
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0, scan_mode = 0, "u_slice*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains, the slices' included, are stitched after global placement"
+reason = "scan flops are swapped in after the floorplan and the chains, the slices' included, are stitched after global placement; each slice's scan inputs then hang on the chain ahead of it, which only the shift mode reads"
 
 # CLOCK AND RESET CROSSINGS
 [[crossing]]
@@ -51,7 +51,7 @@ reason = "request and acknowledge toggles of the configuration and error-count h
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_config_sync.held_load_limit", "u_config_sync.held_store_limit", "u_config_sync.held_combine_enable", "u_config_sync.held_error_count"]
+from = ["u_config_sync.held_load_limit", "u_config_sync.held_store_limit", "u_config_sync.held_combine_enable", "u_config_sync.held_inject", "u_config_sync.held_error_count"]
 reason = "held stable from a request toggle until its acknowledge; the receiving copy loads only when the synchronized request differs from its acknowledge"
 
 [[crossing]]
@@ -59,12 +59,6 @@ scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each synchronized by two flops in every domain that it resets (ring_rst_n also on core_clk for the configuration copies)"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "scan_mode holds both synchronized resets inactive while shifting, so the reset pins reach no register's function"
 
 # COVERAGE
 [[coverage.exclude]]
