@@ -208,27 +208,37 @@ grade:
 	tclsh flow/grade/make_grade.tcl flow/grade/grade.tcl
 
 # PICTURES
-# The README's layout pictures, from each level's placed DEF: drawn fine enough to show the cells,
-# then scaled down to 1,000 pixels across.
+# The README's layout pictures, from each level's DEF of PICTURE_STAGE: drawn fine enough to show the
+# cells, then scaled down to 1,000 pixels across.
+PICTURE_STAGE ?= final
 PICTURE_LEFS_lsq_slice = $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
 PICTURE_LEFS_lsq_top = $(BUILD)/lsq_slice/abstract/lsq_slice.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 PICTURE_RESOLUTION_lsq_slice = 0.1
 PICTURE_RESOLUTION_lsq_top = 0.12
 
-pictures: doc/images/lsq_slice_placed.png doc/images/lsq_top_placed.png
+pictures: $(foreach level,$(LEVELS),doc/images/$(level)_$(PICTURE_STAGE).png)
 
-doc/images/%_placed.png: FORCE
+# $(call picture,LEVEL,STAGE)
+define picture
 	cd $(CURDIR) && env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) \
-	    PICTURE_DEF=$(BUILD)/$*/place/$*.def PICTURE_PNG=$(BUILD)/$*/place/picture.png \
-	    PICTURE_LEFS="$(PICTURE_LEFS_$*)" PICTURE_RESOLUTION=$(PICTURE_RESOLUTION_$*) \
-	    openroad -no_splash -exit flow/picture.tcl > $(BUILD)/$*/place/picture.log 2>&1
-	convert $(BUILD)/$*/place/picture.png -resize 1000x -colors 64 -strip $@
+	    PICTURE_DEF=$(BUILD)/$(1)/$(2)/$(1).def PICTURE_PNG=$(BUILD)/$(1)/$(2)/picture.png \
+	    PICTURE_LEFS="$(PICTURE_LEFS_$(1))" PICTURE_RESOLUTION=$(PICTURE_RESOLUTION_$(1)) \
+	    openroad -no_splash -exit flow/picture.tcl > $(BUILD)/$(1)/$(2)/picture.log 2>&1
+	convert $(BUILD)/$(1)/$(2)/picture.png -resize 1000x -colors 64 -strip $@
+endef
+
+doc/images/lsq_slice_%.png: FORCE
+	$(call picture,lsq_slice,$*)
+
+doc/images/lsq_top_%.png: FORCE
+	$(call picture,lsq_top,$*)
 
 # LINT
 LINT_MODELS = model/ICGx1_ASAP7_75t_L.v model/fakeregfile_32x46.v model/fakeregfile_64x64.v
+# The package's constants serve both levels and the testbench, so each level leaves some unread.
 lint:
-	verilator --lint-only -Wall --top-module lsq_slice $(LINT_MODELS) $(lsq_slice_FILES)
-	verilator --lint-only -Wall --top-module lsq_top $(LINT_MODELS) $(lsq_top_FILES)
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module lsq_slice $(LINT_MODELS) $(lsq_slice_FILES)
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module lsq_top $(LINT_MODELS) $(lsq_top_FILES)
 
 # MODEL CHECKING
 ifneq ($(wildcard model/Makefile.inc),)
