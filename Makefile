@@ -27,6 +27,8 @@ lsq_slice_PARAMETERS =
 lsq_slice_VIEWS =
 lsq_slice_LAYOUTS =
 lsq_slice_CORNER_VIEWS =
+# Scripts that the placement stage sources besides its own
+lsq_slice_PLACE_SCRIPTS =
 # The last stage that the flow reaches, whose netlist is proved equal to the RTL
 lsq_slice_LAST = final
 
@@ -43,6 +45,7 @@ lsq_top_VIEWS = $(BUILD)/lsq_slice/abstract/lsq_slice.lef $(BUILD)/lsq_slice/abs
 lsq_top_LAYOUTS = $(BUILD)/lsq_slice/final/lsq_slice.gds
 # From the clock tree on, the top is also timed at the fast corner.
 lsq_top_CORNER_VIEWS = $(BUILD)/lsq_slice/abstract/lsq_slice_FF.lib
+lsq_top_PLACE_SCRIPTS = flow/lsq_top/hops.tcl
 lsq_top_LAST = final
 
 all: place-slice
@@ -72,7 +75,7 @@ $(BUILD)/$(1)/floorplan/$(1).odb: $(BUILD)/$(1)/floorplan/inputs.sha
 	$$(call lay_out,$(1),floorplan,$(BUILD)/$(1)/synth/$(1).v)
 
 $(BUILD)/$(1)/place/inputs.sha: $(BUILD)/$(1)/floorplan/$(1).odb $$($(1)_VIEWS) FORCE
-	$$(call digest,$$@,$$< $$($(1)_SDC) $$($(1)_VIEWS) flow/$(1)/setup.tcl flow/$(1)/place.tcl $$(COMMON_FLOW),$$(LAYOUT_SETTINGS) $$($(1)_MACROS))
+	$$(call digest,$$@,$$< $$($(1)_SDC) $$($(1)_VIEWS) flow/$(1)/setup.tcl flow/$(1)/place.tcl $$($(1)_PLACE_SCRIPTS) $$(COMMON_FLOW),$$(LAYOUT_SETTINGS) $$($(1)_MACROS))
 
 $(BUILD)/$(1)/place/$(1).odb: $(BUILD)/$(1)/place/inputs.sha
 	$$(call lay_out,$(1),place,$(BUILD)/$(1)/floorplan/$(1).odb)

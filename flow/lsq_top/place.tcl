@@ -112,6 +112,18 @@ foreach inst [$block getInsts] {
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -skip_initial_place -density $density
 
+# HOPS
+# South-row pins whose logic lies in the band get a buffer in the band straight above them, and the
+# router takes the wire between over the north row.
+source flow/lsq_top/hops.tcl
+set slice_insts [lsearch -all -inline -exact -index 1 [lmap inst [$block getInsts] {list $inst [[$inst getMaster] getName]}] lsq_slice]
+set slice_insts [lmap pair $slice_insts {lindex $pair 0}]
+set hop_band [tcl::mathfunc::max {*}[lmap inst $slice_insts {[$inst getBBox] yMax}]]
+set hop_east [tcl::mathfunc::min {*}[lmap obstruction [$block getObstructions] {[$obstruction getBBox] xMin}]]
+set south_row [lmap inst $slice_insts {expr {[[$inst getBBox] yMax] < $hop_band ? $inst : [continue]}}]
+set hops [hop_buffers $south_row $hop_band $hop_east BUFx6f_ASAP7_75t_L]
+puts "place: $hops hop buffers above [llength $south_row] slices of the south row"
+
 # REPAIR
 # scan_en is held by case analysis here, yet its sixteen thousand loads need a buffer tree too.
 # Legalizing moves the buffers that the timing repair put into the strips kept free for wires, so

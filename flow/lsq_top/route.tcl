@@ -93,10 +93,23 @@ if {$overflow > $overflow_limit} {
 
 # ANTENNAS
 # The kit's technology LEF has no antenna rules and no diode cell, so the check stands alone.
-set antennas [check_antennas -report_file $reports/antenna.rpt]
+set antennas [check_antennas -report_file $reports/antenna_global.rpt]
 
 # DETAILED ROUTE
 detailed_route -output_drc $reports/drc.rpt -verbose 1
+
+# REPAIR ON EXTRACTED WIRES
+# Setup at SS and hold at SS and FF, each round routed and extracted again, with the delay cells
+# freed for hold as after the tree. A repair on the global routes made the top worse: their
+# estimate reads far slower than the extraction.
+set hold_margin 5
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+set rules $platform/rcx_patterns.rules
+unset_dont_use $delay_cells
+repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rules] \
+    -repair_args [list -repair_tns 100] -route_args [list -output_drc $reports/drc.rpt]
+set_dont_use $delay_cells
+set antennas [check_antennas -report_file $reports/antenna.rpt]
 set markers 0
 if {[file exists $reports/drc.rpt]} {
     set channel [open $reports/drc.rpt]

@@ -1,0 +1,106 @@
+# HOPS OVER THE NORTH ROW
+# The middle channel has no rows, so buffers that the repairs put on a south-row pin's net are
+# legalized into the NE block beside the channel's mouth, and a net from the band then runs round
+# through the NE block. A pin whose logic lies in the band therefore gets one buffer in the band's
+# bottom row straight above it, and the wire between is kept as it is. Pins whose logic lies in the
+# NE block keep the way through the channel.
+
+proc hop_is_repeater {inst} {
+    expr {![[$inst getMaster] isBlock] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]}
+}
+
+proc hop_place {inst band_bottom east_limit} {
+    if {[[$inst getMaster] isBlock]} {
+        return other
+    }
+    lassign [$inst getLocation] x y
+    expr {$y >= $band_bottom && $x < $east_limit ? "band" : "other"}
+}
+
+# Logic cells behind a net's repeaters, on the driver or the load side
+proc hop_logic {net side skip depth} {
+    set found {}
+    if {$depth > 40} {
+        return $found
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {$inst eq $skip} {
+            continue
+        }
+        set is_driver [$iterm isOutputSignal]
+        if {($side eq "driver") != $is_driver} {
+            continue
+        }
+        if {[hop_is_repeater $inst]} {
+            foreach other [$inst getITerms] {
+                if {[$other getSigType] ne "SIGNAL"} {
+                    continue
+                }
+                if {($side eq "driver" && [$other isInputSignal]) || ($side eq "load" && [$other isOutputSignal])} {
+                    set next [$other getNet]
+                    if {$next ne "NULL"} {
+                        lappend found {*}[hop_logic $next $side $inst [expr {$depth + 1}]]
+                    }
+                }
+            }
+        } else {
+            lappend found $inst
+        }
+    }
+    if {[llength [$net getBTerms]]} {
+        lappend found PORT
+    }
+    return $found
+}
+
+proc hop_buffers {slices band_bottom east_limit cell} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set count 0
+    set y [expr {double($band_bottom) / $dbu + 0.2}]
+    foreach slice $slices {
+        set slice_name [$slice getName]
+        foreach iterm [$slice getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$iterm getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set pin [[$iterm getMTerm] getName]
+            # Clock, test and reset nets have trees of their own.
+            if {[regexp {^(core_clk|scan_|core_reset)} $pin]} {
+                continue
+            }
+            set side [expr {[$iterm isOutputSignal] ? "load" : "driver"}]
+            set logic [hop_logic $net $side $slice 0]
+            if {![llength $logic] || "PORT" in $logic} {
+                continue
+            }
+            set in_band 1
+            foreach inst $logic {
+                if {[hop_place $inst $band_bottom $east_limit] ne "band"} {
+                    set in_band 0
+                    break
+                }
+            }
+            if {!$in_band} {
+                continue
+            }
+            set box [$iterm getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            set full_pin "$slice_name/$pin"
+            if {$side eq "driver"} {
+                set buffer [insert_buffer -buffer_cell $cell -load_pins [list $full_pin] -location [list $x $y] \
+                    -buffer_name hop_buffer -net_name hop_net]
+                set hop [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet]
+            } else {
+                set buffer [insert_buffer -buffer_cell $cell -net [$net getName] -location [list $x $y] \
+                    -buffer_name hop_buffer -net_name hop_net]
+                set hop [[[$block findInst [get_full_name $buffer]] findITerm A] getNet]
+            }
+            set_dont_touch [list [$hop getName]]
+            incr count
+        }
+    }
+    return $count
+}
