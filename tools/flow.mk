@@ -38,7 +38,10 @@ endef
 
 # LAYOUT
 LAYOUT_TOOL_VERSION := $(shell $(LAYOUT) --version 2>/dev/null | head -1)
-LAYOUT_SETTINGS = threads=$(THREADS) $(LAYOUT_TOOL_VERSION)
+# The layout tool's own commands and options stand behind procedures in LAYOUT_HOOKS, which every
+# stage reads; a change there reruns the stages.
+LAYOUT_HOOKS = tools/layout.tcl
+LAYOUT_SETTINGS = threads=$(THREADS) $(LAYOUT_TOOL_VERSION) hooks=$(firstword $(shell sha256sum $(LAYOUT_HOOKS)))
 
 # $(call lay_out,LEVEL,STAGE,INPUT[,CORNER[,SCRIPT]]): runs flow/LEVEL/STAGE.tcl, or SCRIPT, from INPUT
 # into build/LEVEL/STAGE; a CORNER is passed on and names the log.
@@ -52,6 +55,7 @@ define lay_out
 	    FLOW_MACROS="$($(1)_MACROS)" \
 	    FLOW_VIEWS="$($(1)_VIEWS)" \
 	    FLOW_THREADS=$(THREADS) \
+	    FLOW_HOOKS=$(LAYOUT_HOOKS) \
 	    PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(LAYOUT) -threads $(THREADS) -no_splash -exit $(or $(5),flow/$(1)/$(2).tcl) \
 	    > $(BUILD)/$(1)/$(2)/$(2)$(if $(4),_$(4)).log 2>&1 \
