@@ -11,7 +11,7 @@ set reports $::env(FLOW_REPORTS)
 # PORT BUFFERS
 # Synthesis leaves some ports on logic gates (reset gating, inverters). Every signal port gets a
 # buffer of its own beside its pin, and the later repairs keep them.
-set_opt_config -keep_port_buffers 1
+keep_port_buffers
 buffer_ports -inputs -outputs
 detailed_placement
 
@@ -36,8 +36,7 @@ foreach inst [$block getInsts] {
 # clock gates, which span the slice, broke the 60 ps clock slew limit once extracted.
 set_routing_layers -signal M2-M6 -clock M5-M6
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L -no_inverters \
-    -max_skew 25 -distance_between_buffers 40
+build_clock_tree [list -buf_list {BUFx12_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L -distance_between_buffers 40] 25 buffers_only
 report_cts -out_file $reports/cts.rpt
 
 # Each memory clock pin gets a leaf buffer of its own, beside the pin, fed by the net that feeds the
@@ -138,17 +137,17 @@ check_placement
 estimate_parasitics -placement
 
 # REPORTS
-report_checks -path_delay max -corner SS -group_path_count 20 -format full -fields {slew cap fanout input_pins} -digits 1 \
+report_checks -path_delay max -scenes SS -group_path_count 20 -format full -fields {slew cap fanout input_pins} -digits 1 \
     > $reports/setup.rpt
 foreach corner $flow_corners {
-    report_checks -path_delay min -corner $corner -group_path_count 10 -format full -fields {slew cap fanout input_pins} \
+    report_checks -path_delay min -scenes $corner -group_path_count 10 -format full -fields {slew cap fanout input_pins} \
         -digits 1 > $reports/hold_$corner.rpt
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
 set clock_report [open $reports/clock.rpt w]
 foreach corner $flow_corners {
-    with_output_to_variable skew [list report_clock_skew -corner $corner -digits 1]
-    with_output_to_variable latency [list report_clock_latency -corner $corner -digits 1]
+    with_output_to_variable skew [list report_clock_skew -scenes $corner -digits 1]
+    with_output_to_variable latency [list report_clock_latency -scenes $corner -digits 1]
     puts $clock_report "$corner\n$skew\n$latency"
 }
 close $clock_report

@@ -27,14 +27,14 @@ foreach net {VDD VSS} {
 
 # ROUTER CHECK
 # The decaps' M1 is checked against the routed wires.
-detailed_route -check_only -output_drc $reports/drc.rpt
+check_routes $reports/drc.rpt
 set violations 0
 if {[file exists $reports/drc.rpt]} {
     set report [open $reports/drc.rpt]
     set violations [regexp -all -line {^\s*violation type} [read $report]]
     close $report
 }
-set faults [check_wiring]
+set faults [count_wiring_faults]
 
 # SAVE
 # Database and DEF go out before extraction. The netlist leaves out the fill, which has no signal
@@ -50,17 +50,17 @@ write_spef $::env(FLOW_OUTPUT).spef
 read_spef $::env(FLOW_OUTPUT).spef
 
 # REPORTS
-report_checks -path_delay max -corner SS -group_path_count 20 -format full -fields {slew cap fanout input_pins} -digits 1 \
+report_checks -path_delay max -scenes SS -group_path_count 20 -format full -fields {slew cap fanout input_pins} -digits 1 \
     > $reports/setup.rpt
 foreach corner $flow_corners {
-    report_checks -path_delay min -corner $corner -group_path_count 10 -format full -fields {slew cap fanout input_pins} \
+    report_checks -path_delay min -scenes $corner -group_path_count 10 -format full -fields {slew cap fanout input_pins} \
         -digits 1 > $reports/hold_$corner.rpt
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
 set clock_report [open $reports/clock.rpt w]
 foreach corner $flow_corners {
-    with_output_to_variable skew [list report_clock_skew -corner $corner -digits 1]
-    with_output_to_variable latency [list report_clock_latency -corner $corner -digits 1]
+    with_output_to_variable skew [list report_clock_skew -scenes $corner -digits 1]
+    with_output_to_variable latency [list report_clock_latency -scenes $corner -digits 1]
     puts $clock_report "$corner\n$skew\n$latency"
 }
 close $clock_report

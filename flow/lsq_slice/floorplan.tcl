@@ -52,7 +52,7 @@ set rows [expr {int(ceil($core_area / ($sites * $site_width) / $row_height))}]
 
 # The strip along the north edge has no rows, so that wires leave the pins above the macros.
 set core_space {0.54 2.16 0.54 0.54}
-initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space $core_space
+floorplan_rows asap7sc7p5t $rows $sites $core_space
 source $platform/openRoad/make_tracks.tcl
 
 set core [$block getCoreArea]

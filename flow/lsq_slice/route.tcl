@@ -64,15 +64,14 @@ if {$overflow > $overflow_limit} {
 set antennas [check_antennas -report_file $reports/antenna_global.rpt]
 
 # DETAILED ROUTE
-detailed_route -output_drc $reports/drc.rpt -droute_time_limit 7200 -verbose 1
+detailed_route_within $reports/drc.rpt 7200
 
 # REPAIR ON EXTRACTED WIRES
 # Hold is repaired again to the margin on extracted wires, scan_en free as before, and each round is
 # routed and extracted again.
 set rules $platform/rcx_patterns.rules
 unset_case_analysis [get_ports scan_en]
-repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rules] \
-    -route_args [list -output_drc $reports/drc.rpt]
+repair_extracted $hold_margin $rules $reports/drc.rpt
 set_case_analysis 0 [get_ports scan_en]
 set antennas [check_antennas -report_file $reports/antenna.rpt]
 set violations 0
@@ -151,11 +150,11 @@ close $clock_report
 puts [join $lines \n]
 
 # TIMING ON EXTRACTED WIRES
-extract_parasitics -for_timing -ext_model_file $rules
-report_checks -path_delay max -corner SS -group_path_count 20 -format full -fields {slew cap fanout input_pins} -digits 1 \
+extract_for_timing $rules
+report_checks -path_delay max -scenes SS -group_path_count 20 -format full -fields {slew cap fanout input_pins} -digits 1 \
     > $reports/setup.rpt
 foreach corner $flow_corners {
-    report_checks -path_delay min -corner $corner -group_path_count 10 -format full -fields {slew cap fanout input_pins} \
+    report_checks -path_delay min -scenes $corner -group_path_count 10 -format full -fields {slew cap fanout input_pins} \
         -digits 1 > $reports/hold_$corner.rpt
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt

@@ -1,3 +1,6 @@
+# TOOL
+source $::env(FLOW_HOOKS)
+
 # LIBRARIES
 # One corner unless the stage names more: stages that repair hold set flow_corners to {SS FF}
 # before this file, and every library is then read for its own corner.

@@ -1,3 +1,6 @@
+# TOOL
+source $::env(FLOW_HOOKS)
+
 # LIBRARIES
 # One corner a session: with several loaded, every view gets the slow clock-to-output.
 set platform $::env(PLATFORM_DIR)
@@ -51,7 +54,7 @@ foreach net [$block getNets] {
     }
 }
 if {$routed} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+    extract_for_timing $platform/rcx_patterns.rules
     set_propagated_clock [all_clocks]
 } else {
     estimate_parasitics -placement

@@ -35,7 +35,7 @@ foreach inst [$block getInsts] {
 # REGISTER TREES
 # LVT buffers, as the RVT tree was over 550 ps deep at the slow corner.
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-clock_tree_synthesis -buf_list $tree_buffers -max_skew 30
+build_clock_tree [list -buf_list $tree_buffers] 30
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -230,7 +230,7 @@ dict for {inst iterms} $memories {
 # north row. Their nets to the pins run over the slices on M6 and M7.
 detailed_placement
 foreach {buffer pin insertion} $branches {
-    set_net_routing -layers M6-M7 [get_nets [[[$buffer findITerm Y] getNet] getName]]
+    keep_nets_on_layers [get_nets [[[$buffer findITerm Y] getNet] getName]] M6-M7
 }
 
 # The branches load the tree, which moves the registers' mean, so they are aimed twice.
@@ -294,7 +294,7 @@ report_tree $reports/clock_tree_unrepaired.rpt
 # REPAIR
 # Setup at the slow corner, hold at both, with the grade's slow derates at each: the fast corner
 # then reads hold slightly pessimistic. scan_en keeps its buffer tree.
-repair_design -case_ports
+repair_design_with_case_ports
 repair_timing -setup -repair_tns 100
 
 # Hold repair may use the kit's delay cells, which the bar on *xp* cells leaves out: with buffers

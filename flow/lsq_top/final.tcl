@@ -22,14 +22,14 @@ global_connect
 
 # ROUTER CHECK
 # The fillers' M1 is checked against the routed wires, and every net for opens and dead ends.
-detailed_route -check_only -output_drc $reports/drc.rpt
+check_routes $reports/drc.rpt
 set violations 0
 if {[file exists $reports/drc.rpt]} {
     set report [open $reports/drc.rpt]
     set violations [regexp -all -line {^\s*violation type} [read $report]]
     close $report
 }
-set faults [check_wiring]
+set faults [count_wiring_faults]
 
 # SAVE
 # Before the extraction, which drops the router's patches. Sign-off reads the DEF.

@@ -81,9 +81,9 @@ set rows [expr {int(ceil(($cluster_height + $band) / $row_height))}]
 set die_height [expr {$rows * $row_height + 2 * $margin}]
 set sites [expr {int(round((2 * $die_height - 2 * $margin) / $site_width))}]
 set die_width [expr {$sites * $site_width + 2 * $margin}]
-initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space $margin
+floorplan_rows asap7sc7p5t $rows $sites $margin
 source $platform/openRoad/make_tracks.tcl
-align_tracks
+align_tracks_to_cells
 
 set core [$block getCoreArea]
 set core_left [microns [$core xMin]]

@@ -129,7 +129,7 @@ puts "place: $hops hop buffers above [llength $south_row] slices of the south ro
 # Legalizing moves the buffers that the timing repair put into the strips kept free for wires, so
 # the repair runs once more on the legal placement, then on every failing endpoint.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design_with_case_ports
 repair_timing -setup
 detailed_placement
 estimate_parasitics -placement
@@ -144,7 +144,7 @@ report_checks -path_delay max -group_path_count 20 -format full -fields {slew ca
 report_checks -path_delay min -group_path_count 5 -format full -fields {slew cap fanout input_pins} -digits 1 \
     > $reports/hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
-report_failing_paths -format tsv -file $reports/failing_paths.tsv
+report_failing_endpoints $reports/failing_paths.tsv
 report_design_area > $reports/area.rpt
 
 # Worst path of each start and end group, for the RTL owners.

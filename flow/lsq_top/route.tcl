@@ -106,8 +106,7 @@ set hold_margin 5
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 set rules $platform/rcx_patterns.rules
 unset_dont_use $delay_cells
-repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rules] \
-    -repair_args [list -repair_tns 100] -route_args [list -output_drc $reports/drc.rpt]
+repair_extracted $hold_margin $rules $reports/drc.rpt [list -repair_tns 100]
 set_dont_use $delay_cells
 set antennas [check_antennas -report_file $reports/antenna.rpt]
 set markers 0
@@ -123,7 +122,7 @@ write_db $::env(FLOW_OUTPUT).odb
 write_def $::env(FLOW_OUTPUT).def
 
 # TIMING REPORTS
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_for_timing $platform/rcx_patterns.rules
 set routed_lines [worst_slacks]
 foreach corner $corners {
     report_checks -path_delay max -scenes $corner -group_path_count 10 -format full -fields {slew cap fanout} -digits 1 \

@@ -1,3 +1,6 @@
+# TOOL
+source $::env(FLOW_HOOKS)
+
 # LIBRARIES
 # The slice comes as its LEF and Liberty views, made from its latest layout, one Liberty file a
 # corner in one folder. A stage that times several corners names them in corners before it sources
