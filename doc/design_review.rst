@@ -241,7 +241,11 @@ First round
        edge stood just above a gcell edge. The band keeps 39 tracks, one or
        two on each of about 30 gcell edges beside the M5 straps' via stacks
        (run record "Top placement: the north row's edge and the router's
-       gcells"). The outline is not fixed.
+       gcells"). The buffers that now stand in the band above the south
+       row's pins raised it to 78 tracks on 66 gcell edges (run record "Top
+       routing: hops over the north row and repair on extracted wires").
+       Every later route ends with no router violation, and the outline is
+       fixed with this overflow open.
    * - DR-12
      - The output register of a south-row slice drives about 109 um of M7
        over the north row, about 17 fF. An SDFHx1 then gives about 204 ps of
@@ -251,8 +255,12 @@ First round
        slice's output constraints, and the hop counts in the slice's output
        budget.
      - Open. Slice outputs are buffered for 20 fF by the slice constraints.
-       The top's electrical checks have not been run at sign-off, and the
-       placed top still has 2,623 slew and load violations before repair.
+       At the routed top, not every hop runs on M7: some climb the vertical
+       channel on M3 and cross on M2, up to 38 fF, and the hop buffers at
+       their ends see up to 266 ps of transition. The flow's electrical
+       report of the routed top lists 511 slew and load violations, the
+       slices' clock branch buffers among them (run record "Top routing:
+       hops over the north row and repair on extracted wires").
    * - DR-13
      - ``forward_ready`` low for a few cycles leaves up to 8 results per
        pipe with nowhere to go, and no stall reaches the registered slice

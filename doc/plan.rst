@@ -645,6 +645,37 @@ slice clock pins and the top's registers, and is balanced against the
 insertion delay that the slices' timing views give. ``ring_clk`` has a small
 tree at the band's west end.
 
+Outlines and RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen, and both outlines are fixed. A later RTL change needs a
+reason from a report, a review finding or a failing test.
+
+The slice's core is sized for 56% utilization by its synthesized cells and
+its six macros (9,273 um2 of cells and 613 um2 of macros). With the macro row
+along the north edge setting the long side, the core is 169.40 x 104.22 um and
+the die 170.48 x 106.92 um, 18,227 um2.
+
+The top follows from the slice. Two slice rows, the middle channel of
+11.74 um and the row margins make the cluster 226.03 um high, and two slice
+columns with the 11.97 um channel make it 353.00 um wide. The band above it is
+60.17 um high, the height that its horizontal demand needs (North band, below),
+which gives H = 288.36 um. The die is W = 2H = 576.72 um wide, 166,303 um2 in
+all, with the notch W/3 = 192.24 um wide and 115.29 um high, about 0.4H, so
+that the cluster and the 30.4 um strip beside it fill the west two thirds.
+
+=====  ========================  =================  ============
+level  die (width x height)      area               utilization
+=====  ========================  =================  ============
+slice  170.48 x 106.92 um        18,227 um2         56.0% at the floorplan
+top    576.72 x 288.36 um        166,303 um2        notch 192.24 x 115.29 um
+=====  ========================  =================  ============
+
+The first global route with the slices' views still overflows in the band
+(finding DR-11 of the review table), by one or two tracks on a few dozen gcell
+edges. Every later route of the top ends with no router violation, so the
+outline is fixed with that overflow open.
+
 Main sizes and margins
 ----------------------
 

@@ -488,6 +488,15 @@ Limits of the bench
   ``snoop_ready`` and ``commit_ready`` only conditions for being high, so a
   queue that merged less would pass as well.
 
+Assertions in the RTL
+---------------------
+
+The RTL holds 34 assertions in nine modules, checked in every run. The gate-level
+runs of the sign-off command start from random register states, in which a
+synchronized reset register can hold 0 at the first edge, so each module's
+checks wait until its reset has been seen at 1. The flag that holds them is for
+simulation only, and synthesis does not read it.
+
 Coverage
 --------
 
