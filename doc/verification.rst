@@ -154,6 +154,20 @@ outcome and requires that its case happened.
    * - run
      - phase
      - what it checks
+   * - forward
+     - store entries 12 and 26
+     - Thread 2 holds 120 stores with no address, 30 in every slice. A
+       word store in entry 26 of slice 1 must forward to a doubleword load
+       of bytes 0-7 on each pipe, with no retry. Two stores with successive
+       SSNs then write one chunk, the younger in entry 12 with an odd SSN and
+       the older in a slice that the merge keeps on equal SSNs. A load on
+       each pipe must forward the younger store's data.
+   * - forward
+     - store entry taken again
+     - A store in entry 0 of a slice transfers its address on port 0 and is
+       flushed, and no later address uses port 0. Another store of the
+       thread takes the same entry and brings its address on port 1. A
+       younger load of that address must forward from it.
    * - violation
      - load-queue groups
      - Thread 0 holds about fifty loads in every slice. Entries 34 to 39 of
@@ -175,6 +189,18 @@ outcome and requires that its case happened.
        edge it carries the epoch before the flush and is taken, later the new
        one. No store-address report may follow (the ordering models note,
        finding 6).
+   * - violation
+     - load-queue groups of thread 1
+     - Thread 1 holds a load in every entry. A lone load in entry 54 of
+       slice 2 (group 6) runs and its line is snooped, and the report must
+       name it. Entries 32 and 34 of slice 2 (group 4) then read one line,
+       and its snoop must name entry 32.
+   * - violation
+     - flushed load in entry 42
+     - The phase above with the dropped load in entry 42 of slice 1, held
+       loads of thread 1 in the entries below it, and the store address on
+       port 1 at 1, 2 and 3 edges after the flush. No store-address report
+       may follow.
    * - flush
      - flush behind a stalled report
      - Two threads have a store-address violation each while
@@ -191,6 +217,17 @@ outcome and requires that its case happened.
        with the open entry, and the 15 stores to one chunk must drain as one
        entry. That the store reaches the buffer right behind the pair is not
        visible at the ports, and only the coverage report shows it.
+   * - drain
+     - commit behind a full write queue
+     - A commit of a thread's two oldest stores is offered once while the
+       second has no data, and the hold stays open. The data of up to five
+       younger stores of the second store's slice goes first, then its own,
+       and the commit transfers at the next edge. Both stores must drain
+       with their own data. The buffer's first read of the second store
+       then finds its data not yet written, which is not visible at the
+       ports. The phase requires the commit one edge after the data, and in
+       at least one of its eight rounds that data behind the data of three
+       or more others of its slice.
    * - ring
      - writes back to back
      - Two write frames of thread 1's load limit (20, then 10) follow each

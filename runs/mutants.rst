@@ -90,6 +90,36 @@ Survivor 7 changes the reset value of an ordering-queue entry's wait count. Read
 write of an entry sets the count anew before the entry can issue, and an empty queue issues
 nothing, so the mutant changes no behaviour; this was not proved.
 
+Slice draw
+----------
+
+The slice's own draw mutates ``lsq_slice`` in all four of its instances, under the top's RTL and the
+same twelve runs. It caught 22 of 30 and 14 of 20 (``signoff run signoff/lsq_slice.toml --only
+lock,design,bench,mutants``), below the bar of 85%. Each survivor sat in one entry, pipe or port
+that no run reached with the right traffic, so five directed phases were added to the violation,
+forward and drain runs (the verification note, Directed phases). The same draw then caught 29 of 30
+and 20 of 20 (one more proved equivalent), and the top's draw still caught 28 of 30 and 18 of 20,
+with coverage at 100% of lines and branches. The twelve runs take 15.9 s together.
+
+=====================  ========================  ===========================================
+survivor               run that now catches it   case
+=====================  ========================  ===========================================
+1 (entry 54 search)    violation                 a lone load of thread 1 in entry 54 snooped
+3 (port 0 valid)       forward                   a store entry taken again, address on port 1
+8 (entry 26 mask)      forward                   a word store forwarding to a doubleword load
+12 (entry 12 SSN)      forward                   two stores with successive SSNs in one chunk
+16 (group 4 oldest)    violation                 the oldest hit of group 4 on thread 1
+17 (flushed entry 42)  violation                 a store address 1 to 3 edges after a flush
+20 (transfer ready)    drain                     a commit behind a full write queue
+=====================  ========================  ===========================================
+
+Survivor 13 remains: bit 1 of the running kind of transfer 1 at entry 23 forced to 0. It differs
+only when transfer 1 matches entry 23 and a lower entry at once. Under the top a thread holds at
+most 128 stores with 9-bit SSNs, and a flush drops the old entries at the edge at which the reused
+SSNs are allocated, so two live entries never share a thread and an SSN, and the match is one-hot;
+the assertion ``transfer_unique`` checks this in every run. The prover could not replace the mutant,
+because the slice's own inputs are free there.
+
 Not done
 --------
 

@@ -341,6 +341,7 @@ module lsq_tb;
   bit [1:0] k_forward_hold_pipe = 0;
   int k_idle_thread = -1;
   int k_offer_with_snoop = -1;
+  lsq_op k_commit_after = null;                 // commit at the edge after this store's data
   bit k_snoop_hold = 0;
   bit k_violation_hold = 0;
 
@@ -1408,6 +1409,10 @@ module lsq_tb;
     int cs;
     transfer = 0;
     commit_on = 0;
+    if (k_commit_after != null && k_commit_after.data_ok) begin
+      k_commit = 1;
+      k_commit_after = null;
+    end
     if (k_commit) begin
       // a directed offer may start its hold at the edge at which a directed snoop transfers
       if (k_offer_with_snoop >= 0 && snoop_ready && (snoop_directed || (!snoop_busy && snoop_request))) begin
@@ -2510,6 +2515,169 @@ module lsq_tb;
     quiesce(4000);
     require(model.n_forwarded > 20, "forwarded results");
     require(model.n_retries > 20, "retries");
+    entry_forwards();
+    reused_store_entry();
+  endtask
+
+  // On equal SSNs the merge keeps column 0, and within a column the lower slice.
+  function automatic bit merge_prefers(int slice, int other);
+    if (slice % 2 != other % 2) begin
+      return slice % 2 == 0;
+    end
+    return slice < other;
+  endfunction
+
+  task automatic submit_forward(lsq_op ld, bit [15:0] mask);
+    ld.expect_kind = EXPECT_FORWARD;
+    ld.expect_mask = mask;
+    ld.hold_addr = 1;
+    submit(ld);
+  endtask
+
+  // Thread 2 holds stores with no address in the lower 30 entries of every slice. A word store in
+  // entry 26 must forward to a doubleword load with no retry. Of two stores of one chunk with
+  // successive SSNs, the younger in entry 12 with an odd SSN and the older in a slice that the merge
+  // keeps on equal SSNs, the younger must forward. Each load runs on both pipes.
+  task automatic entry_forwards();
+    lsq_op partial;
+    lsq_op younger;
+    lsq_op older;
+    traffic_off();
+    all_ready();
+    younger = null;
+    older = null;
+    for (int attempt = 0; attempt < 4 && younger == null; attempt++) begin
+      lsq_op last;
+      quiesce(3000);
+
+      // a committed store moves the SSNs against the slice rotation
+      if (attempt > 0) begin
+        last = make_store(2, {private_chunk(2, 90), 4'h0}, SIZE_DOUBLE, random_data(), KIND_STORE);
+        submit(last);
+        wait_complete(last);
+        quiesce(3000);
+      end
+      k_commit = 0;
+      for (int i = 0; i < 30 * SLICES; i++) begin
+        last = make_store(2, {private_chunk(2, 91), 4'h0}, SIZE_DOUBLE, random_data(), KIND_STORE);
+        last.hold_addr = 1;
+        last.hold_data = 1;
+        submit(last);
+      end
+      wait_dispatched(last);
+      for (int s = 0; s < SLICES && younger == null; s++) begin
+        lsq_op st;
+        st = model.store_owner[12 * SLICES + s];
+        if (st == null || st.sseq % 2 == 0) begin
+          continue;
+        end
+        for (int e = 0; e < ALL_STORES; e++) begin
+          lsq_op other;
+          other = model.store_owner[e];
+          if (other != null && other.thread == 2 && other.sseq == st.sseq - 1 && merge_prefers(e % SLICES, s)) begin
+            younger = st;
+            older = other;
+          end
+        end
+      end
+      if (younger == null) begin
+        request_flush(2, model.commit_l[2], model.commit_s[2]);
+        k_commit = 1;
+      end
+    end
+    require(younger != null, "an odd SSN in entry 12 whose predecessor sits in a slice the merge prefers");
+    partial = model.store_owner[26 * SLICES + 1];
+    require(partial != null, "a store in entry 26 of slice 1");
+
+    // word store in entry 26
+    set_address(partial, private_chunk(2, 92), 4'h0, SIZE_WORD);
+    pin_addr(partial, 0, core_edges + 2);
+    release_data(partial);
+    wait_complete(partial);
+    cycles(12);
+    for (int p = 0; p < 2; p++) begin
+      lsq_op ld;
+      ld = make_load(2, {private_chunk(2, 92), 4'h0}, SIZE_DOUBLE);
+      submit_forward(ld, 16'h000f);
+      wait_dispatched(ld);
+      pin_addr(ld, p, core_edges + 2);
+      wait_results(ld, 1);
+      ld.expect_kind = EXPECT_NONE;
+    end
+
+    // successive SSNs, one in entry 12
+    set_address(younger, private_chunk(2, 93), 4'h0, SIZE_DOUBLE);
+    set_address(older, private_chunk(2, 93), 4'h0, SIZE_DOUBLE);
+    pin_addr(older, 0, core_edges + 2);
+    pin_addr(younger, 1, core_edges + 2);
+    release_data(older);
+    release_data(younger);
+    wait_complete(older);
+    wait_complete(younger);
+    cycles(12);
+    for (int p = 0; p < 2; p++) begin
+      lsq_op ld;
+      ld = make_load(2, {private_chunk(2, 93), 4'h0}, SIZE_WORD);
+      submit_forward(ld, 16'h000f);
+      wait_dispatched(ld);
+      pin_addr(ld, p, core_edges + 2);
+      wait_results(ld, 1);
+      ld.expect_kind = EXPECT_NONE;
+      require(ld.results > 0 && !ld.last_retry && ld.last_data[31:0] == younger.data[31:0],
+              "forwarding from the younger of two stores with successive SSNs");
+    end
+    request_flush(2, model.commit_l[2], model.commit_s[2]);
+    k_commit = 1;
+    quiesce(3000);
+  endtask
+
+  // A store address on port 0 is followed by addresses on port 1 only. Its store, in entry 0 of a
+  // slice, is flushed, a later store of the thread takes the entry, and the address that this one
+  // brings on port 1 must stay.
+  task automatic reused_store_entry();
+    lsq_op first;
+    lsq_op again;
+    lsq_op ld;
+    traffic_off();
+    all_ready();
+    quiesce(3000);
+    k_commit = 0;
+    first = null;
+    again = null;
+    for (int i = 0; i < ALL_STORES / 2 && again == null; i++) begin
+      lsq_op st;
+      st = make_store(3, {private_chunk(3, 41), 4'h0}, SIZE_DOUBLE, random_data(), KIND_STORE);
+      st.hold_addr = 1;
+      st.hold_data = 1;
+      submit(st);
+      wait_dispatched(st);
+      if (first == null && st.entry < SLICES) begin
+        first = st;
+        set_address(first, private_chunk(3, 40), 4'h0, SIZE_DOUBLE);
+        pin_addr(first, 0, core_edges + 2);
+        while (!first.addr_ok) begin
+          @(posedge core_clk);
+        end
+        request_flush(3, first.lseq, first.sseq);
+        wait_flushed(3);
+      end else if (first != null && st.entry == first.entry) begin
+        again = st;
+      end
+    end
+    require(again != null, "a later store in the entry of a flushed one");
+    pin_addr(again, 1, core_edges + 2);
+    release_data(again);
+    wait_complete(again);
+    cycles(12);
+    ld = make_load(3, {private_chunk(3, 41), 4'h0}, SIZE_WORD);
+    submit_forward(ld, 16'h000f);
+    wait_dispatched(ld);
+    pin_addr(ld, 0, core_edges + 2);
+    wait_results(ld, 1);
+    ld.expect_kind = EXPECT_NONE;
+    request_flush(3, model.commit_l[3], model.commit_s[3]);
+    k_commit = 1;
+    quiesce(3000);
   endtask
 
   // Store and younger load of one chunk, swept from 3 edges before to 8 after.
@@ -2602,8 +2770,102 @@ module lsq_tb;
     require(model.n_reports[1] >= 5, "store-address reports");
     require(model.n_required >= 10, "required violations");
     group_snoops();
+    upper_group_snoops();
     entry_searches();
     flushed_store_hits();
+    flushed_entry_hits();
+  endtask
+
+  // Thread 1 holds a load in every entry. A snoop must flag a lone load in entry 54 of slice 2
+  // (group 6), and a snoop of entries 32 and 34 there (group 4) must name entry 32.
+  task automatic upper_group_snoops();
+    bit [39:0] chunk;
+    lsq_op lone;
+    lsq_op first;
+    lsq_op second;
+    int since;
+    traffic_off();
+    all_ready();
+    quiesce(3000);
+    k_commit = 0;
+    fill_held_loads(1, ALL_LOADS, private_chunk(1, 160));
+    require(model.total_live_loads() == ALL_LOADS, "every load entry held by thread 1");
+
+    // entry 54 goes first, because its report flushes the younger loads
+    lone = load_in(2, 54);
+    chunk = private_chunk(1, 132);
+    run_held(lone, chunk, 0);
+    wait_results(lone, 1);
+    cycles(4);
+    since = model.last_report_edge[1];
+    snoop_now(chunk[39:2]);
+    wait_report(1, since, 200);
+    if (!reported(1, since, 0, lone.lseq)) begin
+      fail($sformatf("snoop of entry 54 of slice 2 must name it (LSN %0d), got kind %0d LSN %0d",
+                     lone.lseq, model.last_report_kind[1], model.last_report_lsn[1]));
+    end
+    wait_flushed(1);
+    cycles(10);
+
+    first = load_in(2, 32);
+    second = load_in(2, 34);
+    require(first.lseq < second.lseq, "entry 32 of slice 2 older than entry 34");
+    chunk = private_chunk(1, 136);
+    run_held(first, chunk, 0);
+    run_held(second, chunk + 40'd1, 1);
+    wait_results(first, 1);
+    wait_results(second, 1);
+    cycles(4);
+    since = model.last_report_edge[1];
+    snoop_now(chunk[39:2]);
+    wait_report(1, since, 200);
+    if (!reported(1, since, 0, first.lseq)) begin
+      fail($sformatf("snoop of entries 32 and 34 of slice 2 must name entry 32 (LSN %0d) for thread 1, got kind %0d LSN %0d",
+                     first.lseq, model.last_report_kind[1], model.last_report_lsn[1]));
+    end
+    wait_flushed(1);
+    request_flush(1, model.commit_l[1], model.commit_s[1]);
+    k_commit = 1;
+    quiesce(3000);
+  endtask
+
+  // As below, with the dropped load in entry 42 of slice 1 behind held loads of its thread, and the
+  // store address on port 1.
+  task automatic flushed_entry_hits();
+    traffic_off();
+    all_ready();
+    for (int delay = 1; delay <= 3; delay++) begin
+      lsq_op st;
+      lsq_op gone;
+      int since;
+      int flush_edge;
+      quiesce(1500);
+      k_commit = 0;
+      st = make_store(1, {private_chunk(1, 186 + delay), 4'h0}, SIZE_DOUBLE, random_data(), KIND_STORE);
+      st.hold_addr = 1;
+      submit(st);
+      fill_held_loads(1, 50 * SLICES, private_chunk(1, 160));
+      gone = load_in(1, 42);
+      set_address(gone, st.chunk, 4'h4, SIZE_WORD);
+      pin_addr(gone, 0, core_edges + 2);
+      wait_results(gone, 1);
+      wait_complete_data(st);
+      cycles(10);
+      since = model.last_report_edge[1];
+      request_flush(1, gone.lseq, gone.sseq);
+      pin_addr(st, 1, core_edges + 2 + delay);
+      cycles(8 + delay);
+      flush_edge = flush_done_edge[1];
+      require(st.addr_ok && st.addr_edge == flush_edge + delay, "a store address at the planned edge after the flush");
+      cycles(30);
+      if (model.last_report_edge[1] > since && model.last_report_kind[1] == 1) begin
+        fail($sformatf("store address of thread 1 (SSN %0d) at edge %0d, %0d after the flush at edge %0d that dropped entry 42 of slice 1 (LSN %0d), was reported at edge %0d",
+                       st.sseq, st.addr_edge, delay, flush_edge, gone.lseq, model.last_report_edge[1]));
+      end
+      request_flush(1, model.commit_l[1], model.commit_s[1]);
+      k_commit = 1;
+    end
+    quiesce(1500);
   endtask
 
   // A store address transfers one to three edges after a flush of its thread that keeps the store but
@@ -3121,6 +3383,79 @@ module lsq_tb;
     cycles(1600);
     quiesce(5000);
     require(model.n_combined > 10, "combined drains");
+    commit_behind_queue();
+  endtask
+
+  // A commit of two stores is offered while the second has no data, and transfers at the edge after
+  // that data, which follows the data of other stores of its slice so that the slice's write queue is
+  // full. The second store is then not yet written when the buffer reads it as the second of a pair.
+  task automatic commit_behind_queue();
+    int late;
+    late = 0;
+    for (int round = 0; round < 8; round++) begin
+      lsq_op st[$];
+      lsq_op others[$];
+      lsq_op last;
+      int t;
+      t = round % 4;
+      traffic_off();
+      all_ready();
+      quiesce(2000);
+      k_commit = 0;
+      for (int i = 0; i < 24; i++) begin
+        lsq_op op;
+        op = make_store(t, {private_chunk(t, 70 + i), 4'h0}, SIZE_DOUBLE, random_data(), KIND_STORE);
+        op.hold_data = 1;
+        submit(op);
+        st.push_back(op);
+      end
+      last = st[1];
+      wait_dispatched(st[23]);
+      for (int i = 2; i < 24; i++) begin
+        if (st[i].entry % SLICES == last.entry % SLICES && others.size() < 5) begin
+          others.push_back(st[i]);
+        end
+      end
+      release_data(st[0]);
+      wait_complete(st[0]);
+      foreach (st[i]) begin
+        while (!st[i].addr_ok) begin
+          @(posedge core_clk);
+        end
+      end
+      cycles(10);
+
+      // the offer is shown for two cycles, and the hold stays open without it
+      start_offer(t, model.commit_l[t], last.sseq + 1, core_edges + 1);
+      k_reoffer_pct = 100;
+      k_commit = 1;
+      cycles(2);
+      k_commit = 0;
+      k_reoffer_pct = 50;
+      cycles(12);
+      require(commit_ready[t] && !last.committed, "an open hold over a store without data");
+
+      foreach (others[i]) begin
+        release_data(others[i]);
+      end
+      while (!others[0].data_ok) begin
+        @(posedge core_clk);
+      end
+      release_data(last);
+      k_commit_after = last;
+      wait_committed(last);
+      require(last.committed && last.commit_edge == last.data_edge + 1, "a commit at the edge after its last store's data");
+      foreach (st[i]) begin
+        if (st[i].hold_data) begin
+          release_data(st[i]);
+        end
+      end
+      if (others.size() >= 3 && last.data_edge > others[others.size() - 1].data_edge) begin
+        late++;
+      end
+      quiesce(2000);
+    end
+    require(late > 0, "the last data for a slice behind three others");
   endtask
 
   task automatic test_atomic();
