@@ -17,3 +17,6 @@ lsq_top,place,-51.7,-125.1,-19.1,7760,,16564.1,110874,7ddcb7d
 lsq_top,place,-55.9,-86.6,-18.4,1478,,16627.2,111308,5129ab7
 lsq_top,place,52.2,0.0,-21.5,1487,,16687.6,111180,559d261
 lsq_top,place,37.5,0.0,-21.5,44,,16776.1,111309,8861dd5
+lsq_slice,final,19.4,0.0,9.2,,0,12572.0,93314,2174a4b
+lsq_top,final,-122.9,-23551.9,-5.2,,0,,,2174a4b
+lsq_top,final,-71.9,-7433.4,0.0,,0,,,af29d69
