@@ -58,3 +58,8 @@ buffer::
 
     fail drop/VDD: 9.5174 % (at most 2), 66.6 mV at u_csb.g_memory[0].u_memory.u_macro (470.47, 201.264)
     fail drop/VSS: 8.9504 % (at most 2), 62.7 mV at u_csb.g_memory[1].u_memory.u_macro (489.64, 201.264)
+
+M5 straps every 1.44 um over both memories, joined to the M6 straps as in the slice, took the drop
+only to 8.35% and 7.86%, and the routed top then missed setup by 109.7 ps in the flow (against
+71.9 ps). The memories' own rails are therefore not the main resistance; the path from the bumps
+down to the NE block has not been traced, and the straps are not in.
