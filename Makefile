@@ -262,11 +262,12 @@ endif
 CI_STEPS = ci-docs ci-grade ci-function ci-checks ci-slice ci-top
 CI = $(BUILD)/ci
 CI_JOBS ?= 3
-# The top's layout checks time and audit each mode at each corner, six runs of up to an hour that
-# each take one core; they start once the other steps are nearly done.
-CI_TOP_CORES ?= 8
 CI_FUNCTION ?= lock,design,bench,mutants,coverage
 CI_LAYOUT ?= constrained,exceptions,placement,macros,grid,antenna,slack
+# At the top, the audit of constraints and exceptions takes about 45 minutes a mode on one core
+# after an hour of timing, which would take CI past its time; it runs in make signoff.
+CI_LAYOUT_TOP ?= placement,macros,grid,antenna,slack
+CI_TOP_CORES ?= 8
 .PHONY: ci $(CI_STEPS) ci-slice-built
 
 ci:
@@ -313,7 +314,7 @@ ci-top: ci-slice-built
 	$(MAKE) --no-print-directory check-floorplan LEVEL=lsq_top
 	$(call lay_out,lsq_top,bumps,$(BUILD)/lsq_top/floorplan/lsq_top.odb,,flow/bumps.tcl)
 	cmp $(BUILD)/lsq_top/bumps/lsq_top.toml signoff/lsq_top_bumps.toml
-	signoff run signoff/lsq_top.toml --only $(CI_LAYOUT) -j $(CI_TOP_CORES) --out $(CI)/layout-top > $(CI)/layout-top.log 2>&1; status=$$?; tail -20 $(CI)/layout-top.log; exit $$status
+	signoff run signoff/lsq_top.toml --only $(CI_LAYOUT_TOP) -j $(CI_TOP_CORES) --out $(CI)/layout-top > $(CI)/layout-top.log 2>&1; status=$$?; tail -20 $(CI)/layout-top.log; exit $$status
 	echo pass > $(CI)/$@.result
 
 # SIGN-OFF

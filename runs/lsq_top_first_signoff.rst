@@ -51,10 +51,11 @@ Fixes
 Not run
 -------
 
-The present layout has not had a whole run. CI runs the sign-off command's constraint, exception,
-placement, macro, grid and slack checks on it, and ``--only power,ir`` ran on it once: 71.3 mW, and
-a static drop of 9.52% on VDD and 8.95% on VSS against 2%, at the two memories of the committed-store
-buffer::
+The present layout has not had a whole run. CI runs the sign-off command's placement, macro, grid
+and slack checks on it; a dry run of CI with the constraint and exception audits too took them
+past an hour and a half, so at the top these two run in ``make signoff``. ``--only power,ir`` ran
+on it once: 71.3 mW, and a static drop of 9.52% on VDD and 8.95% on VSS against 2%, at the two
+memories of the committed-store buffer::
 
     fail drop/VDD: 9.5174 % (at most 2), 66.6 mV at u_csb.g_memory[0].u_memory.u_macro (470.47, 201.264)
     fail drop/VSS: 8.9504 % (at most 2), 62.7 mV at u_csb.g_memory[1].u_memory.u_macro (489.64, 201.264)
