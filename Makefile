@@ -29,6 +29,8 @@ lsq_slice_LAYOUTS =
 lsq_slice_CORNER_VIEWS =
 # Scripts that the placement stage sources besides its own
 lsq_slice_PLACE_SCRIPTS =
+# Scripts that the route and final stages source besides their own
+lsq_slice_ROUTE_SCRIPTS = flow/lsq_slice/stubs.tcl
 # The last stage that the flow reaches, whose netlist is proved equal to the RTL
 lsq_slice_LAST = final
 
@@ -46,6 +48,7 @@ lsq_top_LAYOUTS = $(BUILD)/lsq_slice/final/lsq_slice.gds
 # From the clock tree on, the top is also timed at the fast corner.
 lsq_top_CORNER_VIEWS = $(BUILD)/lsq_slice/abstract/lsq_slice_FF.lib
 lsq_top_PLACE_SCRIPTS = flow/lsq_top/hops.tcl
+lsq_top_ROUTE_SCRIPTS =
 lsq_top_LAST = final
 
 all: place-slice
@@ -90,7 +93,7 @@ $(BUILD)/$(1)/cts/$(1).odb: $(BUILD)/$(1)/cts/inputs.sha
 	$$(call lay_out,$(1),cts,$(BUILD)/$(1)/place/$(1).odb)
 
 $(BUILD)/$(1)/route/inputs.sha: $(BUILD)/$(1)/cts/$(1).odb $$($(1)_VIEWS) $$($(1)_CORNER_VIEWS) FORCE
-	$$(call digest,$$@,$$< $$($(1)_SDC) $$($(1)_VIEWS) $$($(1)_CORNER_VIEWS) flow/$(1)/setup.tcl flow/$(1)/route.tcl $$(COMMON_FLOW),$$(LAYOUT_SETTINGS) $$($(1)_MACROS))
+	$$(call digest,$$@,$$< $$($(1)_SDC) $$($(1)_VIEWS) $$($(1)_CORNER_VIEWS) flow/$(1)/setup.tcl flow/$(1)/route.tcl $$($(1)_ROUTE_SCRIPTS) $$(COMMON_FLOW),$$(LAYOUT_SETTINGS) $$($(1)_MACROS))
 
 $(BUILD)/$(1)/route/$(1).odb: $(BUILD)/$(1)/route/inputs.sha
 	$$(call lay_out,$(1),route,$(BUILD)/$(1)/cts/$(1).odb)
@@ -98,7 +101,7 @@ $(BUILD)/$(1)/route/$(1).odb: $(BUILD)/$(1)/route/inputs.sha
 # The final stage fills, reports and writes the DEF and netlist; the GDS is merged from it with the
 # cells' and blocks' layouts.
 $(BUILD)/$(1)/final/inputs.sha: $(BUILD)/$(1)/route/$(1).odb $$($(1)_VIEWS) $$($(1)_CORNER_VIEWS) $$($(1)_LAYOUTS) FORCE
-	$$(call digest,$$@,$$< $$($(1)_SDC) $$($(1)_VIEWS) $$($(1)_CORNER_VIEWS) $$($(1)_LAYOUTS) flow/$(1)/setup.tcl flow/$(1)/final.tcl flow/merge_gds.py $$(COMMON_FLOW),$$(LAYOUT_SETTINGS) $$($(1)_MACROS))
+	$$(call digest,$$@,$$< $$($(1)_SDC) $$($(1)_VIEWS) $$($(1)_CORNER_VIEWS) $$($(1)_LAYOUTS) flow/$(1)/setup.tcl flow/$(1)/final.tcl $$($(1)_ROUTE_SCRIPTS) flow/merge_gds.py $$(COMMON_FLOW),$$(LAYOUT_SETTINGS) $$($(1)_MACROS))
 
 $(BUILD)/$(1)/final/$(1).odb: $(BUILD)/$(1)/final/inputs.sha
 	$$(call lay_out,$(1),final,$(BUILD)/$(1)/route/$(1).odb)

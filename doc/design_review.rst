@@ -244,8 +244,10 @@ First round
        gcells"). The buffers that now stand in the band above the south
        row's pins raised it to 78 tracks on 66 gcell edges (run record "Top
        routing: hops over the north row and repair on extracted wires").
-       Every later route ends with no router violation, and the outline is
-       fixed with this overflow open.
+       With the present grid and a new synthesis the band reads 41 tracks on
+       41 gcell edges (run record "Top: static drop at the buffer
+       memories"). Every later route ends with no router violation, and the
+       outline is fixed with this overflow open.
    * - DR-12
      - The output register of a south-row slice drives about 109 um of M7
        over the north row, about 17 fF. An SDFHx1 then gives about 204 ps of

@@ -25,8 +25,18 @@ foreach net {VDD VSS} {
     check_power_grid -net $net -error_file $reports/grid_$net.rpt
 }
 
+# WIRING CHECK
+# Opens, dead ends and rings. The route stage's stubs on unread memory outputs end in nothing by
+# design: they are taken off for the count and laid again as before.
+source flow/lsq_slice/stubs.tcl
+set stubs [remove_stubs]
+set faults [count_wiring_faults]
+if {[stub_unread_macro_pins 0.024 0.072] != $stubs} {
+    error "final: the stubs on unread memory outputs were not laid again as the route stage laid them"
+}
+
 # ROUTER CHECK
-# The decaps' M1 is checked against the routed wires.
+# The decaps' M1 and the stubs are checked against the routed wires.
 check_routes $reports/drc.rpt
 set violations 0
 if {[file exists $reports/drc.rpt]} {
@@ -34,7 +44,6 @@ if {[file exists $reports/drc.rpt]} {
     set violations [regexp -all -line {^\s*violation type} [read $report]]
     close $report
 }
-set faults [count_wiring_faults]
 
 # SAVE
 # Database and DEF go out before extraction. The netlist leaves out the fill, which has no signal
@@ -91,6 +100,7 @@ set setup_scene [lindex [sta::scenes] [lsearch [lmap scene [sta::scenes] {$scene
 set wns [expr {[sta::worst_slack_scene $setup_scene max] * 1e12}]
 set tns [expr {min(0, [sta::total_negative_slack_scene_cmd $setup_scene max] * 1e12)}]
 lappend lines "router check: $violations violations, $faults wiring faults (opens, dead ends, rings)"
+lappend lines "pin stubs: $stubs, on memory outputs that nothing reads"
 lappend lines [format "cells %d (fill, taps and macros aside), cell area %.1f um2" $cells $area]
 set summary [open $reports/summary.rpt w]
 puts $summary [join $lines \n]

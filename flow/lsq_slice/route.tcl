@@ -63,6 +63,12 @@ if {$overflow > $overflow_limit} {
 # The kit's technology LEF has no antenna rules and the kit no diode cell; the checks are reported.
 set antennas [check_antennas -report_file $reports/antenna_global.rpt]
 
+# PIN STUBS
+# The memory outputs that nothing reads get stubs of their own nets before the detailed route.
+source flow/lsq_slice/stubs.tcl
+set stubs [stub_unread_macro_pins 0.024 0.072]
+puts "route: $stubs stubs on unread memory outputs"
+
 # DETAILED ROUTE
 detailed_route_within $reports/drc.rpt 7200
 
@@ -169,6 +175,7 @@ foreach scene [sta::scenes] {
 }
 lappend lines "global route: overflow of $overflow tracks in $crowded tiles, against the adjusted capacity"
 lappend lines "detailed route: $violations violations, $antennas antenna violations"
+lappend lines "pin stubs: $stubs, on memory outputs that nothing reads"
 set summary [open $reports/summary.rpt w]
 puts $summary [join $lines \n]
 close $summary

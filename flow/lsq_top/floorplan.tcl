@@ -229,9 +229,14 @@ foreach row [$block getRows] {
 # POWER GRID
 # M1 and M2 rails, M5 and M6 straps over the top's rows, M7 straps across the whole die, which also
 # land on the slices' M6 pins, and an M8/M9 mesh with its pins on M9 for the bumps. Over the north
-# row M7 is the south row's only way to the band, so its straps stand 21.6 um apart. The slices and
-# the notch block M1 to M6, so the lower straps stop at them. Via cuts between M6 and M7 and
-# between M8 and M9 are spread, as the default arrays break the kit's via spacing.
+# row M7 is the south row's only way to the band, so its straps stand 21.6 um apart. The rails
+# between two M5 straps set the drop in the band and beside the memories: 10.8 um apart read over
+# 2%, 5.4 um took the long vertical routes' M5 tracks, and 7.2 um meets the limit. M8 and M9 carry
+# no signals and stand 5.4 um apart. Each buffer memory draws 12 mA over its M4 rails and has a grid
+# of its own as in the slice, M5 straps every 1.44 um and M6 and M7 straps every 4.32 um up to M8
+# (run record "Top: static drop at the buffer memories"). The slices and the notch block M1 to M6,
+# so the lower straps stop at them. Via cuts between M6 and M7 and between M8 and M9 are spread, as
+# the default arrays break the kit's via spacing.
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
@@ -239,11 +244,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.300
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 7.2 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 5.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -253,7 +258,13 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells lsq_slice -halo 0
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo [list $halo $halo $halo $halo]
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 1.44 -offset 0.3
+add_pdn_stripe -grid memories -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.513
+add_pdn_stripe -grid memories -layer M7 -width 0.544 -spacing 0.544 -pitch 4.32 -offset 1.0
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
+add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid memories -layers {M7 M8}
 pdngen
 
 # SCAN
