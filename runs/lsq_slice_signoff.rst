@@ -7,6 +7,11 @@ passed, and its main figures are in ``runs/signoff.csv``::
 
     SIGNOFF PASS lsq_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
+It ran whole again on the slice with the stubs on its unread memory outputs (commit 877f485, the
+same build as this commit's, 69 minutes beside other runs), passed the same 27 checks, and renewed
+the figures: setup +25.7 ps at SS, hold +10.0 ps at FF, 64.1 mW (run record "Slice: stubs on the
+unread memory outputs").
+
 Against the first whole run (run record "Slice: clock tree, routing, GDS and the first whole
 sign-off") four checks had failed. The memory grid fixed the drop, the RTL's checks that wait for a
 first reset fixed the gate-level runs, and the new directed phases fixed the slice's mutant draw.
