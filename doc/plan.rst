@@ -42,11 +42,38 @@ slice  66,303              85,068
 top    74,489              123,138
 =====  ==================  ============
 
-The top exceeds its estimate of 32,000 cells by far. Of its synthesized cells
-19,562 are registers: the committed-store buffer's entries, the result FIFOs,
-and the port and relay registers. The sign-off configuration sets 64,000 cells
-for the top, and its limit of 1.5 times that (96,000 synthesized cells) still
-holds.
+We plan the top at 76,000 cells, in place of our first estimate of 32,000.
+Synthesis of the top at commit 841db7b gives 75,962 cells, 19,763 of them
+registers, with each slice and each buffer memory counted as one cell. Its
+netlist is flat, and only registers, clock gates and memories keep their module
+in their names. We therefore took the cells of each unit from a second
+synthesis of the same commit with the same script and the unit borders kept.
+It gives 76,853 cells, 1.2% more, since nothing is optimized across a border.
+The registers are counted by name prefix in the flat netlist.
+
+===============================  =========  =========
+unit                             cells      registers
+===============================  =========  =========
+committed-store buffer           41,236     10,027
+forwarding merge                 12,078     5,377
+  of which result FIFO entries              3,320
+alloc                            8,993      1,668
+violation unit                   6,681      979
+port stage                       2,299      675
+ordering sequencer               2,158      501
+west port                        1,284      222
+config sync                      673        203
+ring node                        439        100
+reset synchronizers (3)          16         6
+top module itself                992        5
+slices (4 blocks)                4
+all                              76,853     19,763
+===============================  =========  =========
+
+The committed-store buffer's count holds its two memories. The top module's
+own row holds its glue logic (980 cells) and the 12 unit instances, which the
+report counts as cells. The sign-off configuration sets 64,000 cells for the
+top, and its limit of 1.5 times that (96,000 synthesized cells) still holds.
 
 Global load entry ``e`` lives in slice ``e mod 4`` at local index ``e / 4``,
 and stores are placed the same way. The low two bits of an entry number are
