@@ -25,9 +25,10 @@ Testbench runs
 --------------
 
 The verification note describes the runs and their checks. Every run passes
-in Verilator and in the simulator except |violation|, whose store address
-after a flush fails on the present RTL (model finding 6 below). "Passes" below
-means that the case is driven by that run and checked by the reference model.
+in Verilator and in the simulator on the RTL of commit 841db7b, |violation|
+included (the twelve runs of the sign-off list in the sign-off command's bench
+check, and each run alone in the simulator). "Passes" below means that the
+case is driven by that run and checked by the reference model.
 
 .. list-table::
    :header-rows: 1
@@ -441,9 +442,9 @@ runs, so each directed case goes into the run named below.
      - Fixed. A flush drops the hits of searches that compared before the
        slices applied it, for loads at or after its boundary.
      - ``flush_drops_search_hit`` in |violation|, for store addresses one to
-       three edges after the flush. Fails on the present RTL one edge after
-       the flush: the hit is reported with the store's colour, which is older
-       than the boundary.
+       three edges after the flush. Passes on the RTL of commit 841db7b. On
+       the RTL before the load queue's fix (commit 2465f8a) it fails one edge
+       after the flush, where the hit is reported with the store's colour.
    * - 7
      - A merged drain search that keeps its first drain's time misses a load
        read before the second drain is visible (program 4, 38 edges).

@@ -269,16 +269,13 @@ outcome and requires that its case happened.
        the thread on either port must then hold ``commit_ready`` low until its
        search has reported (the ready check below).
 
-Two cases fail on the present RTL. A snoop that transfers at the edge of a
-flush of thread ``t`` must flag a load that was dispatched with the flush and
-executed by the third edge after it, and the report never comes
-(``+test=atomic`` seeds 7 and 21, ``+test=violation +seed=28``). In seed 7
-thread 2 is flushed at LSN 90 at edge 5734, a snoop of the line transfers at
-the same edge, the new load of LSN 91 transfers its address at edge 5736, and
-the thread commits past it at edge 5789. The violation unit drops ordering hits
-at or after the flush boundary for seven edges from its own copy of the flush.
-That window reaches past the searches that compared before the slices applied
-the flush, so it also drops hits on the loads that follow the boundary.
+One case fails on the RTL of commit 841db7b, and one that failed earlier
+passes there. The earlier case is a snoop that transfers at the edge of a flush
+of thread ``t`` and must flag a load that was dispatched with the flush and
+executed by the third edge after it (``+test=atomic`` seeds 7 and 21,
+``+test=violation +seed=28``). On the RTL of commit 841db7b these three runs
+pass in Verilator and in the simulator, as do all twelve runs of the sign-off
+list, ``+test=violation +seed=4`` among them.
 
 In ``+test=random +seed=28`` thread 1's oldest load is reported by a snoop that
 transfers at the edge of a flush that dropped the thread's only atomic. The

@@ -7,10 +7,12 @@ same. The bench before this record caught 26 of the 30 (87%, against 85%) and 13
 control logic (65%, against 70%).
 
 We ran the draw once with the new bench (``--only lock,design,bench,mutants``, 17 minutes on four
-cores). The violation run fails on the present RTL in its last phase (a store address one edge
+cores). This record took the violation run to fail in its last phase (a store address one edge
 after a flush, see the verification note), and a draw needs every run to pass without a mutant.
 That run was therefore made on a copy of the bench that leaves out this one phase, which only adds
-checks. It caught 27 of 30 and 17 of 20::
+checks. The phase fails only on the RTL before the load queue's fix of commit 2465f8a. With that
+fix, and on the RTL of commit 841db7b, the violation run passes in Verilator and in the simulator,
+so the next draw needs no such copy. It caught 27 of 30 and 17 of 20::
 
     PASS  bench        16 of 16 items passed, 126 s
     FAIL  mutants      2 of 3 items passed, 1031 s
