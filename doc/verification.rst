@@ -269,22 +269,21 @@ outcome and requires that its case happened.
        the thread on either port must then hold ``commit_ready`` low until its
        search has reported (the ready check below).
 
-Two cases fail on the present RTL. A snoop that transfers at the edge of a
-flush of thread ``t`` must flag a load that was dispatched with the flush and
-executed by the third edge after it, and the report never comes
+A snoop that transfers at the edge of a flush of thread ``t`` must flag a load
+that was dispatched with the flush and executed by the third edge after it
 (``+test=atomic`` seeds 7 and 21, ``+test=violation +seed=28``). In seed 7
 thread 2 is flushed at LSN 90 at edge 5734, a snoop of the line transfers at
 the same edge, the new load of LSN 91 transfers its address at edge 5736, and
-the thread commits past it at edge 5789. The violation unit drops ordering hits
-at or after the flush boundary for seven edges from its own copy of the flush.
-That window reaches past the searches that compared before the slices applied
-the flush, so it also drops hits on the loads that follow the boundary.
+the report must come before the thread commits past it. The three runs pass.
 
-In ``+test=random +seed=28`` thread 1's oldest load is reported by a snoop that
-transfers at the edge of a flush that dropped the thread's only atomic. The
-exemption returns only some edges after the slices drop the atomic, and the
-specification gives no such delay for a flush, so the bench keeps this as an
-error.
+``+test=random +seed=28`` is a directed run for the oldest-load exemption after
+a flush. A flush at edge 77 drops thread 1's only atomic, dispatched at edge 70,
+and a snoop of the line of the thread's oldest load transfers at the same edge.
+The thread then holds no atomic, so the search must not flag that load. The
+store queue's atomic flag leaves out the entries that a flush drops at the same
+edge, so the exemption is back at the slices when the search compares, six
+edges after the snoop. A snoop one edge before the flush still sees the atomic
+and must flag the load.
 
 Checks
 ------
@@ -574,16 +573,9 @@ section of the sign-off configuration with its reason:
   four runs of random store traffic with one or both copies bad (about 1,100
   errors each) never had more than one error waiting.
 
-Known failures
---------------
+Extra seeds
+-----------
 
 Seeds outside the twelve runs of the sign-off list were run as well (21 to 28 of
-every test, 96 runs). One fails, and stays failing:
-
-* ``+test=random +seed=28``: a flush at edge 77 drops thread 1's only atomic,
-  dispatched at edge 70, and a snoop of the line of the thread's oldest load
-  transfers at the same edge. The load is reported at edge 93. The design
-  restores the oldest-load exemption only when the slices' atomic flags, cleared
-  by the flush, have passed back to the slices, so a search in between still
-  flags the load. This costs a needless flush, not a wrong result. The
-  specification does not allow it, so the bench keeps the error.
+every test, 96 runs) in the simulator, not in Verilator, and all pass.
+``+test=random +seed=28`` is kept as a directed run (see Directed phases).

@@ -238,10 +238,12 @@ module lsq_store_queue
       store_atomic <= '0;
     end else begin
       store_dropped <= flush_drop;
+      // An entry that the flush drops at this edge no longer counts, so the flag follows
+      // the flush at the same edge as the entry itself.
       for (int t = 0; t < THREADS; t++) begin
         store_atomic[t] <= 1'b0;
         for (int i = 0; i < STORE_ENTRIES; i++) begin
-          if (valid[i] && thread[i] == THREAD_W'(t) && kind[i] != KIND_STORE) begin
+          if (valid[i] && !flush_drop[i] && thread[i] == THREAD_W'(t) && kind[i] != KIND_STORE) begin
             store_atomic[t] <= 1'b1;
           end
         end
