@@ -227,8 +227,8 @@ Store data may arrive before or after its address, in any order across
 stores. An atomic's data comes on this port too: the new word of a swap, and
 0xFF in the byte of a test-and-set. The L1D returns the old value of an atomic
 to the core itself. A store may be committed only after both its address and
-its data have transferred. Odd parity is formed over each 16-bit group at the port register
-(the parity bit makes the count of ones in the group and its bit odd). Both
+its data have transferred. Odd parity is formed over each 16-bit group after the port register,
+in the slice (the parity bit makes the count of ones in the group and its bit odd). Both
 copies of the slice's store-data memory take every write. Data-valid is set in
 the store entry when the memory write is made, which is at the earliest three
 edges after the data transfers. When both ports carry data for one slice at the
@@ -541,8 +541,8 @@ The slice's ports, in groups:
 * load pipes 0 and 1: valid, entry, thread, store tag, chunk, byte mask, retry
   from the port stage;
 * store address ports 0 and 1: valid, entry, thread, SSN, colour, chunk, mask;
-* store data ports 0 and 1: valid, entry, data, parity, and the parity
-  inject bits of the two copies;
+* store data ports 0 and 1: valid, entry, data, and the parity inject bits
+  of the two copies;
 * ordering search: valid, line, mask of threads searched;
 * commit heads (LSN and SSN per thread), the exemption enable per thread, and
   the flush (valid, thread, LSN, SSN);

@@ -84,8 +84,10 @@ the L1D performs them.
 Store data is protected by odd parity over each 16-bit group, eight parity
 bits for the 128 data bits, following the convention of the reference
 (Sparc environment package, OddParityOf). The parity bit makes the count of
-ones in its group and itself odd. Parity is formed at the store-data port
-register (``odd_parity``) and checked on every read of the store-data memory.
+ones in its group and itself odd. Parity is formed in each slice after its
+store-data input register (``odd_parity``) and checked on every read of the
+store-data memory. The top's port register thus takes the store data straight
+from the pins, which leaves room there for port buffers.
 The committed-store buffer keeps one parity bit per byte instead, because
 write-combining replaces single bytes of a group.
 
@@ -136,8 +138,8 @@ Top units
    * - ``lsq_port_stage``
      - Port registers of the two load and two store address ports and the
        two store-data ports (E1). In front of them: alignment and epoch
-       checks, byte masks, parity, and the compare of store and load
-       addresses that transfer at the same edge. Per-thread epochs.
+       checks, byte masks, and the compare of store and load addresses that
+       transfer at the same edge. Per-thread epochs.
    * - ``lsq_alloc``
      - Dispatch of up to four operations of one thread a cycle, from the
        west port registers. Per-thread next LSN, next SSN, occupancy and
@@ -331,8 +333,8 @@ Store data
 edge  where           work
 ====  ==============  =============================================================
 E1    top, west end   store-data port register, which takes the result of the
-                      epoch check and the parity, followed by the shadow count
-E2    slice           input register
+                      epoch check, followed by the shadow count
+E2    slice           input register, parity formed after it
 E3    slice           write enqueued in the 4-entry write queue
 E4    slice           earliest write to both copies, data-valid set
 ====  ==============  =============================================================

@@ -66,8 +66,7 @@ module lsq_port_stage
   // STORE DATA TO THE SLICES
   output logic [1:0]                        data_valid,
   output logic [2*STORE_ENTRY_W-1:0]        data_entry,
-  output logic [2*DATA_W-1:0]               data_data,
-  output logic [2*PARITY_W-1:0]             data_parity
+  output logic [2*DATA_W-1:0]               data_data
 );
 
   // EPOCHS
@@ -287,7 +286,6 @@ module lsq_port_stage
     logic                     gated_clock;
     logic [STORE_ENTRY_W-1:0] entry_q;
     logic [DATA_W-1:0]        data_q;
-    logic [PARITY_W-1:0]      parity_q;
 
     assign current = store_data_epoch[EPOCH_W*p +: EPOCH_W]
                   == data_epoch_now[store_data_thread[THREAD_W*p +: THREAD_W]];
@@ -310,13 +308,11 @@ module lsq_port_stage
     always_ff @(posedge gated_clock) begin
       entry_q <= store_data_entry[STORE_ENTRY_W*p +: STORE_ENTRY_W];
       data_q <= store_data_data[DATA_W*p +: DATA_W];
-      parity_q <= odd_parity(store_data_data[DATA_W*p +: DATA_W]);
     end
 
     assign data_valid[p] = valid_q;
     assign data_entry[STORE_ENTRY_W*p +: STORE_ENTRY_W] = entry_q;
     assign data_data[DATA_W*p +: DATA_W] = data_q;
-    assign data_parity[PARITY_W*p +: PARITY_W] = parity_q;
   end
 
   // WRITE QUEUE SHADOW COUNTS

@@ -42,7 +42,6 @@ module lsq_slice
   input  logic [1:0]                           data_valid,
   input  logic [2*STORE_ENTRY_W-1:0]           data_entry,
   input  logic [2*DATA_W-1:0]                  data_data,
-  input  logic [2*PARITY_W-1:0]                data_parity,
   input  logic [1:0]                           data_inject,                     // parity inject per copy
 
   // ORDERING SEARCH
@@ -224,7 +223,6 @@ module lsq_slice
     logic [MASK_W-1:0]           store_mask_r;
     logic [STORE_ENTRY_W-1:0]    data_entry_r;
     logic [DATA_W-1:0]           data_data_r;
-    logic [PARITY_W-1:0]         data_parity_r;
 
     lsq_clock_gate load_gate (
       .clk         (core_clk),
@@ -266,7 +264,6 @@ module lsq_slice
     always_ff @(posedge data_clock) begin
       data_entry_r <= data_entry[STORE_ENTRY_W*p +: STORE_ENTRY_W];
       data_data_r <= data_data[DATA_W*p +: DATA_W];
-      data_parity_r <= data_parity[PARITY_W*p +: PARITY_W];
     end
 
     assign load_entry_q[p] = load_entry_r;
@@ -281,7 +278,9 @@ module lsq_slice
     assign store_mask_q[p] = store_mask_r;
     assign data_entry_q[p] = data_entry_r;
     assign data_data_q[p] = data_data_r;
-    assign data_parity_q[p] = data_parity_r;
+    // Parity is formed after this register, so that the top's port register takes the
+    // store data straight from its pins.
+    assign data_parity_q[p] = odd_parity(data_data_r);
   end
 
   logic [LINE_W-1:0]                           order_line_q;

@@ -413,7 +413,6 @@ module lsq_top
   logic [1:0]                             data_valid;
   logic [2*STORE_ENTRY_W-1:0]             data_entry;
   logic [2*DATA_W-1:0]                    data_data;
-  logic [2*PARITY_W-1:0]                  data_parity;
 
   // store addresses are taken whenever the domain is out of reset
   assign store_addr_ready = {2{store_addr_open}};
@@ -469,8 +468,7 @@ module lsq_top
     .store_trap        (store_trap),
     .data_valid        (data_valid),
     .data_entry        (data_entry),
-    .data_data         (data_data),
-    .data_parity       (data_parity)
+    .data_data         (data_data)
   );
 
   // SLICES
@@ -545,7 +543,6 @@ module lsq_top
     .data_valid         (data_valid),
     .data_entry         (data_entry),
     .data_data          (data_data),
-    .data_parity        (data_parity),
     .data_inject        (data_inject),
     .order_valid        (order_valid),
     .order_line         (order_line),
@@ -620,7 +617,6 @@ module lsq_top
     .data_valid         (data_valid),
     .data_entry         (data_entry),
     .data_data          (data_data),
-    .data_parity        (data_parity),
     .data_inject        (data_inject),
     .order_valid        (order_valid),
     .order_line         (order_line),
@@ -695,7 +691,6 @@ module lsq_top
     .data_valid         (data_valid),
     .data_entry         (data_entry),
     .data_data          (data_data),
-    .data_parity        (data_parity),
     .data_inject        (data_inject),
     .order_valid        (order_valid),
     .order_line         (order_line),
@@ -770,7 +765,6 @@ module lsq_top
     .data_valid         (data_valid),
     .data_entry         (data_entry),
     .data_data          (data_data),
-    .data_parity        (data_parity),
     .data_inject        (data_inject),
     .order_valid        (order_valid),
     .order_line         (order_line),
