@@ -434,10 +434,34 @@ module lsq_tb;
   int m_drains = 0;
   int m_drained_stores = 0;
   int m_commit_to_drain = 0;
+  int m_dispatch_to_done = 0;
+  int m_done_to_commit = 0;
   int m_drain_waiting = 0;
   int m_live_loads = 0;
   int m_live_stores = 0;
   int m_undrained = 0;
+  int m_snoop_offered = 0;
+  int m_loads_dispatched = 0;
+  int m_stores_dispatched = 0;
+  int m_dispatch_short = 0;
+  int m_lost_no_store = 0;
+  int m_lost_no_load = 0;
+  int m_lost_no_thread = 0;
+  int m_retries = 0;
+  int m_again = 0;
+  int m_flushes = 0;
+  int m_reports[4];
+  int m_hold_on_port = 0;
+  int m_no_commit_offer = 0;
+  int m_threads_on_hold = 0;
+  int m_queue_occupancy = 0;
+  int m_queue_full = 0;
+  int m_queue_idle = 0;
+  int m_queue_searches = 0;
+  int m_queue_merges = 0;
+  int m_queue_drain_searches = 0;
+  int m_snoops_taken = 0;
+  int m_drain_blocked_full = 0;
   int snoop_stalls = 0;
   int last_data_edge = 0;
   int peak_loads = 0;
@@ -1077,7 +1101,7 @@ module lsq_tb;
     decide_snoop(at, do_snoop);
 
     if (measuring) begin
-      measure_ports(group.size(), do_drain);
+      measure_ports(group, do_drain);
     end
 
     // MODEL: STATE BEFORE THE EDGE
@@ -1103,6 +1127,7 @@ module lsq_tb;
     // MODEL: INPUT TRANSFERS AT THIS EDGE
     hold_of_commit = model.hold_start[commit_t];
     if (do_flush) begin
+      if (measuring) m_flushes++;
       model.flush(flush_t, flush_l_target, flush_s_target);
       flush_busy = 0;
       flush_done_edge[flush_t] = at;
@@ -1185,6 +1210,9 @@ module lsq_tb;
       model.add_source(snoop_line, 4'hf, 0, 0);
       snoop_busy = 0;
     end
+    if (measuring) begin
+      model_order_queue(at, do_snoop, snoop_line, do_drain, drain_addr[39:2], drain_thread);
+    end
     if (do_drain) begin
       count_search(1, drain_addr[39:2], drain_thread);
       model.add_source(drain_addr[39:2], ~(4'b1 << drain_thread), 1, drain_thread);
@@ -1195,7 +1223,9 @@ module lsq_tb;
   endtask
 
   // Where the sustained rate goes: which ready is low and which port has nothing to send.
-  function automatic void measure_ports(int ops, bit drained);
+  function automatic void measure_ports(lsq_op dispatched_now[$], bit drained);
+    int ops;
+    ops = dispatched_now.size();
     m_dispatched += ops;
     if ((dispatch_ready & k_threads) == 0) begin
       m_dispatch_blocked++;
@@ -1213,6 +1243,32 @@ module lsq_tb;
       m_data_idle += !sd_busy[p];
     end
     m_snoop_ready_low += !snoop_ready;
+    m_snoop_offered += snoop_valid;
+    m_snoops_taken += snoop_valid && snoop_ready;
+    if (!drain_valid && model.any_undrained() && !snoop_ready) begin
+      m_drain_blocked_full++;
+    end
+    if (ops < 4) begin
+      m_dispatch_short++;
+      if ((dispatch_ready & k_threads) == 0) begin
+        m_lost_no_thread += 4 - ops;
+      end
+    end
+    foreach (dispatched_now[i]) begin
+      if (dispatched_now[i].is_store) begin
+        m_stores_dispatched++;
+      end else begin
+        m_loads_dispatched++;
+      end
+    end
+    if (!commit_valid) begin
+      m_no_commit_offer++;
+    end else if (!commit_ready[commit_thread]) begin
+      m_hold_on_port++;
+    end
+    for (int t = 0; t < 4; t++) begin
+      m_threads_on_hold += model.offer_active[t] && !commit_ready[t];
+    end
     m_drains += drained;
     if (!drain_valid && model.any_undrained()) begin
       m_drain_waiting++;
@@ -1239,6 +1295,54 @@ module lsq_tb;
     search_last_thread = t;
   endfunction
 
+  // ORDERING QUEUE MODEL
+  // The queue as the specification describes it, fed with the snoop and drain transfers of the
+  // window. Each entry issues in order, one a cycle, at the earliest four edges after its last
+  // transfer, and a drain merges with the last entry while that is an unissued drain search of
+  // its line and thread. The design's own queue is not visible at the ports.
+  bit queue_drain[$];
+  bit [37:0] queue_line[$];
+  int queue_thread[$];
+  int queue_ready[$];
+
+  function automatic void model_order_queue(int at, bit snoop_now, bit [37:0] snoop_line_now, bit drain_now,
+                                            bit [37:0] drain_line_now, int drain_thread_now);
+    int last;
+    if (queue_ready.size() > 0 && queue_ready[0] <= at) begin
+      void'(queue_drain.pop_front());
+      void'(queue_line.pop_front());
+      void'(queue_thread.pop_front());
+      void'(queue_ready.pop_front());
+    end else begin
+      m_queue_idle++;
+    end
+    if (snoop_now) begin
+      queue_drain.push_back(0);
+      queue_line.push_back(snoop_line_now);
+      queue_thread.push_back(0);
+      queue_ready.push_back(at + 4);
+      m_queue_searches++;
+    end
+    if (drain_now) begin
+      last = queue_ready.size() - 1;
+      if (last >= 0 && queue_drain[last] && queue_line[last] == drain_line_now && queue_thread[last] == drain_thread_now) begin
+        queue_ready[last] = at + 4;
+        m_queue_merges++;
+      end else begin
+        queue_drain.push_back(1);
+        queue_line.push_back(drain_line_now);
+        queue_thread.push_back(drain_thread_now);
+        queue_ready.push_back(at + 4);
+        m_queue_searches++;
+        m_queue_drain_searches++;
+      end
+    end
+    m_queue_occupancy += queue_ready.size();
+    if (queue_ready.size() >= 7) begin
+      m_queue_full++;
+    end
+  endfunction
+
   // A result of the thread offered at the edge after its flush and not taken is withdrawn at the next,
   // and none of the thread is offered at the two edges after that.
   function automatic bit result_withdrawn(int t, int at);
@@ -1252,6 +1356,7 @@ module lsq_tb;
   function automatic void present_again(lsq_op op, ref lsq_op queue[$]);
     if (op.alive && !op.committed) begin
       n_presented_again++;
+      if (measuring) m_again++;
       op.pin_port = -1;
       queue.push_back(op);
     end
@@ -1282,6 +1387,7 @@ module lsq_tb;
     int bs;
     int t;
     t = violation_thread;
+    if (measuring) m_reports[violation_kind]++;
     violation_seen = 0;
     violation_left = at;
     if (model.report(t, violation_kind, violation_lsn, violation_ssn, violation_trap_type, violation_first, bl, bs)) begin
@@ -1299,8 +1405,14 @@ module lsq_tb;
     drains_seen++;
     if (measuring) begin
       for (int q = mark_drain; q < model.drain_ptr[drain_thread]; q++) begin
+        lsq_op st;
+        int done_edge;
+        st = model.stores[drain_thread][q & 511];
+        done_edge = st.addr_edge > st.data_edge ? st.addr_edge : st.data_edge;
         m_drained_stores++;
-        m_commit_to_drain += at - model.stores[drain_thread][q & 511].commit_edge;
+        m_commit_to_drain += at - st.commit_edge;
+        m_dispatch_to_done += done_edge - st.disp_edge;
+        m_done_to_commit += st.commit_edge - done_edge;
       end
     end
     drain_log_chunk.push_back(drain_addr);
@@ -1321,6 +1433,7 @@ module lsq_tb;
       return;
     end
     if (forward_retry[p]) begin
+      if (measuring) m_retries++;
       op.retry_at = at + 1 + range(0, k_retry_delay);
       q_load.push_back(op);
     end else begin
@@ -1546,6 +1659,13 @@ module lsq_tb;
             next_op[t] = generate_op(t, 1);
           end
           op = next_op[t];
+        end
+        if (measuring && !(op.is_store ? dispatch_store_free[k] : dispatch_load_free[k])) begin
+          if (op.is_store) begin
+            m_lost_no_store++;
+          end else begin
+            m_lost_no_load++;
+          end
         end
         if (op.is_store ? dispatch_store_free[k] : dispatch_load_free[k]) begin
           op.entry = op.is_store ? int'(dispatch_store_entry[7*k +: 7]) : int'(dispatch_load_entry[8*k +: 8]);
@@ -2292,6 +2412,7 @@ module lsq_tb;
   task automatic test_workload();
     int window;
     int value;
+    bit every_cycle;
     k_threads = 4'hf;
     k_dispatch_pct = 100;
     k_balanced = 1;
@@ -2307,6 +2428,12 @@ module lsq_tb;
     // the offer policy and the snoop rate can be changed to find where the rate is lost
     if ($value$plusargs("sticky_pct=%d", value)) k_sticky_pct = value;
     if ($value$plusargs("snoop_pct=%d", value)) k_snoop_pct = value;
+
+    // snoop_valid stays high, and a new snoop follows each one taken, so the search port is full
+    every_cycle = $test$plusargs("snoop_every_cycle");
+    if (every_cycle) begin
+      k_snoop_pct = 100;
+    end
 
     // result and drain ports stall at random during the warm-up only
     k_forward_low_pct = 2;
@@ -2365,6 +2492,30 @@ module lsq_tb;
              real'(m_commit_to_drain) / real'(m_drained_stores), 100.0 * real'(m_drain_waiting) / real'(m_cycles));
     $display("workload: on average %0.1f loads, %0.1f stores and %0.1f committed stores not yet drained",
              real'(m_live_loads) / real'(m_cycles), real'(m_live_stores) / real'(m_cycles), real'(m_undrained) / real'(m_cycles));
+    $display("workload: a drained store took %0.1f cycles from dispatch to its address and data, %0.1f more to commit and %0.1f more to drain",
+             real'(m_dispatch_to_done) / real'(m_drained_stores), real'(m_done_to_commit) / real'(m_drained_stores),
+             real'(m_commit_to_drain) / real'(m_drained_stores));
+    $display("workload: dispatched a cycle %0.3f loads and %0.3f stores, %0.1f%% of cycles short of four ops, slots lost a cycle: no store entry %0.3f, no load entry %0.3f, no thread ready %0.3f",
+             real'(m_loads_dispatched) / real'(m_cycles), real'(m_stores_dispatched) / real'(m_cycles),
+             100.0 * real'(m_dispatch_short) / real'(m_cycles), real'(m_lost_no_store) / real'(m_cycles),
+             real'(m_lost_no_load) / real'(m_cycles), real'(m_lost_no_thread) / real'(m_cycles));
+    $display("workload: load addresses presented again a cycle: %0.3f after retry, %0.3f after a discard; %0d flushes, reports %0d ordering, %0d store-address, %0d load-trap, %0d store-trap",
+             real'(m_retries) / real'(m_cycles), real'(m_again) / real'(m_cycles), m_flushes, m_reports[0], m_reports[1],
+             m_reports[2], m_reports[3]);
+    $display("workload: commit port with an offer on hold %0.1f%%, without an offer %0.1f%%, %0.2f threads on hold on average",
+             100.0 * real'(m_hold_on_port) / real'(m_cycles), 100.0 * real'(m_no_commit_offer) / real'(m_cycles),
+             real'(m_threads_on_hold) / real'(m_cycles));
+    $display("workload: snoop offered %0.1f%% and taken %0.1f%% of cycles, drain held back with snoop_ready low %0.1f%%",
+             100.0 * real'(m_snoop_offered) / real'(m_cycles), 100.0 * real'(m_snoops_taken) / real'(m_cycles),
+             100.0 * real'(m_drain_blocked_full) / real'(m_cycles));
+    $display("workload: ordering queue as specified: %0.3f searches a cycle (%0.3f of drains), %0.2f drain searches a drain, %0d merges, %0.1f entries on average, 7 or more %0.1f%%, no search issued %0.1f%%",
+             real'(m_queue_searches) / real'(m_cycles), real'(m_queue_drain_searches) / real'(m_cycles),
+             real'(m_queue_drain_searches) / real'(m_drains > 0 ? m_drains : 1), m_queue_merges,
+             real'(m_queue_occupancy) / real'(m_cycles), 100.0 * real'(m_queue_full) / real'(m_cycles),
+             100.0 * real'(m_queue_idle) / real'(m_cycles));
+    if (every_cycle && m_snoop_offered != m_cycles) begin
+      fail($sformatf("a snoop was offered in %0d of %0d cycles", m_snoop_offered, m_cycles));
+    end
     if (model.n_forwarded == 0 || model.n_combined == 0) begin
       fail("the workload forwarded or combined nothing");
     end
