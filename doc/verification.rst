@@ -73,7 +73,8 @@ A watchdog ends a run that hangs, and a run also fails when nothing moves for
 For triage, ``+trace`` prints every transfer, ``+max_errors=N`` lets a run go
 on after 20 errors, ``+issue_min=N`` holds every access until the Nth edge
 after its dispatch (2 by default, the earliest that the interface allows), and
-the workload takes ``+sticky_pct`` and ``+snoop_pct``.
+the workload takes ``+sticky_pct``, ``+snoop_pct`` and ``+snoop_every_cycle``
+(see Figures).
 
 ==========  =======  =================================================================
 test        offers   what it does
@@ -412,43 +413,234 @@ stores_in_flight_pct               peak of dispatched, uncommitted stores over 1
 We keep ``forward_ready`` and ``drain_ready`` high in the window. A result FIFO
 that ``forward_ready`` holds full lowers ``load_addr_ready`` by design, so
 stalls there would measure the L1D, not the queue. The run also prints, for the
-window, the commit wait and size, the ops dispatched per cycle, how often each
-ready output was low and each port had nothing to send, the drain rate and the
-mean occupancy. Those lines show where a rate below two is lost.
+window, the lines below. They show where a rate below two is lost.
 
-The figures below are seed 1 of the default workload (25% snoops), of the same
-run with ``+sticky_pct=100`` and of the default with ``+snoop_pct=50``; each
-passes every check.
+===============================  ==============================================================
+line                             what it counts in the window
+===============================  ==============================================================
+commits                          commits, cycles from a thread's first offer to the transfer,
+                                 stores and loads each
+ops dispatched                   ops a cycle, and the share of slots without a load or a
+                                 store entry
+ready low, nothing to send       per address and data port
+drains                           drains a cycle, stores each, cycles from commit to drain, and
+                                 cycles without a drain while committed stores wait
+on average                       uncommitted loads and stores, committed stores not drained
+a drained store took             cycles from dispatch to its address and data, then to its
+                                 commit, then to its drain
+dispatched a cycle               loads and stores dispatched, cycles short of four ops, and
+                                 slots lost a cycle by cause (no store entry, no load entry,
+                                 no thread ready)
+presented again                  load addresses presented again after retry or after a
+                                 discard, flushes, and reports by kind
+commit port                      cycles with an offer on hold, without an offer, and threads
+                                 on hold on average
+snoop                            cycles with a snoop offered and taken, and cycles without a
+                                 drain while committed stores wait and ``snoop_ready`` is low
+ordering queue as specified      the queue of the specification fed with the window's snoop
+                                 and drain transfers: searches, drain searches a drain,
+                                 merges, mean occupancy, cycles with 7 or more entries
+===============================  ==============================================================
 
-=================================  ======  =========  ==============  ===========
-figure                             goal    default    one offer held  50% snoops
-=================================  ======  =========  ==============  ===========
-loads_per_cycle                    1.98    1.948      1.093           1.639
-store_addresses_per_cycle          1.98    1.932      1.082           1.621
-store_data_per_cycle               1.98    1.933      1.082           1.621
-ordering_searches_per_cycle        0.98    0.784      0.532           0.981
-loads_in_flight_pct                100     100.0      100.0           100.0
-stores_in_flight_pct               100     100.0      100.0           100.0
-=================================  ======  =========  ==============  ===========
+The ordering-queue line is a model, because the queue itself is not visible at
+the ports. On the present RTL it gives the design's own count of searches
+(0.785 against 0.785 a cycle in the default run) and of merges (827 against
+829). For triage, ``tb/lsq_rate_probe.sv`` counts inside the design: the
+ordering queue's occupancy, issues, merges and room, why the buffer offers no
+drain, and why a commit hold is still open. It reads the design's hierarchy,
+so it is compiled only by hand and is never part of the sign-off runs:
 
-In the default run the queue takes 3.88 of 4 ops a cycle. The address ports
-have nothing to send 2 to 3% of the time, and 5.9% of dispatch slots find no
-free store entry. The drain carries 0.95 entries a cycle with 2.00 stores each,
-and a commit waits 16.6 cycles from its first offer.
+.. code-block:: sh
 
-The store rate and the search rate cannot both reach their goals with this
-workload. Drains of one line share a search, yet each drained entry still costs
-about half a search, so with snoops added the single ordering-search port is
-the limit. At 50% snoops the port runs at 0.98 searches a cycle, ``snoop_ready``
-is low 19% of the time, the full ordering queue holds the drain back (no drain
-offered with committed stores waiting in 19% of cycles) and stores wait 91
-cycles from commit to drain, so dispatch finds no store entry in 34% of slots.
-Scanning ``+snoop_pct`` from 25 to 75 gives 1.95, 1.86, 1.64, 1.44 and 1.29
-loads against 0.78, 0.92, 0.98, 1.00 and 1.00 searches a cycle.
+   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module lsq_tb \
+       -f tb/files.f tb/lsq_rate_probe.sv --Mdir build/vl_probe -o lsq_tb
+   build/vl_probe/lsq_tb +test=workload +seed=1 +snoop_every_cycle
+
+Workload runs
+~~~~~~~~~~~~~
+
+``+snoop_every_cycle`` offers every stream at its goal rate at once. Dispatch,
+addresses and data run as in the default workload, and ``snoop_valid`` stays
+high through the run: a new snoop is on the port in the cycle after each one
+that is taken. The run fails unless a snoop was offered in every cycle of the
+window. Drain searches share the ordering queue with the snoops as the
+specification says (the plan, Ordering searches). The default workload
+(``+test=workload +seed=1``, a snoop in 25% of the cycles) stays the sign-off
+run, and it cannot show the search goal, since it offers about 0.78 searches a
+cycle. We ran, in Verilator and in the simulator with the same figures:
+
+.. code-block:: sh
+
+   lsq_tb +test=workload +seed=1 +snoop_every_cycle
+   lsq_tb +test=workload +seed=1
+   lsq_tb +test=workload +seed=1 +snoop_pct=50
+   lsq_tb +test=workload +seed=1 +sticky_pct=100
+
+=================================  ======  ===========  =========  ===========  ==============
+figure                             goal    every cycle  default    50% snoops   one offer held
+=================================  ======  ===========  =========  ===========  ==============
+loads_per_cycle                    1.98    1.087        1.948      1.639        1.093
+store_addresses_per_cycle          1.98    1.079        1.932      1.621        1.082
+store_data_per_cycle               1.98    1.079        1.933      1.621        1.082
+ordering_searches_per_cycle        0.98    1.000        0.784      0.981        0.532
+loads_in_flight_pct                100     100.0        100.0      100.0        100.0
+stores_in_flight_pct               100     100.0        100.0      100.0        100.0
+=================================  ======  ===========  =========  ===========  ==============
+
+Every run passes every check. Seeds 2 and 3 give 1.091 and 1.089 loads a cycle
+with a snoop in every cycle, and 1.961 and 1.956 in the default run. Scanning
+``+snoop_pct`` from 25 to 75 gives 1.95, 1.86, 1.64, 1.44 and 1.29 loads
+against 0.78, 0.92, 0.98, 1.00 and 1.00 searches a cycle.
 
 With one offer held, only one thread's commit hold runs at a time, and each
 commit moves 16 stores, so the store queue waits on commits (62% of slots
 without a store entry) and the rate falls to 1.09.
+
+With a snoop in every cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The search port is full, and the stores are what it leaves out. The lines of
+the run (seed 1) and of the probe:
+
+======================================================  ============  =========
+reading                                                 every cycle   default
+======================================================  ============  =========
+searches issued a cycle (probe)                         1.000         0.785
+cycles with the head waiting or no entry (probe)        0.0%          21.5%
+snoops taken a cycle                                    0.540         0.248
+drains a cycle                                          0.539         0.951
+drain searches a drain (queue as specified)             0.85          0.56
+drains that merged (probe)                              159 of 1079   829 of 1901
+drains that transfer at the edge of a snoop (probe)     809           470
+cycles without a drain while committed stores wait      46.0%         5.0%
+of which the queue had no room (probe)                  46.0%         1.6%
+entries in the buffer on average (probe)                52.1          6.9
+cycles from commit to drain                             161.7         25.2
+slots without a store entry                             66.4%         5.9%
+slots lost a cycle, no store entry                      2.245         0.123
+slots lost a cycle, no load entry or no thread ready    0             0
+cycles from first commit offer to transfer              27.2          16.6
+flushes, all of them store-address reports              0             11
+======================================================  ============  =========
+
+The chain is as follows. The queue issues a search in every cycle and its
+head never waits, so it runs at the port's rate. Snoops take 0.54 of it and
+drains the rest. A drain costs 0.85 of a search, because a drain merges only
+with the last entry of the queue, and only at an edge without a snoop. With a
+snoop in every cycle, 809 of the 1079 drains transfer at the edge of a snoop,
+and the others mostly find a snoop as the last entry. So the buffer drains 0.54
+entries a cycle, which is 1.08 stores. Committed stores wait 162 cycles for the
+drain and hold the store entries, dispatch finds no store entry in two thirds
+of its slots, and loads fall with the stores, because every block of the
+workload holds both. The same chain gives the 1.64 loads of the 50% run, where
+720 of 1614 drains meet a snoop, a drain costs 0.68 of a search, and the port
+runs at 0.980.
+
+We ruled out the other candidates by their lines:
+
+* Commit hold. The hold waits longer (27.2 cycles from the first offer,
+  against 16.6), but the stores are held at the drain, not at the commit. The
+  buffer holds 52 of its 64 entries on average and committed stores wait 162
+  cycles to drain. A shorter hold would only move more stores into that wait.
+* Ordering-queue depth. The queue is never empty and its head never waits, so
+  more entries cannot raise the port above one search a cycle. A trial with 16
+  entries and the present merge rule (below) gave 1.090 loads.
+* Flushes from snoop hits. The workload snoops lines that no load reads, and
+  the window holds no flush at all.
+* The workload. It offers one snoop a cycle on top of about 0.25 searches a
+  cycle that drains need even when every drain of a line merges (four drains
+  to a line), so it asks 1.25 searches of a port that makes one. Some snoops
+  must wait, and the figure that matters is how the queue shares the port. It
+  gives the snoops 0.54 and spends 0.46 on drains that need no more than 0.25.
+
+The cause is the merge rule of the ordering queue, in ``lsq_order_seq``, which
+lets a snoop split the searches of one line, together with a room rule that
+makes drains wait behind snoops.
+
+The default run's last 0.03 loads and 0.05 stores
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The window starts 500 cycles after the first dispatch and ends before the fill
+phase, so no cycles are lost at the start or the end of the run. The ports lose
+almost nothing either. ``load_addr_ready`` is low 0.2% of the time,
+``store_addr_ready`` never, ``store_data_ready`` 0.1%. The 11 flushes, all
+from store-address reports, do not lower the figures, because re-executed
+loads count as accepted addresses. Retries add 0.015 loads a cycle. The loss
+is at dispatch: 0.123 slots a cycle find no store entry, and no slot lacks a
+load entry or a ready thread. Dispatch therefore gives 1.938 loads and 1.939
+stores a cycle.
+
+A store entry is held for about 55 cycles: 3.1 cycles to its address and data,
+33.9 more to its commit and about 18 more until the buffer takes it (25.2 to
+the drain, less about 7 in the buffer). At 1.93 stores a cycle that is about
+105 of the 128 entries on average, which matches the 70.7 uncommitted and
+about 34 committed stores in the store queue that the run prints. Entries
+are per slice, so a slice runs out before the queue does, in 5.9% of the
+slots. The largest part is the wait for the commit, about twice the 16.6
+cycles of the commit hold, because a store that completes while its thread's
+hold runs waits for the next offer. The drain itself is not the limit
+(0.951 drains a cycle, and no drain while stores wait in 5.0% of the cycles,
+of which 1.6% for a full ordering queue). We have not tried a change for this loss.
+It would shorten the time from completion to commit, for instance by letting a
+thread start the hold of its next commit while the present one runs, which
+changes the commit interface.
+
+Proposed change
+~~~~~~~~~~~~~~~
+
+In ``lsq_order_seq``:
+
+* A drain merges with any unissued drain search of its line and thread in the
+  queue, also at an edge at which a snoop transfers. The entry that takes it
+  restarts its wait, so the search still issues at the earliest four edges
+  after the last drain merged into it. The compare covers every entry (line
+  and thread) and can be registered a cycle ahead, as the compare with the last
+  entry is now. A head entry that would issue at that edge takes no merge.
+* Because a merged entry can now hold the head for up to four cycles, the
+  queue grows from 8 to 16 entries (``ORDER_QUEUE_ENTRIES``), and the drain's
+  room is kept for 4 more searches instead of 2 (room while at most 12 entries
+  are queued).
+* ``snoop_ready`` is high only while at most 6 entries are queued, so that
+  drains, which now cost about a quarter of a search each, are never held back
+  by snoops.
+
+The load queue keeps its one ordering-search port. The change alters the
+architecture in three places, which need the design review again: drain
+searches of one line merge past a snoop (a drain's search can go ahead of a
+snoop that transferred before it), the queue's depth doubles, and
+``snoop_ready`` falls earlier than the drain's room, which the interface
+specification (Line snoops and ordering searches) states as one condition
+today. The cycle model of the ordering models note (Cycle model) has to be run
+again with the new merge rule.
+The bench's search figure and its queue model follow the present merge rule,
+and must follow the new one with it.
+
+We measured the change on a copy of the RTL outside the repository, with the
+same bench, and did not commit it. Searches are the design's own count from
+the probe, because the bench's figure assumes the present merge rule:
+
+============================================  =======  =====================  =============
+RTL (seed 1)                                  default  50% snoops             every cycle
+============================================  =======  =====================  =============
+present                                       1.948    1.639 (0.980)          1.087 (1.000)
+16 entries, present merge rule                1.937    1.718 (1.000)          1.090 (1.000)
+merge with any entry, 16 entries              1.949    1.942 (0.896)          1.472 (1.000)
+the same, ``snoop_ready`` to 6 entries        1.949    1.929 (0.875)          1.931 (0.994)
+============================================  =======  =====================  =============
+
+The table gives loads a cycle, with searches a cycle in parentheses. With the
+whole change, the run with a snoop in every cycle gives 1.931 loads, 1.917
+store addresses and 1.917 store data a cycle at 0.994 searches, with 1105 of
+1885 drains merged. Seeds 2 and 3 give 1.936 and 1.929 loads at 0.987 and
+0.990 searches. The twelve runs of the sign-off list pass on it. The last
+0.05 loads are then lost as in the default run (0.152 slots a cycle without a
+store entry, 35.7 cycles from completion to commit), so the goal of 1.98 also
+needs the commit change above.
+
+Not checked: the change's timing and area (16 compares of 40 bits a cycle,
+and 8 more entries of about 43 bits), its coverage and mutants, the ordering models,
+and a queue of 12 entries, which the pointer arithmetic of the trial does not
+allow.
 
 Readings of the specification
 -----------------------------
