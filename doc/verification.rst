@@ -489,8 +489,8 @@ stores_in_flight_pct               100     100.0        100.0      100.0        
 
 Every run passes every check. Seeds 2 and 3 give 1.091 and 1.089 loads a cycle
 with a snoop in every cycle, and 1.961 and 1.956 in the default run. Scanning
-``+snoop_pct`` from 25 to 75 gives 1.95, 1.86, 1.64, 1.44 and 1.29 loads
-against 0.78, 0.92, 0.98, 1.00 and 1.00 searches a cycle.
+``+snoop_pct`` over 25, 37, 50, 62 and 75 gives 1.95, 1.84, 1.64, 1.45 and
+1.29 loads against 0.78, 0.92, 0.98, 1.00 and 1.00 searches a cycle.
 
 With one offer held, only one thread's commit hold runs at a time, and each
 commit moves 16 stores, so the store queue waits on commits (62% of slots
@@ -560,8 +560,7 @@ makes drains wait behind snoops.
 The default run's last 0.03 loads and 0.05 stores
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The window starts 500 cycles after the first dispatch and ends before the fill
-phase, so no cycles are lost at the start or the end of the run. The ports lose
+The window starts after 500 cycles of traffic and ends before the fill phase, so no cycles are lost at the start or the end of the run. The ports lose
 almost nothing either. ``load_addr_ready`` is low 0.2% of the time,
 ``store_addr_ready`` never, ``store_data_ready`` 0.1%. The 11 flushes, all
 from store-address reports, do not lower the figures, because re-executed
@@ -580,10 +579,10 @@ slots. The largest part is the wait for the commit, about twice the 16.6
 cycles of the commit hold, because a store that completes while its thread's
 hold runs waits for the next offer. The drain itself is not the limit
 (0.951 drains a cycle, and no drain while stores wait in 5.0% of the cycles,
-of which 1.6% for a full ordering queue). We have not tried a change for this loss.
-It would shorten the time from completion to commit, for instance by letting a
-thread start the hold of its next commit while the present one runs, which
-changes the commit interface.
+of which 1.6% for a full ordering queue). We have not tried a change for this
+loss. A change would shorten the time from completion to commit, for instance
+by letting a thread start the hold of its next commit while the present one
+runs, which changes the commit interface.
 
 Proposed change
 ~~~~~~~~~~~~~~~
@@ -611,9 +610,8 @@ snoop that transferred before it), the queue's depth doubles, and
 ``snoop_ready`` falls earlier than the drain's room, which the interface
 specification (Line snoops and ordering searches) states as one condition
 today. The cycle model of the ordering models note (Cycle model) has to be run
-again with the new merge rule.
-The bench's search figure and its queue model follow the present merge rule,
-and must follow the new one with it.
+again with the new merge rule. The bench's search figure and its queue model
+follow the present merge rule, and must follow the new one with it.
 
 We measured the change on a copy of the RTL outside the repository, with the
 same bench, and did not commit it. Searches are the design's own count from
@@ -623,7 +621,7 @@ the probe, because the bench's figure assumes the present merge rule:
 RTL (seed 1)                                  default  50% snoops             every cycle
 ============================================  =======  =====================  =============
 present                                       1.948    1.639 (0.980)          1.087 (1.000)
-16 entries, present merge rule                1.937    1.718 (1.000)          1.090 (1.000)
+16 entries, present rules                      1.937    1.718 (1.000)          1.090 (1.000)
 merge with any entry, 16 entries              1.949    1.942 (0.896)          1.472 (1.000)
 the same, ``snoop_ready`` to 6 entries        1.949    1.929 (0.875)          1.931 (0.994)
 ============================================  =======  =====================  =============
