@@ -621,7 +621,7 @@ the probe, because the bench's figure assumes the present merge rule:
 RTL (seed 1)                                  default  50% snoops             every cycle
 ============================================  =======  =====================  =============
 present                                       1.948    1.639 (0.980)          1.087 (1.000)
-16 entries, present rules                      1.937    1.718 (1.000)          1.090 (1.000)
+16 entries, present rules                     1.937    1.718 (1.000)          1.090 (1.000)
 merge with any entry, 16 entries              1.949    1.942 (0.896)          1.472 (1.000)
 the same, ``snoop_ready`` to 6 entries        1.949    1.929 (0.875)          1.931 (0.994)
 ============================================  =======  =====================  =============
