@@ -125,3 +125,79 @@ Not done
 
 No proof was run for the ring-side flag, the drain merge or the wait count's reset value. They
 ask for formal properties of the crossing and of the ordering queue.
+
+Survivors of the last draws
+---------------------------
+
+The last draws left five survivors: 7, 17, 91 and 98 of the top's draw and 13 of the slice's. None
+of them changes what the specification lets a port show, so none got a bench phase. Two are now
+proved equal to the RTL, one more was proved by the sign-off command itself, and two remain with
+their reasons below. The bench and the RTL are unchanged by this work.
+
+We ran both draws again on the RTL of this branch (commit 841db7b), one after the other::
+
+    signoff run signoff/lsq_top.toml --only lock,design,bench,mutants --out build/so_mut_top0 -j 2
+    signoff run signoff/lsq_slice.toml --only lock,design,bench,mutants --out build/so_mut_slice -j 3
+
+=====================  ======================================  =====================================
+draw                   top (bench 16 of 16, mutants 1,229 s)   slice (bench 15 of 15, mutants 192 s)
+=====================  ======================================  =====================================
+all modules            28 caught, 1 equivalent, 2 survive      29 caught, 1 survives
+control logic          19 caught, 1 equivalent, 1 survives     20 caught, 1 equivalent
+survivors              7, 17, 91                               13
+=====================  ======================================  =====================================
+
+This time the sign-off command's own prover replaced 98 as equivalent, where the earlier draw had
+left it undecided after its minute.
+
+Proofs
+~~~~~~
+
+A mutant is the patch in ``tests/cases/mutants``. ``tests/mutant_miter.sh`` builds a miter of the
+ordering queue and its mutated copy, both from a start of zeros with every input free in every
+cycle, and proves with property-directed reachability that no output ever differs. Free inputs
+include ``core_reset`` at any cycle and ``drain_fire`` whatever ``drain_room`` says, so the proof
+holds under any use of the module, and so under the top. To show that the miter can fail, the
+patch ``control_order_wait_short`` lets an entry issue one edge early; the miter finds the
+difference in frame 5.
+
+====================================  ===============================================  ==============
+patch                                 command                                          result
+====================================  ===============================================  ==============
+order_wait_reset_ones (7, reset 3)    ``tests/mutant_miter.sh lsq_order_seq PATCH W``  proved, 126 s
+order_wait_reset_one (7, reset 1)     the same                                         proved, 56 s
+order_drain_write_always (98)         the same                                         proved, 48 s
+control_order_wait_short              the same                                         differs, frame 5
+====================================  ===============================================  ==============
+
+The draw's text does not say which value the stuck wait count takes, so both nonzero resets of
+the form "stuck at 1" were proved. Survivor 7 is equivalent because a reset empties the queue and
+every entry is written, which restarts its count, before it can reach the head of a queue that
+issues. Survivor 98 writes the drain port's line into the free slot after the queue's last entry
+in every cycle. The proof shows that no output differs, even with drains that ignore the room, so
+the extra write never lands on an entry that is read later.
+
+The equivalence checker of the flow gave no answer on these mutants (``tools/mutant_proof.sh``, see
+the tools' note), because its search pairs registers one to one and the wait counts of free slots
+differ between the two designs. The open prover stands in for it here.
+
+Not proved, not testable
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- 17 and 91, the ring side's pending flag of the configuration crossing, reset to 1 or held at 1.
+  Both send the ring registers across again when nothing was written. The values sent are the
+  ones the core side already holds, so only the timing of a later write changes: a write can wait
+  for a repeat that is in flight, which delays it by up to two ring cycles. The specification
+  only bounds that timing (a written value reaches the core side within 8 ring cycles and 8 core
+  cycles), and the mutants stay within the bound, so no test of the specification can catch them.
+  By our reading of the RTL they are not equivalent either, since the core side takes some writes
+  at another core edge. The equivalence checker gave no answer on 91 in 1,500 s, and we did not run
+  it on 17. A bench assertion on the crossing's
+  internal flags would catch both, but it would check the implementation and not the
+  specification, so we added none.
+- 13 of the slice, bit 1 of the running kind of transfer 1 stuck at 0 at entry 23
+  (``lsq_store_queue.sv`` line 335). It differs only when transfer 1 matches entry 23 and a lower
+  entry in the same cycle, which needs two live stores of one thread with one SSN. The top never
+  makes two such stores, as the earlier section explains, and the assertion ``transfer_unique``
+  checks this in every run. At the slice's own ports the two stores can be made, so a proof would
+  have to take in the top's allocation and flush, which we did not attempt.
