@@ -123,8 +123,9 @@ because the slice's own inputs are free there.
 Not done
 --------
 
-No proof was run for the ring-side flag, the drain merge or the wait count's reset value. They
-ask for formal properties of the crossing and of the ordering queue.
+At the time of that draw no proof was run for the ring-side flag, the drain merge or the wait
+count's reset value. The section below proves the last two and gives the reason why the flag has
+neither a proof nor a test.
 
 Survivors of the last draws
 ---------------------------
