@@ -14,6 +14,13 @@ sdc = ["constraints/lsq_slice_func.sdc"]
 name = "shift"
 sdc = ["constraints/lsq_slice_shift.sdc"]
 
+# DIRECTED RUN BEYOND THE TWELVE
+# A flush that drops a thread's only atomic at the edge of a snoop of its oldest load's line.
+[[extra_bench]]
+top = "lsq_tb"
+files = ["tb/lsq_ref_model.sv", "tb/lsq_tb.sv"]
+plusargs = ["+test=random +seed=28"]
+
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["model/fakeregfile_32x46.v"]

@@ -60,6 +60,13 @@ from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each synchronized by two flops in every domain that it resets (ring_rst_n also on core_clk for the configuration copies)"
 
+# DIRECTED RUN BEYOND THE TWELVE
+# A flush that drops a thread's only atomic at the edge of a snoop of its oldest load's line.
+[[extra_bench]]
+top = "lsq_tb"
+files = ["tb/lsq_ref_model.sv", "tb/lsq_tb.sv"]
+plusargs = ["+test=random +seed=28"]
+
 # COVERAGE
 [[coverage.exclude]]
 module = "lsq_csb"
