@@ -454,3 +454,134 @@ runs, so each directed case goes into the run named below.
      - ``order_merged_drain`` in |drain|. |workload| merges drains of one
        line but the merge timing is not checked, and the merge itself is not
        visible at the ports. Test pending.
+
+Proposed ordering-queue change
+------------------------------
+
+The verification note (Proposed change) proposes that a drain merges with any
+unissued drain search of its line and thread, also at the edge of a snoop, that
+the queue grows to 16 entries with the drain's room kept up to 12, and that
+``snoop_ready`` falls above 6 entries. The change is not in the RTL. We
+reviewed it in the same way as the plan, against the interface specification
+and the plan's ordering rules.
+
+We worked the cases below by hand and ran the first two on a scratch model of
+the proposed queue, written for this review and not kept in the repository. A
+unit bench fed it and the present ``lsq_order_seq`` with the same traffic: one
+drain a cycle whenever the drain's room allowed and a snoop offered in every
+cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - id
+     - failing case
+     - severity
+     - condition for the change
+     - coverage and status
+   * - OQ-1
+     - Thread 0 has 64 committed buffer entries that alternate between lines
+       A and B, left by an L1D stall, and no other thread stores. The drains
+       leave one a cycle, and each merges into the search of A or of B. The
+       head restarts its wait every second edge and never issues. The
+       scratch run gives 2 searches for the 64 drains, no search for 57
+       cycles and the snoop refused for 61 cycles. The present queue never
+       goes more than 5 cycles without a search, because a snoop or the other
+       line ends each merge. Every commit first offered meanwhile waits as
+       well, so the hold of about 20 cycles in the plan (Commit) no longer
+       holds. One line with its chunks in turn behaves the same, and 200
+       drains gave 193 cycles without a search. Only the committed backlog
+       ends it.
+     - serious
+     - A search takes at most four drains, as the ordering models note
+       recommends. A later drain of its line and thread takes a new entry.
+     - Scratch run only. The cycle model cannot show an unbounded wait.
+   * - OQ-2
+     - Stores to scattered chunks keep the buffer full, so every drain is a
+       new search, one a cycle. With a snoop offered every cycle the queue
+       rises above 6 while both transfer, and then one drain enters and one
+       search leaves each cycle. ``snoop_ready`` stays low for as long as the
+       stores go on. The scratch run refused the snoop for 4,998 cycles of a
+       5,000-drain stream, against at most 4 cycles in the present queue.
+       The L1D shows another agent's write only after its snoop transfers,
+       so a thread that polls a flag while it stores never sees the flag.
+     - serious
+     - A snoop's wait is bounded and stated in the interface specification.
+       For example, after a snoop has been refused for 8 cycles the drain's
+       room follows the snoop's limit until a snoop transfers.
+     - Scratch run only.
+   * - OQ-3
+     - Thread 1 runs ``st [B]``, ``swap [B]``, ``ld [A]``. ``st [B]`` drains
+       at edge ``d`` and its search would issue at ``d+4``. The snoop of A
+       transfers at ``d+1`` and queues behind it. The swap drains at ``d+2``
+       and merges into the search of B, which now issues at ``d+6``, ahead
+       of the snoop's search. ``ld [A]`` reads the old A at ``d+2`` as the
+       thread's oldest uncommitted load. When the snoop's search compares,
+       the swap has drained and no search ahead of its own is left, so the
+       load is exempt by the interface specification's wording and by rule 5
+       of the ordering models note alike. It commits after the swap with an
+       A value older than the swap, which TSO forbids. With the present
+       rule the swap's search queues behind the snoop's, and the wording
+       flags the load. A swap that transfers at the snoop's own edge merges
+       ahead of it in the same way.
+     - serious
+     - The drain of an atomic never merges and takes an entry at the tail.
+       The stronger fix also closes the note below: the exemption stays off
+       until every search that transferred before the atomic's drain has
+       reported (the tail count at the drain against ``order_reported``).
+     - Worked by hand, not run. The cycle model has to be run with a snoop
+       between the two drains of program 2.
+
+The other cases we worked hold:
+
+* The four-edge wait. A merged entry restarts at the merge, so its search
+  still issues at the earliest four edges after its last drain and keeps the
+  one edge of margin that the cycle model found.
+* Plain drains that pass a snoop. Each search flags every executed load of its
+  line at its own compare, and a later compare finds no fewer loads. A commit
+  hold counts queue positions, and a drain that merges into an earlier entry
+  only adds to the holds that already count that entry. Only the exemption
+  depends on the order of searches (OQ-3).
+* Queue depth. Once the drain's room falls above 12 entries, at most three
+  drains still arrive (the one taken at that edge, the drain port register,
+  and the skid register or the next read). No snoop is then on its way,
+  because the count climbs at most two an edge and needs four edges to pass
+  from the snoop's limit of 6 to 13. That makes 15 of 16 entries even if
+  nothing issues.
+* Commit hold. A search behind 15 entries reports about 24 cycles after the
+  first offer. Four threads that commit 16 stores each per hold sustain two
+  stores a cycle up to a hold of 32 cycles, so the budget holds once OQ-1 is
+  fixed.
+* Deadlock. A search issues on its own count of edges and never waits for a
+  commit, so the hold cannot deadlock the queue. OQ-1 is a long stall that
+  only the committed backlog ends, not a deadlock.
+
+The change must also meet these conditions:
+
+* The compare registered a cycle ahead takes the queue as it stands after
+  that edge. The entry that issues at that edge is out of it and the entries
+  written at it are in. The proposal names only the head that issues at the
+  merge edge. Otherwise a drain that fires at the edge at which its entry
+  issues merges into an issued entry, and its search is lost.
+* The interface specification (Line snoops and ordering searches) and the
+  plan (Ordering searches) state the new merge rule, the two room conditions
+  and the 16 entries. Searches no longer issue in transfer order, which the
+  requirements' phrase "in order with external snoops" has to allow.
+* The bench's ``ordering_searches_per_cycle`` and its model of the queue
+  follow the new rule before the change lands. Counted with the present
+  rule, the figure would count drains that merge past a snoop and would no
+  longer be a lower bound of the searches made.
+
+We also found, by reading the present RTL and without a run, that the
+allocation unit holds the exemption off only while an atomic is in the store
+queue or the buffer. With a snoop of A at edge ``s`` and a swap of thread 1
+draining at ``s+1``, the snoop's search compares at ``s+6`` and finds the
+exemption back on from ``s+5``, so it misses the load of OQ-3 today. The
+wording "whose last drained atomic's earlier searches have all reported" is
+not implemented, and the tail count named under OQ-3 would close both.
+
+Verdict: accept only with the conditions of OQ-1 to OQ-3 and the three
+above, not as proposed. The figures of the verification note have to be
+measured again with them, and the cycle model has to be run with the new
+merge rule, before the RTL changes.
