@@ -23,14 +23,8 @@ set macro_height [expr {double([[[lindex $macros 0] getMaster] getHeight]) / $db
 set macro_area [expr {[llength $macros] * $macro_width * $macro_height}]
 
 # CORE
-# 56% of the core holds the synthesized cells and the macros. The top's cluster plans the slice at
-# about 156 by 96 um, so the core keeps that aspect.
-set utilization 0.56
-set aspect [expr {96.0 / 156.0}]
 set site_width 0.054
 set row_height 0.270
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {sqrt($core_area / $aspect)}]
 
 # NORTH EDGE PINS
 # Every signal pin stands on the north edge, on M3 and M5, two tracks apart at least.
@@ -43,12 +37,17 @@ foreach bterm [$block getBTerms] {
 set corner_keepout 1.0
 set pins_per_um [expr {1.0 / (2 * 0.036) + 1.0 / (2 * 0.048)}]
 set pins_width [expr {1.1 * $signal_pins / $pins_per_um + 2 * $corner_keepout}]
-if {$core_width < $pins_width} {
-    puts "floorplan: $signal_pins pins need [format %.1f $pins_width] um of north edge; the slice is widened to that"
-    set core_width $pins_width
+
+# The outline was fixed at RTL freeze, where 56% of the core held the synthesized cells and macros
+# at N = 64, and stays as it is when the cell area moves: 3137 sites by 386 rows, 170.478 by
+# 106.92 um with the margins below.
+set sites 3137
+set rows 386
+if {$sites * $site_width < $pins_width} {
+    error "floorplan: $signal_pins pins need [format %.1f $pins_width] um of north edge"
 }
-set sites [expr {int(ceil($core_width / $site_width))}]
-set rows [expr {int(ceil($core_area / ($sites * $site_width) / $row_height))}]
+puts [format "floorplan: the fixed outline holds the cells and macros at %.1f%%" \
+    [expr {100 * ($cell_area + $macro_area) / ($sites * $site_width * $rows * $row_height)}]]
 
 # The strip along the north edge has no rows, so that wires leave the pins above the macros.
 set core_space {0.54 2.16 0.54 0.54}
