@@ -18,7 +18,7 @@ sdc = ["constraints/lsq_slice_shift.sdc"]
 # A flush that drops a thread's only atomic at the edge of a snoop of its oldest load's line.
 [[extra_bench]]
 top = "lsq_tb"
-files = ["tb/lsq_ref_model.sv", "tb/lsq_tb.sv"]
+files = ["rtl/lsq_sync.sv", "rtl/lsq_reset_sync.sv", "rtl/lsq_sram_64x64.sv", "rtl/lsq_west_port.sv", "rtl/lsq_port_stage.sv", "rtl/lsq_alloc.sv", "rtl/lsq_forward_merge.sv", "rtl/lsq_violation.sv", "rtl/lsq_order_seq.sv", "rtl/lsq_csb.sv", "rtl/lsq_ring_node.sv", "rtl/lsq_config_sync.sv", "rtl/lsq_top.sv", "tb/lsq_ref_model.sv", "tb/lsq_tb.sv", "model/fakeregfile_64x64.v"]
 plusargs = ["+test=random +seed=28"]
 
 [[macro]]

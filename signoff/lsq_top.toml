@@ -64,7 +64,7 @@ reason = "asynchronous reset pins, each synchronized by two flops in every domai
 # A flush that drops a thread's only atomic at the edge of a snoop of its oldest load's line.
 [[extra_bench]]
 top = "lsq_tb"
-files = ["tb/lsq_ref_model.sv", "tb/lsq_tb.sv"]
+files = ["model/fakeregfile_64x64.v", "model/fakeregfile_32x46.v", "tb/lsq_ref_model.sv", "tb/lsq_tb.sv"]
 plusargs = ["+test=random +seed=28"]
 
 # COVERAGE
