@@ -96,9 +96,11 @@ tapcell -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R -
     -halo_width_x $halo -halo_width_y $halo
 
 # POWER GRID
-# Rails on M1, doubled on M2, straps on M5 and M6 every 5.4 um; the pins are on M6, where the
-# top's M7 stubs land. Each memory draws about 7.5 mW, so its grid has M5 straps of its own every
-# 1.44 um, which join its M4 rails to the core's M6 straps.
+# Rails on M1, doubled on M2, straps on M5 every 3.6 um and on M6 every 5.4 um; the pins are on
+# M6, where the top's M7 straps land. With M5 every 5.4 um the drop on VSS read 1.12% at the
+# memories' clock buffers against the slice's 1%, once the store-data parity trees came in. Each
+# memory draws about 7.5 mW, so its grid has M5 straps of its own every 1.44 um, which join its M4
+# rails to the core's M6 straps.
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
@@ -106,7 +108,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 3.6 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
