@@ -231,7 +231,7 @@ First round
        121,000 um2), and the two slices of each column are merged in the
        band over that column. The outline is fixed only after the band shows
        no overflow.
-     - Open. The first top global route overflows (run record "First global
+     - Closed by the routes. The first top global route overflows (run record "First global
        route of the top"), and after the port registers the band still had
        33,930 tracks of overflow. With one data half per memory copy the
        slice has 1,266 pins instead of 1,718, and with the strip between the
@@ -247,8 +247,15 @@ First round
        routing: hops over the north row and repair on extracted wires").
        With the present grid and a new synthesis the band reads 41 tracks on
        41 gcell edges (run record "Top: static drop at the buffer
-       memories"). Every later route ends with no router violation, and the
-       outline is fixed with this overflow open.
+       memories"). The overflow is the global router's estimate on its
+       0.57 um gcells at placement. The route stage routes globally again
+       on the repaired layout and then in detail, and the detailed route of
+       every top layout since the hops were added has ended with no router
+       violation and no open wire; the third whole sign-off's routing check
+       passed on such a layout (run record "Top: the third whole sign-off").
+       With the slices' M7 grids the band reads about 150 tracks at
+       placement and the route again ends clean (run record "Top: closure
+       by class, first round"). The outline stays fixed.
    * - DR-12
      - The output register of a south-row slice drives about 109 um of M7
        over the north row, about 17 fF. An SDFHx1 then gives about 204 ps of
