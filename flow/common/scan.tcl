@@ -132,3 +132,116 @@ proc scan_chain {chain order} {
     $input disconnect
     $input connect $source
 }
+
+# SCAN ENABLE TREE
+# The enable is held constant in both modes, so timing repair sees none of its loads. Its tree is
+# therefore built here by place: the loads are cut into groups of at most LEAF_SIZE by halving
+# the longer side, each group gets a leaf buffer at its centre, the leaf buffers are grouped the
+# same way in groups of BRANCH_SIZE under branch buffers, and so on up to one root buffer at the
+# port's pin. Every net of the tree is then kept from later repair, which once hung a hold delay
+# cell with nine loads on it.
+proc scan_group {points size} {
+    if {[llength $points] <= $size} {
+        return [list $points]
+    }
+    set xs [lmap point $points { lindex $point 1 }]
+    set ys [lmap point $points { lindex $point 2 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $points]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [scan_group [lrange $sorted 0 $half-1] $size] [scan_group [lrange $sorted $half end] $size]]
+}
+
+proc scan_enable_tree {port leaf_master leaf_size branch_master branch_size root_master} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set source [[$block findBTerm $port] getNet]
+
+    # Loads behind any buffers that synthesis or an earlier repair left
+    set loads {}
+    set nets [list $source]
+    set buffers {}
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[string match {BUF*} [[$inst getMaster] getName]] || [string match {HB*} [[$inst getMaster] getName]]} {
+                lappend buffers $inst
+                lappend nets [[$inst findITerm Y] getNet]
+            } else {
+                lappend loads $iterm
+            }
+        }
+    }
+    foreach inst $buffers {
+        set output [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+    }
+
+    set points {}
+    foreach iterm $loads {
+        $iterm disconnect
+        set box [$iterm getBBox]
+        lappend points [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+
+    # Levels from the leaves up
+    set level 0
+    set master $leaf_master
+    set size $leaf_size
+    set kept {}
+    while {1} {
+        set groups [scan_group $points $size]
+        if {[llength $groups] == 1 && $level > 0} {
+            break
+        }
+        set next {}
+        set index 0
+        foreach group $groups {
+            set name "scan_enable_l${level}_$index"
+            set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+            set net [odb::dbNet_create $block "${name}_out"]
+            [$inst findITerm Y] connect $net
+            set x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap point $group { lindex $point 1 }]]] / [llength $group])}]
+            set y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap point $group { lindex $point 2 }]]] / [llength $group])}]
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            foreach point $group {
+                [lindex $point 0] connect $net
+            }
+            lappend kept $net
+            lappend next [list [$inst findITerm A] $x $y]
+            incr index
+        }
+        puts "scan_enable_tree: level $level, [llength $groups] buffers of $master"
+        set points $next
+        set master $branch_master
+        set size $branch_size
+        incr level
+    }
+
+    # Root at the pin
+    set pin [lindex [[$block findBTerm $port] getBPins] 0]
+    set box [$pin getBBox]
+    set root [odb::dbInst_create $block [$db findMaster $root_master] scan_enable_root]
+    set net [odb::dbNet_create $block scan_enable_root_out]
+    [$root findITerm Y] connect $net
+    [$root findITerm A] connect $source
+    $root setLocation [$box xMin] [$box yMin]
+    $root setPlacementStatus PLACED
+    foreach point $points {
+        [lindex $point 0] connect $net
+    }
+    lappend kept $net
+    foreach net $kept {
+        $net setDoNotTouch 1
+    }
+    puts "scan_enable_tree: [llength $loads] loads, [llength $buffers] old buffers removed, [llength $kept] nets kept"
+    return $kept
+}

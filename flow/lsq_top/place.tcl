@@ -124,8 +124,11 @@ set south_row [lmap inst $slice_insts {expr {[[$inst getBBox] yMax] < $hop_band 
 set hops [hop_buffers $south_row $hop_band $hop_east BUFx6f_ASAP7_75t_L]
 puts "place: $hops hop buffers above [llength $south_row] slices of the south row"
 
+# SCAN ENABLE TREE
+# Leaves of 24 loads, branches of 10, and a root at the pin; the repairs leave it as it is.
+scan_enable_tree scan_en BUFx4f_ASAP7_75t_R 24 BUFx12f_ASAP7_75t_R 10 BUFx16f_ASAP7_75t_R
+
 # REPAIR
-# scan_en is held by case analysis here, yet its sixteen thousand loads need a buffer tree too.
 # Legalizing moves the buffers that the timing repair put into the strips kept free for wires, so
 # the repair runs once more on the legal placement, then on every failing endpoint.
 estimate_parasitics -placement
