@@ -7,6 +7,13 @@ set reports $::env(FLOW_REPORTS)
 set_routing_layers -signal M2-M7 -clock M6-M7
 estimate_parasitics -placement
 
+# PORT BUFFERS
+# Every signal port gets a buffer of its own beside its pin, and the later repairs keep them.
+# scan_en has its root buffer from the placement.
+keep_port_buffers
+buffer_ports -inputs -outputs
+detailed_placement
+
 # MACRO CLOCK PINS
 # The tree builder would put the memories and the slices on a macro tree of their own, clocked far
 # from the registers. Their clock pins are therefore taken off before the tree is built and joined
@@ -256,6 +263,33 @@ foreach {buffer pin insertion} $branches {
     set_dont_touch [get_cells [$buffer getName]]
 }
 estimate_parasitics -placement
+
+# USEFUL SKEW
+# The forwarding merge's column registers take the slices' copies over some 230 um of wire and
+# judge them ahead of the register, while their own outputs have over 120 ps to spare at SS. Each
+# column clock gate therefore gets its clock at least 80 ps later, through delay cells ahead of it.
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+unset_dont_use $delay_cells
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match {u_forward_merge.pipe*.column_gate.u_icg} $name]} {
+        continue
+    }
+    set pin [string map {[ \[ ] \]} $name]/CLK
+    set start [clock_arrival $pin core_clk SS]
+    for {set count 1} {$count <= 4} {incr count} {
+        set cell [insert_buffer -buffer_cell HB2xp67_ASAP7_75t_R -load_pins [get_pins $pin] \
+            -buffer_name column_skew -net_name column_skew]
+        set_dont_touch $cell
+        estimate_parasitics -placement
+        set added [expr {[clock_arrival $pin core_clk SS] - $start}]
+        if {$added >= 80} {
+            break
+        }
+    }
+    puts [format "cts: %s clocked %.1f ps later through %d delay cells" $name $added $count]
+}
+set_dont_use $delay_cells
 
 # CONSTRAINTS AFTER THE TREE
 # The port budgets now count from the registers' mean arrival, at each corner.
