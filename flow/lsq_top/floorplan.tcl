@@ -247,16 +247,31 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 7.2 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 5.0
+add_pdn_stripe -grid core -layer M8 -width 1.0 -spacing 0.35 -pitch 2.7 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.0 -spacing 0.35 -pitch 2.7 -offset 2.3
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
-define_pdn_grid -name slices -voltage_domains CORE -macro -cells lsq_slice -halo 0
-add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+set north_slices {}
+set south_slices {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "lsq_slice"} {
+        if {[microns [[$inst getBBox] yMin]] > $core_top / 4} {
+            lappend north_slices [$inst getName]
+        } else {
+            lappend south_slices [$inst getName]
+        }
+    }
+}
+foreach {grid names pitch offset} [list slices_north $north_slices 21.6 20.131 slices_south $south_slices 5.4 3.931] {
+    define_pdn_grid -name $grid -voltage_domains CORE -macro -instances $names -halo 0
+    add_pdn_stripe -grid $grid -layer M7 -width 0.544 -spacing 0.072 -pitch $pitch -offset $offset
+    add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch 0.078
+    add_pdn_connect -grid $grid -layers {M7 M8}
+}
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo [list $halo $halo $halo $halo]
 add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 1.44 -offset 0.3
 add_pdn_stripe -grid memories -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.513
