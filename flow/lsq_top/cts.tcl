@@ -7,13 +7,6 @@ set reports $::env(FLOW_REPORTS)
 set_routing_layers -signal M2-M7 -clock M6-M7
 estimate_parasitics -placement
 
-# PORT BUFFERS
-# Every signal port gets a buffer of its own beside its pin, and the later repairs keep them.
-# scan_en has its root buffer from the placement.
-keep_port_buffers
-buffer_ports -inputs -outputs
-detailed_placement
-
 # MACRO CLOCK PINS
 # The tree builder would put the memories and the slices on a macro tree of their own, clocked far
 # from the registers. Their clock pins are therefore taken off before the tree is built and joined
