@@ -227,16 +227,22 @@ foreach row [$block getRows] {
 }
 
 # POWER GRID
-# M1 and M2 rails, M5 and M6 straps over the top's rows, M7 straps across the whole die, which also
-# land on the slices' M6 pins, and an M8/M9 mesh with its pins on M9 for the bumps. Over the north
-# row M7 is the south row's only way to the band, so its straps stand 21.6 um apart. The rails
-# between two M5 straps set the drop in the band and beside the memories: 10.8 um apart read over
-# 2%, 5.4 um took the long vertical routes' M5 tracks, and 7.2 um meets the limit. M8 and M9 carry
-# no signals and stand 5.4 um apart. Each buffer memory draws 12 mA over its M4 rails and has a grid
-# of its own as in the slice, M5 straps every 1.44 um and M6 and M7 straps every 4.32 um up to M8
-# (run record "Top: static drop at the buffer memories"). The slices and the notch block M1 to M6,
-# so the lower straps stop at them. Via cuts between M6 and M7 and between M8 and M9 are spread, as
-# the default arrays break the kit's via spacing.
+# M1 and M2 rails, M5 and M6 straps over the top's rows, M7 straps across the die, and an M8/M9
+# mesh with its pins on M9 for the bumps. The rails between two M5 straps set the drop in the band
+# and beside the memories: 10.8 um apart read over 2%, 5.4 um took the long vertical routes' M5
+# tracks, and 7.2 um meets the limit. Each buffer memory draws 12 mA over its M4 rails and has a
+# grid of its own as in the slice, M5 straps every 1.44 um and M6 and M7 straps every 4.32 um up to
+# M8 (run record "Top: static drop at the buffer memories"). The slices and the notch block M1 to
+# M6, so the lower straps stop at them.
+#
+# Each slice draws 64 mW, which the drop analysis feeds in at the middle of each of its 20 M6 power
+# pins. Each row of slices therefore has a grid of M7 straps whose VSS and VDD pair straddles the
+# slice's middle, 0.31 um to each side, and connects to M8. Over the south row they stand 5.4 um
+# apart; over the north row M7 is the south row's only way to the band, so there they stand 21.6 um
+# apart as the core's do. M8 and M9 carry no signals: straps below 0.5 um need only 0.04 um of
+# spacing, so the mesh is 0.48 um straps every 1.08 um, which also puts about 15 straps of each net
+# under every bump (run record "Top: closure by class, first round"). Via cuts between M6 and M7
+# and between M8 and M9 are spread, as the default arrays break the kit's via spacing.
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
