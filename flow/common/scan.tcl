@@ -138,8 +138,9 @@ proc scan_chain {chain order} {
 # therefore built here by place: the loads are cut into groups of at most LEAF_SIZE by halving
 # the longer side, each group gets a leaf buffer at its centre, the leaf buffers are grouped the
 # same way in groups of BRANCH_SIZE under branch buffers, and so on up to one root buffer at the
-# port's pin. Every net of the tree is then kept from later repair, which once hung a hold delay
-# cell with nine loads on it.
+# port's pin. The nets of the leaves and the first branches are then kept from later repair, which
+# once hung a hold delay cell with nine loads on them; the few upper nets span much of the die, and
+# repair gives them repeaters.
 proc scan_group {points size} {
     if {[llength $points] <= $size} {
         return [list $points]
@@ -215,7 +216,9 @@ proc scan_enable_tree {port leaf_master leaf_size branch_master branch_size root
             foreach point $group {
                 [lindex $point 0] connect $net
             }
-            lappend kept $net
+            if {$level < 2} {
+                lappend kept $net
+            }
             lappend next [list [$inst findITerm A] $x $y]
             incr index
         }
@@ -238,7 +241,6 @@ proc scan_enable_tree {port leaf_master leaf_size branch_master branch_size root
     foreach point $points {
         [lindex $point 0] connect $net
     }
-    lappend kept $net
     foreach net $kept {
         $net setDoNotTouch 1
     }

@@ -239,10 +239,12 @@ foreach row [$block getRows] {
 # pins. Each row of slices therefore has a grid of M7 straps whose VSS and VDD pair straddles the
 # slice's middle, 0.31 um to each side, and connects to M8. Over the south row they stand 5.4 um
 # apart; over the north row M7 is the south row's only way to the band, so there they stand 21.6 um
-# apart as the core's do. M8 and M9 carry no signals: straps below 0.5 um need only 0.04 um of
-# spacing, so the mesh is 0.48 um straps every 1.08 um, which also puts about 15 straps of each net
-# under every bump (run record "Top: closure by class, first round"). Via cuts between M6 and M7
-# and between M8 and M9 are spread, as the default arrays break the kit's via spacing.
+# apart as the core's do. M8 and M9 carry no signals. Straps of 0.5 to 1 um need 0.5 um of spacing,
+# so M8 has 0.85 um straps every 2.7 um. On M9, straps below 0.5 um need only 0.04 um, so it has
+# 0.48 um straps every 1.08 um, which puts about 15 straps of each net under every bump. The same
+# mesh on M8 took M7 tracks beside the straps' many vias over the north row (run record "Top:
+# closure by class, first round"). Via cuts between M6 and M7 and between M8 and M9 are spread, as
+# the default arrays break the kit's via spacing.
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
@@ -253,7 +255,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 7.2 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 0.48 -spacing 0.06 -pitch 1.08 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 0.85 -spacing 0.5 -pitch 2.7 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 0.48 -spacing 0.06 -pitch 1.08 -offset 2.3
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -98,6 +98,46 @@ set antennas [check_antennas -report_file $reports/antenna_global.rpt]
 # DETAILED ROUTE
 detailed_route -output_drc $reports/drc.rpt -verbose 1
 
+# CLEAN-UP
+# Violations that a detailed route leaves, on M6 and V6 where the hop wires climb to M7 at the north
+# row's bottom edge: the wires of the nets in them are taken off and routed again, twice at most.
+# This runs before the repair rounds, which undo any round that leaves violations, and after them.
+proc router_markers {file} {
+    if {![file exists $file]} {
+        return {}
+    }
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    return $text
+}
+
+proc clean_up_routes {file} {
+    set block [ord::get_db_block]
+    set text [router_markers $file]
+    for {set round 1} {$round <= 2 && [regexp {violation type:} $text]} {incr round} {
+        set names [lsort -unique [lmap {- name} [regexp -all -inline {net:(\S+)} $text] { set name }]]
+        global_route -start_incremental
+        set cleared 0
+        foreach name $names {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set net [$block findNet [string map {\\ {}} $name]]
+            }
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr cleared
+            }
+        }
+        global_route -end_incremental
+        detailed_route -output_drc $file -verbose 1
+        set text [router_markers $file]
+        puts "route: clean-up round $round routed $cleared nets again, [regexp -all {violation type:} $text] violations left"
+    }
+    return [regexp -all {violation type:} $text]
+}
+clean_up_routes $reports/drc.rpt
+
 # REPAIR ON EXTRACTED WIRES
 # Setup at SS and hold at SS and FF, each round routed and extracted again, with the delay cells
 # freed for hold as after the tree. A repair on the global routes made the top worse: their
@@ -108,13 +148,9 @@ set rules $platform/rcx_patterns.rules
 unset_dont_use $delay_cells
 repair_extracted $hold_margin $rules $reports/drc.rpt [list -repair_tns 100]
 set_dont_use $delay_cells
+
+set markers [clean_up_routes $reports/drc.rpt]
 set antennas [check_antennas -report_file $reports/antenna.rpt]
-set markers 0
-if {[file exists $reports/drc.rpt]} {
-    set channel [open $reports/drc.rpt]
-    set markers [regexp -all {violation type:} [read $channel]]
-    close $channel
-}
 
 # SAVE
 # Before the extraction, which drops the router's patches.
