@@ -227,15 +227,23 @@ foreach row [$block getRows] {
 }
 
 # POWER GRID
-# M1 and M2 rails, M5 and M6 straps over the top's rows, M7 straps across the whole die, which also
-# land on the slices' M6 pins, and an M8/M9 mesh with its pins on M9 for the bumps. Over the north
-# row M7 is the south row's only way to the band, so its straps stand 21.6 um apart. The rails
-# between two M5 straps set the drop in the band and beside the memories: 10.8 um apart read over
-# 2%, 5.4 um took the long vertical routes' M5 tracks, and 7.2 um meets the limit. M8 and M9 carry
-# no signals and stand 5.4 um apart. Each buffer memory draws 12 mA over its M4 rails and has a grid
-# of its own as in the slice, M5 straps every 1.44 um and M6 and M7 straps every 4.32 um up to M8
-# (run record "Top: static drop at the buffer memories"). The slices and the notch block M1 to M6,
-# so the lower straps stop at them. Via cuts between M6 and M7 and between M8 and M9 are spread, as
+# M1 and M2 rails, M5 and M6 straps over the top's rows, M7 straps across the die, and an M8/M9
+# mesh with its pins on M9 for the bumps. The rails between two M5 straps set the drop in the band
+# and beside the memories: 10.8 um apart read over 2%, 5.4 um took the long vertical routes' M5
+# tracks, and 7.2 um meets the limit. Each buffer memory draws 12 mA over its M4 rails and has a
+# grid of its own as in the slice, M5 straps every 1.44 um and M6 and M7 straps every 4.32 um up to
+# M8 (run record "Top: static drop at the buffer memories"). The slices and the notch block M1 to
+# M6, so the lower straps stop at them.
+#
+# Each slice draws 64 mW, which the drop analysis feeds in at the middle of each of its 20 M6 power
+# pins. Each row of slices therefore has a grid of M7 straps whose VSS and VDD pair straddles the
+# slice's middle, 0.31 um to each side, and connects to M8. Over the south row they stand 5.4 um
+# apart; over the north row M7 is the south row's only way to the band, so there they stand 21.6 um
+# apart as the core's do. M8 and M9 carry no signals. Straps of 0.5 to 1 um need 0.5 um of spacing,
+# so M8 has 0.85 um straps every 2.7 um. On M9, straps below 0.5 um need only 0.04 um, so it has
+# 0.48 um straps every 1.08 um, which puts about 15 straps of each net under every bump. The same
+# mesh on M8 took M7 tracks beside the straps' many vias over the north row (run record "Top:
+# closure by class, first round"). Via cuts between M6 and M7 and between M8 and M9 are spread, as
 # the default arrays break the kit's via spacing.
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
@@ -247,16 +255,31 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 7.2 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 5.0
+add_pdn_stripe -grid core -layer M8 -width 0.85 -spacing 0.5 -pitch 2.7 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 0.48 -spacing 0.06 -pitch 1.08 -offset 2.3
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
-define_pdn_grid -name slices -voltage_domains CORE -macro -cells lsq_slice -halo 0
-add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+set north_slices {}
+set south_slices {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "lsq_slice"} {
+        if {[microns [[$inst getBBox] yMin]] > $core_top / 4} {
+            lappend north_slices [$inst getName]
+        } else {
+            lappend south_slices [$inst getName]
+        }
+    }
+}
+foreach {grid names pitch offset} [list slices_north $north_slices 21.6 20.131 slices_south $south_slices 5.4 3.931] {
+    define_pdn_grid -name $grid -voltage_domains CORE -macro -instances $names -halo 0
+    add_pdn_stripe -grid $grid -layer M7 -width 0.544 -spacing 0.072 -pitch $pitch -offset $offset
+    add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch 0.078
+    add_pdn_connect -grid $grid -layers {M7 M8}
+}
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo [list $halo $halo $halo $halo]
 add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 1.44 -offset 0.3
 add_pdn_stripe -grid memories -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.513
