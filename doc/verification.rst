@@ -116,7 +116,8 @@ atomic      held     Release then test-and-set of one lock with ``drain_ready`` 
                      and offset for loads and stores, an ordering flag of a load
                      followed by a trap of the store just before it while the report
                      port is stalled, an atomic in slot 3 and the lock holder (below),
-                     random atomics.
+                     random atomics, then an atomic in every slice that a flush drops
+                     at a snoop or that a snoop meets (below).
 hold        rotate   Two threads that offer in turn with nothing queued; snoops and
                      drains that keep the ordering queue full while a thread commits
                      a younger load whose line was just snooped, then late data with a
@@ -251,6 +252,33 @@ outcome and requires that its case happened.
        cycles, executed again after each flush. A load ahead of a swap of its
        thread is run the same way and only measured, because the specification
        does not exempt it while the swap waits.
+   * - atomic
+     - atomic flushed at a snoop, every slice
+     - Each thread in turn holds an executed oldest load and one atomic, in a
+       store entry of each slice in turn, dispatched some 20 edges before. A
+       flush drops the atomic at the edge a snoop of the load's line
+       transfers, so only the slices' atomic flags decide the exemption, and
+       no report may follow. A second atomic then takes the same entry, and a
+       snoop 20 edges after its dispatch must be reported with the load.
+   * - atomic
+     - store entry 83 of thread 0
+     - The phase above for thread 0 with both atomics in store entry 83
+       (index 20 of slice 3). Plain stores of thread 1, each dispatched alone
+       into slice 3, take the entries that the dispatch port offers ahead of
+       it. This catches mutant 27 of the sign-off draw, the flush term of
+       that entry's atomic flag for thread 0 stuck at 1. The flag then keeps
+       the dropped atomic one edge too long, and the snoop flags the load.
+   * - atomic
+     - store entry 63 of thread 0
+     - The same in store entry 63 (index 15 of slice 3), which catches
+       mutant 28, the same fault in that entry.
+   * - atomic
+     - store entry 7 of thread 3
+     - The same for thread 3 in store entry 7 (index 1 of slice 3), with
+       plain stores of thread 0 ahead of it. This catches mutant 30, the
+       compare of that entry's thread with 3 stuck at 0. Slice 3 then never
+       counts the thread's atomic, and the snoop behind the second atomic
+       goes unreported.
    * - hold
      - late data, late offer
      - Thread 1's older load waits 30 cycles in the result FIFO. After its
@@ -284,7 +312,8 @@ The thread then holds no atomic, so the search must not flag that load. The
 store queue's atomic flag leaves out the entries that a flush drops at the same
 edge, so the exemption is back at the slices when the search compares, six
 edges after the snoop. A snoop one edge before the flush still sees the atomic
-and must flag the load.
+and must flag the load. The phase "atomic flushed at a snoop, every slice" of ``+test=atomic`` makes
+the same case with the atomic in every slice and for every thread.
 
 Checks
 ------

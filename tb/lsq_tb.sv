@@ -3711,6 +3711,124 @@ module lsq_tb;
     cycles(2500);
     quiesce(5000);
     require(model.n_atomic_drains > 20, "atomic drains");
+    atomics_in_every_slice();
+  endtask
+
+  // An atomic of a thread sits in a store entry of a chosen slice, behind the thread's oldest load,
+  // which has executed. A flush drops the atomic at the edge a snoop of the load's line transfers,
+  // and the load must not be flagged. A second atomic then takes the same entry, and a snoop well
+  // after its dispatch must flag the load. Both snoops come long after the dispatch, so only the
+  // slice's atomic flag withholds the exemption. The first 16 rounds take every thread to every
+  // slice, the last three take one thread to one store entry of slice 3 each.
+  task automatic atomics_in_every_slice();
+    int round_thread[$] = '{0, 0, 0, 0, 1, 1, 1, 1, 2, 2, 2, 2, 3, 3, 3, 3, 0, 0, 3};
+    int round_slice[$] = '{3, 2, 1, 0, 3, 2, 1, 0, 3, 2, 1, 0, 3, 2, 1, 0, 3, 3, 3};
+    int round_index[$] = '{-1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, 20, 15, 1};
+    int flagged;
+    int exempt;
+    flagged = 0;
+    exempt = 0;
+    foreach (round_thread[round]) begin
+      lsq_op ld;
+      lsq_op atom;
+      int slice;
+      int index;
+      int entry;
+      int t;
+      int since;
+      t = round_thread[round];
+      slice = round_slice[round];
+      index = round_index[round];
+      quiesce(1500);
+      k_commit = 0;
+      ld = make_load(t, {private_chunk(t, 80 + round), 4'h8}, SIZE_WORD);
+      submit(ld);
+      wait_complete(ld);
+      cycles(5);
+
+      // flush at the snoop's edge
+      slice_atomic(t, slice, index, 2 * round, atom);
+      entry = atom.entry;
+      cycles(20);
+      since = model.last_report_edge[t];
+      request_flush(t, ld.lseq + 1, atom.sseq);
+      snoop_now(ld.line);
+      wait_flushed(t);
+      cycles(40);
+      require(atom.drop_edge >= 0 && atom.drop_edge == last_snoop_edge,
+              "a flush that drops the thread's only atomic at the edge of the snoop");
+      if (model.last_report_edge[t] > since) begin
+        fail($sformatf("snoop at edge %0d, at the flush that dropped thread %0d's only atomic (store entry %0d, slice %0d), brought a report of LSN %0d; its oldest load (LSN %0d) is exempt",
+                       last_snoop_edge, t, atom.entry, slice, model.last_report_lsn[t], ld.lseq));
+      end else begin
+        exempt++;
+      end
+
+      // atomic held in the same entry, unless a wrong report above flushed the load
+      if (!ld.alive) begin
+        k_commit = 1;
+        continue;
+      end
+      slice_atomic(t, slice, entry / SLICES, 2 * round + 1, atom);
+      cycles(20);
+      since = model.last_report_edge[t];
+      snoop_now(ld.line);
+      wait_report(t, since, 100);
+      if (!reported(t, since, 0, ld.lseq)) begin
+        fail($sformatf("snoop at edge %0d must flag thread %0d's oldest load (LSN %0d) while its atomic waits in store entry %0d of slice %0d",
+                       last_snoop_edge, t, ld.lseq, atom.entry, slice));
+      end else begin
+        flagged++;
+      end
+      k_commit = 1;
+    end
+    quiesce(1500);
+    require(exempt == round_thread.size() && flagged == round_thread.size(),
+            "each slice's atomic flag dropped at a flush and held for a snoop");
+  endtask
+
+  // A lone atomic of thread t, dispatched in the slot that maps to the slice, returned once dispatched.
+  // With an index, plain stores of another thread first take the slice's entries that the dispatch
+  // port offers ahead of that one.
+  task automatic slice_atomic(input int t, input int slice, input int index, input int which, output lsq_op atom);
+    bit [127:0] data;
+    if (index >= 0) begin
+      offer_store_entry(slice, index, (t + 1) % 4);
+    end
+    data = random_data();
+    if (which % 2 == 0) begin
+      data[8*5 +: 8] = 8'hff;
+      atom = make_store(t, {private_chunk(t, 100 + which % 8), 4'h5}, SIZE_BYTE, data, KIND_TAS);
+    end else begin
+      atom = make_store(t, {private_chunk(t, 100 + which % 8), 4'hc}, SIZE_WORD, data, KIND_SWAP);
+    end
+    require(model.pointer_known, "a known slice pointer before a directed atomic");
+    atom.slot_min = (slice - model.pointer) & 3;
+    submit(atom);
+    wait_dispatched(atom);
+    if (atom.entry % SLICES != slice || (index >= 0 && atom.entry / SLICES != index)) begin
+      fail($sformatf("directed atomic of thread %0d took store entry %0d, not %0s of slice %0d", t, atom.entry,
+                     index >= 0 ? $sformatf("entry %0d", index) : "one", slice));
+    end
+  endtask
+
+  // Plain stores of thread u, each dispatched alone into the slice, until the dispatch port offers
+  // the slice's store entry 'index'.
+  task automatic offer_store_entry(int slice, int index, int u);
+    for (int n = 0; n < 40; n++) begin
+      int k;
+      lsq_op filler;
+      cycles(2);
+      k = (slice - model.pointer) & 3;
+      if (dispatch_store_free[k] && dispatch_store_entry[7*k +: 7] == 7'(index * SLICES + slice)) begin
+        return;
+      end
+      filler = make_store(u, {private_chunk(u, 110 + n % 4), 4'h0}, SIZE_DOUBLE, random_data(), KIND_STORE);
+      filler.slot_min = k;
+      submit(filler);
+      wait_dispatched(filler);
+    end
+    fail($sformatf("slice %0d never offered its store entry %0d", slice, index));
   endtask
 
   // A thread's oldest load has executed when an atomic of the thread is dispatched alone in slot 3, and
