@@ -298,6 +298,11 @@ outcome and requires that its case happened.
        the thread on either port must then hold ``commit_ready`` low until its
        search has reported (the ready check below).
 
+Mutants 27, 28 and 30 had survived every run. We ran ``+test=atomic +seed=7`` on
+the design that the sign-off mutant check builds for that draw, in Verilator,
+with each mutant chosen by its number. The run fails with each of the three, and
+it and the other eleven runs pass with none chosen.
+
 A snoop that transfers at the edge of a flush of thread ``t`` must flag a load
 that was dispatched with the flush and executed by the third edge after it
 (``+test=atomic`` seeds 7 and 21, ``+test=violation +seed=28``). In seed 7
