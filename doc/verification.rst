@@ -317,8 +317,9 @@ The thread then holds no atomic, so the search must not flag that load. The
 store queue's atomic flag leaves out the entries that a flush drops at the same
 edge, so the exemption is back at the slices when the search compares, six
 edges after the snoop. A snoop one edge before the flush still sees the atomic
-and must flag the load. The phase "atomic flushed at a snoop, every slice" of ``+test=atomic`` makes
-the same case with the atomic in every slice and for every thread.
+and must flag the load. The phase "atomic flushed at a snoop, every slice" of
+``+test=atomic`` makes the same case with the atomic in every slice and for
+every thread.
 
 Checks
 ------
