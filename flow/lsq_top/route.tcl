@@ -150,6 +150,26 @@ repair_extracted $hold_margin $rules $reports/drc.rpt [list -repair_tns 100]
 set_dont_use $delay_cells
 
 set markers [clean_up_routes $reports/drc.rpt]
+
+# HOLD ECO
+# The repair rounds are undone whole when their setup repair costs more than they win, and hold
+# then stays as routed. Hold is therefore mended once more on its own, on the extracted wires:
+# delay cells on the failing paths, placed, and routed incrementally.
+extract_for_timing $rules
+set hold_worst [tcl::mathfunc::min {*}[lmap corner $corners {
+    get_property [lindex [find_timing_paths -path_delay min -scenes $corner -group_path_count 1] 0] slack
+}]]
+puts [format "route: hold after the repair rounds %.1f ps" $hold_worst]
+if {$hold_worst < $hold_margin} {
+    unset_dont_use $delay_cells
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    global_route -end_incremental
+    set_dont_use $delay_cells
+    detailed_route -output_drc $reports/drc.rpt -verbose 1
+    set markers [clean_up_routes $reports/drc.rpt]
+}
 set antennas [check_antennas -report_file $reports/antenna.rpt]
 
 # SAVE
