@@ -38,16 +38,21 @@ set corner_keepout 1.0
 set pins_per_um [expr {1.0 / (2 * 0.036) + 1.0 / (2 * 0.048)}]
 set pins_width [expr {1.1 * $signal_pins / $pins_per_um + 2 * $corner_keepout}]
 
-# The outline was fixed at RTL freeze, where 56% of the core held the synthesized cells and macros
-# at N = 64, and stays as it is when the cell area moves: 3137 sites by 386 rows, 170.478 by
-# 106.92 um with the margins below.
+# The outline was fixed at RTL freeze, where the synthesized cells and macros filled 56% of the
+# core at N = 64, and stays as it is when the cell area moves: 3137 sites by 386 rows, 170.478 by
+# 106.92 um with the margins below. Cells that fill two points more than that call for a new
+# outline, so the floorplan stops there.
+set utilization 0.56
 set sites 3137
 set rows 386
 if {$sites * $site_width < $pins_width} {
     error "floorplan: $signal_pins pins need [format %.1f $pins_width] um of north edge"
 }
-puts [format "floorplan: the fixed outline holds the cells and macros at %.1f%%" \
-    [expr {100 * ($cell_area + $macro_area) / ($sites * $site_width * $rows * $row_height)}]]
+set share [expr {($cell_area + $macro_area) / ($sites * $site_width * $rows * $row_height)}]
+if {$share > $utilization + 0.02} {
+    error [format "floorplan: the cells fill %.1f%% of the fixed outline, set for %.0f%%" [expr {100 * $share}] [expr {100 * $utilization}]]
+}
+puts [format "floorplan: the fixed outline holds the cells and macros at %.1f%%" [expr {100 * $share}]]
 
 # The strip along the north edge has no rows, so that wires leave the pins above the macros.
 set core_space {0.54 2.16 0.54 0.54}
