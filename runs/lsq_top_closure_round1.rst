@@ -177,9 +177,19 @@ Sign-off runs
       fail slew/func/SS: 2266 pins over; worst scan_enable_l3_1/A 2.173 ns (at most 0.12)
       fail port_buffers: 13 ports meet logic with no buffer or pad between
 
+- Top, layout J (this commit), ``--only slack,electrical,power,ir``::
+
+      fail setup/func/SS: -0.12206 ns (at least 0), u_port_stage.store_port[1].chunk_q[11] to
+           u_slice0/store_chunk[51]; 786 of 42849 endpoints miss, by 24.03 ns in all
+      fail slew/func/SS: 2269 pins over; worst scan_enable_l3_1/A 2.174 ns (at most 0.12)
+      fail port_buffers: 12 ports meet logic with no buffer or pad between: ring_in_data[10], ...
+
+  Hold passed in both modes; power passed (330 mW). Its drop analysis had not ended when this
+  record was written.
 - Top, this RTL, ``--only lock,design,bench,mutants,coverage``: all pass; the mutant draw caught 29
   of 30 and 18 of 20 once the atomic test placed atomics in every slice (it had caught 25 of 30).
-- Top, layout J, ``--only placement,macros,grid,antenna``: pass.
+- Top, layout J, ``--only placement,macros,grid,antenna``: pass; its final netlist is proved equal
+  to the RTL (``make equiv-top``).
 
 No whole run of the top was made on layout J; the top's recorded figures are still those of the
 layout of commit 7b67b75.
