@@ -184,8 +184,9 @@ Sign-off runs
       fail slew/func/SS: 2269 pins over; worst scan_enable_l3_1/A 2.174 ns (at most 0.12)
       fail port_buffers: 12 ports meet logic with no buffer or pad between: ring_in_data[10], ...
 
-  Hold passed in both modes; power passed (330 mW). Its drop analysis had not ended when this
-  record was written.
+  Hold passed in both modes; power passed (330 mW); the drop read 1.9511% on VDD and 1.9414% on VSS
+  (at most 2), at u_slice0 and u_slice2. The run was started before the drop row left the pending
+  list, so it reported that row as having nothing to fail.
 - Top, this RTL, ``--only lock,design,bench,mutants,coverage``: all pass; the mutant draw caught 29
   of 30 and 18 of 20 once the atomic test placed atomics in every slice (it had caught 25 of 30).
 - Top, layout J, ``--only placement,macros,grid,antenna``: pass; its final netlist is proved equal
