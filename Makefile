@@ -474,3 +474,26 @@ check-cases: $(CHECK_CELLS)/models.done
 	$(call expect_failure,channels,channels,check-floorplan-layout LEVEL=lsq_top CHECK_INPUT=tests/cases/channels_wide_top.def \
 	    CHECK_VIEWS=tests/cases/slice_outline.lef)
 	$(call expect_failure,utilization,utilization,check-floorplan-layout LEVEL=lsq_slice CHECK_INPUT=tests/cases/utilization_full_slice.def)
+
+# CLOCK REPORT
+# Clock nets above the leaf level by layer against the grade's share, and insertion delay and skew
+# at SS and FF on extracted wires, for both levels' routed layouts. The figures come from the own
+# clock checks, run here one layout session at a time with their logs in build/clock_report. Like
+# the checks it builds nothing, reads the layouts in CHECK_BUILD, and fails on a figure it cannot read.
+CLOCK_REPORT = $(BUILD)/clock_report
+CLOCK_CORNERS = SS FF
+.PHONY: clock-report clock-arrivals clock-arrivals-SS clock-arrivals-FF
+
+clock-report:
+	@rm -rf $(CLOCK_REPORT); mkdir -p $(CLOCK_REPORT)
+	-@for level in $(LEVELS); do \
+	    echo "== clock checks of $$level at $(CHECK_STAGE) in $(CHECK_BUILD)"; \
+	    $(MAKE) --no-print-directory -k -j1 check-clock-layers clock-arrivals LEVEL=$$level CHECKS=$(CLOCK_REPORT)/checks; \
+	done
+	tclsh flow/checks/clock_report.tcl $(CLOCK_REPORT)/checks $(CHECK_STAGE) $(CHECK_BUILD) $(CLOCK_REPORT)/clock_report.txt
+
+clock-arrivals: $(addprefix clock-arrivals-,$(CLOCK_CORNERS))
+
+# The skew check at one corner, with the arrivals split into the level's registers and its blocks' pins
+clock-arrivals-SS clock-arrivals-FF: clock-arrivals-%: $(if $(CHECK_INPUT),,check-parasitics)
+	$(call run_layout_check,$(LEVEL),flow/checks/clock_arrivals.tcl,$(call check_layout,$(LEVEL)),$*,clock_arrivals_$*,FLOW_SPEF=$(call check_spef,$(LEVEL)))
