@@ -52,6 +52,28 @@ Slice 0's registers are clocked about 100 ps earlier than those of the other thr
 latest register about 53 ps before the earliest register of the top. The report states no limit on skew or
 insertion delay, and none is given in the specification.
 
+Other own checks
+----------------
+
+On the same copy of layout J we ran the scan shift check of the top (``make check-scan
+LEVEL=lsq_top``, 6 s) and the Vt check of both levels (``make check-vt``). All passed. The
+integration notes take their chain lengths and threshold counts from these runs. The Vt lines are
+the slice's, then the top's::
+
+    PASS  chain_0            length 7715, inverting (expected inverting), 0 of 2414 bits wrong
+    PASS  chain_1            length 7716, not inverting (expected not inverting), 0 of 2413 bits wrong
+    PASS  chain_2            length 7720, not inverting (expected not inverting), 0 of 2409 bits wrong
+    PASS  chain_3            length 7716, not inverting (expected not inverting), 0 of 2413 bits wrong
+    PASS  chain_4            length 7716, not inverting (expected not inverting), 0 of 2413 bits wrong
+    PASS  chain_5            length 7720, not inverting (expected not inverting), 0 of 2409 bits wrong
+    PASS  chain_6            length 7716, not inverting (expected not inverting), 0 of 2413 bits wrong
+    PASS  chain_7            length 7720, not inverting (expected not inverting), 0 of 2409 bits wrong
+    PASS  chain_8            length 196, not inverting (expected not inverting), 0 of 9933 bits wrong
+    PASS  scan_flops         61935 flops on the chains, 61935 scan flops in the netlists
+
+    PASS  slvt_share               6.8% SLVT (at most 32%): LVT 11750, RVT 75342, SLVT 6336
+    PASS  slvt_share               12.3% SLVT (at most 32%): LVT 15147, RVT 98272, SLVT 15965
+
 Failing inputs
 --------------
 
