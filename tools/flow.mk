@@ -43,8 +43,9 @@ LAYOUT_TOOL_VERSION := $(shell $(LAYOUT) --version 2>/dev/null | head -1)
 LAYOUT_HOOKS = tools/layout.tcl
 LAYOUT_SETTINGS = threads=$(THREADS) $(LAYOUT_TOOL_VERSION) hooks=$(firstword $(shell sha256sum $(LAYOUT_HOOKS)))
 
-# $(call lay_out,LEVEL,STAGE,INPUT[,CORNER[,SCRIPT]]): runs flow/LEVEL/STAGE.tcl, or SCRIPT, from INPUT
-# into build/LEVEL/STAGE; a CORNER is passed on and names the log.
+# $(call lay_out,LEVEL,STAGE,INPUT[,CORNER[,SCRIPT[,MORE ENVIRONMENT]]]): runs flow/LEVEL/STAGE.tcl, or
+# SCRIPT, from INPUT into build/LEVEL/STAGE; a CORNER is passed on and names the log. MORE ENVIRONMENT
+# comes last, so it can also replace one of the FLOW_* settings.
 define lay_out
 	mkdir -p $(BUILD)/$(1)/$(2)
 	cd $(CURDIR) && env FLOW_LEVEL=$(1) FLOW_STAGE=$(2) FLOW_CORNER=$(4) \
@@ -57,6 +58,7 @@ define lay_out
 	    FLOW_THREADS=$(THREADS) \
 	    FLOW_HOOKS=$(LAYOUT_HOOKS) \
 	    PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(6) \
 	    $(LAYOUT) -threads $(THREADS) -no_splash -exit $(or $(5),flow/$(1)/$(2).tcl) \
 	    > $(BUILD)/$(1)/$(2)/$(2)$(if $(4),_$(4)).log 2>&1 \
 	    || { tail -30 $(BUILD)/$(1)/$(2)/$(2)$(if $(4),_$(4)).log; exit 1; }
