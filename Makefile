@@ -338,6 +338,91 @@ signoff:
 	grep -E '^(FAIL|checks:)' $(SIGNOFF)/checks.log; \
 	echo "signoff: $$failed of 3 parts failed"; test $$failed -eq 0
 
+# HAND-OFF
+# The views that chip integration receives, of both levels, in build/handoff: the final stage's
+# database, DEF, GDS and netlist as they are, the slice's LEF from its abstract stage, and, written
+# from each final database, the top's LEF, the netlist with supply pins, SPEF, Liberty a corner and
+# each mode's constraints a corner, one layout session at a time. MANIFEST.txt lists them with
+# their digests, sources, the commit and the netlists' proofs. HANDOFF_FROM=FOLDER builds nothing and
+# reads FOLDER/LEVEL/final, FOLDER/lsq_slice/abstract and FOLDER/LEVEL/equiv instead. A view that
+# cannot be made fails the target.
+HANDOFF_FROM ?=
+HANDOFF = $(BUILD)/handoff
+HANDOFF_SOURCE = $(or $(HANDOFF_FROM),$(BUILD))
+HANDOFF_CORNERS = SS TT FF
+HANDOFF_MODES = func shift
+# The top's views are written with the slice's hand-off views.
+HANDOFF_VIEWS_lsq_slice =
+HANDOFF_VIEWS_lsq_top = $(HANDOFF)/lsq_slice/lsq_slice.lef $(HANDOFF)/lsq_slice/lsq_slice_SS.lib
+HANDOFF_LAYOUTS_lsq_slice =
+HANDOFF_LAYOUTS_lsq_top = $(HANDOFF)/lsq_slice/lsq_slice.gds
+.PHONY: handoff
+
+# $(call hand_off_copy,FILE,FOLDER)
+define hand_off_copy
+	@test -s $(1) || { echo "handoff: $(1) is missing"; exit 1; }
+	cp $(1) $(2)/
+endef
+
+# $(call hand_off_gds,LEVEL): the final stage's GDS, or one merged here from its DEF as the final
+# stage merges it
+define hand_off_gds
+	if test -s $(HANDOFF_SOURCE)/$(1)/final/$(1).gds; then \
+	    cp $(HANDOFF_SOURCE)/$(1)/final/$(1).gds $(HANDOFF)/$(1)/; \
+	else \
+	    echo "handoff: no GDS in $(HANDOFF_SOURCE)/$(1)/final, merged here from its DEF"; \
+	    env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) \
+	        GDS_DEF=$(HANDOFF_SOURCE)/$(1)/final/$(1).def \
+	        GDS_OUTPUT=$(HANDOFF)/$(1)/$(1).gds \
+	        GDS_MACROS="$($(1)_MACROS)" \
+	        GDS_LAYOUTS="$(HANDOFF_LAYOUTS_$(1))" \
+	        GDS_VIEWS="$(filter %.lef,$(HANDOFF_VIEWS_$(1)))" \
+	        klayout -zz -r flow/merge_gds.py \
+	        > $(BUILD)/$(1)/handoff/gds.log 2>&1 \
+	        || { tail -30 $(BUILD)/$(1)/handoff/gds.log; exit 1; }; \
+	fi
+endef
+
+# $(call hand_off,LEVEL): copies, then the views written from the final database
+define hand_off
+	mkdir -p $(HANDOFF)/$(1) $(BUILD)/$(1)/handoff
+	$(call hand_off_copy,$(HANDOFF_SOURCE)/$(1)/final/$(1).odb,$(HANDOFF)/$(1))
+	$(call hand_off_copy,$(HANDOFF_SOURCE)/$(1)/final/$(1).def,$(HANDOFF)/$(1))
+	$(call hand_off_copy,$(HANDOFF_SOURCE)/$(1)/final/$(1).v,$(HANDOFF)/$(1))
+	$(call hand_off_gds,$(1))
+	$(call lay_out,$(1),handoff,$(HANDOFF_SOURCE)/$(1)/final/$(1).odb,,flow/handoff/layout.tcl,\
+	    HANDOFF_VIEWS=$(HANDOFF)/$(1) HANDOFF_NETLIST=$(HANDOFF_SOURCE)/$(1)/final/$(1).v \
+	    FLOW_VIEWS="$(HANDOFF_VIEWS_$(1))")
+	@cat $(BUILD)/$(1)/handoff/lef.rpt
+	$(call hand_off_timing,$(1),SS)
+	$(call hand_off_timing,$(1),TT)
+	$(call hand_off_timing,$(1),FF)
+endef
+
+# $(call hand_off_timing,LEVEL,CORNER): Liberty and each mode's constraints at CORNER
+define hand_off_timing
+	$(call lay_out,$(1),handoff,$(HANDOFF_SOURCE)/$(1)/final/$(1).odb,$(2),flow/handoff/timing.tcl,\
+	    HANDOFF_VIEWS=$(HANDOFF)/$(1) HANDOFF_SDC="$(foreach mode,$(HANDOFF_MODES),constraints/$(1)_$(mode).sdc)" \
+	    FLOW_VIEWS="$(HANDOFF_VIEWS_$(1))")
+endef
+
+# The slice's LEF and Liberty for the top must come from its final layout, whose digest heads the
+# abstract stage's inputs.
+handoff: $(if $(HANDOFF_FROM),,final-slice views-slice final-top)
+	rm -rf $(HANDOFF) $(BUILD)/lsq_slice/handoff $(BUILD)/lsq_top/handoff
+	@test -s $(HANDOFF_SOURCE)/lsq_slice/abstract/inputs.sha || { echo "handoff: $(HANDOFF_SOURCE)/lsq_slice/abstract/inputs.sha is missing"; exit 1; }
+	@test -s $(HANDOFF_SOURCE)/lsq_slice/final/lsq_slice.odb || { echo "handoff: $(HANDOFF_SOURCE)/lsq_slice/final/lsq_slice.odb is missing"; exit 1; }
+	@digest=$$(sha256sum < $(HANDOFF_SOURCE)/lsq_slice/final/lsq_slice.odb | cut -d ' ' -f 1); \
+	grep -q "^$$digest " $(HANDOFF_SOURCE)/lsq_slice/abstract/inputs.sha \
+	    || { echo "handoff: the slice's abstract views in $(HANDOFF_SOURCE)/lsq_slice/abstract were not made from its final layout"; exit 1; }
+	mkdir -p $(HANDOFF)/lsq_slice
+	$(call hand_off_copy,$(HANDOFF_SOURCE)/lsq_slice/abstract/lsq_slice.lef,$(HANDOFF)/lsq_slice)
+	$(call hand_off,lsq_slice)
+	$(call hand_off,lsq_top)
+	cd $(CURDIR) && env HANDOFF=$(HANDOFF) HANDOFF_SOURCE=$(HANDOFF_SOURCE) HANDOFF_LEVELS="$(LEVELS)" \
+	    HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_MODES="$(HANDOFF_MODES)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	    tclsh flow/handoff/manifest.tcl
+
 # OWN CHECKS
 # The targets that sign-off does not measure (threshold mix, clock layers, skew and insertion delay),
 # flat timing across the levels and the scan and reset simulations. They judge one stage of the
