@@ -135,7 +135,6 @@ foreach level $levels {
         } elseif {[file mtime $equiv/verdict.txt] < [file mtime $equiv/inputs.sha]} {
             set proof "not proved in this build: the verdict in $equiv is older than its inputs"
         } else {
-            set proof "proved equal to the RTL ($equiv/verdict.txt): [string trim [read_file $equiv/verdict.txt]]"
             set changed {}
             foreach line [lrange $inputs 1 end] {
                 if {[regexp {^([0-9a-f]{64})  (\S+)$} $line -> sum file] && (![file exists $file] || [digest $file] ne $sum)} {
@@ -143,14 +142,15 @@ foreach level $levels {
                 }
             }
             if {[llength $changed]} {
-                append proof " The proof's sources differ from this checkout in: [join $changed {, }]."
+                set others "its other inputs differ from this checkout in [join $changed {, }]"
             } else {
-                append proof " The proof's sources equal this checkout's."
+                set others "its other inputs equal this checkout's"
             }
+            set proof "proved equal to the RTL; $others; $equiv/verdict.txt reads: [string trim [read_file $equiv/verdict.txt]]"
         }
     }
     dict set proofs $level/$level.v $proof
-    dict append sources $level/$level.v "; [lindex [split $proof :] 0]"
+    dict append sources $level/$level.v [expr {[string match proved* $proof] ? "; proved equal to the RTL" : "; not proved in this build"}]
 }
 
 foreach name $expected {
