@@ -37,7 +37,10 @@ SS, TT and FF corners alike.
 
 Each Liberty view was written in a session of its own corner, from the final layout with extracted
 wires and the functional constraints less their driving cells. The top's was written with the
-slice's view of the same corner.
+slice's view of the same corner. The timer leaves exceptions with -through or -to out of a model.
+The top's functional constraints have such exceptions (the false paths at the slices' scan pins and
+the bounds between its two clocks), so on those paths its view may read tighter than the layout's
+own timing.
 
 The constraints (LEVEL_MODE_CORNER.sdc) are each mode's own as the timer read them after the clock
 tree, with the grade's derates and transition limits of that corner. Port delays count from a
@@ -107,7 +110,7 @@ foreach level $levels {
     dict set sources $level/${level}_pg.v "written from $final/$level.odb with supply pins by flow/handoff/layout.tcl"
     set spef "extracted from $final/$level.odb with $rules by flow/handoff/layout.tcl, for SS, TT and FF"
     if {[file exists $final/$level.spef] && [file exists $folder/$level/$level.spef]} {
-        append spef [expr {[digest $final/$level.spef] eq [digest $folder/$level/$level.spef] ? ", equal to the final stage's" : ", not equal to the final stage's"}]
+        append spef [expr {[digest $final/$level.spef] eq [digest $folder/$level/$level.spef] ? ", byte-equal to the final stage's own SPEF" : ", not byte-equal to the final stage's own SPEF"}]
     }
     dict set sources $level/$level.spef $spef
     foreach corner $corners {
