@@ -37,19 +37,44 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # PORT BUDGETS
-# Flop to flop across the boundary: an input has the top register's clock-to-output and up to 300 um
-# of band wire ahead of it, an output the band wire behind its 20 fF and the top register's setup.
-# The derivation stands beside the budgets in the functional constraints.
+# Flop to flop across the boundary, counted from the slice's mean clock arrival. The shares are
+# re-derived from the routed top: up to 0.7 ns for the top's broadcast to the far slices, 0.56 ns
+# for the valid inputs that enable the input registers' clock gates, 0.65 ns for the outputs to the
+# answer and merge columns, and a hold share of 0.1 ns that the top keeps on every data input.
+# Reset, slice number and scan ports keep the band wire's 0.3 ns and 0.25 ns. The derivation
+# stands beside the budgets in the functional constraints.
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.300]
+input_ns = [0.1, 0.300]
 output_ns = [0.0, 0.250]
+
+[[timing.port]]
+name = ["alloc_*", "load_entry*", "load_thread*", "load_ssn*", "load_chunk*", "load_mask*",
+        "store_entry*", "store_thread*", "store_lsn*", "store_chunk*", "store_mask*",
+        "data_entry*", "data_data*", "data_inject*", "order_line*", "order_threads*",
+        "commit_*", "exempt_*", "flush_*", "transfer_valid*", "transfer_thread*", "transfer_ssn*",
+        "transfer_force*", "transfer_copy*", "release_*"]
+modes = ["func"]
+input_ns = [0.1, 0.700]
+
+[[timing.port]]
+name = ["load_valid*", "store_valid*", "data_valid*", "order_valid"]
+modes = ["func"]
+input_ns = [0.1, 0.560]
+
+[[timing.port]]
+name = ["forward_*", "store_hit*", "order_hit*", "order_lsn*", "load_freed*", "store_dropped*",
+        "store_atomic*", "transfer_found*", "transfer_index*", "transfer_chunk*", "transfer_mask*",
+        "transfer_half*", "transfer_kind*", "transfer_ready*", "transfer_read_copy*", "copy_data*",
+        "copy_parity*"]
+modes = ["func"]
+output_ns = [0.0, 0.650]
 
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 4.0]
+input_ns = [0.1, 4.0]
 output_ns = [0.0, 4.0]
 
 [[timing.port]]
@@ -61,4 +86,4 @@ driver = "BUFx8_ASAP7_75t_L"
 name = ["*"]
 modes = ["func", "shift"]
 driver = "BUFx2_ASAP7_75t_L"
-load_ff = 20.0
+load_ff = 40.0
