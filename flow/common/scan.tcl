@@ -134,13 +134,16 @@ proc scan_chain {chain order} {
 }
 
 # SCAN ENABLE TREE
-# The enable is held constant in both modes, so timing repair sees none of its loads. Its tree is
-# therefore built here by place: the loads are cut into groups of at most LEAF_SIZE by halving
-# the longer side, each group gets a leaf buffer at its centre, the leaf buffers are grouped the
-# same way in groups of BRANCH_SIZE under branch buffers, and so on up to one root buffer at the
-# port's pin. The nets of the leaves and the first branches are then kept from later repair, which
-# once hung a hold delay cell with nine loads on them; the few upper nets span much of the die, and
-# repair gives them repeaters.
+# The enable is held constant in both modes, so timing repair sees none of its loads, and leaves
+# long nets of it unrepeated (a root net of 507 um once reached 2.17 ns of slew). Its tree is
+# therefore built here in full by place: the loads are cut into groups of at most LEAF_SIZE by
+# halving the longer side, each group gets a leaf buffer at its centre, the leaf buffers are grouped
+# the same way in groups of BRANCH_SIZE under branch buffers, and so on up to one root buffer at
+# the port's pin. A hardened block's pin gets a branch buffer of its own beside it, since it stands
+# for a tree inside the block. Where a branch buffer lies more than SPAN um from the buffer that
+# drives it, repeaters of the branch master stand every SPAN um along the way, first along x at the
+# driver's height, then along y. Every net of the tree is then kept from later repair, which once
+# hung a hold delay cell with nine loads on them.
 proc scan_group {points size} {
     if {[llength $points] <= $size} {
         return [list $points]
@@ -154,9 +157,50 @@ proc scan_group {points size} {
     return [concat [scan_group [lrange $sorted 0 $half-1] $size] [scan_group [lrange $sorted $half end] $size]]
 }
 
-proc scan_enable_tree {port leaf_master leaf_size branch_master branch_size root_master} {
+# A buffer of MASTER named NAME at X Y (database units), driving a new net NAME_out
+proc scan_buffer {name master x y} {
     set block [ord::get_db_block]
-    set db [ord::get_db]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $block "${name}_out"]
+    [$inst findITerm Y] connect $net
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+# Repeaters from a driver at X0 Y0 (database units) to the input LOAD at X1 Y1; returns the
+# input pin that the driver's net must reach instead of LOAD.
+proc scan_repeat {load x0 y0 x1 y1 span master prefix} {
+    set dx [expr {$x1 - $x0}]
+    set dy [expr {$y1 - $y0}]
+    set length [expr {abs($dx) + abs($dy)}]
+    set count [expr {int(ceil(double($length) / $span)) - 1}]
+    if {$count < 1} {
+        return $load
+    }
+    set step [expr {double($length) / ($count + 1)}]
+    set target $load
+    # From the load back to the driver, so that each repeater drives the one after it
+    for {set index $count} {$index >= 1} {incr index -1} {
+        set along [expr {$index * $step}]
+        if {$along <= abs($dx)} {
+            set x [expr {$x0 + ($dx < 0 ? -$along : $along)}]
+            set y $y0
+        } else {
+            set x $x1
+            set y [expr {$y0 + ($dy < 0 ? -1 : 1) * ($along - abs($dx))}]
+        }
+        set inst [scan_buffer "${prefix}_r$index" $master $x $y]
+        $target connect [[$inst findITerm Y] getNet]
+        set target [$inst findITerm A]
+    }
+    return $target
+}
+
+proc scan_enable_tree {port leaf_master leaf_size branch_master branch_size root_master span} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set span [expr {round($span * $dbu)}]
     set source [[$block findBTerm $port] getNet]
 
     # Loads behind any buffers that synthesis or an earlier repair left
@@ -185,19 +229,34 @@ proc scan_enable_tree {port leaf_master leaf_size branch_master branch_size root
         odb::dbNet_destroy $output
     }
 
+    # Block pins get a buffer each; the rest are points for the leaves.
     set points {}
+    set blocks {}
+    set index 0
     foreach iterm $loads {
         $iterm disconnect
         set box [$iterm getBBox]
-        lappend points [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            set inst [scan_buffer "scan_enable_block_$index" $branch_master $x $y]
+            $iterm connect [[$inst findITerm Y] getNet]
+            lappend blocks [list [$inst findITerm A] $x $y]
+            incr index
+        } else {
+            lappend points [list $iterm $x $y]
+        }
     }
 
-    # Levels from the leaves up
+    # Levels from the leaves up; each entry of points is {input x y}
     set level 0
     set master $leaf_master
     set size $leaf_size
-    set kept {}
+    set repeaters 0
     while {1} {
+        if {$level == 1} {
+            set points [concat $points $blocks]
+        }
         set groups [scan_group $points $size]
         if {[llength $groups] == 1 && $level > 0} {
             break
@@ -206,18 +265,18 @@ proc scan_enable_tree {port leaf_master leaf_size branch_master branch_size root
         set index 0
         foreach group $groups {
             set name "scan_enable_l${level}_$index"
-            set inst [odb::dbInst_create $block [$db findMaster $master] $name]
-            set net [odb::dbNet_create $block "${name}_out"]
-            [$inst findITerm Y] connect $net
             set x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap point $group { lindex $point 1 }]]] / [llength $group])}]
             set y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap point $group { lindex $point 2 }]]] / [llength $group])}]
-            $inst setLocation $x $y
-            $inst setPlacementStatus PLACED
+            set inst [scan_buffer $name $master $x $y]
+            set net [[$inst findITerm Y] getNet]
+            set member 0
             foreach point $group {
-                [lindex $point 0] connect $net
-            }
-            if {$level < 2} {
-                lappend kept $net
+                lassign $point input px py
+                if {$level > 0} {
+                    set input [scan_repeat $input $x $y $px $py $span $branch_master ${name}_$member]
+                }
+                $input connect $net
+                incr member
             }
             lappend next [list [$inst findITerm A] $x $y]
             incr index
@@ -232,18 +291,32 @@ proc scan_enable_tree {port leaf_master leaf_size branch_master branch_size root
     # Root at the pin
     set pin [lindex [[$block findBTerm $port] getBPins] 0]
     set box [$pin getBBox]
-    set root [odb::dbInst_create $block [$db findMaster $root_master] scan_enable_root]
-    set net [odb::dbNet_create $block scan_enable_root_out]
-    [$root findITerm Y] connect $net
+    set x [$box xMin]
+    set y [$box yMin]
+    set root [scan_buffer scan_enable_root $root_master $x $y]
     [$root findITerm A] connect $source
-    $root setLocation [$box xMin] [$box yMin]
-    $root setPlacementStatus PLACED
+    set net [[$root findITerm Y] getNet]
+    set member 0
     foreach point $points {
-        [lindex $point 0] connect $net
+        lassign $point input px py
+        set input [scan_repeat $input $x $y $px $py $span $branch_master scan_enable_root_$member]
+        $input connect $net
+        incr member
     }
-    foreach net $kept {
-        $net setDoNotTouch 1
+
+    # Every net of the tree is kept as built.
+    set kept {}
+    foreach inst [$block getInsts] {
+        if {[string match scan_enable_* [$inst getName]]} {
+            set net [[$inst findITerm Y] getNet]
+            $net setDoNotTouch 1
+            lappend kept $net
+            if {[regexp {_r\d+$} [$inst getName]]} {
+                incr repeaters
+            }
+        }
     }
-    puts "scan_enable_tree: [llength $loads] loads, [llength $buffers] old buffers removed, [llength $kept] nets kept"
+    puts "scan_enable_tree: [llength $loads] loads, [llength $blocks] block pins, $repeaters repeaters,\
+        [llength $buffers] old buffers removed, [llength $kept] nets kept"
     return $kept
 }

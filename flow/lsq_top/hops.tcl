@@ -54,7 +54,8 @@ proc hop_logic {net side skip depth} {
     return $found
 }
 
-proc hop_buffers {slices band_bottom east_limit cell} {
+# CELL drives a slice's output on into the band; DRIVER_CELL drives a slice's input pin down the hop.
+proc hop_buffers {slices band_bottom east_limit cell driver_cell} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set count 0
@@ -90,7 +91,7 @@ proc hop_buffers {slices band_bottom east_limit cell} {
             set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
             set full_pin "$slice_name/$pin"
             if {$side eq "driver"} {
-                set buffer [insert_buffer -buffer_cell $cell -load_pins [list $full_pin] -location [list $x $y] \
+                set buffer [insert_buffer -buffer_cell $driver_cell -load_pins [list $full_pin] -location [list $x $y] \
                     -buffer_name hop_buffer -net_name hop_net]
                 set hop [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet]
             } else {

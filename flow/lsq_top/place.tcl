@@ -109,6 +109,43 @@ foreach inst [$block getInsts] {
     }
 }
 
+# PORT BUFFERS
+# A port that meets logic gets a buffer beside its pin (the ring inputs feed the ring node's header
+# decoder). Ports that meet only registers, the slices' pins or a buffer keep their wire: a buffer
+# on every port broke hold at FF by 19 ps on the west inputs, whose registers then had no room for
+# hold cells (run record "Top: closure by class, first round").
+proc port_meets_logic {net} {
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || [$master isSequential] || [regexp {^(BUF|HB)} [$master getName]]} {
+            continue
+        }
+        return 1
+    }
+    return 0
+}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [regexp {^(core_clk|ring_clk|scan_en)$} [$bterm getName]]} {
+        continue
+    }
+    if {![port_meets_logic $net]} {
+        continue
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+    if {[$bterm getIoType] eq "INPUT"} {
+        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net [$net getName] -location $location \
+            -buffer_name port_buffer -net_name port_net
+    } else {
+        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins [list [$bterm getName]] -location $location \
+            -buffer_name port_buffer -net_name port_net
+    }
+    incr port_buffers
+}
+puts "place: $port_buffers ports that meet logic get a buffer"
+
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -skip_initial_place -density $density
 
@@ -121,12 +158,15 @@ set slice_insts [lmap pair $slice_insts {lindex $pair 0}]
 set hop_band [tcl::mathfunc::max {*}[lmap inst $slice_insts {[$inst getBBox] yMax}]]
 set hop_east [tcl::mathfunc::min {*}[lmap obstruction [$block getObstructions] {[$obstruction getBBox] xMin}]]
 set south_row [lmap inst $slice_insts {expr {[[$inst getBBox] yMax] < $hop_band ? $inst : [continue]}}]
-set hops [hop_buffers $south_row $hop_band $hop_east BUFx6f_ASAP7_75t_L]
+# A slice's input pin at the end of a hop read up to 0.31 ns of slew behind a BUFx6f (run record
+# "Top: closure by class, second round"), so the hops down to the pins have BUFx12f.
+set hops [hop_buffers $south_row $hop_band $hop_east BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L]
 puts "place: $hops hop buffers above [llength $south_row] slices of the south row"
 
 # SCAN ENABLE TREE
-# Leaves of 24 loads, branches of 10, and a root at the pin; the repairs leave it as it is.
-scan_enable_tree scan_en BUFx4f_ASAP7_75t_R 24 BUFx12f_ASAP7_75t_R 10 BUFx16f_ASAP7_75t_R
+# Leaves of 24 loads, branches of 10, a root at the pin and repeaters every 80 um; the repairs leave
+# it as it is.
+scan_enable_tree scan_en BUFx4f_ASAP7_75t_R 24 BUFx12f_ASAP7_75t_R 10 BUFx16f_ASAP7_75t_R 80
 
 # REPAIR
 # Legalizing moves the buffers that the timing repair put into the strips kept free for wires, so
