@@ -5,7 +5,7 @@ SIMULATOR = poppy
 EQUIVALENCE = eqcheck
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-THREADS ?= 4
+THREADS ?= 8
 
 # SYNTHESIS
 SYNTH_EFFORT ?= medium
