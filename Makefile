@@ -4,7 +4,7 @@
 .DELETE_ON_ERROR:
 .PHONY: FORCE all grade lint model pictures bumps synth floorplan place cts route final early record \
         synth-slice floorplan-slice place-slice cts-slice route-slice final-slice early-slice record-slice \
-        synth-top floorplan-top place-top cts-top route-top final-top early-top record-top views-slice check-floorplan \
+        synth-top floorplan-top place-top cts-top route-top eco-top final-top early-top record-top views-slice check-floorplan \
         equiv equiv-slice equiv-top
 
 include tools/flow.mk
@@ -31,6 +31,8 @@ lsq_slice_CORNER_VIEWS =
 lsq_slice_PLACE_SCRIPTS =
 # Scripts that the route and final stages source besides their own
 lsq_slice_ROUTE_SCRIPTS = flow/lsq_slice/stubs.tcl
+# The routed stage that the final stage fills: route, or eco where the level mends its last misses
+lsq_slice_ROUTED = route
 # The last stage that the flow reaches, whose netlist is proved equal to the RTL
 lsq_slice_LAST = final
 
@@ -49,6 +51,7 @@ lsq_top_LAYOUTS = $(BUILD)/lsq_slice/final/lsq_slice.gds
 lsq_top_CORNER_VIEWS = $(BUILD)/lsq_slice/abstract/lsq_slice_FF.lib
 lsq_top_PLACE_SCRIPTS = flow/lsq_top/hops.tcl
 lsq_top_ROUTE_SCRIPTS =
+lsq_top_ROUTED = eco
 lsq_top_LAST = final
 
 all: place-slice
@@ -98,13 +101,20 @@ $(BUILD)/$(1)/route/inputs.sha: $(BUILD)/$(1)/cts/$(1).odb $$($(1)_VIEWS) $$($(1
 $(BUILD)/$(1)/route/$(1).odb: $(BUILD)/$(1)/route/inputs.sha
 	$$(call lay_out,$(1),route,$(BUILD)/$(1)/cts/$(1).odb)
 
+# The ECO stage mends the last setup misses on the routed database, where a level has one.
+$(BUILD)/$(1)/eco/inputs.sha: $(BUILD)/$(1)/route/$(1).odb $$($(1)_VIEWS) $$($(1)_CORNER_VIEWS) FORCE
+	$$(call digest,$$@,$$< $$($(1)_SDC) $$($(1)_VIEWS) $$($(1)_CORNER_VIEWS) flow/$(1)/setup.tcl flow/$(1)/eco.tcl $$(COMMON_FLOW),$$(LAYOUT_SETTINGS) $$($(1)_MACROS))
+
+$(BUILD)/$(1)/eco/$(1).odb: $(BUILD)/$(1)/eco/inputs.sha
+	$$(call lay_out,$(1),eco,$(BUILD)/$(1)/route/$(1).odb)
+
 # The final stage fills, reports and writes the DEF and netlist; the GDS is merged from it with the
 # cells' and blocks' layouts.
-$(BUILD)/$(1)/final/inputs.sha: $(BUILD)/$(1)/route/$(1).odb $$($(1)_VIEWS) $$($(1)_CORNER_VIEWS) $$($(1)_LAYOUTS) FORCE
+$(BUILD)/$(1)/final/inputs.sha: $(BUILD)/$(1)/$$($(1)_ROUTED)/$(1).odb $$($(1)_VIEWS) $$($(1)_CORNER_VIEWS) $$($(1)_LAYOUTS) FORCE
 	$$(call digest,$$@,$$< $$($(1)_SDC) $$($(1)_VIEWS) $$($(1)_CORNER_VIEWS) $$($(1)_LAYOUTS) flow/$(1)/setup.tcl flow/$(1)/final.tcl $$($(1)_ROUTE_SCRIPTS) flow/merge_gds.py $$(COMMON_FLOW),$$(LAYOUT_SETTINGS) $$($(1)_MACROS))
 
 $(BUILD)/$(1)/final/$(1).odb: $(BUILD)/$(1)/final/inputs.sha
-	$$(call lay_out,$(1),final,$(BUILD)/$(1)/route/$(1).odb)
+	$$(call lay_out,$(1),final,$(BUILD)/$(1)/$$($(1)_ROUTED)/$(1).odb)
 	$$(call merge_gds,$(1))
 
 $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).v $(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).odb ;
@@ -167,6 +177,7 @@ floorplan-top: $(BUILD)/lsq_top/floorplan/lsq_top.odb
 place-top: $(BUILD)/lsq_top/place/lsq_top.odb
 cts-top: $(BUILD)/lsq_top/cts/lsq_top.odb
 route-top: $(BUILD)/lsq_top/route/lsq_top.odb
+eco-top: $(BUILD)/lsq_top/eco/lsq_top.odb
 final-top: $(BUILD)/lsq_top/final/lsq_top.odb
 
 synth: $(BUILD)/$(LEVEL)/synth/$(LEVEL).v
