@@ -3,9 +3,11 @@ Lovage-LSQ integration notes
 
 Lovage-LSQ is the load-store queue of one core, a hardened ``lsq_top`` that holds four copies of the
 hardened ``lsq_slice``. These notes are for the engineer who places it in the core. The figures
-are those of layout J of the run record "Top: closure by class, first round" (commit 5006025),
-unless a figure names another run. The block is not signed off. The open items at the end list
-each miss with its figure.
+are those of layout K with the ECO stage, of the run record "Top: closure by class, second round",
+unless a figure names another run. Against layout J of the first round, layout K gives the slices
+new port budgets, repeats the scan enable tree, buffers the ports that meet logic and swaps the
+cells of failing paths to SLVT after routing. Its outline, floorplan and power grid are those of
+layout J. The block is not signed off. The open items at the end list each miss with its figure.
 
 Outline and notch
 -----------------
@@ -37,26 +39,26 @@ power mesh. The top routes over a slice on M7 alone.
 Pins
 ----
 
-Each interface stands on the edge that faces its neighbour. The table gives the pins of layout J
+Each interface stands on the edge that faces its neighbour. The table gives the pins of layout K
 as its final DEF places them, with their span along the edge.
 
 =======================================  =====  ==========================  ============  ====
 interface                                edge   span, um                    layers        pins
 =======================================  =====  ==========================  ============  ====
-dispatch (``dispatch_``)                 west   y 244.91 to 256.78          M4, M6        91
-store data (``store_data_``)             west   y 229.07 to 259.34          M4, M6        282
-commit (``commit_``)                     west   y 253.84 to 262.67          M4, M6        26
-flush (``flush_``)                       west   y 246.64 to 261.39          M4, M6        26
-violations and traps (``violation_``)    west   y 262.80 to 269.58          M4, M6        33
-ring (``ring_in_``, ``ring_out_``)       west   y 253.46 to 258.45          M4, M6        34
-clocks and resets                        west   y 249.10 to 259.60          M4, M6        4
+dispatch (``dispatch_``)                 west   y 245.96 to 274.86          M4, M6        91
+store data (``store_data_``)             west   y 229.74 to 257.68          M4, M6        282
+commit (``commit_``)                     west   y 250.67 to 262.67          M4, M6        26
+flush (``flush_``)                       west   y 257.96 to 268.05          M4, M6        26
+violations and traps (``violation_``)    west   y 258.06 to 265.07          M4, M6        33
+ring (``ring_in_``, ``ring_out_``)       west   y 277.93 to 281.10          M4, M6        34
+clocks and resets                        west   y 250.48 to 279.08          M4, M6        4
 scan inputs, enables, ``scan_out[8]``    west   y 227.15 to 286.22          M4, M6        12
 load addresses (``load_addr_``)          notch  x 386.46 to 480.35          M5            158
 store addresses (``store_addr_``)        notch  x 480.97 to 573.66          M5            156
-forwarding results (``forward_``)        east   y 236.56 to 284.18          M4, M6        334
-drain (``drain_``)                       east   y 185.20 to 276.50          M4, M6        191
-line snoops (``snoop_``)                 north  x 427.88 to 442.64          M5, M7        40
-``scan_out[0]`` to ``scan_out[7]``       north  x 99.23 to 523.79           M5            8
+forwarding results (``forward_``)        east   y 241.16 to 284.36          M4, M6        334
+drain (``drain_``)                       east   y 183.56 to 285.07          M4, M6        191
+line snoops (``snoop_``)                 north  x 428.08 to 448.72          M5, M7        40
+``scan_out[0]`` to ``scan_out[7]``       north  x 97.74 to 532.96           M5            8
 =======================================  =====  ==========================  ============  ====
 
 The west pins lie at the band's west end, above the cluster. The TLB's address pins stand on the
@@ -66,6 +68,11 @@ the east edge above the notch. The core chains' scan outputs stand on the north 
 the last flop of its chain, because in the functional mode they keep the budget of any other port.
 The placement of every pin is redone by the floorplan and placement stages, so a later layout can
 move them within these edges.
+
+Against layout J, 1,066 of the 1,395 signal pins moved, each along its own edge and on the layers
+of its interface. The TLB's address pins and the scan inputs did not move. Both clock pins and
+``core_rst_n`` moved from M6 to M4 and ``ring_rst_n`` from M4 to M6. The ring's pins moved up the
+west edge from y 253.46 to 258.45 um on layout J.
 
 Port budgets
 ------------
@@ -95,10 +102,37 @@ in place of a budget, and have no hold requirement. The constraints assume that 
 driven by a BUFx2_ASAP7_75t_L (a BUFx8_ASAP7_75t_L on the clocks) and that every output drives
 5 fF. The ring inputs have no ready, and the ring and its words run on ``ring_clk`` alone.
 
+Inside the block, each slice's constraints give the top a share of every path across the slice
+boundary, counted in the same way from the slice's mean clock arrival. The top's layout must keep
+within these shares, and layout K was built with them. They were derived from the routed top of
+layout J (run record "Top: closure by class, second round"). The minimum is the top's hold share,
+so the top's data must not change before that time after the slice's mean clock arrival.
+
+===========================================  ============  =======  ===========  ===========
+slice ports                                  func, max     min      shift, max   shift, min
+===========================================  ============  =======  ===========  ===========
+the other inputs of the allocation, load,    700 ps        100 ps   4.0 ns       100 ps
+store address, store data, ordering search,
+commit, flush and transfer ports
+``load_valid``, ``store_valid``,             560 ps        100 ps   4.0 ns       100 ps
+``data_valid``, ``order_valid``
+the outputs of forwarding, search results,   650 ps        0        4.0 ns       0
+freed entries, transfer results and store
+data reads
+``core_reset``, ``slice_id``, ``scan_in``    300 ps        0        4.0 ns       0
+``scan_out``                                 300 ps        0        4.0 ns       0
+===========================================  ============  =======  ===========  ===========
+
+The four valid inputs enable the clock gates of the slice's input registers. A gate's clock arrives
+about 200 ps before the registers' mean, so these inputs have a smaller share. The slice assumes a
+BUFx2_ASAP7_75t_L on every input and drives 40 fF on every output in both modes. The slice's
+sign-off limits differ from its constraints on the test and reset ports. They give ``scan_out``
+250 ps, and the reset, slice number and scan inputs a minimum of 100 ps in both modes.
+
 Clocks
 ------
 
-Both clocks enter on the west edge on M6. ``core_clk`` runs at 1093.75 MHz (914.286 ps) and
+Both clocks enter on the west edge on M4. ``core_clk`` runs at 1093.75 MHz (914.286 ps) and
 clocks every unit but the ring node. ``ring_clk`` runs at 100 MHz, asynchronous to it, and clocks
 the ring node and the ring side of the configuration copy. Their only crossings are the
 configuration and error-count handshakes through two-flop synchronizers.
@@ -106,12 +140,12 @@ configuration and error-count handshakes through two-flop synchronizers.
 ============  ================  =====  ============  ===========
 pin           position, um      layer  period        uncertainty
 ============  ================  =====  ============  ===========
-``core_clk``  x 0, y 249.104    M6     914.286 ps    setup 27 ps, hold 10 ps
-``ring_clk``  x 0, y 253.712    M6     10 ns         setup 27 ps, hold 10 ps
+``core_clk``  x 0, y 250.476    M4     914.286 ps    setup 27 ps, hold 10 ps
+``ring_clk``  x 0, y 279.084    M4     10 ns         setup 27 ps, hold 10 ps
 ============  ================  =====  ============  ===========
 
 The insertion delay to balance against comes from the clock report (``make clock-report``) on
-layout J, in the run record "Clock report of layout J". It is the late arrival of the rising edge
+layout K, in the run record "Clock report of layout K". It is the late arrival of the rising edge
 after our clock pin, in the functional mode with the grade's derates and extracted parasitics.
 The slices' registers are reached through the slices' own clock pins. Their row adds each pin's
 arrival to the slice's own insertion delay, timed alone, so it is an estimate.
@@ -119,20 +153,20 @@ arrival to the slice's own insertion delay, timed alone, so it is an estimate.
 =========================================  =============================  =============================
 clock pins                                 SS, mean (earliest to latest)  FF, mean (earliest to latest)
 =========================================  =============================  =============================
-``core_clk``, the top's 19,553 registers   557.6 ps (536.8 to 694.4)      348.1 ps (332.2 to 417.8)
-``core_clk``, the four slices' clock pins  205.2 ps (112.2 to 249.4)      135.7 ps (66.1 to 170.3)
-``core_clk``, the slices' registers        439.0 to 620.6 ps              252.8 to 385.6 ps
-``ring_clk``, the 196 ring registers       80.7 ps (79.7 to 81.7)         49.0 ps (47.7 to 50.1)
+``core_clk``, the top's 19,553 registers   545.8 ps (530.0 to 672.1)      339.0 ps (326.6 to 404.1)
+``core_clk``, the four slices' clock pins  215.5 ps (200.7 to 231.6)      140.6 ps (127.4 to 154.9)
+``core_clk``, the slices' registers        522.9 to 595.6 ps              314.5 to 368.0 ps
+``ring_clk``, the 196 ring registers       76.2 ps (75.1 to 77.6)         46.1 ps (45.1 to 47.5)
 =========================================  =============================  =============================
 
 The top's row counts the clock pins of its registers and of the buffer memories, and the port
-registers are among them. The core's clock tree should therefore reach our pin about 560 ps at SS
-(350 ps at FF) before it reaches the neighbours' registers, so that the budgets above hold as
+registers are among them. The core's clock tree should therefore reach our pin about 550 ps at SS
+(340 ps at FF) before it reaches the neighbours' registers, so that the budgets above hold as
 counted.
 
 The clock report also gives the clock-layer share, which meets the grade at both levels. Of the
-clock nets above the leaf level, 97.1% of the slice's 16,111 um lie on M5-M6, and 96.3% of the
-top's 37,771 um on M6-M7.
+clock nets above the leaf level, 96.4% of the slice's 14,437 um lie on M5-M6, and 96.4% of the
+top's 38,970 um on M6-M7.
 
 Resets
 ------
@@ -200,15 +234,17 @@ chain     clock       flops (slices plus top)     length        polarity
 8         ring_clk    196                         196           straight
 ========  ==========  ==========================  ============  ========
 
-These are the lengths and polarities that the own scan shift check measured on layout J (run
-record "Clock report of layout J", section Other own checks), 61,935 scan flops in all, every
-chain with no wrong bit. Every stage has only an inverted output, so a chain of odd length
-inverts.
+These are the lengths and polarities that the own scan shift check measured on layout K (run
+record "Clock report of layout K", section Other own checks), 61,935 scan flops in all, every
+chain with no wrong bit. They are those of layout J. Every stage has only an inverted output, so
+a chain of odd length inverts.
 
 In the shift mode both clocks run at 100 MHz, ``scan_en`` and ``scan_mode`` are 1, every clock gate
-is open, and every port has 4.0 ns (the ring 4.5 ns). ``scan_en`` has a buffer tree of its own, a
-BUFx16f root at the pin, BUFx12f branches and BUFx4f leaves of at most 24 loads, built by place
-(run record "Top: closure by class, first round").
+is open, and every port has 4.0 ns (the ring 4.5 ns). ``scan_en`` has a buffer tree of its own,
+built by place, with a BUFx16f root at the pin, BUFx12f branches, a BUFx12f branch beside each
+slice's scan enable pin and BUFx4f leaves of at most 24 loads. Every net above the leaves has a
+BUFx12f repeater every 80 um, 27 in all on layout K, and later repair leaves every net of the tree
+as built (run record "Top: closure by class, second round").
 
 Power
 -----
@@ -230,6 +266,10 @@ with its own feed points.
 The requirement allows a static drop of 3% per rail. Because the drops of the two levels add, we
 share it as 1.0% in the slice and 2.0% at the top, which the sign-off limits of each level hold.
 
+The drop of layout K has not been analysed yet. Its grid is that of layout J, since the floorplan
+and grid scripts did not change. The figures below are those of layout J and of the slice's layout
+of the first round.
+
 =====  ===========  ==============  ==============  ========================================================
 level  limit        VDD             VSS             run
 =====  ===========  ==============  ==============  ========================================================
@@ -238,48 +278,58 @@ top    2.0%         1.9511%         1.9414%         layout J, ``--only`` run, sa
 sum    3.0%         2.76%           2.85%
 =====  ===========  ==============  ==============  ========================================================
 
-The top's analysis counts each slice at 64.26 mW (the slice's own run) and feeds it at the middle
-of each of its 20 M6 power pins. The whole block draws 330 mW at TT on the workload run, of which
-the slices draw four times 64.26 mW. The worst nodes are at ``u_slice0`` (VDD) and ``u_slice2``
-(VSS).
+On layout J, the top's analysis counted each slice at 64.26 mW (the slice's own run) and fed it
+at the middle of each of its 20 M6 power pins. The whole block drew 330 mW at TT on the workload
+run, of which the slices drew four times 64.26 mW. The worst nodes were at ``u_slice0`` (VDD) and
+``u_slice2`` (VSS).
 
 Threshold mix
 -------------
 
-The own Vt check on layout J (run record "Clock report of layout J", section Other own checks)
+The own Vt check on layout K (run record "Clock report of layout K", section Other own checks)
 counts standard cells at each level, with tap, fill and decap cells left out. The whole block's
 row adds four slices to the top. The requirement allows at most 32% SLVT, with LVT unrestricted.
 
 ===============  =======  =======  =======  =======  ======
 level            cells    LVT      RVT      SLVT     SLVT
 ===============  =======  =======  =======  =======  ======
-slice (each)     93,428   11,750   75,342   6,336    6.8%
-top              129,384  15,147   98,272   15,965   12.3%
-whole block      503,096  62,147   399,640  41,309   8.2%
+slice (each)     91,493   13,130   70,027   8,336    9.1%
+top              130,409  17,545   100,619  12,245   9.4%
+whole block      496,381  70,065   380,727  45,589   9.2%
 ===============  =======  =======  =======  =======  ======
 
 Views
 -----
 
-The hand-off views target, ``make handoff``, builds under ``build/handoff`` the routed databases,
-the merged GDS, the LEF, the Liberty views at SS, TT and FF (one corner a session), the netlists
-with and without power pins, the SPEF and the functional and shift constraints. The views that
-layout J was built and judged with were checked as follows.
+The hand-off views target, ``make handoff``, writes one folder a level under ``build/handoff``
+with the final database and DEF, the merged GDS, the LEF, the netlist with and without supply pins,
+the SPEF, the Liberty views at SS, TT and FF (one corner a session) and each mode's constraints at
+each corner, as the timer read them after the clock tree. Its manifest lists every file with its
+digest and the stage or script that wrote it, the commit it was built from, and whether each
+netlist is proved equal to the RTL. Its notes name the estimates behind the views. We ran it on
+the build of layout K. The views were checked as follows.
 
-- The slice's LEF and Liberty views at SS, TT and FF are written from the routed, filled and
-  extracted slice, one corner a session, with the slice's own constraints less their driving cells
-  (``make views-slice``). The top's layout and sign-off read them.
-- The final netlists of both levels were proved equal to the RTL. The slice's was proved in its
-  whole sign-off run, and the top's of layout J by ``make equiv-top``.
+- The slice's LEF is that of its abstract stage. The slice's Liberty views at SS, TT and FF are
+  written from the routed, filled and extracted slice, one corner a session, with the slice's own
+  constraints less their driving cells (``make views-slice``). The top's layout and sign-off read
+  them. The hand-off writes its own Liberty views of both levels in the same way, the top's with
+  the slice's view of the same corner.
+- The top's LEF is written from its final database, and the hand-off checks it against that
+  database.
+- The final netlists of layout K were being proved equal to the RTL when we wrote these notes. See
+  the hand-off's manifest for whether each netlist is proved.
 - Flat timing across the levels (``make check-flat``) reads both final netlists with their own
-  SPEF, the slice's under each copy. On layout J it read -128.8 ps of setup at SS, where the top's
-  own timing with the slices' views read -128.7 ps.
+  SPEF, the slice's under each copy. On layout K it read -27.7 ps of setup at SS and -2.5 ps of
+  hold at FF, where the top's own timing with the slices' views read -23.4 ps and +1.3 ps at the
+  final stage (run record "Top: closure by class, second round").
 - The GDS is merged from the final DEF with the cells', memories' and slices' layouts. The slice's
-  whole sign-off run, DRC deck and LVS included, passed. On an earlier layout, the top's LVS passed
-  and its DRC deck found nothing on the windows it drew (run record "Top: the third whole
-  sign-off"). Neither has run on layout J.
-- The SPEF is the final stage's extraction. The kit has one set of extraction rules, so one SPEF
-  serves every corner.
+  whole sign-off run, DRC deck and LVS included, passed on the slice's layout of the first round.
+  On an earlier layout, the top's LVS passed and its DRC deck found nothing on the windows it drew
+  (run record "Top: the third whole sign-off"). No run of the top's DRC deck or LVS on layout K,
+  or of the slice's on its new layout, is recorded yet.
+- The hand-off's SPEF is extracted again from each level's final database. The kit has one set of
+  extraction rules, so one SPEF serves every corner. It is not byte-equal to the final stage's own
+  extraction.
 
 Grade set-up
 ------------
@@ -327,8 +377,17 @@ The following figures rest on estimates, and we mark them so.
 Open items
 ----------
 
-These are the figures of layout J. Each is listed in the sign-off command's pending list or in the
-README (Lovage-LSQ, section Status). The block is not signed off, and no whole sign-off run was made on layout J.
+Each item is listed in the sign-off command's pending list or in the README (Lovage-LSQ, section
+Status). The block is not signed off. The rows for top setup at SS, top slew and ports without a
+buffer carry the figures of layout J from the sign-off command's ``--only`` run, and the row for
+the sign-off record those of an earlier layout. Layout K changed what they measure, and the run
+record "Top: closure by class, second round" gives the flow's own figures of layout K (-23.4 ps of
+setup at SS at the final stage). The rows for flat timing and top insertion delay carry the
+figures of layout K.
+
+The sign-off figures below are to be updated from the whole run on this layout in the run record
+"Top: closure by class, second round", which has not ended. Until then each row names the run that
+made its figure.
 
 ====================================  ==============================================================  ==============================================
 item                                  figure                                                          run
@@ -338,13 +397,16 @@ top setup at SS                       -122.1 ps at sign-off, 786 of 42,849 endpo
                                       block to slices 0 and 2 and on the slices' paths to the
                                       forwarding merge's column registers. Hold is met in both
                                       modes.
-flat timing across the levels         -128.8 ps of setup at SS and -52.4 ps of hold at FF, on the     own checks on layout J, same record
-                                      input ports into the port stage's registers, whose clock
-                                      arrives about 25 ps after the mean that the budgets count from
-top slew                              2,269 pins over 120 ps at SS, the worst 2.17 ns at the scan     ``--only`` run, same record
-                                      enable tree's upper buffers (``scan_enable_l3_1/A``)
+flat timing across the levels         -27.7 ps of setup at SS (562.3 ps in all) and -2.5 ps of hold   own checks on layout K, "Clock report of
+                                      at FF, on input ports into the port stage's registers           layout K"
+                                      (``store_addr_ssn`` into ``retry_q`` and ``store_data_thread``
+                                      into ``data_port[0].valid_q``). Across the slice boundary,
+                                      -12.5 ps of setup at SS, from slice 2 into a merge column, and
+                                      +19.8 ps of hold at FF.
+top slew                              2,269 pins over 120 ps at SS, the worst 2.17 ns at the scan     ``--only`` run, "Top: closure by class,
+                                      enable tree's upper buffers (``scan_enable_l3_1/A``)            first round"
 ports without a buffer                12 ports meet logic with no buffer, the ring inputs             ``--only`` run, same record
-top insertion delay                   not reduced, 557.6 ps mean at SS at the top's registers         "Clock report of layout J"
+top insertion delay                   not reduced, 545.8 ps mean at SS at the top's registers         "Clock report of layout K"
 sustained rate                        1.948 loads, 1.932 store addresses and 1.933 store data a       the sign-off command's bench on the RTL
                                       cycle against 1.98, and 0.784 ordering searches a cycle
                                       against 0.98
