@@ -5,18 +5,18 @@ lsq_slice,bench_ordering_searches_per_cycle,0.784
 lsq_slice,bench_store_addresses_per_cycle,1.932
 lsq_slice,bench_store_data_per_cycle,1.933
 lsq_slice,bench_stores_in_flight_pct,100
-lsq_slice,cell_area_um2,12572.3
+lsq_slice,cell_area_um2,12500.4
 lsq_slice,core_area_um2,17654.7
 lsq_slice,die_area_um2,18227.5
 lsq_slice,excepted_endpoints,0
 lsq_slice,exceptions,2
-lsq_slice,hold_slack_ns,0.010149
+lsq_slice,hold_slack_ns,0.008439
 lsq_slice,period_ns,0.914286
-lsq_slice,power_mw,64.2593
-lsq_slice,setup_slack_ns,0.037272
-lsq_slice,synth_cells,66267
+lsq_slice,power_mw,63.5575
+lsq_slice,setup_slack_ns,0.022611
+lsq_slice,synth_cells,66214
 lsq_slice,timed_endpoints,44114
-lsq_slice,wire_length_um,654168
+lsq_slice,wire_length_um,650239
 lsq_top,bench_loads_in_flight_pct,100
 lsq_top,bench_loads_per_cycle,1.948
 lsq_top,bench_ordering_searches_per_cycle,0.784
