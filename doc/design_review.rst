@@ -270,7 +270,12 @@ First round
        their ends see up to 266 ps of transition. The flow's electrical
        report of the routed top lists 511 slew and load violations, the
        slices' clock branch buffers among them (run record "Top routing:
-       hops over the north row and repair on extracted wires").
+       hops over the north row and repair on extracted wires"). The slice
+       now drives 40 fF, the 99th percentile of its routed output nets, and
+       the hops down to south-row inputs have BUFx12f; sign-off still counts
+       1,334 pins over the limit, worst 0.33 ns at hop buffers whose 136 um
+       of minimum-width M7 is resistive (run record "Top: closure by class,
+       second round").
    * - DR-13
      - ``forward_ready`` low for a few cycles leaves up to 8 results per
        pipe with nowhere to go, and no stall reaches the registered slice

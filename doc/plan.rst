@@ -598,8 +598,28 @@ hop. We place:
 The north row's pins meet the band directly. The south row's pins face the
 middle channel and reach the band on M7 over the north row, about 109 um with
 no room for a top buffer. Every slice output is therefore driven by a buffer
-sized for a 20 fF load, set in the slice's output constraints, and the hop is
-counted in the slice's output budget.
+sized for a 40 fF load, set in the slice's output constraints, and the hop is
+counted in the slice's output budget. The first plan took 20 fF; on the routed
+top the slices' output nets carry up to 38 fF at the 99th percentile (run
+record "Top: closure by class, second round").
+
+The slice's port budgets are the top's share of each flop-to-flop path across
+the boundary, counted from the slice's mean clock arrival, and were derived
+again from the routed top in the same record.
+
+======================================  ==========  ==========================================
+slice ports                             top share   slice keeps, after 27 ps of uncertainty
+======================================  ==========  ==========================================
+data inputs from the top's registers    700 ps      187 ps, for its input buffer and register
+valid inputs that enable clock gates    560 ps      327 ps, with the gate's early clock
+outputs to the top's registers          650 ps      237 ps from its clock
+reset, slice number, scan ports         300, 250    587 ps, 637 ps
+hold share on every data input          100 ps      the rest of the hold window
+======================================  ==========  ==========================================
+
+The first budgets (300 ps in, 250 ps out, no hold share) let the slice spend
+its spare time on hold cells at every input and on repair chains at its
+outputs, while the top's broadcast to the far slices needed up to 764 ps.
 
 With the first estimates below (slice 156 x 96 um, band 60 um), H is about
 264 um and W about 528 um. The notch is about 176 x 106 um, the NE block about
