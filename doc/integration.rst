@@ -323,10 +323,8 @@ the build of layout K. The views were checked as follows.
   hold at FF, where the top's own timing with the slices' views read -23.4 ps and +1.3 ps at the
   final stage (run record "Top: closure by class, second round").
 - The GDS is merged from the final DEF with the cells', memories' and slices' layouts. The slice's
-  whole sign-off run, DRC deck and LVS included, passed on the slice's layout of the first round.
-  On an earlier layout, the top's LVS passed and its DRC deck found nothing on the windows it drew
-  (run record "Top: the third whole sign-off"). No run of the top's DRC deck or LVS on layout K,
-  or of the slice's on its new layout, is recorded yet.
+  whole sign-off run on its new layout passed, DRC deck and LVS included, and so did the top's DRC
+  deck and LVS in the whole run on layout K (run record "Top: closure by class, second round").
 - The hand-off's SPEF is extracted again from each level's final database. The kit has one set of
   extraction rules, so one SPEF serves every corner. It is not byte-equal to the final stage's own
   extraction.
@@ -378,42 +376,39 @@ Open items
 ----------
 
 Each item is listed in the sign-off command's pending list or in the README (Lovage-LSQ, section
-Status). The block is not signed off. The rows for top setup at SS, top slew and ports without a
-buffer carry the figures of layout J from the sign-off command's ``--only`` run, and the row for
-the sign-off record those of an earlier layout. Layout K changed what they measure, and the run
-record "Top: closure by class, second round" gives the flow's own figures of layout K (-23.4 ps of
-setup at SS at the final stage). The rows for flat timing and top insertion delay carry the
-figures of layout K.
-
-The sign-off figures below are to be updated from the whole run on this layout in the run record
-"Top: closure by class, second round", which has not ended. Until then each row names the run that
-made its figure.
+Status). The block is not signed off. The sign-off figures come from the whole run on layout K
+with the ECO stage (run record "Top: closure by class, second round"), which had judged slack,
+electrical limits and most other checks when the session ended, but not the drop, the
+constraints or the record.
 
 ====================================  ==============================================================  ==============================================
 item                                  figure                                                          run
 ====================================  ==============================================================  ==============================================
-top setup at SS                       -122.1 ps at sign-off, 786 of 42,849 endpoints, 24.0 ns in      ``--only`` run, "Top: closure by class,
-                                      all (-128.7 ps in the flow), on the broadcast from the NE       first round"
-                                      block to slices 0 and 2 and on the slices' paths to the
-                                      forwarding merge's column registers. Hold is met in both
-                                      modes.
+top setup at SS                       -18.6 ps at sign-off, 40 of 42,849 endpoints, 0.29 ns in all    whole run, "Top: closure by class, second
+                                      (-23.4 ps in the flow), on input ports through logic into the   round"
+                                      port stage and the west port and on slice 2's copies into a
+                                      merge column. Hold is met in both modes.
 flat timing across the levels         -27.7 ps of setup at SS (562.3 ps in all) and -2.5 ps of hold   own checks on layout K, "Clock report of
                                       at FF, on input ports into the port stage's registers           layout K"
                                       (``store_addr_ssn`` into ``retry_q`` and ``store_data_thread``
                                       into ``data_port[0].valid_q``). Across the slice boundary,
                                       -12.5 ps of setup at SS, from slice 2 into a merge column, and
                                       +19.8 ps of hold at FF.
-top slew                              2,269 pins over 120 ps at SS, the worst 2.17 ns at the scan     ``--only`` run, "Top: closure by class,
-                                      enable tree's upper buffers (``scan_enable_l3_1/A``)            first round"
-ports without a buffer                12 ports meet logic with no buffer, the ring inputs             ``--only`` run, same record
+top slew                              1,334 pins over 120 ps at SS, the worst 0.33 ns at the hop      whole run, same record
+                                      buffers that the south-row slices drive over the north row
+ports without a buffer                57 ports meet logic with no buffer: repair removed 124 of the   whole run, same record
+                                      port buffers placed at placement
+top static drop                       6.55% on VDD in the whole run's solve, against 2%, with the     whole run, same record
+                                      grid, feed points and power of layout J's 1.95%; cause not
+                                      found, VSS not solved
 top insertion delay                   not reduced, 545.8 ps mean at SS at the top's registers         "Clock report of layout K"
 sustained rate                        1.948 loads, 1.932 store addresses and 1.933 store data a       the sign-off command's bench on the RTL
                                       cycle against 1.98, and 0.784 ordering searches a cycle
                                       against 0.98
 sign-off record                       the top's recorded figures are those of the layout of commit    "Top: the third whole sign-off"
-                                      7b67b75, whose power left the slices out (72.684 mW against
-                                      330 mW)
-mutant survivors                      top 17 and 91, slice 14                                         "Mutants on the top bench"
+                                      7b67b75; the whole run on layout K did not end and recorded
+                                      nothing
+mutant survivors                      top 17, 91 and 98 (98 proved equal by an open miter), slice 14  whole runs of both levels
 oldest-load exemption                 The review found by reading that it may return before an        Lovage-LSQ design review, section
                                       atomic's earlier searches have reported. No run shows it.       Proposed ordering-queue change
 whole sign-off                        ``make signoff`` has not run end to end as one target
