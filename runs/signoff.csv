@@ -23,16 +23,16 @@ lsq_top,bench_ordering_searches_per_cycle,0.784
 lsq_top,bench_store_addresses_per_cycle,1.932
 lsq_top,bench_store_data_per_cycle,1.933
 lsq_top,bench_stores_in_flight_pct,100
-lsq_top,cell_area_um2,17524.2
+lsq_top,cell_area_um2,18200.6
 lsq_top,core_area_um2,98198
 lsq_top,die_area_um2,166303
 lsq_top,excepted_endpoints,440
 lsq_top,exceptions,18
-lsq_top,hold_slack_ns,0.00537
+lsq_top,hold_slack_ns,0.007235
 lsq_top,max_delays_ns,0.914286
 lsq_top,period_ns,0.914286
-lsq_top,power_mw,72.6843
-lsq_top,setup_slack_ns,-0.094909
-lsq_top,synth_cells,75956
-lsq_top,timed_endpoints,87259
-lsq_top,wire_length_um,1.94137e+06
+lsq_top,power_mw,327.624
+lsq_top,setup_slack_ns,-0.018587
+lsq_top,synth_cells,75908
+lsq_top,timed_endpoints,87067
+lsq_top,wire_length_um,1.99979e+06
