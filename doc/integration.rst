@@ -266,22 +266,20 @@ with its own feed points.
 The requirement allows a static drop of 3% per rail. Because the drops of the two levels add, we
 share it as 1.0% in the slice and 2.0% at the top, which the sign-off limits of each level hold.
 
-The drop of layout K has not been analysed yet. Its grid is that of layout J, since the floorplan
-and grid scripts did not change. The figures below are those of layout J and of the slice's layout
-of the first round.
+These are the figures of the whole runs on layout K with the ECO stage and on the slice's new
+layout (run record "Top: closure by class, second round").
 
 =====  ===========  ==============  ==============  ========================================================
 level  limit        VDD             VSS             run
 =====  ===========  ==============  ==============  ========================================================
-slice  1.0%         0.81%           0.91%           slice whole run, "Top: closure by class, first round"
-top    2.0%         1.9511%         1.9414%         layout J, ``--only`` run, same record
-sum    3.0%         2.76%           2.85%
+slice  1.0%         0.81%           0.91%           slice whole run, "Top: closure by class, second round"
+top    2.0%         1.93%           1.92%           top whole run, same record
+sum    3.0%         2.74%           2.83%
 =====  ===========  ==============  ==============  ========================================================
 
-On layout J, the top's analysis counted each slice at 64.26 mW (the slice's own run) and fed it
-at the middle of each of its 20 M6 power pins. The whole block drew 330 mW at TT on the workload
-run, of which the slices drew four times 64.26 mW. The worst nodes were at ``u_slice0`` (VDD) and
-``u_slice2`` (VSS).
+The top's analysis counts each slice at 63.56 mW (the slice's own run) and feeds it at the middle
+of each of its 20 M6 power pins. The whole block draws 327.6 mW at TT on the workload run, of which
+the slices draw four times 63.56 mW.
 
 Threshold mix
 -------------
@@ -378,8 +376,8 @@ Open items
 Each item is listed in the sign-off command's pending list or in the README (Lovage-LSQ, section
 Status). The block is not signed off. The sign-off figures come from the whole run on layout K
 with the ECO stage (run record "Top: closure by class, second round"), which had judged slack,
-electrical limits and most other checks when the session ended, but not the drop, the
-constraints or the record.
+electrical limits and every other check; it ended SIGNOFF FAIL, with slack, electrical limits
+and goals open and the record failed only on its stale pending row.
 
 ====================================  ==============================================================  ==============================================
 item                                  figure                                                          run
@@ -398,16 +396,10 @@ top slew                              1,334 pins over 120 ps at SS, the worst 0.
                                       buffers that the south-row slices drive over the north row
 ports without a buffer                57 ports meet logic with no buffer: repair removed 124 of the   whole run, same record
                                       port buffers placed at placement
-top static drop                       6.55% on VDD in the whole run's solve, against 2%, with the     whole run, same record
-                                      grid, feed points and power of layout J's 1.95%; cause not
-                                      found, VSS not solved
 top insertion delay                   not reduced, 545.8 ps mean at SS at the top's registers         "Clock report of layout K"
 sustained rate                        1.948 loads, 1.932 store addresses and 1.933 store data a       the sign-off command's bench on the RTL
                                       cycle against 1.98, and 0.784 ordering searches a cycle
                                       against 0.98
-sign-off record                       the top's recorded figures are those of the layout of commit    "Top: the third whole sign-off"
-                                      7b67b75; the whole run on layout K did not end and recorded
-                                      nothing
 mutant survivors                      top 17, 91 and 98 (98 proved equal by an open miter), slice 14  whole runs of both levels
 oldest-load exemption                 The review found by reading that it may return before an        Lovage-LSQ design review, section
                                       atomic's earlier searches have reported. No run shows it.       Proposed ordering-queue change

@@ -174,22 +174,28 @@ Sign-off runs
   ``sdc`` check: the sign-off configuration still held the slice's ports to the old budgets
   (an input's minimum delay at most 0), so its port entries now carry the new budgets.
 - Top, whole run on layout K with the ECO stage (``signoff run signoff/lsq_top.toml -j 4
-  --record``), the checks that ended before the session did::
+  --record``, 132 minutes)::
 
       PASS  lock, size, design, structure, crossings, equiv, bench, coverage, rtl, gatesim, lvs,
-            placement, macros, power, grid, mutants, parasitics, corners, drc
+            placement, macros, power, grid, mutants, parasitics, corners, drc, constrained,
+            clocks, exceptions, sdc, ir, routing, levels
       fail setup/func/SS: -0.018587 ns (at least 0), store_addr_ssn[9] to
            u_port_stage.retry_q[0]$_DFF_P_/D; 40 of 42849 endpoints miss, by 0.2901 ns in all
       fail slew/func/SS: 1334 pins over; worst hop_buffer39861/A 0.3325 ns (at most 0.12)
       fail port_buffers: 57 ports meet logic with no buffer or pad between: load_addr_addr[36], ...
 
   Hold passed in both modes, and the mutant draw caught 29 of 30 and 18 of 20 (survivors 17, 91
-  and 98). The drop solve on VDD read 6.55% (45.8 mV, worst at the east edge) where layout J's run
-  read 1.95%, with the same grid (the DEF's special nets are identical), the same 630 feed points
-  and layer resistances, and 0.328 W against 0.330 W of instance power; every grid node east of
-  x 400 um, the notch's included, sits about 35 mV lower than on J. We did not find the cause. The
-  run was still solving VSS and auditing the constraints when the session ended, so it recorded
-  no figures.
+  and 98). The drop passed at 1.93% on VDD and 1.92% on VSS with the slices' power, against 2%. A
+  first solve of VDD in the run's folder had read 6.55%, every grid node east of x 400 um about
+  35 mV low; the sign-off command solved again and judged the second. The same solve script,
+  run again outside the run, read 1.93%, and 1.92% and 1.94% with the instance powers or the
+  layout of layout J's run in place of this one's; what the first solve saw is not known.
+  The goals stay open at the workload's figures (1.948 loads, 1.932 and 1.933 store addresses and
+  data, 0.784 searches a cycle).
+  The run ended ``SIGNOFF FAIL lsq_top (not signed off): 26 passed; failed: record; open: slack,
+  electrical, goals``; record failed only because the pending row for the record was still listed
+  (``nothing fails under the pending row lsq_top:record``), and the run wrote its 19 figures,
+  327.62 mW with the slices' power, to ``runs/signoff.csv``. The row is removed.
 - Both final netlists are proved equal to the RTL by ``make equiv-slice`` and ``make equiv-top``.
 
 Own checks on this build (``make checks-all``): both levels pass every part but the top's flat
