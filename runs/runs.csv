@@ -20,3 +20,7 @@ lsq_top,place,37.5,0.0,-21.5,44,,16776.1,111309,8861dd5
 lsq_slice,final,19.4,0.0,9.2,,0,12572.0,93314,2174a4b
 lsq_top,final,-122.9,-23551.9,-5.2,,0,,,2174a4b
 lsq_top,final,-71.9,-7433.4,0.0,,0,,,af29d69
+lsq_slice,place,48.0,0.0,-5.0,8,,11636.7,83472,657ace5
+lsq_top,place,6.7,0.0,-20.4,132,,16406.3,108284,657ace5
+lsq_slice,final,5.1,0.0,8.5,,0,12500.4,91493,657ace5
+lsq_top,final,-23.4,-340.9,1.3,,0,,,657ace5
