@@ -70,7 +70,9 @@ module lsq_alloc
   input  logic [SLICES*THREADS-1:0]             store_atomic,
   input  logic [1:0]                            release_valid,
   input  logic [2*STORE_ENTRY_W-1:0]            release_entry,
-  input  logic [THREADS-1:0]                    atomic_pending
+  input  logic [THREADS-1:0]                    atomic_pending,
+  input  logic [7:0]                            order_tail,
+  input  logic [7:0]                            order_reported
 );
 
   localparam int LOAD_LIMIT_W = 9;
@@ -436,13 +438,7 @@ module lsq_alloc
       logic [SSN_W+1:0]         stores_left;
 
       load_cap = load_limit[LOAD_LIMIT_W*t +: LOAD_LIMIT_W];
-      if (load_cap > LOAD_LIMIT_W'(SLICES * LOAD_ENTRIES)) begin
-        load_cap = LOAD_LIMIT_W'(SLICES * LOAD_ENTRIES);
-      end
       store_cap = store_limit[STORE_LIMIT_W*t +: STORE_LIMIT_W];
-      if (store_cap > STORE_LIMIT_W'(SLICES * STORE_ENTRIES)) begin
-        store_cap = STORE_LIMIT_W'(SLICES * STORE_ENTRIES);
-      end
 
       loads_held = next_lsn[t] - head_lsn_q[t];
       stores_held = next_ssn[t] - released_ssn[t];
@@ -460,9 +456,16 @@ module lsq_alloc
 
   // EXEMPTION OF THE OLDEST LOAD
   // An atomic reaches the slices' flags some edges after its dispatch, so the exemption
-  // is held off for that long by the dispatch itself.
+  // is held off for that long by the dispatch itself. Once a thread's last atomic has
+  // drained, searches queued before the drain may still be on their way to the slices,
+  // so the exemption also waits until the ordering queue has reported every search it
+  // held when the buffer's atomic flag fell.
   logic [THREADS-1:0]                 slice_atomic;
   logic [THREADS-1:0][2:0]            atomic_hold_next;
+  logic [THREADS-1:0]                 atomic_pending_q;
+  logic [THREADS-1:0]                 drain_wait;
+  logic [THREADS-1:0]                 drain_wait_next;
+  logic [THREADS-1:0][7:0]            drain_tail;
 
   always_comb begin
     slice_atomic = '0;
@@ -485,17 +488,28 @@ module lsq_alloc
       end else begin
         atomic_hold_next[t] = '0;
       end
+      drain_wait_next[t] = (atomic_pending_q[t] && !atomic_pending[t])
+                        || (drain_wait[t] && 8'(order_reported - drain_tail[t]) >= 8'd128);
     end
   end
 
   always_ff @(posedge core_clk) begin
+    for (int t = 0; t < THREADS; t++) begin
+      if (atomic_pending_q[t] && !atomic_pending[t]) begin
+        drain_tail[t] <= order_tail;
+      end
+    end
     if (core_reset) begin
       atomic_hold <= '0;
+      atomic_pending_q <= '0;
+      drain_wait <= '0;
       exempt_q <= '0;
     end else begin
       atomic_hold <= atomic_hold_next;
+      atomic_pending_q <= atomic_pending;
+      drain_wait <= drain_wait_next;
       for (int t = 0; t < THREADS; t++) begin
-        exempt_q[t] <= !slice_atomic[t] && !atomic_pending[t] && atomic_hold_next[t] == '0;
+        exempt_q[t] <= !slice_atomic[t] && !atomic_pending[t] && atomic_hold_next[t] == '0 && !drain_wait_next[t];
       end
     end
   end

@@ -69,6 +69,8 @@ module lsq_ring_node
   end
 
   // REGISTER WRITE
+  // A limit above the hardware size is stored as that size, so that the upper bits of the
+  // word are not lost before the clamp.
   logic register_write;
 
   assign register_write = ring_in_valid & data_expected & frame_write;
@@ -82,10 +84,10 @@ module lsq_ring_node
     end else if (register_write) begin
       for (int t = 0; t < THREADS; t++) begin
         if (frame_register == 8'(REG_LOAD_LIMIT + t)) begin
-          load_limit[9*t +: 9] <= ring_in_data[8:0];
+          load_limit[9*t +: 9] <= ring_in_data > 16'(LOAD_LIMIT_RESET) ? LOAD_LIMIT_RESET : ring_in_data[8:0];
         end
         if (frame_register == 8'(REG_STORE_LIMIT + t)) begin
-          store_limit[8*t +: 8] <= ring_in_data[7:0];
+          store_limit[8*t +: 8] <= ring_in_data > 16'(STORE_LIMIT_RESET) ? STORE_LIMIT_RESET : ring_in_data[7:0];
         end
       end
       if (frame_register == REG_CONTROL) begin

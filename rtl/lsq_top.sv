@@ -337,6 +337,8 @@ module lsq_top
   logic [1:0]                             release_valid;
   logic [2*STORE_ENTRY_W-1:0]             release_entry;
   logic [THREADS-1:0]                     atomic_pending;
+  logic [7:0]                             order_tail;
+  logic [7:0]                             order_reported;
 
   lsq_alloc #(
     .ROOM_STEPS (ROOM_STEPS)
@@ -388,7 +390,9 @@ module lsq_top
     .store_atomic         (store_atomic),
     .release_valid        (release_valid),
     .release_entry        (release_entry),
-    .atomic_pending       (atomic_pending)
+    .atomic_pending       (atomic_pending),
+    .order_tail           (order_tail),
+    .order_reported       (order_reported)
   );
 
   // PORT REGISTERS
@@ -895,8 +899,6 @@ module lsq_top
   );
 
   // VIOLATIONS, TRAPS AND THE COMMIT HOLD
-  logic [7:0]                             order_tail;
-  logic [7:0]                             order_reported;
 
   lsq_violation u_violation (
     .core_clk            (core_clk),
@@ -907,6 +909,8 @@ module lsq_top
     .commit_offer_q      (commit_offer_q),
     .commit_done         (commit_done),
     .commit_thread_q     (commit_thread_q),
+    .commit_lsn_q        (commit_lsn_q),
+    .commit_ssn_q        (commit_ssn_q),
     .commit_open         (commit_open),
     .head_lsn            (head_lsn),
     .head_ssn            (head_ssn),

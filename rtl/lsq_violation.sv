@@ -14,6 +14,8 @@ module lsq_violation
   input  logic                                  commit_offer_q,
   input  logic                                  commit_done,         // and taken
   input  logic [THREAD_W-1:0]                   commit_thread_q,
+  input  logic [LSN_W-1:0]                      commit_lsn_q,
+  input  logic [SSN_W-1:0]                      commit_ssn_q,
   output logic [THREADS-1:0]                    commit_open,         // the commit port may open
   input  logic [THREADS*LSN_W-1:0]              head_lsn,
   input  logic [THREADS*SSN_W-1:0]              head_ssn,
@@ -391,8 +393,6 @@ module lsq_violation
   logic [THREADS-1:0]   record_offered;       // pushed to the port and not booked back
   logic [THREADS-1:0]   record_moves;         // a commit has passed the load it names
   logic [THREADS-1:0]   record_kept;          // the record survives this edge unchanged
-  logic [THREADS-1:0]   record_stable;        // the same, told from the inputs alone
-  logic [THREADS-1:0]   incoming;
   event_t [THREADS-1:0] record_next;
 
   always_comb begin
@@ -418,23 +418,22 @@ module lsq_violation
                      ? trap_dropped(THREAD_W'(t), candidates[c].ssn, flush_threads_q, flush_ssn_q)
                      : dropped(THREAD_W'(t), candidates[c].lsn, flush_threads_q, flush_lsn_q));
       end
-      incoming[t] = order_event[t].valid || store_event[t].valid || trap_event[t].valid;
       first = oldest(valid, order_matrix(candidates));
       record_next[t] = first[2] ? candidates[first[1:0]] : '0;
       record_next[t].valid = first[2];
 
       record_kept[t] = first == 3'b100 && !record_moves[t];
-
-      // with nothing arriving, no move and no flush of the thread the record cannot change
-      record_stable[t] = record[t].valid && !incoming[t] && !record_moves[t] && !flush_threads_q[t];
     end
   end
 
   // REPORT CHOICE
-  // The choice is made one cycle ahead into a candidate register and checked again when
-  // it is pushed. One report is on its way to the port at a time, and the port books it
-  // back one edge after it leaves, taken or withdrawn.
+  // The choice is made one cycle ahead into a candidate register, in round-robin order
+  // among the threads with a record to report. The candidate is pushed at the first edge
+  // at which its record stays as it is, and keeps its turn until then, so that events
+  // that keep arriving neither delay nor skip it. One report is on its way to the port at
+  // a time, and the port books it back one edge after it leaves, taken or withdrawn.
   logic [THREADS-1:0]      eligible;
+  logic [THREADS-1:0]      pushable;
   logic [THREAD_W-1:0]     turn;
   logic                    choose;
   logic [THREAD_W-1:0]     chosen;
@@ -451,10 +450,11 @@ module lsq_violation
   // transferred with a flush of its thread needs no answer.
   always_comb begin
     for (int t = 0; t < THREADS; t++) begin
-      eligible[t] = record_stable[t]
+      eligible[t] = record[t].valid
                  && !record_reported[t]
                  && !record_offered[t]
                  && !answer_wait[t];
+      pushable[t] = eligible[t] && record_kept[t] && !flush_threads_q[t];
     end
     choose = 1'b0;
     chosen = turn;
@@ -469,11 +469,13 @@ module lsq_violation
     end
   end
 
-  assign candidate_ok = candidate_valid && eligible[candidate_thread];
+  assign candidate_ok = candidate_valid && pushable[candidate_thread];
   assign push = candidate_ok && !report_flight;
 
   always_ff @(posedge core_clk) begin
-    candidate_thread <= chosen;
+    if (!candidate_valid || push || !eligible[candidate_thread]) begin
+      candidate_thread <= chosen;
+    end
     if (push) begin
       flight_thread <= candidate_thread;
     end
@@ -483,7 +485,9 @@ module lsq_violation
       report_push <= 1'b0;
       answer_wait <= '0;
     end else begin
-      candidate_valid <= choose;
+      if (!candidate_valid || push || !eligible[candidate_thread]) begin
+        candidate_valid <= choose;
+      end
       report_flight <= push || (report_flight && !report_pop);
       report_push <= push;
       for (int t = 0; t < THREADS; t++) begin
@@ -532,43 +536,66 @@ module lsq_violation
 
   // COMMIT HOLD
   // The first offer of a thread, seen in the port register, starts its hold and takes
-  // the ordering queue's tail count. The hold lasts until a commit of the thread
-  // transfers, whether or not the core keeps offering it. A flush of the thread ends it
-  // too, because the loads that the hold covered may be gone.
-  logic [THREADS-1:0]       hold_active;
-  logic [THREADS-1:0][7:0]  hold_tail;
-  logic [THREADS-1:0]       pending;
+  // the ordering queue's tail count and the offer's boundaries. The hold lasts until a
+  // commit of the thread transfers, whether or not the core keeps offering it, or until
+  // a flush drops an operation that the boundaries cover. An offer seen with such a
+  // flush came after it, so it starts the hold afresh. Only events of the covered loads
+  // and stores, and searches of the covered stores, keep the port closed.
+  logic [THREADS-1:0]              hold_active;
+  logic [THREADS-1:0][7:0]         hold_tail;
+  logic [THREADS-1:0][LSN_W-1:0]   hold_lsn;
+  logic [THREADS-1:0][SSN_W-1:0]   hold_ssn;
+  logic [THREADS-1:0]              hold_dropped;
+  logic [THREADS-1:0]              pending;
+
+  function automatic logic covered(input logic [1:0] kind, input logic [LSN_W-1:0] lsn, input logic [SSN_W-1:0] ssn,
+                                   input logic [LSN_W-1:0] boundary_lsn, input logic [SSN_W-1:0] boundary_ssn);
+    return lsn_before(lsn, boundary_lsn) || (kind == VIOLATION_STORE_TRAP && ssn_before(ssn, boundary_ssn));
+  endfunction
 
   always_comb begin
     for (int t = 0; t < THREADS; t++) begin
       logic [SSN_W-1:0] head;
+      logic [LSN_W-1:0] bound_lsn;
+      logic [SSN_W-1:0] bound_ssn;
 
       head = head_ssn[SSN_W*t +: SSN_W];
-      pending[t] = record[t].valid
-                || order_column[t][0].valid
-                || order_column[t][1].valid
-                || order_event[t].valid
-                || store_event[t].valid
-                || trap_event[t].valid;
+      bound_lsn = hold_lsn[t];
+      bound_ssn = hold_ssn[t];
+      hold_dropped[t] = flush_threads_q[t] && (lsn_before(flush_lsn_q, bound_lsn) || ssn_before(flush_ssn_q, bound_ssn));
+      pending[t] = (record[t].valid && covered(record[t].kind, record[t].lsn, record[t].ssn, bound_lsn, bound_ssn))
+                || (order_event[t].valid && lsn_before(order_event[t].lsn, bound_lsn))
+                || (store_event[t].valid && lsn_before(store_event[t].lsn, bound_lsn))
+                || (trap_event[t].valid && covered(trap_event[t].kind, trap_event[t].lsn, trap_event[t].ssn, bound_lsn, bound_ssn));
+      for (int c = 0; c < 2; c++) begin
+        pending[t] = pending[t] || (order_column[t][c].valid && lsn_before(order_column[t][c].lsn, bound_lsn));
+      end
       for (int s = 0; s < SLICES; s++) begin
-        pending[t] = pending[t] || slice_order_hit[THREADS*s+t];
+        pending[t] = pending[t]
+                  || (slice_order_hit[THREADS*s+t] && lsn_before(slice_order_lsn[LSN_W*(THREADS*s+t) +: LSN_W], bound_lsn));
       end
       for (int p = 0; p < 2; p++) begin
         logic [SSN_W-1:0] ahead;
 
         pending[t] = pending[t]
-                  || (load_trap[p] && load_thread[THREAD_W*p +: THREAD_W] == THREAD_W'(t))
-                  || (store_trap[p] && store_thread[THREAD_W*p +: THREAD_W] == THREAD_W'(t))
-                  || (trap_valid[p] && trap_thread[p] == THREAD_W'(t))
-                  || (trap_valid[2+p] && trap_thread[2+p] == THREAD_W'(t));
+                  || (load_trap[p] && load_thread[THREAD_W*p +: THREAD_W] == THREAD_W'(t)
+                      && lsn_before(load_lsn[LSN_W*p +: LSN_W], bound_lsn))
+                  || (store_trap[p] && store_thread[THREAD_W*p +: THREAD_W] == THREAD_W'(t)
+                      && covered(VIOLATION_STORE_TRAP, store_lsn[LSN_W*p +: LSN_W], store_ssn[SSN_W*p +: SSN_W], bound_lsn, bound_ssn))
+                  || (trap_valid[p] && trap_thread[p] == THREAD_W'(t) && lsn_before(trap_lsn[p], bound_lsn))
+                  || (trap_valid[2+p] && trap_thread[2+p] == THREAD_W'(t)
+                      && covered(VIOLATION_STORE_TRAP, trap_lsn[2+p], trap_ssn[p], bound_lsn, bound_ssn));
         for (int i = 0; i <= STORE_STAGES; i++) begin
           logic                in_flight;
           logic [THREAD_W-1:0] thread;
+          logic [SSN_W-1:0]    ssn;
 
           in_flight = (i == 0) ? port_search[p].valid : search[i][p].valid;
           thread = (i == 0) ? port_search[p].thread : search[i][p].thread;
-          ahead = ((i == 0) ? port_search[p].ssn : search[i][p].ssn) - head;
-          pending[t] = pending[t] || (in_flight && thread == THREAD_W'(t) && ahead < SSN_W'(COMMIT_WINDOW));
+          ssn = (i == 0) ? port_search[p].ssn : search[i][p].ssn;
+          ahead = ssn - head;
+          pending[t] = pending[t]
+                    || (in_flight && thread == THREAD_W'(t) && ahead < SSN_W'(COMMIT_WINDOW) && ssn_before(ssn, bound_ssn));
         end
       end
     end
@@ -584,10 +611,12 @@ module lsq_violation
 
         offered = commit_offer_q && commit_thread_q == THREAD_W'(t);
         done = commit_done && commit_thread_q == THREAD_W'(t);
-        if (done || (flush_threads_q[t])) begin
+        if (done) begin
           hold_active[t] <= 1'b0;
         end else if (offered) begin
           hold_active[t] <= 1'b1;
+        end else if (hold_dropped[t]) begin
+          hold_active[t] <= 1'b0;
         end
       end
     end
@@ -595,8 +624,10 @@ module lsq_violation
 
   always_ff @(posedge core_clk) begin
     for (int t = 0; t < THREADS; t++) begin
-      if (!hold_active[t]) begin
+      if (!hold_active[t] || hold_dropped[t]) begin
         hold_tail[t] <= order_tail;
+        hold_lsn[t] <= commit_lsn_q;
+        hold_ssn[t] <= commit_ssn_q;
       end
     end
   end
