@@ -133,6 +133,14 @@ left below its configured limits, counting a dispatch that may transfer at
 the current edge, so near a limit it can be low for a cycle. All outputs of
 this port come from registers.
 
+The time after which an entry freed by a commit, a release or a flush is
+offered again is free. Only the sustained rates given in the README
+(Lovage-LSQ, section Targets and results) are promised. A slice can show
+no free entry for many cycles while it holds free ones. For example, once a
+slice shows no free load entry after an edge at which a dispatch transferred,
+it shows none for as long as a dispatch transfers at every edge, however many
+of its load entries are free.
+
 A flush and a dispatch of the same thread can transfer at the same edge. The
 flush is applied first, so the dispatched operations are the first ones after
 the flush boundary and take sequence numbers from it.
@@ -144,16 +152,16 @@ Two load address ports and two store address ports come from the data TLB.
 Each port carries one access. A port may present an access from the second
 cycle after its entry's dispatch transferred; the same holds for store data.
 
-======================  ===  ===============================================
+======================  ===  ================================================================
 port                    dir  description
-======================  ===  ===============================================
+======================  ===  ================================================================
 load_addr_valid[1:0]    in   load address port ``p`` holds an access
 load_addr_ready[1:0]    out  port ``p`` can accept (from a register)
 load_addr_entry[15:0]   in   load entry number
 load_addr_thread[3:0]   in   thread
 load_addr_lsn[19:0]     in   the load's LSN
 load_addr_ssn[17:0]     in   the load's store tag
-load_addr_epoch[3:0]    in   the thread's epoch when the load was dispatched
+load_addr_epoch[3:0]    in   the thread's epoch when the core first presented this transfer
 load_addr_addr[87:0]    in   44-bit physical address
 load_addr_size[3:0]     in   access size
 store_addr_valid[1:0]   in   store address port ``p`` holds an access
@@ -165,7 +173,7 @@ store_addr_lsn[19:0]    in   the store's load colour
 store_addr_epoch[3:0]   in   epoch
 store_addr_addr[87:0]   in   44-bit physical address
 store_addr_size[3:0]    in   access size (swap: word; test-and-set: byte)
-======================  ===  ===============================================
+======================  ===  ================================================================
 
 A transfer carries the thread's epoch as the core held it when it first
 presented the transfer. A transfer whose epoch differs from its thread's epoch
@@ -205,9 +213,11 @@ overlap. Every hit is a store-address violation.
 A store address and a load address that transfer at the same edge are also
 compared with each other. If the store is older than the load, of the same
 thread, in the same chunk, and their bytes overlap, the load's result has
-``forward_retry`` set. A store address that transfers at least one edge before
-a load address is seen by that load's search. A load address that transfers at
-least one edge before a store address is seen by that store's search.
+``forward_retry`` set. A store address that traps or is discarded by its
+epoch is not compared with the loads of its edge. A store address that
+transfers at least one edge before a load address is seen by that load's
+search. A load address that transfers at least one edge before a store address
+is seen by that store's search.
 
 Store data
 ----------
@@ -232,12 +242,15 @@ in the slice (the parity bit makes the count of ones in the group and its bit od
 copies of the slice's store-data memory take every write. Data-valid is set in
 the store entry when the memory write is made, which is at the earliest three
 edges after the data transfers. When both ports carry data for one slice at the
-same edge, both are accepted; the slice writes port 0's data first. Each
-slice's write queue has four entries and writes one entry a cycle into both
-copies whenever it is not empty. Both ``store_data_ready`` outputs are high
-while every slice's write queue can take two writes at the next edge on top of
-the transfers of the current edge, counting the write that leaves at the next
-edge.
+same edge, both are accepted; the slice writes port 0's data first. Data that
+transfers at edge ``e`` enters its slice's write queue at edge ``e + 2``. The
+queue has four entries and takes one entry out at every edge at which it is
+not empty, writing it into both copies unless a flush has cancelled it. Both
+``store_data_ready`` outputs come from one register. Outside reset it is high
+after edge ``n`` exactly when every slice's queue would hold at most four
+entries after edges ``n + 2`` and ``n + 3`` if two transfers to that slice came
+at edge ``n + 1``, on top of two at edge ``n`` if ``store_data_ready`` was high
+before edge ``n`` and none if it was low.
 
 Forwarding results
 ------------------
@@ -345,9 +358,13 @@ flush_lsn[9:0]     in   boundary: every uncommitted load at or after it is dropp
 flush_ssn[8:0]     in   boundary: every uncommitted store at or after it is dropped
 =================  ===  ===========================================================
 
-The boundaries must not be older than the thread's commit heads. A flush drops
-the thread's entries at or after the boundaries, increments its epoch, sets
-its next LSN and SSN to the boundaries, clears its violation records for loads
+The boundaries must not be older than the thread's commit heads. A commit and
+a flush of one thread can transfer at the same edge. The commit is applied
+first, so the flush's boundaries must then not be older than the heads that
+this commit sets.
+
+A flush drops the thread's entries at or after the boundaries, increments its
+epoch, sets its next LSN and SSN to the boundaries, clears its violation records for loads
 at or after the load boundary and its trap records for accesses that the flush
 drops (a store trap stays while the store survives), cancels the store-data writes queued for
 dropped entries, and drops every forwarding result in flight or waiting in a
@@ -364,6 +381,10 @@ from the edge after it:
   ``t`` that is offered at edge ``f + 1`` and not taken then is withdrawn,
 * from edge ``f + 3`` on, the results of loads before the boundary are
   offered again in their order, and no result of a dropped load appears.
+
+Results of other threads that are queued behind a hidden result of thread
+``t`` wait behind it, in order. Each dropped result that is still in the
+result FIFO takes its pipe's head for one cycle without being offered.
 
 Violations and traps
 --------------------
@@ -387,7 +408,10 @@ first load younger than the store. A load trap names the trapping load's LSN. A
 store trap names the store's load colour and its SSN. The violation unit keeps
 the oldest event per thread, and offers one thread's report at a time in
 round-robin order. Each event is reported once. A later, older event of the
-same thread is reported as well. The core must answer a report with a flush of
+same thread is reported as well, after the flush that answers the earlier
+report. Once a report of a thread transfers, no other report of that thread is
+offered until a flush of that thread transfers, at the report's edge or later.
+The core must answer a report with a flush of
 the thread whose load boundary is at or before ``violation_lsn``.
 A flush of thread ``t`` withdraws an offered report of ``t`` at the edge it
 transfers, whatever load the report names. A report that transfers at that
@@ -397,8 +421,9 @@ applied the flush for loads at or after the boundary. For a store-address
 search this holds when the store address transfers at the flush's edge or
 later. A store address that transfers before the flush can still report a load
 that the flush drops, naming its load colour as usual; the core answers it
-with another flush. After a report leaves the port, the next one is offered at
-the earliest three edges later.
+with another flush. After a report leaves the port at edge ``r``, taken or
+withdrawn, the next report is offered at edge ``r + 3`` at the earliest, so it
+can transfer at edge ``r + 4`` at the earliest.
 
 Committed-store buffer and drain
 --------------------------------
@@ -453,10 +478,12 @@ holds no atomic in the store queue or in the committed-store buffer, and whose
 last drained atomic's earlier searches have all reported. When a snoop and a
 drain transfer at the same edge, the snoop's search goes first. A merged
 search issues at the earliest four edges after the last drain merged into it.
-``snoop_ready`` is high, and the buffer offers a new entry, only while the
-queue will have room for two more searches after the current edge; up to two
-entries already offered can still transfer after room falls, and the queue
-takes them.
+``snoop_ready`` and the buffer's new offers follow one registered room bit.
+The bit is set at an edge while at most six unissued searches are in the queue
+after that edge, counting the snoops and drains that transferred up to the edge
+before and not those of that edge. Up to two entries that the buffer's drain
+port already holds can still transfer after the bit falls, and the queue takes
+them.
 
 Configuration ring
 ------------------
@@ -474,25 +501,36 @@ Frames are two words, header then data. The header holds ``op[15:14]`` (0
 none, 1 read, 2 write, 3 done), ``hops[13:8]`` and ``register[7:0]``. A node
 that receives a header with ``hops`` above 0 passes the frame on with ``hops``
 less one. A node that receives a read or write header with ``hops`` equal to 0
-executes it and passes the frame on as done; a read replaces the data word
-with the register's value, a write takes the data word. Every other word is
-passed on unchanged.
+executes it and passes the frame on as done, which sets ``op`` to 3 and keeps
+``hops`` and ``register``. A read replaces the data word with the register's
+value, a write takes the data word. Every other word is passed on unchanged.
+Idle ring cycles (``ring_in_valid`` low) may come between a header and its
+data word.
 
-========  ==================  =====  ==================================================================================
-register  name                reset  meaning
-========  ==================  =====  ==================================================================================
-0 to 3    ``load_limit[t]``   4N     most load entries thread ``t`` may hold
-4 to 7    ``store_limit[t]``  128    most store entries thread ``t`` may hold
-8         ``control``         1      bit 0 enables write-combining in the buffer
-9         ``parity_errors``   0      count of parity errors on committed-store transfer reads (read only)
-10        ``inject``          0      bit ``c`` set: every store-data write inverts the group 0 parity bit of copy ``c``
-========  ==================  =====  ==================================================================================
+========  ==================  ====  =====  ==================================================================================
+register  name                bits  reset  meaning
+========  ==================  ====  =====  ==================================================================================
+0 to 3    ``load_limit[t]``   9     4N     most load entries thread ``t`` may hold
+4 to 7    ``store_limit[t]``  8     128    most store entries thread ``t`` may hold
+8         ``control``         1     1      bit 0 enables write-combining in the buffer
+9         ``parity_errors``   16    0      count of parity errors on committed-store transfer reads (read only)
+10        ``inject``          2     0      bit ``c`` set: every store-data write inverts the group 0 parity bit of copy ``c``
+========  ==================  ====  =====  ==================================================================================
+
+Bits above a register's width read as 0. Registers 11 to 255 read as 0 and
+ignore writes. A limit written above the hardware size is stored as the
+hardware size (256 for a load limit, 128 for a store limit) and reads back so.
 
 A written value reaches the core side within 8 ring cycles and 8 core cycles.
-The ``inject`` register exists to test the parity path: with bit 0 set, a
-forwarding read from copy 0 of a store written meanwhile gets a parity error
-and a transfer read of it is answered from copy 1; with both bits set the
-store drains with ``drain_poison``.
+The ``inject`` register exists to test the parity path. Every read of the
+store-data memory checks parity only on the 16-bit groups of the bytes it
+uses, which are the load's bytes of the chosen store on a forwarding read and
+the store's bytes on a transfer read. Bit ``c`` therefore gives a parity error
+only to a forwarding read on pipe ``c`` that uses byte 0 or 1 of a store
+written while the bit was set, and to a transfer read from copy ``c`` of such
+a store when it writes byte 0 or 1, which is then answered from the other copy.
+With both bits set, only a store that writes group 0 drains with
+``drain_poison``.
 A limit below the thread's occupancy stops its dispatch until entries free
 up; limits above the hardware size are taken as the hardware size.
 
@@ -509,6 +547,7 @@ two store addresses, same edge, one slice             both written; each searche
 both store-data ports on one slice, same edge         both accepted; port 0 written first
 two loads to one entry's chunk, same edge             independent; each gets its own result
 flush and dispatch of the flushing thread, same edge  flush first; the new operations follow the boundary
+commit and flush of one thread, same edge             commit first; flush boundaries not older than the new heads
 flush and allocation of another thread                independent
 flush and an address of a dropped entry               at the flush edge or the next: taken and dropped with the entry; later: discarded by its epoch
 flush and a queued store-data write                   the write is cancelled; data-valid stays clear

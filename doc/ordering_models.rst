@@ -166,10 +166,12 @@ counterexample.
    counts only searches in the queue, so a change shown earlier could let a
    load of a later change commit before the snoop's search exists.
 #. ``snoop_ready`` and the drain are both decided from registers one edge
-   ahead. With one free entry left (counting the head, which issues at the next
-   edge if it is due), ``snoop_ready`` stays high and the buffer does not
-   drain. A drain needs two free entries, so a snoop and a drain of the same
-   edge never overflow the queue.
+   ahead. The rule of the RTL is given in the interface specification (Line
+   snoops and ordering searches). The cycle model keeps a simpler one on its
+   smaller queue. With one free entry left (counting the head, which issues at
+   the next edge if it is due), ``snoop_ready`` stays high and the buffer does
+   not drain. A drain needs two free entries, so a snoop and a drain of the
+   same edge never overflow the model's queue.
 #. A drain that merges into the last queue entry moves its issue to four edges
    after this drain (finding 7).
 #. The oldest uncommitted load of a thread is exempt from a search unless an

@@ -713,7 +713,8 @@ checks nothing beyond it.
   drops nothing.
 * A report that leaves the port at edge ``r``, taken or withdrawn, is followed
   by no report at edges ``r + 1`` and ``r + 2``, so the next one can transfer
-  at ``r + 3``. ``commit_ready`` rises at the third edge after the first offer
+  at ``r + 4`` at the earliest (the interface specification, Violations and
+  traps). ``commit_ready`` rises at the third edge after the first offer
   at the earliest, so a commit can transfer from the fourth.
 * An ordering report may name the thread's commit head when a search met a
   commit of that thread and found loads that the commit retired. The flush at
@@ -729,16 +730,21 @@ checks nothing beyond it.
   store that reaches the buffer behind an older entry of another chunk must
   combine into the youngest entry of its thread.
 * A forwarding read must report a parity error when the load reads a byte of
-  group 0 and the pipe's copy was written with its ``inject`` bit set. Whether
-  a read of other bytes checks group 0 is left open, so retry is allowed there.
-  The same holds for ``drain_poison`` of a store that does not write group 0,
-  and for an entry in which a later store overwrote the bad bytes.
+  group 0 of the chosen store and the pipe's copy was written with its
+  ``inject`` bit set. A read checks only the groups of the bytes it uses (the
+  interface specification, Configuration ring). Whether ``drain_poison`` is set
+  for an entry in which a later store overwrote the bad bytes is left open.
 
 Limits of the bench
 -------------------
 
 * The read-port conflict between a load and a committed-store transfer is only
   allowed, not forced: the bench cannot see when a transfer reads.
+* The model checks less of the parity rule than the specification gives. It
+  allows a parity retry of a forwarding read that uses no byte of group 0 when
+  the pipe's copy of the chosen store may have been written with its
+  ``inject`` bit set, and ``drain_poison`` of an entry whose stores write no
+  byte of group 0 when one of them may have been written with both bits set.
 * Which transfer port, and so which copy, reads a store first is not visible,
   so ``parity_errors`` is checked against bounds and not an exact count. The
   parity run requires that the two single-copy phases count at least one error
