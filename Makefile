@@ -278,8 +278,9 @@ CI = $(BUILD)/ci
 CI_JOBS ?= 3
 CI_FUNCTION ?= lock,design,bench,mutants,coverage
 CI_LAYOUT ?= constrained,exceptions,placement,macros,grid,antenna,slack
-# At the top, the audit of constraints and exceptions takes about 45 minutes a mode on one core
-# after an hour of timing, which would take CI past its time; it runs in make signoff.
+# At the top, the whole run's audit of constraints and exceptions would take CI past its time.
+# CI judges them by the early run on the placed DEF instead, with ideal clocks, and the whole
+# audit runs in make signoff.
 CI_LAYOUT_TOP ?= placement,macros,grid,antenna,slack
 CI_TOP_CORES ?= 8
 .PHONY: ci $(CI_STEPS) ci-slice-built
@@ -319,6 +320,7 @@ ci-slice: ci-slice-built
 	$(MAKE) --no-print-directory equiv-slice
 	$(MAKE) --no-print-directory check-floorplan LEVEL=lsq_slice
 	$(MAKE) --no-print-directory checks LEVEL=lsq_slice CHECK_STAGE=$(lsq_slice_LAST)
+	signoff run signoff/lsq_slice.toml --early $(BUILD)/lsq_slice/place/lsq_slice.def > $(CI)/early-slice.log 2>&1; status=$$?; tail -8 $(CI)/early-slice.log; exit $$status
 	signoff run signoff/lsq_slice.toml --only $(CI_LAYOUT) -j 4 --out $(CI)/layout-slice > $(CI)/layout-slice.log 2>&1; status=$$?; tail -20 $(CI)/layout-slice.log; exit $$status
 	echo pass > $(CI)/$@.result
 
@@ -328,6 +330,7 @@ ci-top: ci-slice-built
 	$(MAKE) --no-print-directory check-floorplan LEVEL=lsq_top
 	$(call lay_out,lsq_top,bumps,$(BUILD)/lsq_top/floorplan/lsq_top.odb,,flow/bumps.tcl)
 	cmp $(BUILD)/lsq_top/bumps/lsq_top.toml signoff/lsq_top_bumps.toml
+	signoff run signoff/lsq_top.toml --early $(BUILD)/lsq_top/place/lsq_top.def > $(CI)/early-top.log 2>&1; status=$$?; tail -8 $(CI)/early-top.log; exit $$status
 	signoff run signoff/lsq_top.toml --only $(CI_LAYOUT_TOP) -j $(CI_TOP_CORES) --out $(CI)/layout-top > $(CI)/layout-top.log 2>&1; status=$$?; tail -20 $(CI)/layout-top.log; exit $$status
 	echo pass > $(CI)/$@.result
 
