@@ -585,13 +585,14 @@ The change must also meet these conditions:
   rule, the figure would count drains that merge past a snoop and would no
   longer be a lower bound of the searches made.
 
-We also found, by reading the present RTL and without a run, that the
-allocation unit holds the exemption off only while an atomic is in the store
-queue or the buffer. With a snoop of A at edge ``s`` and a swap of thread 1
-draining at ``s+1``, the snoop's search compares at ``s+6`` and finds the
-exemption back on from ``s+5``, so it misses the load of OQ-3 today. The
-wording "whose last drained atomic's earlier searches have all reported" is
-not implemented, and the tail count named under OQ-3 would close both.
+The allocation unit implements the wording "whose last drained atomic's
+earlier searches have all reported" by the tail count named under OQ-3: when
+the buffer's atomic flag of a thread falls, it records ``order_tail`` and holds
+the exemption off until ``order_reported`` has reached it. Before that, it held
+the exemption off only while an atomic was in the store queue or the buffer,
+and a snoop of A at edge ``s`` with a swap draining at ``s`` or ``s+1`` missed
+the oldest load. The testbench's directed phase for this case is listed in the
+verification note (Directed phases).
 
 Verdict: accept only with the conditions of OQ-1 to OQ-3 and the three
 above, not as proposed. The figures of the verification note have to be

@@ -401,8 +401,6 @@ sustained rate                        1.948 loads, 1.932 store addresses and 1.9
                                       cycle against 1.98, and 0.784 ordering searches a cycle
                                       against 0.98
 mutant survivors                      top 17, 91 and 98 (98 proved equal by an open miter), slice 14  whole runs of both levels
-oldest-load exemption                 The review found by reading that it may return before an        Lovage-LSQ design review, section
-                                      atomic's earlier searches have reported. No run shows it.       Proposed ordering-queue change
 whole sign-off                        ``make signoff`` has not run end to end as one target
 ====================================  ==============================================================  ==============================================
 

@@ -310,34 +310,45 @@ write. From then on a load that misses it in the store queue meets it in the
 buffer's check, which answers with retry.
 
 An offer of a thread whose ``commit_ready`` bit is low does not transfer. The
-first such offer starts the thread's commit hold: the LSQ records the count of
-ordering searches queued up to and including that cycle. Commit offers are an
-exception to the rule that a request is held until it transfers: the core may
-offer another thread's commit in the next cycle and come back later. Once it has
-offered a commit of thread ``t``, it must offer the same boundaries for ``t``
-until that commit transfers or a flush of ``t`` transfers, because the hold
+first such offer starts the thread's commit hold: the LSQ records the offer's
+boundaries and the count of ordering searches queued up to and including that
+cycle. The loads and stores before the boundaries are the ones the hold
+covers. Commit offers are an exception to the rule that a request is held
+until it transfers: the core may offer another thread's commit in the next
+cycle and come back later. Once it has offered a commit of thread ``t``, it
+must offer the same boundaries for ``t`` until the hold ends, because the hold
 covers only the loads whose data had returned by the first offer.
 
 ``commit_ready[t]`` is high only when all of these hold:
 
 * thread ``t`` has a commit hold, and every ordering search counted in it has
   reported its hits to the violation unit;
-* no store-address search of the next 16 stores of thread ``t`` to commit is
-  still to report;
-* thread ``t`` has no unflushed violation or trap;
+* no store-address search of a store that the hold covers is still to report;
+* thread ``t`` has no unflushed violation or trap, recorded or still on its
+  way, of a load that the hold covers or of a store that it covers (a store
+  trap);
 * the core domain is not in reset.
 
-A transfer ends the thread's hold, and so does a flush of the thread, so
-every commit is offered at least once with ``commit_ready`` low. After the
-first offer, ``commit_ready`` can rise at the earliest at the third edge.
+A violation of a load at or after the held load boundary does not lower
+``commit_ready``, so the operations before the first flagged load commit
+while searches go on flagging younger ones.
+
+A transfer ends the thread's hold. A flush of the thread ends it only when its
+load boundary lies before the held load boundary or its store boundary before
+the held store boundary. A flush that keeps every operation the hold covers
+leaves the hold, its boundaries and its count in place. An offer at any edge
+after the flush's edge, the next edge included, comes after the flush: if the
+flush ended the hold, the offer starts a new one with its own count. Every
+commit is offered at least once with ``commit_ready`` low. After the first
+offer, ``commit_ready`` can rise at the earliest at the third edge.
 ``commit_ready[t]`` is low from the edge at which a commit of ``t`` transfers,
 and from the edge at which a flush of ``t`` transfers until ``flush_ready[t]``
-rises again. A store address of the thread that transfers at edge ``e`` lowers
-``commit_ready`` of the thread from edge ``e + 2`` until its search has
-reported, so a commit of the thread can still transfer at edges ``e + 1`` and
-``e + 2``. The core commits a store only after its address has transferred,
-and the hold starts at the first offer, so such a commit never covers that
-store. The hold lasts as long as the ordering queue takes to
+rises again. The address of a store that the hold covers, transferring at
+edge ``e``, lowers ``commit_ready`` of the thread from edge ``e + 2`` until its
+search has reported, so a commit of the thread can still transfer at edges
+``e + 1`` and ``e + 2``. The core commits a store only after its address has
+transferred, and the hold's boundaries are fixed at the first offer, so such a
+commit never covers that store. The hold lasts as long as the ordering queue takes to
 report, about 20 cycles when searches run at one a cycle, so each commit should
 carry everything that has completed; 16 stores a commit for each of four
 threads sustain two stores a cycle.
@@ -407,7 +418,10 @@ time the search reports. A store-address violation names the store's load colour
 first load younger than the store. A load trap names the trapping load's LSN. A
 store trap names the store's load colour and its SSN. The violation unit keeps
 the oldest event per thread, and offers one thread's report at a time in
-round-robin order. Each event is reported once. A later, older event of the
+round-robin order among the threads with an event to report. A thread's turn
+is kept until its record has stood unchanged for one edge, so a report of a
+thread with a recorded event follows at most three reports of other threads,
+however often its searches go on flagging. Each event is reported once. A later, older event of the
 same thread is reported as well, after the flush that answers the earlier
 report. Once a report of a thread transfers, no other report of that thread is
 offered until a flush of that thread transfers, at the report's edge or later.
@@ -475,7 +489,9 @@ visible has been marked executed by then. A snoop searches the loads of every
 thread; a drain searches the loads of every other thread. A search flags every
 executed load of its line, except the oldest uncommitted load of a thread that
 holds no atomic in the store queue or in the committed-store buffer, and whose
-last drained atomic's earlier searches have all reported. When a snoop and a
+last drained atomic's earlier searches have all reported. Those are the
+searches queued up to the edge at which that atomic drained, a snoop of the
+same edge included. When a snoop and a
 drain transfer at the same edge, the snoop's search goes first. A merged
 search issues at the earliest four edges after the last drain merged into it.
 ``snoop_ready`` and the buffer's new offers follow one registered room bit.

@@ -189,7 +189,10 @@ counterexample.
    slices apply the flush (finding 6).
 #. A flush of a thread withdraws an offered report of that thread at or after
    the boundary (finding 4). It also ends the thread's commit hold, and the
-   core need not offer the same boundaries again (finding 5).
+   core need not offer the same boundaries again (finding 5). The RTL ends the
+   hold only at a flush that drops an operation the held offer covers
+   (interface specification, Commit), which keeps finding 5 closed. The models
+   keep the simpler rule and were not run with the RTL's.
 #. The core answers a report no earlier than the edge after it appears.
 #. The top reuses a released store entry from the edge after it sends the
    release. The slice then applies the release before the new allocation,

@@ -265,7 +265,12 @@ The interface specification gives the three cases in which ``commit_ready``
 is low. The first of them, the commit hold, uses two counts of
 ``lsq_order_seq``. The top records ``order_tail`` when a commit of the thread
 is first offered, and holds the thread until ``order_reported`` has reached
-that value. A transfer or a flush of the thread ends the hold. Because the
+that value, together with the offered boundaries. Only violations, traps and
+store-address searches of the loads and stores before those boundaries keep the
+port closed. A transfer ends the hold, and so does a flush that drops an
+operation the boundaries cover. A flush at or after them leaves the hold in
+place, so that a thread whose younger loads are flagged again and again still
+commits the operations before them. Because the
 count is taken at the offer, the hold does not depend on load data returning,
 which the queue cannot see (L1D misses). An offer that
 is not ready does not block the port: the core offers other threads while one
@@ -462,7 +467,13 @@ Ordering searches
 * When the queue is full, ``snoop_ready`` is low and the buffer does not
   drain, so no search is lost.
 * The commit hold keeps a load from committing ahead of any search that could
-  flag it.
+  flag it. A flagged load at or after the held boundary does not hold back the
+  operations before it, and a flush that keeps them does not end the hold, so
+  the exempt oldest load and the operations before the first flagged load
+  commit while searches go on flagging younger loads.
+* The allocation unit holds the exemption off while an atomic of the thread is
+  in the store queue or the buffer, and after the last one drains until the
+  ordering queue has reported every search it held at that drain.
 
 Drain order
 ~~~~~~~~~~~
