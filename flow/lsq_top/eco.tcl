@@ -43,11 +43,26 @@ proc faster_master {inst} {
 
 set lines [list "routed: [timing_line]"]
 
+# Worst hold slack through the cell's outputs, in ps, at either corner
+proc hold_slack {name} {
+    set slack 1e9
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+        set value [get_property $pin slack_min]
+        if {$value ne "" && $value ne "INF" && $value < $slack} {
+            set slack $value
+        }
+    }
+    return $slack
+}
+
 # THRESHOLD SWAP
 # Every cell on a failing setup path at SS takes the SLVT flavour of its master. The flavours share
 # their footprint and pins, so no cell moves and no wire changes. Three passes, each on the paths
-# that still fail, up to three a failing endpoint.
+# that still fail, up to three a failing endpoint. A cell whose hold slack is under the margin keeps
+# its flavour, because the swap of every cell on a short path can take about 25 ps from its hold.
+set hold_margin 30.0
 set swapped 0
+set kept 0
 for {set pass 1} {$pass <= 3} {incr pass} {
     set cells {}
     foreach path [failing_paths 3] {
@@ -65,13 +80,18 @@ for {set pass 1} {$pass <= 3} {incr pass} {
             continue
         }
         set master [faster_master $inst]
-        if {$master ne "NULL"} {
-            $inst swapMaster $master
-            incr count
+        if {$master eq "NULL"} {
+            continue
         }
+        if {[hold_slack $name] < $hold_margin} {
+            incr kept
+            continue
+        }
+        $inst swapMaster $master
+        incr count
     }
     incr swapped $count
-    lappend lines "swap pass $pass: $count cells to SLVT; [timing_line]"
+    lappend lines "swap pass $pass: $count cells to SLVT, $kept kept for hold so far; [timing_line]"
     if {!$count} {
         break
     }
