@@ -51,9 +51,10 @@ In every cycle the commit port carries, in this order:
 * an offer on hold again (with probability ``k_reoffer_pct``).
 
 An offer is withdrawn only when a flush point lies before its boundaries,
-because it could never transfer. Random flushes pick a point at or after the
-thread's offer, so the offer stays. The flush ends the hold, and the next
-offer of the same boundaries starts a new one.
+because it could never transfer, and that flush ends the hold. Random flushes
+pick a point at or after the thread's offer, so the offer and its hold stay,
+and the core goes on offering the same boundaries. A report that names a load
+after the offer is answered in the same way.
 
 Directed tests step on rising edges but change no input there. A snoop they ask
 for goes on the port at the next falling edge like any other input, and an
@@ -96,7 +97,7 @@ dr1         held     A store and a younger overlapping load of one chunk, 3 edge
                      before to 8 edges after each other, on every pair of ports.
 violation   held     Store addresses held back so that loads run ahead, snoops to
                      lines that loads read, loads of lines that other threads store
-                     to. Then the load-queue phases below.
+                     to. Then the load-queue phases and the snoop streams below.
 flush       held     A flush that keeps a store whose address search is still in
                      flight, with a commit offered at once; then a flush every 5 to
                      20 cycles at full rate, accesses of flushed ops offered late with
@@ -117,20 +118,23 @@ atomic      held     Release then test-and-set of one lock with ``drain_ready`` 
                      followed by a trap of the store just before it while the report
                      port is stalled, an atomic in slot 3 and the lock holder (below),
                      random atomics, then an atomic in every slice that a flush drops
-                     at a snoop or that a snoop meets (below).
+                     at a snoop or that a snoop meets, and a snoop at or before the
+                     drain of a thread's atomic (below).
 hold        rotate   Two threads that offer in turn with nothing queued; snoops and
                      drains that keep the ordering queue full while a thread commits
                      a younger load whose line was just snooped, then late data with a
                      late offer (below); a store search at the first offer (below);
-                     the oldest load of a thread snooped alone.
+                     the oldest load of a thread snooped alone; one offer after a
+                     flush, and a line snooped in every third cycle (below).
 parity      held     Store data of every parity weight forwarded and drained with no
                      error; then ``inject`` set to 1, 2 and 3 in turn while eight
                      stores are written, a group 0 load of each on both pipes, and the
                      drains and ``parity_errors`` read on the ring; random traffic
                      with copy 1 bad.
 ring        held     Register reads, writes and passing frames, load and store limits,
-                     a limit of each kind above the hardware size, two writes back to
-                     back, core resets of 5 ns and 200 ns during a ring write.
+                     limits of each kind above the hardware size and above the
+                     width of the counts, two writes back to back, core resets of
+                     5 ns and 200 ns during a ring write.
 reset       held     A core reset in traffic while committed stores wait on a stalled
                      drain port, a short core reset, a ring reset in traffic with
                      limits, control and ``inject`` away from their defaults.
@@ -146,7 +150,8 @@ Directed phases
 ---------------
 
 These phases aim at single cases of the specification, each named in the design
-review, in the mutant record or in the coverage report. Besides the model's checks, each checks its own
+review, in the mutant record or in the coverage report, or a fault that a test
+at the ports has shown. Besides the model's checks, each checks its own
 outcome and requires that its case happened.
 
 .. list-table::
@@ -203,6 +208,16 @@ outcome and requires that its case happened.
        loads of thread 1 in the entries below it, and the store address on
        port 1 at 1, 2 and 3 edges after the flush. No store-address report
        may follow.
+   * - violation
+     - snoop streams
+     - Thread 1 holds eight executed loads of eight lines behind a load that
+       has not executed. For 80 cycles a snoop flags them in every cycle or
+       every second cycle, the same load, ever older or ever younger ones,
+       and the thread's first report must be taken within 24 edges of the
+       first snoop. One round does the same on thread 2. In the last round
+       threads 0, 2 and 3 make two store-address reports each during the
+       stream, which may not go ahead of thread 1's report (the round-robin
+       check below).
    * - flush
      - flush behind a stalled report
      - Two threads have a store-address violation each while
@@ -236,6 +251,11 @@ outcome and requires that its case happened.
        other, so the second arrives while the first is still crossing to the
        core clock. The thread must then stop at 10 loads. A store limit of
        200 must be taken as 128.
+   * - ring
+     - limits beyond the width of the counts
+     - Load limits of 512, 1024 and 600 and store limits of 256, 32768 and
+       300 are written. Each register must read back the hardware size (256
+       or 128), and the thread must then dispatch up to that size.
    * - atomic
      - atomic in slot 3
      - A thread's oldest load has executed. An atomic of the thread is
@@ -279,6 +299,14 @@ outcome and requires that its case happened.
        compare of that entry's thread with 3 stuck at 0. Slice 3 then never
        counts the thread's atomic, and the snoop behind the second atomic
        goes unreported.
+   * - atomic
+     - snoop at the drain of an atomic
+     - A thread's test-and-set is committed alone and offered to the stalled
+       drain port, and the load behind it, now the thread's oldest, has
+       executed. The load's line is snooped, and the drain port opens so that
+       the atomic drains at the snoop's edge or one or two edges later. The
+       snoop's search is queued up to the drain, so the load must be flagged
+       and the report must name it.
    * - hold
      - late data, late offer
      - Thread 1's older load waits 30 cycles in the result FIFO. After its
@@ -294,9 +322,31 @@ outcome and requires that its case happened.
    * - hold
      - store search in an open hold
      - Each thread offers a commit of one load once and stops, so its hold is
-       open and ``commit_ready`` high with nothing offered. A store address of
-       the thread on either port must then hold ``commit_ready`` low until its
-       search has reported (the ready check below).
+       open and ``commit_ready`` high with nothing offered, and a store
+       address of the thread follows. A commit of the next store is then
+       offered once, one edge after that store's address on the other port.
+       The store belongs to the held commit, so ``commit_ready`` must stay low
+       until its search has reported (the ready check below), and then rise
+       with nothing offered.
+   * - hold
+     - one offer after a flush
+     - A thread's completed loads are flushed at a point after them, and their
+       commit is offered once, at the first or the second edge after the
+       flush, and then not again. ``commit_ready`` must rise within 16 edges of
+       the flush. In one round an offer before the flush already holds the same
+       boundaries, and the flush keeps that hold. In another the flush drops
+       the last load of an earlier offer and ends its hold, a snoop of the
+       second load transfers with the offer after the flush, and
+       ``commit_ready`` must stay low until that load is reported.
+   * - hold
+     - line snooped in every third cycle
+     - Thread 2 runs loads (80%) and stores (20%) of one line, each access at
+       the second edge after its dispatch, and the line is snooped in every
+       third cycle for 1500 cycles. The bench answers each report with a flush
+       at the named load and keeps its offer of the longest completed prefix
+       on the port. The oldest load is exempt, so it and the operations before
+       the first flagged load commit while the younger loads are flagged and
+       flushed, and the thread must make at least 20 commits.
 
 Mutants 27, 28 and 30 had survived every run. We ran ``+test=atomic +seed=7`` on
 the design that the sign-off mutant check builds for that draw, in Verilator,
@@ -377,17 +427,25 @@ commit and drain transferred. The checks are:
   point. An offered report may change or be withdrawn only at the edge after a
   flush of its thread. After a report is taken or withdrawn, no report is
   offered at the next two edges.
+* Report turns. Reports are offered in round-robin order. Once a required event
+  of a thread is 40 edges old, while the thread has no report waiting for its
+  flush and no flush in the last 12 edges, at most three reports of other
+  threads may be taken before one of its own.
 * Commit. ``commit_ready[t]`` is low in every cycle in which thread ``t`` has
-  not offered since its last transfer or flush, and it rises at the earliest at
-  the third edge after the first offer. It is low from a flush of the thread
-  until ``flush_ready[t]`` is high again. It is low from the second to the
-  sixth edge after a store address of one of the thread's next 16 stores,
-  since the search reports at its edge 8; stores that meet a commit or flush
-  of the thread in that time are left out. A
-  commit may not transfer before every search that entered the ordering queue
-  up to the edge of the thread's first offer has reached its edge 8, nor while
-  the thread has a report that is not yet flushed. An offer that is not taken
-  within 600 cycles of commit traffic is an error.
+  not offered since its last transfer or a flush that ended its hold, and it
+  rises at the earliest at the third edge after the hold's first offer. It is
+  low from a flush of the thread until ``flush_ready[t]`` is high again. It is
+  low from the second to the sixth edge after a store address of a store that
+  the held commit covers, since the search reports at its edge 8; stores that
+  meet a commit or flush of the thread in that time are left out. It is low
+  while the thread has a report that is not yet flushed of a load that the
+  held commit covers, or of a store trap of a store that it covers. A flush
+  whose boundaries are at or after both boundaries of the offer keeps the hold
+  and its first offer, and any other flush ends it. A commit may not transfer
+  before every search that entered the ordering queue up to the edge of the
+  hold's first offer has reached its edge 8, nor past a load with a required
+  event that is not yet flushed. An offer that is not taken within 600 cycles
+  of commit traffic is an error.
 * Flush. ``flush_ready`` stays low for 8 cycles after a flush. Store data with
   an old epoch is discarded, also that of ops that survive the flush. An
   address at the flush edge or the next one is taken with the epoch before the
@@ -405,7 +463,8 @@ commit and drain transferred. The checks are:
   continues.
 * Ring. Every word leaves one ring cycle after it enters, frames for other
   nodes pass with one hop less, reads return the register and writes take
-  effect within 8 ring and 8 core cycles.
+  effect within 8 ring and 8 core cycles. A limit written above the hardware
+  size is stored, and read back, as the hardware size.
 
 Each directed test also checks that its case happened (for example the number
 of combined drains, of alignment traps, of poisoned drains or of accesses
@@ -685,12 +744,12 @@ checks nothing beyond it.
   earlier must be answered with retry; the window of 8 cycles is inclusive.
 * The core may change a thread's boundaries once a flush of the thread has
   transferred. The bench withdraws an offer whose boundaries pass the flush
-  point and offers again only after the flush. A flush ends the hold, and an
-  offer at the flush edge may already start the next one, so the hold check
-  takes the earliest of these.
-* ``commit_ready`` may fall before a transfer while a store address among the
-  next 16 stores is searching or a violation is pending. That it is low during
-  such a search is checked, and that it rises through the 600-cycle limit.
+  point and offers again only after the flush, at the next edge at the
+  earliest, and that offer starts a new hold.
+* ``commit_ready`` may fall before a transfer while a store address of the
+  held commit is searching or a violation of the thread is pending. That it is
+  low during such a search, or while a report of the held commit waits for its
+  flush, is checked, and that it rises through the 600-cycle limit.
 * A drain being offered is never withdrawn. A result or report is withdrawn
   only by a flush of its thread, at the edges given above.
 * A search made by a snoop may flag a load whose address transferred up to
@@ -698,15 +757,16 @@ checks nothing beyond it.
   by then, uncommitted, not covered by a commit offered before the snoop, and
   not exempt. Loads that execute later may or may not be flagged.
 * The oldest uncommitted load of a thread is exempt from ordering searches
-  only while the thread has no uncommitted atomic. An atomic counts from the
-  edge of its dispatch, so a snoop at or after that edge must flag the load. A
-  report of that load while an atomic of the thread is committed but not yet
-  drained is accepted (with a note), because such an atomic still orders the
-  loads behind it; the bench does not require the flag in that case. A
-  report of that load is also accepted (with a note) when an atomic of the
-  thread was dispatched from three edges before the search's snoop or drain
-  on, even if a flush dropped the atomic before the search compared, because
-  the exemption takes some edges to return.
+  only while the thread holds no atomic. An atomic counts from the edge of its
+  dispatch until it drains, committed or not, so a snoop or drain that
+  transfers from that dispatch up to and including the edge of the drain must
+  flag the load. A report of that load is accepted (with a note) from a search
+  whose snoop or drain transferred up to 30 edges after the thread's last
+  atomic drained, because the exemption returns only once the searches queued
+  up to the drain have reported. It is also accepted (with a note) when an
+  atomic of the thread was dispatched from three edges before the search's
+  snoop or drain on, even if a flush dropped the atomic before the search
+  compared, because the exemption takes some edges to return.
 * A report that transfers at the edge of a flush of its thread stands. The
   bench answers it with a flush like any other, at the named point or, where
   that lies beyond the thread's ops, at the thread's next LSN and SSN, which

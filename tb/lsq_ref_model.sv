@@ -5,6 +5,11 @@ package lsq_ref_model_pkg;
   localparam int ALL_STORES = STORE_ENTRIES * SLICES;
   localparam int NEVER = 32'h3fffffff;
 
+  // REPORT TURNS
+  localparam int TURN_GRACE = 40;                // edges from an event's source to a record that is surely made
+  localparam int TURN_SETTLE = 12;               // edges from a flush of the thread to a settled record
+  localparam int DRAIN_SEARCH_WINDOW = 30;       // edges after an atomic drain that its earlier searches may take to report
+
   // EXPECTATIONS OF DIRECTED LOADS
   localparam int EXPECT_NONE = 0;
   localparam int EXPECT_RETRY = 1;
@@ -65,6 +70,7 @@ package lsq_ref_model_pkg;
     int pin_edge = 0;
     int retry_at = 0;
     int slot_min = 0;                // directed ops: first dispatch slot allowed
+    bit commit_stop;                 // directed loads: commits stop before this one
     int slot = -1;
 
     // results
@@ -130,7 +136,9 @@ package lsq_ref_model_pkg;
     bit [1:0] epoch[4];
     bit [1:0] epoch_before[4];       // epoch before the thread's last flush
     int uncommitted_atomics[4];
-    int atomic_free_since[4];
+    int buffered_atomics[4];         // committed atomics not yet drained
+    int last_atomic_drain[4];
+    int atomic_free_since[4];        // first edge of a source that finds the thread without an atomic
     int last_atomic_dispatch[4];
     lsq_op loads[4][1024];
     lsq_op stores[4][512];
@@ -158,6 +166,10 @@ package lsq_ref_model_pkg;
     lsq_source sources[$];
     lsq_event events[$];
     int report_pending[4];           // report taken, flush not yet made
+    int report_point_l[4];           // flush point of that report
+    int report_point_s[4];
+    int report_point_kind[4];
+    int passed_over[4];              // reports of other threads taken while the thread's event waited
     int last_order_report[4];
     int last_order_report_uid[4];
     int last_commit_edge[4];
@@ -174,7 +186,7 @@ package lsq_ref_model_pkg;
     int offer_first[4];
     int offer_l[4];
     int offer_s[4];
-    int hold_start[4];               // first offer since the last transfer, NEVER without a hold
+    int hold_start[4];               // first offer of the hold, NEVER without a hold
 
     // QUIET HISTORY (no committed store waiting)
     bit busy_ring[64];
@@ -219,7 +231,7 @@ package lsq_ref_model_pkg;
     int n_searches;
     int n_traps;
     int n_quiet_checks;
-    int n_atomic_exempt_flags;
+    int n_flags_after_drain;
     int n_dropped_atomic_flags;
     int n_head_reports;
     int n_poisoned;
@@ -330,10 +342,16 @@ package lsq_ref_model_pkg;
         epoch[t] = 0;
         epoch_before[t] = 0;
         uncommitted_atomics[t] = 0;
+        buffered_atomics[t] = 0;
+        last_atomic_drain[t] = -1000;
         atomic_free_since[t] = at;
         last_atomic_dispatch[t] = -1000;
         prog[t].delete();
         report_pending[t] = -1;
+        report_point_l[t] = 0;
+        report_point_s[t] = 0;
+        report_point_kind[t] = 0;
+        passed_over[t] = 0;
         last_order_report[t] = -1000;
         last_order_report_uid[t] = -1;
         last_commit_edge[t] = -1000;
@@ -1233,6 +1251,13 @@ package lsq_ref_model_pkg;
       end
       if (kind != 0) begin
         n_atomic_drains++;
+        buffered_atomics[t]--;
+        last_atomic_drain[t] = now;
+
+        // a search queued up to the drain's own edge still finds the thread holding the atomic
+        if (uncommitted_atomics[t] == 0 && buffered_atomics[t] == 0) begin
+          atomic_free_since[t] = now + 1;
+        end
       end
       for (int i = 0; i < k; i++) begin
         lsq_op st;
@@ -1300,17 +1325,17 @@ package lsq_ref_model_pkg;
       src.is_drain = is_drain;
       for (int t = 0; t < 4; t++) begin
         int covered_l;
-        int covered_s;
         covered_l = commit_l[t];
-        covered_s = commit_s[t];
         if (offer_active[t] && offer_first[t] < now) begin
           covered_l = offer_l[t];
-          covered_s = offer_s[t];
         end
         src.protect_lsn[t] = covered_l;
-        src.protect_atomic[t] = 0;
+
+        // An atomic counts from its dispatch until it drains, and a drain at this edge counts too,
+        // because the search is queued up to that edge. A commit offer does not end it.
+        src.protect_atomic[t] = buffered_atomics[t] > 0 || last_atomic_drain[t] == now;
         for (int i = 0; i < prog[t].size(); i++) begin
-          if (prog[t][i].is_store && prog[t][i].kind != 0 && prog[t][i].sseq >= covered_s) begin
+          if (prog[t][i].is_store && prog[t][i].kind != 0 && prog[t][i].alive) begin
             src.protect_atomic[t] = 1;
           end
         end
@@ -1368,6 +1393,47 @@ package lsq_ref_model_pkg;
       end
     endfunction
 
+    // REPORT TURNS
+    // Reports are offered in round-robin order, so a thread whose event is surely recorded, and that
+    // waits for no flush, sees at most three reports of other threads go ahead of it.
+    function void count_turns(int t, int first_offer);
+      for (int u = 0; u < 4; u++) begin
+        int waiting;
+        if (u == t) begin
+          passed_over[u] = 0;
+          continue;
+        end
+        waiting = waiting_event(u, first_offer);
+        if (waiting < 0) begin
+          passed_over[u] = 0;
+          continue;
+        end
+        passed_over[u]++;
+        if (passed_over[u] == 4) begin
+          fail($sformatf("thread %0d has waited with a recorded %s event (LSN %0d, from edge %0d) while four reports of other threads went ahead, the last of thread %0d first offered at edge %0d",
+                         u, kind_name(events[waiting].kind), events[waiting].lsn, events[waiting].created, t, first_offer));
+        end
+      end
+    endfunction
+
+    // The oldest event of thread u that must be reported and is surely recorded by edge 'by', or -1.
+    function int waiting_event(int u, int by);
+      int found;
+      found = -1;
+      if (report_pending[u] >= 0 || by < last_flush_edge[u] + TURN_SETTLE) begin
+        return -1;
+      end
+      foreach (events[i]) begin
+        if (events[i].thread == u && events[i].required && !events[i].resolved && !events[i].reported &&
+            events[i].created + TURN_GRACE <= by) begin
+          if (found < 0 || events[i].created < events[found].created) begin
+            found = i;
+          end
+        end
+      end
+      return found;
+    endfunction
+
     // VIOLATION REPORT
     // Returns 1 with the flush point when the report needs a flush.
     function bit report(int t, int kind, bit [9:0] lsn, bit [8:0] ssn, bit [7:0] trap_type, int first_offer,
@@ -1378,6 +1444,7 @@ package lsq_ref_model_pkg;
       flush_l = 0;
       flush_s = 0;
       n_reports[kind]++;
+      count_turns(t, first_offer);
       u = lsn_unbounded(t, lsn);
       s = ssn_unbounded(t, ssn);
       last_report_kind[t] = kind;
@@ -1434,11 +1501,12 @@ package lsq_ref_model_pkg;
             justified = 1;
           end
 
-          // A committed atomic that has not drained still orders the loads behind it, so this flag is accepted.
-          if (!justified && exempt_behind_atomic(t, u, first_offer)) begin
-            $display("note: ordering report of thread %0d names LSN %0d, its oldest uncommitted load, while a committed atomic of the thread had not drained",
-                     t, u);
-            n_atomic_exempt_flags++;
+          // The exemption may return only once the searches queued up to the last atomic drain have
+          // reported, so a source shortly after that drain may still flag the oldest load.
+          if (!justified && flag_after_drain(t, u, first_offer)) begin
+            $display("note: ordering report of thread %0d names LSN %0d, its oldest uncommitted load, shortly after its last atomic drained at edge %0d",
+                     t, u, last_atomic_drain[t]);
+            n_flags_after_drain++;
             justified = 1;
           end
         end
@@ -1571,8 +1639,9 @@ package lsq_ref_model_pkg;
       return 0;
     endfunction
 
-    // The load was exempt for every source, but a committed atomic of the thread had not drained.
-    function bit exempt_behind_atomic(int t, int u, int first_offer);
+    // The load was exempt for every source, but one of them came shortly after the thread's last
+    // atomic drained.
+    function bit flag_after_drain(int t, int u, int first_offer);
       lsq_op ld;
       ld = loads[t][u & 1023];
       if (ld == null) begin
@@ -1582,15 +1651,8 @@ package lsq_ref_model_pkg;
         if (sources[i].line != ld.line || !sources[i].threads[t] || sources[i].at > first_offer - 8) begin
           continue;
         end
-        for (int q = commit_s[t] - 1; q >= commit_s[t] - 64 && q >= 0; q--) begin
-          lsq_op st;
-          st = stores[t][q & 511];
-          if (st == null) begin
-            break;
-          end
-          if (st.kind != 0 && st.committed && st.commit_edge <= sources[i].at + 6 && st.drain_edge >= sources[i].at) begin
-            return 1;
-          end
+        if (sources[i].at > last_atomic_drain[t] && sources[i].at <= last_atomic_drain[t] + DRAIN_SEARCH_WINDOW) begin
+          return 1;
         end
       end
       return 0;
@@ -1680,7 +1742,7 @@ package lsq_ref_model_pkg;
           end
           if (st.kind != 0) begin
             uncommitted_atomics[t]--;
-            if (uncommitted_atomics[t] == 0) begin
+            if (uncommitted_atomics[t] == 0 && buffered_atomics[t] == 0) begin
               atomic_free_since[t] = now;
             end
           end
@@ -1711,7 +1773,11 @@ package lsq_ref_model_pkg;
       next_s[t] = bs;
       epoch_before[t] = epoch[t];
       epoch[t] = epoch[t] + 2'd1;
-      hold_start[t] = NEVER;
+
+      // a flush that keeps every operation of the held commit leaves the hold as it is
+      if (!offer_active[t] || bl < offer_l[t] || bs < offer_s[t]) begin
+        hold_start[t] = NEVER;
+      end
 
       // records of dropped loads are cleared, and a store trap only when its store is dropped
       foreach (events[i]) begin
@@ -1770,9 +1836,7 @@ package lsq_ref_model_pkg;
         committed_image[st.chunk] = merge_bytes(read_committed(st.chunk), st.data, st.mask);
         if (st.kind != 0) begin
           uncommitted_atomics[t]--;
-          if (uncommitted_atomics[t] == 0) begin
-            atomic_free_since[t] = now;
-          end
+          buffered_atomics[t]++;
         end
       end
       for (int l = commit_l[t]; l < new_l; l++) begin
@@ -1805,11 +1869,14 @@ package lsq_ref_model_pkg;
       end
     endfunction
 
-    // A store among the next 16 of the thread whose address search has not reported after edge y.
-    // Its address lowers commit_ready from two edges after it until the search reports at its edge 8.
-    // Stores that met a commit or flush of the thread are left out.
+    // A store of the held commit, or without an offer one of the next 16 of the thread, whose address
+    // search has not reported after edge y. Its address lowers commit_ready from two edges after it
+    // until the search reports at its edge 8. Stores that met a commit or flush of the thread are
+    // left out.
     function bit store_search_open(int t, int y);
-      for (int q = commit_s[t]; q < next_s[t] && q < commit_s[t] + 16; q++) begin
+      int last;
+      last = offer_active[t] ? min_int(offer_s[t], commit_s[t] + 16) : commit_s[t] + 16;
+      for (int q = commit_s[t]; q < next_s[t] && q < last; q++) begin
         lsq_op st;
         st = stores[t][q & 511];
         if (st == null) begin

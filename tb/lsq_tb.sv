@@ -344,6 +344,10 @@ module lsq_tb;
   lsq_op k_commit_after = null;                 // commit at the edge after this store's data
   bit k_snoop_hold = 0;
   bit k_violation_hold = 0;
+  int k_single_offer = -1;                      // thread offered once, k_single_delay edges after its next flush
+  int k_single_delay = 1;
+  int k_single_armed = 0;                       // a flush after this edge counts
+  int single_offer_edge = -1;
 
   // DRIVER STATE
   lsq_op script_q[4][$];
@@ -473,6 +477,7 @@ module lsq_tb;
   bit [127:0] drain_log_data[$];
   int last_progress = 0;
   int n_presented_again = 0;
+  int reports_taken[4];
 
   // ADDRESS MAP
   // Each thread stores only into its own chunks, so program order defines every value it loads.
@@ -741,7 +746,7 @@ module lsq_tb;
         cs = op.sseq + 1;
         cl = op.lseq;
       end else begin
-        if (!op.complete || op.awaiting) begin
+        if (!op.complete || op.awaiting || op.commit_stop) begin
           break;
         end
         cl = op.lseq + 1;
@@ -1133,8 +1138,8 @@ module lsq_tb;
       flush_done_edge[flush_t] = at;
       flush_ready_back[flush_t] = 0;
 
-      // the flush ends the hold, and an offer of the same edge may start the next one
-      if (commit_on && commit_t == flush_t) begin
+      // a flush that ended the hold lets an offer of the same edge start the next one
+      if (commit_on && commit_t == flush_t && model.hold_start[flush_t] == NEVER) begin
         model.hold_start[flush_t] = at;
       end
       if (flush_pending[flush_t] && flush_pending_l[flush_t] >= flush_l_target) begin
@@ -1387,10 +1392,14 @@ module lsq_tb;
     int bs;
     int t;
     t = violation_thread;
+    reports_taken[t]++;
     if (measuring) m_reports[violation_kind]++;
     violation_seen = 0;
     violation_left = at;
     if (model.report(t, violation_kind, violation_lsn, violation_ssn, violation_trap_type, violation_first, bl, bs)) begin
+      model.report_point_l[t] = bl;
+      model.report_point_s[t] = bs;
+      model.report_point_kind[t] = violation_kind;
       request_flush(t, bl, bs);
     end
     last_progress = at;
@@ -1525,6 +1534,21 @@ module lsq_tb;
     if (k_commit_after != null && k_commit_after.data_ok) begin
       k_commit = 1;
       k_commit_after = null;
+    end
+
+    // a directed offer made once, at a set edge after a flush of its thread
+    if (k_single_offer >= 0 && flush_done_edge[k_single_offer] > k_single_armed &&
+        at == flush_done_edge[k_single_offer] + k_single_delay) begin
+      if (model.offer_active[k_single_offer]) begin
+        commit_on = 1;
+        commit_t = k_single_offer;
+      end else if (commit_point(k_single_offer, cl, cs)) begin
+        commit_on = 1;
+        commit_t = k_single_offer;
+        start_offer(k_single_offer, cl, cs, at);
+      end
+      single_offer_edge = commit_on ? at : -1;
+      k_single_offer = -1;
     end
     if (k_commit) begin
       // a directed offer may start its hold at the edge at which a directed snoop transfers
@@ -1839,9 +1863,9 @@ module lsq_tb;
         ready_idle[t] = 0;
       end
 
-      // a transfer or a flush ends the hold, and only an offer starts the next one
+      // a transfer or a flush into the held commit ends the hold, and only an offer starts the next one
       if (model.hold_start[t] == NEVER && commit_ready[t]) begin
-        fail($sformatf("commit_ready[%0d] is high although the thread has not offered a commit since its last one or its flush", t));
+        fail($sformatf("commit_ready[%0d] is high although the thread has not offered a commit since its last one or a flush that ended its hold", t));
       end
       if (model.hold_start[t] != NEVER && commit_ready[t] && at - 1 < model.hold_start[t] + 3) begin
         fail($sformatf("commit_ready[%0d] is high after edge %0d, less than three edges after the first offer at edge %0d",
@@ -1863,10 +1887,11 @@ module lsq_tb;
                        t, at - 1));
       end
 
-      // no commit of a thread with a report that is not yet flushed
-      if (model.report_pending[t] >= 0 && model.report_pending[t] < at - 1 && commit_ready[t]) begin
-        fail($sformatf("commit_ready[%0d] is high while its violation report of edge %0d is not flushed",
-                       t, model.report_pending[t]));
+      // no commit of a thread with a report of an operation of the held commit that is not yet flushed
+      if (model.report_pending[t] >= 0 && model.report_pending[t] < at - 1 && commit_ready[t] && report_covered(t)) begin
+        fail($sformatf("commit_ready[%0d] is high while its violation report of edge %0d (LSN %0d SSN %0d), inside the held commit to %0d/%0d, is not flushed",
+                       t, model.report_pending[t], model.report_point_l[t], model.report_point_s[t], model.offer_l[t],
+                       model.offer_s[t]));
       end
 
       // flush_ready stays low for 8 cycles after a flush
@@ -1900,6 +1925,17 @@ module lsq_tb;
       end
     end
   endtask
+
+  // A store trap is covered by the held commit when the store is, any other report when its load is.
+  function automatic bit report_covered(int t);
+    if (!model.offer_active[t]) begin
+      return 1;
+    end
+    if (model.report_point_kind[t] == 3) begin
+      return model.report_point_s[t] < model.offer_s[t];
+    end
+    return model.report_point_l[t] < model.offer_l[t];
+  endfunction
 
   // END OF CYCLE
   task automatic end_cycle_checks(int at);
@@ -1947,8 +1983,7 @@ module lsq_tb;
   endfunction
 
   function automatic int ring_width(int index);
-    if (index < 4) return 9;
-    if (index < 8) return 8;
+    if (index < 8) return 16;
     if (index == 8) return 1;
     if (index == 10) return 2;
     return 16;
@@ -1981,6 +2016,11 @@ module lsq_tb;
       end else if (ring_action == 2'd2 && (ring_action_register < 9 || ring_action_register == 10)) begin
         int settle;
         ring_register[ring_action_register] = int'(word) & ((1 << ring_width(ring_action_register)) - 1);
+
+        // a limit above the hardware size is stored as the hardware size
+        if (ring_action_register < 8) begin
+          ring_register[ring_action_register] = model.limit_cap(ring_action_register, ring_register[ring_action_register]);
+        end
         settle = core_edges + int'((80.0 + 20.0) / core_period) + 12;
         model.config_change(ring_action_register, ring_register[ring_action_register], settle);
         model.note($sformatf("ring write of register %0d = %0d at core edge %0d, settled by %0d", ring_action_register,
@@ -2925,6 +2965,127 @@ module lsq_tb;
     entry_searches();
     flushed_store_hits();
     flushed_entry_hits();
+    report_streams();
+  endtask
+
+  // Thread 1 holds eight executed loads of eight lines behind a load that has not executed, so none of
+  // them is exempt. Snoops then flag them in every cycle or every second cycle for 80 cycles, the same
+  // load, ever older or ever younger ones, and the first report must still come within 24 edges of the
+  // first snoop. Round 4 does the same on thread 2. In round 5 threads 0, 2 and 3 make two
+  // store-address reports each meanwhile, which may not pass thread 1's report.
+  task automatic report_streams();
+    int round_thread[$] = '{1, 1, 1, 1, 2, 1};
+    int round_stride[$] = '{1, 2, 1, 1, 1, 1};
+    int round_order[$] = '{0, 0, 1, 2, 0, 0};          // 0 one line, 1 ever older loads, 2 ever younger
+    traffic_off();
+    all_ready();
+    foreach (round_thread[round]) begin
+      lsq_op head;
+      lsq_op loads[8];
+      lsq_op held_stores[$];
+      lsq_op other_loads[$];
+      int t;
+      int stride;
+      int since;
+      int start;
+      int first_snoop;
+      int first_report;
+      int snoops;
+      int others;
+      t = round_thread[round];
+      stride = round_stride[round];
+      quiesce(1500);
+      k_commit = 0;
+      head = make_load(t, {private_chunk(t, 200), 4'h0}, SIZE_WORD);
+      head.hold_addr = 1;
+      submit(head);
+      for (int i = 0; i < 8; i++) begin
+        loads[i] = make_load(t, {private_chunk(t, 204 + 4 * i), 4'h8}, SIZE_DOUBLE);
+        submit(loads[i]);
+      end
+
+      // two stores of each other thread wait for their addresses, each with a younger load that overlaps
+      if (round == 5) begin
+        for (int u = 0; u < 4; u++) begin
+          for (int j = 0; j < 2 && u != t; j++) begin
+            lsq_op st;
+            lsq_op ld;
+            st = make_store(u, {private_chunk(u, 240 + j), 4'h0}, SIZE_DOUBLE, random_data(), KIND_STORE);
+            st.hold_addr = 1;
+            ld = make_load(u, {private_chunk(u, 240 + j), 4'h4}, SIZE_WORD);
+            submit(st);
+            submit(ld);
+            held_stores.push_back(st);
+            other_loads.push_back(ld);
+          end
+        end
+      end
+      for (int i = 0; i < 8; i++) begin
+        wait_complete(loads[i]);
+      end
+      foreach (other_loads[i]) begin
+        wait_complete(other_loads[i]);
+        wait_complete_data(held_stores[i]);
+      end
+      cycles(12);
+
+      // the stream
+      since = model.last_report_edge[t];
+      start = core_edges;
+      snoops = model.n_snoops;
+      others = 0;
+      for (int u = 0; u < 4; u++) begin
+        others -= (u != t) ? reports_taken[u] : 0;
+      end
+      first_snoop = -1;
+      first_report = -1;
+      for (int c = 0; c < 80; c++) begin
+        if (c % stride == 0) begin
+          int n;
+          n = c / stride;
+          snoop_now(loads[(round_order[round] == 0) ? 3 : (round_order[round] == 1) ? 7 - n % 8 : n % 8].line);
+        end
+
+        // the younger store of each pair first, then the older one
+        if (c == 35 || c == 60) begin
+          foreach (held_stores[i]) begin
+            if (i % 2 == (c == 35 ? 1 : 0)) begin
+              release_addr(held_stores[i]);
+            end
+          end
+        end
+        @(posedge core_clk);
+        if (first_snoop < 0 && last_snoop_edge > start) begin
+          first_snoop = last_snoop_edge;
+        end
+        if (first_report < 0 && model.last_report_edge[t] > since) begin
+          first_report = model.last_report_edge[t];
+        end
+      end
+      for (int c = 0; c < 100 && first_report < 0; c++) begin
+        @(posedge core_clk);
+        if (model.last_report_edge[t] > since) begin
+          first_report = model.last_report_edge[t];
+        end
+      end
+      for (int u = 0; u < 4; u++) begin
+        others += (u != t) ? reports_taken[u] : 0;
+      end
+      require(model.n_snoops - snoops >= 80 / stride - 1, "a snoop in every planned cycle of the stream");
+      require(round != 5 || others >= 6, "store-address reports of the other threads during the stream");
+      if (first_report < 0) begin
+        fail($sformatf("thread %0d's loads were flagged by snoops from edge %0d in %0s, and no report of the thread was taken within 180 edges (round-robin report of a recorded event)",
+                       t, first_snoop, stride == 1 ? "every cycle" : "every second cycle"));
+      end else if (first_report - first_snoop > 24) begin
+        fail($sformatf("thread %0d's loads were flagged by snoops from edge %0d in %0s, and its first report was taken only at edge %0d, %0d edges later (round-robin report of a recorded event)",
+                       t, first_snoop, stride == 1 ? "every cycle" : "every second cycle", first_report, first_report - first_snoop));
+      end
+      wait_flushed(t);
+      request_flush(t, model.commit_l[t], model.commit_s[t]);
+      wait_flushed(t);
+      k_commit = 1;
+    end
+    quiesce(1500);
   endtask
 
   // Thread 1 holds a load in every entry. A snoop must flag a lone load in entry 54 of slice 2
@@ -3712,6 +3873,72 @@ module lsq_tb;
     quiesce(5000);
     require(model.n_atomic_drains > 20, "atomic drains");
     atomics_in_every_slice();
+    exemption_after_drain();
+  endtask
+
+  // A thread's test-and-set is committed alone and waits at the stalled drain port, and the load behind
+  // it, now the thread's oldest, has executed. The load's line is snooped, and the atomic drains at the
+  // snoop's edge or one or two edges later. The snoop's search is queued up to the drain, so the
+  // exemption stays off for it and the load must be flagged.
+  task automatic exemption_after_drain();
+    traffic_off();
+    all_ready();
+    for (int round = 0; round < 6; round++) begin
+      lsq_op atom;
+      lsq_op ld;
+      bit [127:0] data;
+      int t;
+      int delay;
+      int since;
+      int timeout;
+      t = round % 4;
+      delay = round % 3;
+      quiesce(1500);
+      k_commit = 0;
+      data = random_data();
+      data[8*5 +: 8] = 8'hff;
+      atom = make_store(t, {private_chunk(t, 140 + 4 * round), 4'h5}, SIZE_BYTE, data, KIND_TAS);
+      ld = make_load(t, {private_chunk(t, 170 + 4 * round), 4'h8}, SIZE_DOUBLE);
+      ld.commit_stop = 1;
+      submit(atom);
+      submit(ld);
+      wait_complete(atom);
+      wait_complete(ld);
+
+      // the atomic alone is committed and offered to the stalled drain port
+      k_drain_hold = 1;
+      k_commit = 1;
+      timeout = 0;
+      while (!(drain_valid && drain_thread == t && atom.in_csb_edge != NEVER) && timeout < 200) begin
+        @(posedge core_clk);
+        timeout++;
+      end
+      k_commit = 0;
+      require(atom.committed && !ld.committed && atom.in_csb_edge != NEVER,
+              "a test-and-set committed alone and offered to the stalled drain port");
+      cycles(3);
+
+      // the snoop transfers at the next edge, and the drain port opens 'delay' edges after it
+      since = model.last_report_edge[t];
+      snoop_now(ld.line);
+      cycles(delay);
+      k_drain_hold = 0;
+      timeout = 0;
+      while (!atom.drained && timeout < 50) begin
+        @(posedge core_clk);
+        timeout++;
+      end
+      require(atom.drained && atom.drain_edge - last_snoop_edge == delay,
+              "a test-and-set drained at the planned edge from the snoop of its thread's oldest load");
+      wait_report(t, since, 100);
+      if (!reported(t, since, 0, ld.lseq)) begin
+        fail($sformatf("snoop at edge %0d, %0d edges before the drain of thread %0d's test-and-set at edge %0d, must flag the thread's oldest load (LSN %0d): the exemption stays off until the searches queued up to that drain have reported",
+                       last_snoop_edge, atom.drain_edge - last_snoop_edge, t, atom.drain_edge, ld.lseq));
+      end
+      ld.commit_stop = 0;
+      k_commit = 1;
+    end
+    quiesce(1500);
   endtask
 
   // An atomic of a thread sits in a store entry of a chosen slice, behind the thread's oldest load,
@@ -4270,21 +4497,28 @@ module lsq_tb;
     quiesce(3000);
 
     // Each thread offers a commit of one load once and then stops, so its hold is open while nothing
-    // is offered. A store address of the thread must then keep commit_ready low until its search
-    // has reported, which the ready rules check every cycle.
+    // is offered, and a store address of the thread follows. Then a commit of the next store is
+    // offered once, one edge after that store's address. The store is then part of the held commit,
+    // so commit_ready must stay low until its search has reported, which the ready rules check every
+    // cycle, and then rise with nothing offered.
     for (int round = 0; round < 8; round++) begin
       lsq_op ld;
       lsq_op st;
+      lsq_op next;
       int t;
       t = round % 4;
       k_commit = 0;
       ld = make_load(t, {private_chunk(t, 110 + round), 4'h0}, SIZE_WORD);
       st = make_store(t, {private_chunk(t, 120 + round), 4'h0}, SIZE_DOUBLE, random_data(), KIND_STORE);
       st.hold_addr = 1;
+      next = make_store(t, {private_chunk(t, 120 + round), 4'h8}, SIZE_DOUBLE, random_data(), KIND_STORE);
+      next.hold_addr = 1;
       submit(ld);
       submit(st);
+      submit(next);
       wait_complete(ld);
       wait_complete_data(st);
+      wait_complete_data(next);
       k_commit = 1;
       while (!model.offer_active[t]) begin
         @(posedge core_clk);
@@ -4296,6 +4530,26 @@ module lsq_tb;
       pin_addr(st, round / 4, core_edges + 2);
       cycles(20);
       require(st.addr_ok, "a store address while the hold is open");
+      k_commit = 1;
+      wait_committed(st);
+      k_commit = 0;
+      cycles(4);
+
+      // one offer of the next store, one edge after its address
+      pin_addr(next, 1 - round / 4, core_edges + 2);
+      while (!next.addr_ok) begin
+        @(posedge core_clk);
+      end
+      k_commit = 1;
+      while (!model.offer_active[t]) begin
+        @(posedge core_clk);
+      end
+      k_commit = 0;
+      require(model.offer_first[t] == next.addr_edge + 1 && model.offer_s[t] > next.sseq,
+              "a commit of a store first offered one edge after its address");
+      cycles(20);
+      @(negedge core_clk);
+      require(commit_ready[t] && !next.committed, "an open hold of a store whose search has reported");
       k_commit = 1;
       quiesce(1000);
     end
@@ -4315,6 +4569,168 @@ module lsq_tb;
       k_commit = 0;
     end
     k_commit = 1;
+    offer_after_flush();
+    snooped_line_commits();
+  endtask
+
+  // A commit of completed loads is offered once, one or two edges after a flush of the thread that
+  // drops none of them, and then not again, so commit_ready must rise as after any first offer. In
+  // round 3 an offer made before the flush holds the same boundaries, and the flush leaves its hold in
+  // place. In round 2 a flush into an earlier offer ends its hold, the offer after the flush meets a
+  // snoop of its second load, and commit_ready must stay low until that load is reported.
+  task automatic offer_after_flush();
+    traffic_off();
+    all_ready();
+    k_sticky_pct = 0;
+    for (int round = 0; round < 4; round++) begin
+      lsq_op loads[3];
+      int t;
+      int delay;
+      int armed;
+      int flush_edge;
+      int rise;
+      int since;
+      int timeout;
+      t = round;
+      delay = (round == 1) ? 2 : 1;
+      quiesce(1000);
+      k_commit = 0;
+      for (int i = 0; i < 3; i++) begin
+        loads[i] = make_load(t, {private_chunk(t, 130 + 4 * i), 4'h0}, SIZE_WORD);
+        submit(loads[i]);
+      end
+      for (int i = 0; i < 3; i++) begin
+        wait_complete(loads[i]);
+      end
+      cycles(4);
+
+      // an earlier offer of the three loads, made once
+      if (round >= 2) begin
+        k_commit = 1;
+        while (!model.offer_active[t]) begin
+          @(posedge core_clk);
+        end
+        k_commit = 0;
+        require(model.offer_l[t] == loads[2].lseq + 1, "an offer of three loads before the flush");
+        cycles(2);
+      end
+
+      // the flush, and one offer at the planned edge after it
+      armed = core_edges;
+      k_single_offer = t;
+      k_single_delay = delay;
+      k_single_armed = armed;
+      if (round == 2) begin
+        request_flush(t, loads[2].lseq, loads[2].sseq);
+      end else begin
+        request_flush(t, model.next_l[t], model.next_s[t]);
+      end
+      timeout = 0;
+      while (flush_done_edge[t] <= armed && timeout < 100) begin
+        @(posedge core_clk);
+        timeout++;
+      end
+      flush_edge = flush_done_edge[t];
+      since = model.last_report_edge[t];
+      if (round == 2) begin
+        snoop_now(loads[1].line);
+      end
+
+      // commit_ready as seen after each edge, with nothing more offered
+      rise = -1;
+      for (int c = 0; c < 60 && rise < 0; c++) begin
+        @(negedge core_clk);
+        if (round == 2 && model.last_report_edge[t] > since) begin
+          break;
+        end
+        if (commit_ready[t]) begin
+          rise = core_edges;
+        end
+      end
+      require(flush_edge > armed && single_offer_edge == flush_edge + delay,
+              "one commit offer at the planned edge after a flush of its thread");
+      if (round == 2) begin
+        require(last_snoop_edge == flush_edge + 1, "a snoop of the offer's second load with the offer after the flush");
+        if (rise >= 0) begin
+          fail($sformatf("commit_ready[%0d] is high after edge %0d, before the snoop of edge %0d that flags LSN %0d of the commit first offered with it at edge %0d has reported (the hold counts the searches up to its own first offer)",
+                         t, rise, last_snoop_edge, loads[1].lseq, single_offer_edge));
+        end
+        wait_report(t, since, 100);
+        if (!reported(t, since, 0, loads[1].lseq)) begin
+          fail($sformatf("snoop of edge %0d must flag thread %0d's LSN %0d", last_snoop_edge, t, loads[1].lseq));
+        end
+      end else if (rise < 0) begin
+        fail($sformatf("commit_ready[%0d] never rose in 60 cycles after one commit offer at edge %0d, %0d edges after a flush at edge %0d that kept every load of the offer (%0s)",
+                       t, single_offer_edge, delay, flush_edge,
+                       round == 3 ? "the flush keeps the hold of the earlier offer" : "an offer after the flush starts a hold"));
+      end else if (rise > flush_edge + 16) begin
+        fail($sformatf("commit_ready[%0d] rose only after edge %0d for one commit offer at edge %0d, %0d edges after a flush at edge %0d",
+                       t, rise, single_offer_edge, delay, flush_edge));
+      end
+
+      // the commit then transfers, in round 2 of the first load alone after the flush at the second
+      k_commit = 1;
+      wait_committed(loads[0]);
+      require(loads[0].committed, "the commit after the single offer");
+    end
+    quiesce(1000);
+  endtask
+
+  // Thread 2 runs loads (80%) and stores (20%) of one line, every access at the earliest edge, while
+  // the fabric snoops the line in every third cycle. The bench answers each report with a flush at the
+  // named load and offers its longest completed prefix in every cycle. The oldest load, which is
+  // exempt, and the operations ahead of the first flagged load must commit while the snoops go on.
+  task automatic snooped_line_commits();
+    bit [39:0] chunk;
+    int t;
+    int start_l;
+    int start_s;
+    int flushes;
+    int commits;
+    int committed;
+    t = 2;
+    traffic_off();
+    all_ready();
+    quiesce(2000);
+    chunk = private_chunk(t, 0);
+    k_threads = 4'b1 << t;
+    k_dispatch_pct = 100;
+    k_store_pct = 20;
+    k_atomic_pct = 0;
+    k_misalign_pct = 0;
+    k_private_chunks = 4;
+    k_shared_pct = 0;
+    k_load_issue_pct = 100;
+    k_store_issue_pct = 100;
+    k_data_issue_pct = 100;
+    k_issue_delay = 0;
+    k_cap_loads = 16;
+    k_cap_stores = 8;
+    k_commit = 1;
+    k_commit_pct = 100;
+    k_commit_mask = 4'hf;
+    k_sticky_pct = 100;
+    start_l = model.commit_l[t];
+    start_s = model.commit_s[t];
+    flushes = model.n_flushes;
+    commits = model.n_commits;
+    for (int c = 0; c < 1500; c++) begin
+      if (c % 3 == 0) begin
+        snoop_now(chunk[39:2]);
+      end
+      @(posedge core_clk);
+    end
+    committed = model.commit_l[t] - start_l + model.commit_s[t] - start_s;
+    $display("hold: thread %0d committed %0d operations in %0d commits over 1500 cycles with its line snooped in every third cycle, %0d flushes",
+             t, committed, model.n_commits - commits, model.n_flushes - flushes);
+    require(model.n_flushes - flushes >= 20, "flushes at loads flagged by the snoops");
+    if (model.n_commits - commits < 20) begin
+      fail($sformatf("thread %0d made only %0d commits (%0d operations) in 1500 cycles with its line snooped in every third cycle: a flagged load younger than the held commit must not keep the older operations from committing",
+                     t, model.n_commits - commits, committed));
+    end
+    traffic_off();
+    k_sticky_pct = 0;
+    quiesce(3000);
   endtask
 
   task automatic test_parity();
@@ -4574,6 +4990,28 @@ module lsq_tb;
     ring_write(7, 200);
     ring_settle();
     limit_probe(3, ALL_STORES, 1);
+
+    // limits beyond the width of the hardware counts read back as the hardware size and act as it
+    begin
+      int big_register[$] = '{1, 3, 0, 6, 7, 5};
+      int big_value[$] = '{512, 1024, 600, 256, 32768, 300};
+      foreach (big_register[i]) begin
+        int r;
+        int hardware;
+        r = big_register[i];
+        hardware = (r < 4) ? ALL_LOADS : ALL_STORES;
+        ring_write(r, big_value[i]);
+        ring_read(r, value);
+        if (value != hardware) begin
+          fail($sformatf("ring register %0d reads %0d after a write of %0d, expected the hardware size %0d",
+                         r, value, big_value[i], hardware));
+        end
+        ring_settle();
+        limit_probe(r % 4, hardware, r >= 4);
+        ring_write(r, hardware);
+      end
+      ring_settle();
+    end
     for (int r = 0; r < 8; r++) begin
       ring_write(r, (r < 4) ? ALL_LOADS : ALL_STORES);
     end
