@@ -559,7 +559,7 @@ that is taken. The run fails unless a snoop was offered in every cycle of the
 window. Drain searches share the ordering queue with the snoops as the
 specification says (the plan, Ordering searches). The default workload
 (``+test=workload +seed=1``, a snoop in 25% of the cycles) stays the sign-off
-run, and it cannot show the search goal, since it offers about 0.78 searches a
+run, and it cannot show the search goal, since it offers about 0.8 searches a
 cycle. We ran, in Verilator and in the simulator with the same figures:
 
 .. code-block:: sh
@@ -572,22 +572,26 @@ cycle. We ran, in Verilator and in the simulator with the same figures:
 =================================  ======  ===========  =========  ===========  ==============
 figure                             goal    every cycle  default    50% snoops   one offer held
 =================================  ======  ===========  =========  ===========  ==============
-loads_per_cycle                    1.98    1.087        1.948      1.639        1.093
-store_addresses_per_cycle          1.98    1.079        1.932      1.621        1.082
-store_data_per_cycle               1.98    1.079        1.933      1.621        1.082
-ordering_searches_per_cycle        0.98    1.000        0.784      0.981        0.532
+loads_per_cycle                    1.98    1.089        1.969      1.671        1.114
+store_addresses_per_cycle          1.98    1.081        1.952      1.652        1.105
+store_data_per_cycle               1.98    1.081        1.952      1.652        1.105
+ordering_searches_per_cycle        0.98    1.000        0.806      0.976        0.580
 loads_in_flight_pct                100     100.0        100.0      100.0        100.0
 stores_in_flight_pct               100     100.0        100.0      100.0        100.0
 =================================  ======  ===========  =========  ===========  ==============
 
-Every run passes every check. Seeds 2 and 3 give 1.091 and 1.089 loads a cycle
-with a snoop in every cycle, and 1.961 and 1.956 in the default run. Scanning
-``+snoop_pct`` over 25, 37, 50, 62 and 75 gives 1.95, 1.84, 1.64, 1.45 and
-1.29 loads against 0.78, 0.92, 0.98, 1.00 and 1.00 searches a cycle.
+Every run passes every check. Seeds 2 and 3 give 1.086 and 1.087 loads a cycle
+with a snoop in every cycle, and 1.968 and 1.978 in the default run. These are
+the figures of the RTL with the commit hold that only covered events keep
+closed (interface specification, Commit). The scan below and the sections that
+follow were measured on the RTL before it, whose default run gave 1.948 loads
+and 0.784 searches a cycle. Scanning ``+snoop_pct`` over 25, 37, 50, 62 and 75
+gave 1.95, 1.84, 1.64, 1.45 and 1.29 loads against 0.78, 0.92, 0.98, 1.00 and
+1.00 searches a cycle.
 
 With one offer held, only one thread's commit hold runs at a time, and each
 commit moves 16 stores, so the store queue waits on commits (62% of slots
-without a store entry) and the rate falls to 1.09.
+without a store entry) and the rate falls to about 1.1.
 
 With a snoop in every cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -706,8 +710,8 @@ today. The cycle model of the ordering models note (Cycle model) has to be run
 again with the new merge rule. The bench's search figure and its queue model
 follow the present merge rule, and must follow the new one with it.
 
-We measured the change on a copy of the RTL outside the repository, with the
-same bench, and did not commit it. Searches are the design's own count from
+We measured the change on a copy of the RTL from before the port mends,
+outside the repository, with the same bench, and did not commit it. Searches are the design's own count from
 the probe, because the bench's figure assumes the present merge rule:
 
 ============================================  =======  =====================  =============
