@@ -1,9 +1,9 @@
 name,figure,value
 lsq_slice,bench_loads_in_flight_pct,100
-lsq_slice,bench_loads_per_cycle,1.948
-lsq_slice,bench_ordering_searches_per_cycle,0.784
-lsq_slice,bench_store_addresses_per_cycle,1.932
-lsq_slice,bench_store_data_per_cycle,1.933
+lsq_slice,bench_loads_per_cycle,1.969
+lsq_slice,bench_ordering_searches_per_cycle,0.806
+lsq_slice,bench_store_addresses_per_cycle,1.952
+lsq_slice,bench_store_data_per_cycle,1.952
 lsq_slice,bench_stores_in_flight_pct,100
 lsq_slice,cell_area_um2,12500.4
 lsq_slice,core_area_um2,17654.7
@@ -12,7 +12,7 @@ lsq_slice,excepted_endpoints,0
 lsq_slice,exceptions,2
 lsq_slice,hold_slack_ns,0.008439
 lsq_slice,period_ns,0.914286
-lsq_slice,power_mw,63.5575
+lsq_slice,power_mw,63.6679
 lsq_slice,setup_slack_ns,0.022611
 lsq_slice,synth_cells,66214
 lsq_slice,timed_endpoints,44114
