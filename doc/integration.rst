@@ -3,11 +3,11 @@ Lovage-LSQ integration notes
 
 Lovage-LSQ is the load-store queue of one core, a hardened ``lsq_top`` that holds four copies of the
 hardened ``lsq_slice``. These notes are for the engineer who places it in the core. The figures
-are those of layout K with the ECO stage, of the run record "Top: closure by class, second round",
-unless a figure names another run. Against layout J of the first round, layout K gives the slices
-new port budgets, repeats the scan enable tree, buffers the ports that meet logic and swaps the
-cells of failing paths to SLVT after routing. Its outline, floorplan and power grid are those of
-layout J. The block is not signed off. The open items at the end list each miss with its figure.
+are those of the layout of the port mends (run record "Top: port mends"), unless a figure names
+another run. It is built from the RTL with the mends, by the flow of layout K of the run record
+"Top: closure by class, second round", with an ECO stage that keeps the flavour of cells with
+little hold slack. Its outline, floorplan and power grid are those of layout J. The block is not
+signed off. The open items at the end list each miss with its figure.
 
 Outline and notch
 -----------------
@@ -39,8 +39,8 @@ power mesh. The top routes over a slice on M7 alone.
 Pins
 ----
 
-Each interface stands on the edge that faces its neighbour. The table gives the pins of layout K
-as its final DEF places them, with their span along the edge.
+Each interface stands on the edge that faces its neighbour. The table gives the pins of this
+layout as its final DEF places them, with their span along the edge.
 
 =======================================  =====  ==========================  ============  ====
 interface                                edge   span, um                    layers        pins
@@ -104,7 +104,7 @@ driven by a BUFx2_ASAP7_75t_L (a BUFx8_ASAP7_75t_L on the clocks) and that every
 
 Inside the block, each slice's constraints give the top a share of every path across the slice
 boundary, counted in the same way from the slice's mean clock arrival. The top's layout must keep
-within these shares, and layout K was built with them. They were derived from the routed top of
+within these shares, and this layout was built with them. They were derived from the routed top of
 layout J (run record "Top: closure by class, second round"). The minimum is the top's hold share,
 so the top's data must not change before that time after the slice's mean clock arrival.
 
@@ -145,7 +145,7 @@ pin           position, um      layer  period        uncertainty
 ============  ================  =====  ============  ===========
 
 The insertion delay to balance against comes from the clock report (``make clock-report``) on
-layout K, in the run record "Clock report of layout K". It is the late arrival of the rising edge
+this layout, in the run record "Clock report of the final layouts". It is the late arrival of the rising edge
 after our clock pin, in the functional mode with the grade's derates and extracted parasitics.
 The slices' registers are reached through the slices' own clock pins. Their row adds each pin's
 arrival to the slice's own insertion delay, timed alone, so it is an estimate.
@@ -153,14 +153,14 @@ arrival to the slice's own insertion delay, timed alone, so it is an estimate.
 =========================================  =============================  =============================
 clock pins                                 SS, mean (earliest to latest)  FF, mean (earliest to latest)
 =========================================  =============================  =============================
-``core_clk``, the top's 19,553 registers   545.8 ps (530.0 to 672.1)      339.0 ps (326.6 to 404.1)
-``core_clk``, the four slices' clock pins  215.5 ps (200.7 to 231.6)      140.6 ps (127.4 to 154.9)
-``core_clk``, the slices' registers        522.9 to 595.6 ps              314.5 to 368.0 ps
-``ring_clk``, the 196 ring registers       76.2 ps (75.1 to 77.6)         46.1 ps (45.1 to 47.5)
+``core_clk``, the top's 19,669 registers   528.9 ps (510.3 to 653.4)      335.9 ps (317.0 to 402.5)
+``core_clk``, the four slices' clock pins  193.1 ps (170.1 to 214.5)      133.1 ps (112.5 to 152.2)
+``core_clk``, the slices' registers        492.3 to 578.5 ps              299.6 to 365.3 ps
+``ring_clk``, the 196 ring registers       78.4 ps (76.9 to 79.9)         46.8 ps (44.3 to 48.0)
 =========================================  =============================  =============================
 
 The top's row counts the clock pins of its registers and of the buffer memories, and the port
-registers are among them. The core's clock tree should therefore reach our pin about 550 ps at SS
+registers are among them. The core's clock tree should therefore reach our pin about 530 ps at SS
 (340 ps at FF) before it reaches the neighbours' registers, so that the budgets above hold as
 counted.
 
@@ -226,24 +226,23 @@ runs through the top's 196 flops on ``ring_clk``, from and to the west edge.
 ========  ==========  ==========================  ============  ========
 chain     clock       flops (slices plus top)     length        polarity
 ========  ==========  ==========================  ============  ========
-0         core_clk    4 x 1,318 + 2,443           7,715         inverting
-1         core_clk    4 x 1,318 + 2,444           7,716         straight
-2         core_clk    4 x 1,319 + 2,444           7,720         straight
-3, 4, 6   core_clk    4 x 1,318 + 2,444           7,716         straight
-5, 7      core_clk    4 x 1,319 + 2,444           7,720         straight
+0, 1      core_clk    4 x 1,318 + 2,458           7,730         straight
+2         core_clk    4 x 1,319 + 2,459           7,735         inverting
+3, 4, 6   core_clk    4 x 1,318 + 2,458           7,730         straight
+5, 7      core_clk    4 x 1,319 + 2,459           7,735         inverting
 8         ring_clk    196                         196           straight
 ========  ==========  ==========================  ============  ========
 
-These are the lengths and polarities that the own scan shift check measured on layout K (run
-record "Clock report of layout K", section Other own checks), 61,935 scan flops in all, every
-chain with no wrong bit. They are those of layout J. Every stage has only an inverted output, so
-a chain of odd length inverts.
+These are the lengths and polarities that the own scan shift check measured on this layout (run
+record "Clock report of the final layouts", section Other own checks), 62,051 scan flops in all,
+every chain with no wrong bit. Every stage has only an inverted output, so a chain of odd length
+inverts.
 
 In the shift mode both clocks run at 100 MHz, ``scan_en`` and ``scan_mode`` are 1, every clock gate
 is open, and every port has 4.0 ns (the ring 4.5 ns). ``scan_en`` has a buffer tree of its own,
 built by place, with a BUFx16f root at the pin, BUFx12f branches, a BUFx12f branch beside each
 slice's scan enable pin and BUFx4f leaves of at most 24 loads. Every net above the leaves has a
-BUFx12f repeater every 80 um, 27 in all on layout K, and later repair leaves every net of the tree
+BUFx12f repeater every 80 um, 26 in all on this layout, and later repair leaves every net of the tree
 as built (run record "Top: closure by class, second round").
 
 Power
@@ -284,7 +283,7 @@ the slices draw four times 63.56 mW.
 Threshold mix
 -------------
 
-The own Vt check on layout K (run record "Clock report of layout K", section Other own checks)
+The own Vt check on this layout (run record "Clock report of the final layouts", section Other own checks)
 counts standard cells at each level, with tap, fill and decap cells left out. The whole block's
 row adds four slices to the top. The requirement allows at most 32% SLVT, with LVT unrestricted.
 
@@ -292,8 +291,8 @@ row adds four slices to the top. The requirement allows at most 32% SLVT, with L
 level            cells    LVT      RVT      SLVT     SLVT
 ===============  =======  =======  =======  =======  ======
 slice (each)     91,493   13,130   70,027   8,336    9.1%
-top              130,409  17,545   100,619  12,245   9.4%
-whole block      496,381  70,065   380,727  45,589   9.2%
+top              129,688  15,683   100,136  13,869   10.7%
+whole block      495,660  68,203   380,244  47,213   9.5%
 ===============  =======  =======  =======  =======  ======
 
 Views
@@ -305,7 +304,7 @@ the SPEF, the Liberty views at SS, TT and FF (one corner a session) and each mod
 each corner, as the timer read them after the clock tree. Its manifest lists every file with its
 digest and the stage or script that wrote it, the commit it was built from, and whether each
 netlist is proved equal to the RTL. Its notes name the estimates behind the views. We ran it on
-the build of layout K. The views were checked as follows.
+a copy of the build of this layout, where it wrote 32 views. The views were checked as follows.
 
 - The slice's LEF is that of its abstract stage. The slice's Liberty views at SS, TT and FF are
   written from the routed, filled and extracted slice, one corner a session, with the slice's own
@@ -314,12 +313,13 @@ the build of layout K. The views were checked as follows.
   the slice's view of the same corner.
 - The top's LEF is written from its final database, and the hand-off checks it against that
   database.
-- The final netlists of layout K were being proved equal to the RTL when we wrote these notes. See
-  the hand-off's manifest for whether each netlist is proved.
+- Both final netlists are proved equal to the RTL (``make equiv-slice``, ``make equiv-top``), and
+  the hand-off's manifest records both proofs.
 - Flat timing across the levels (``make check-flat``) reads both final netlists with their own
-  SPEF, the slice's under each copy. On layout K it read -27.7 ps of setup at SS and -2.5 ps of
-  hold at FF, where the top's own timing with the slices' views read -23.4 ps and +1.3 ps at the
-  final stage (run record "Top: closure by class, second round").
+  SPEF, the slice's under each copy. On this layout it read -43.2 ps of setup at SS, on the west
+  port's registers into ``dispatch_store_entry``, and -9.4 ps of hold at FF, on input ports into
+  port registers. The top's own timing with the slices' views read -34.1 ps and +1.6 ps at the
+  final stage (run record "Top: port mends").
 - The GDS is merged from the final DEF with the cells', memories' and slices' layouts. The slice's
   whole sign-off run on its new layout passed, DRC deck and LVS included, and so did the top's DRC
   deck and LVS in the whole run on layout K (run record "Top: closure by class, second round").
