@@ -24,3 +24,5 @@ lsq_slice,place,48.0,0.0,-5.0,8,,11636.7,83472,657ace5
 lsq_top,place,6.7,0.0,-20.4,132,,16406.3,108284,657ace5
 lsq_slice,final,5.1,0.0,8.5,,0,12500.4,91493,657ace5
 lsq_top,final,-23.4,-340.9,1.3,,0,,,657ace5
+lsq_top,place,20.8,0.0,-22.7,538,,16685.6,110252,9f3b052
+lsq_top,final,-34.1,-1167.6,1.6,,0,,,9f3b052
