@@ -265,20 +265,20 @@ with its own feed points.
 The requirement allows a static drop of 3% per rail. Because the drops of the two levels add, we
 share it as 1.0% in the slice and 2.0% at the top, which the sign-off limits of each level hold.
 
-These are the figures of the whole runs on layout K with the ECO stage and on the slice's new
-layout (run record "Top: closure by class, second round").
+These are the figures of the whole runs of both levels on this layout (run record "Top: port
+mends").
 
 =====  ===========  ==============  ==============  ========================================================
 level  limit        VDD             VSS             run
 =====  ===========  ==============  ==============  ========================================================
-slice  1.0%         0.81%           0.91%           slice whole run, "Top: closure by class, second round"
+slice  1.0%         0.81%           0.91%           slice whole run, "Top: port mends"
 top    2.0%         1.93%           1.92%           top whole run, same record
 sum    3.0%         2.74%           2.83%
 =====  ===========  ==============  ==============  ========================================================
 
-The top's analysis counts each slice at 63.56 mW (the slice's own run) and feeds it at the middle
-of each of its 20 M6 power pins. The whole block draws 327.6 mW at TT on the workload run, of which
-the slices draw four times 63.56 mW.
+The top's analysis counts each slice at 63.67 mW (the slice's own run) and feeds it at the middle
+of each of its 20 M6 power pins. The whole block draws 327.5 mW at TT on the workload run, of which
+the slices draw four times 63.67 mW.
 
 Threshold mix
 -------------
@@ -321,8 +321,8 @@ a copy of the build of this layout, where it wrote 32 views. The views were chec
   port registers. The top's own timing with the slices' views read -34.1 ps and +1.6 ps at the
   final stage (run record "Top: port mends").
 - The GDS is merged from the final DEF with the cells', memories' and slices' layouts. The slice's
-  whole sign-off run on its new layout passed, DRC deck and LVS included, and so did the top's DRC
-  deck and LVS in the whole run on layout K (run record "Top: closure by class, second round").
+  whole sign-off run passed, DRC deck and LVS included, and so did the top's DRC deck and LVS in
+  its whole run on this layout (run record "Top: port mends").
 - The hand-off's SPEF is extracted again from each level's final database. The kit has one set of
   extraction rules, so one SPEF serves every corner. It is not byte-equal to the final stage's own
   extraction.
@@ -374,31 +374,29 @@ Open items
 ----------
 
 Each item is listed in the sign-off command's pending list or in the README (Lovage-LSQ, section
-Status). The block is not signed off. The sign-off figures come from the whole run on layout K
-with the ECO stage (run record "Top: closure by class, second round"), which had judged slack,
-electrical limits and every other check; it ended SIGNOFF FAIL, with slack, electrical limits
-and goals open and the record failed only on its stale pending row.
+Status). The block is not signed off. The sign-off figures come from the whole run on this
+layout (run record "Top: port mends"), which judged every check. It ended SIGNOFF OPEN, with
+slack, electrical limits and goals open.
 
 ====================================  ==============================================================  ==============================================
 item                                  figure                                                          run
 ====================================  ==============================================================  ==============================================
-top setup at SS                       -18.6 ps at sign-off, 40 of 42,849 endpoints, 0.29 ns in all    whole run, "Top: closure by class, second
-                                      (-23.4 ps in the flow), on input ports through logic into the   round"
-                                      port stage and the west port and on slice 2's copies into a
+top setup at SS                       -31.6 ps at sign-off, 77 of 43,081 endpoints, 0.90 ns in all    whole run, "Top: port mends"
+                                      (-34.1 ps in the flow), on input ports through logic into the
+                                      west port and the port stage and on slice 2's copies into a
                                       merge column. Hold is met in both modes.
-flat timing across the levels         -27.7 ps of setup at SS (562.3 ps in all) and -2.5 ps of hold   own checks on layout K, "Clock report of
-                                      at FF, on input ports into the port stage's registers           layout K"
-                                      (``store_addr_ssn`` into ``retry_q`` and ``store_data_thread``
-                                      into ``data_port[0].valid_q``). Across the slice boundary,
-                                      -12.5 ps of setup at SS, from slice 2 into a merge column, and
-                                      +19.8 ps of hold at FF.
-top slew                              1,334 pins over 120 ps at SS, the worst 0.33 ns at the hop      whole run, same record
+flat timing across the levels         -43.2 ps of setup at SS (454.7 ps in all), on the west port's   own checks, "Clock report of the final
+                                      registers into ``dispatch_store_entry``, and -9.4 ps of hold    layouts"
+                                      at FF (89.1 ps in all), on input ports into port registers.
+                                      Across the slice boundary, -4.2 ps of setup at SS, from slice
+                                      2 into a merge column, and +10.9 ps of hold at FF.
+top slew                              1,102 pins over 120 ps at SS, the worst 0.32 ns at the hop      whole run, same record
                                       buffers that the south-row slices drive over the north row
-ports without a buffer                57 ports meet logic with no buffer: repair removed 124 of the   whole run, same record
-                                      port buffers placed at placement
-top insertion delay                   not reduced, 545.8 ps mean at SS at the top's registers         "Clock report of layout K"
-sustained rate                        1.948 loads, 1.932 store addresses and 1.933 store data a       the sign-off command's bench on the RTL
-                                      cycle against 1.98, and 0.784 ordering searches a cycle
+ports without a buffer                21 ports meet logic with no buffer: repair removes port         whole run, same record
+                                      buffers placed at placement
+top insertion delay                   not reduced, 528.9 ps mean at SS at the top's registers         "Clock report of the final layouts"
+sustained rate                        1.969 loads, 1.952 store addresses and 1.952 store data a       the sign-off command's bench on the RTL
+                                      cycle against 1.98, and 0.806 ordering searches a cycle
                                       against 0.98
 mutant survivors                      top 17, 91 and 98 (98 proved equal by an open miter), slice 14  whole runs of both levels
 whole sign-off                        ``make signoff`` has not run end to end as one target

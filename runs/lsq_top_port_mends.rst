@@ -76,3 +76,31 @@ Sign-off runs
   Hold passed at every corner (+8.3 ps at FF).
 - Top, ``--only mutants,coverage,bench``: bench 16 of 16, coverage 100% of lines and branches,
   mutants pass with the survivors of the last round (17, 91 and 98).
+- Slice, whole run on the mended RTL (``signoff run signoff/lsq_slice.toml -j 4 --record``, 36
+  minutes): SIGNOFF PASS, 28 checks; setup +22.6 ps, hold +8.4 ps, drop 0.81% VDD and 0.91% VSS,
+  63.67 mW with the mended workload's activity; its mutant draw caught 29 of 30 (survivor 14) and
+  20 of 20.
+- Top, whole run (``signoff run signoff/lsq_top.toml -j 4 --record``, 141 minutes)::
+
+      PASS  lock, size, structure, design, equiv, rtl, bench, coverage, gatesim, mutants,
+            crossings, power, placement, parasitics, corners, lvs, grid, constrained, clocks,
+            exceptions, sdc, drc, ir, macros, routing, levels
+      OPEN  electrical, slack, goals
+      SIGNOFF OPEN lsq_top (not signed off): 26 passed; open: slack, electrical, goals
+
+  Slack and electrical read as in the partial run above. The drop passed at 1.93% on VDD and
+  1.92% on VSS with the slices' power, against 2%, and the run recorded its 19 figures (327.46 mW
+  with the slices' power) in ``runs/signoff.csv``. The mutant draw caught 29 of 30 and 18 of 20.
+
+Own checks on a copy of this build (``make checks-all CHECK_BUILD=... THREADS=4``): both levels
+pass every part but the top's flat timing (-43.2 ps of setup at SS, -9.4 ps of hold at FF; run
+record "Clock report of the final layouts"). Both final netlists are proved equal to the RTL
+(``make equiv-slice``, ``make equiv-top``), and ``make handoff`` wrote its 32 views from the same
+copy.
+
+Not done
+--------
+
+- The failing setup classes, the hop slew and the ports without a buffer were left as layout K
+  left them; this round changed the layout only by the RTL and the ECO stage's hold margin.
+- ``make signoff`` was not run end to end as one target, and no release run was made.

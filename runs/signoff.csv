@@ -18,21 +18,21 @@ lsq_slice,synth_cells,66214
 lsq_slice,timed_endpoints,44114
 lsq_slice,wire_length_um,650239
 lsq_top,bench_loads_in_flight_pct,100
-lsq_top,bench_loads_per_cycle,1.948
-lsq_top,bench_ordering_searches_per_cycle,0.784
-lsq_top,bench_store_addresses_per_cycle,1.932
-lsq_top,bench_store_data_per_cycle,1.933
+lsq_top,bench_loads_per_cycle,1.969
+lsq_top,bench_ordering_searches_per_cycle,0.806
+lsq_top,bench_store_addresses_per_cycle,1.952
+lsq_top,bench_store_data_per_cycle,1.952
 lsq_top,bench_stores_in_flight_pct,100
-lsq_top,cell_area_um2,18200.6
+lsq_top,cell_area_um2,18233
 lsq_top,core_area_um2,98198
 lsq_top,die_area_um2,166303
 lsq_top,excepted_endpoints,440
 lsq_top,exceptions,18
-lsq_top,hold_slack_ns,0.007235
+lsq_top,hold_slack_ns,0.008286
 lsq_top,max_delays_ns,0.914286
 lsq_top,period_ns,0.914286
-lsq_top,power_mw,327.624
-lsq_top,setup_slack_ns,-0.018587
-lsq_top,synth_cells,75908
-lsq_top,timed_endpoints,87067
-lsq_top,wire_length_um,1.99979e+06
+lsq_top,power_mw,327.462
+lsq_top,setup_slack_ns,-0.031641
+lsq_top,synth_cells,77853
+lsq_top,timed_endpoints,87531
+lsq_top,wire_length_um,2.01965e+06
