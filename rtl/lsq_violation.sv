@@ -444,6 +444,8 @@ module lsq_violation
   logic                    report_flight;
   logic [THREAD_W-1:0]     flight_thread;
   logic [THREADS-1:0]      answer_wait;
+  logic [THREAD_W-1:0]     start;
+  logic [THREADS-1:0]      choice_eligible;
 
   // After a report of a thread transfers, the thread's next report waits for the flush
   // that answers it, so a report never meets the flush of the one before. A report that
@@ -456,13 +458,23 @@ module lsq_violation
                  && !answer_wait[t];
       pushable[t] = eligible[t] && record_kept[t] && !flush_threads_q[t];
     end
+  end
+
+  always_comb begin
+    // At a push the turn moves past the pushed thread at the same edge, so the next
+    // candidate is counted from there, and the pushed thread is left out.
+    start = push ? candidate_thread + 1'b1 : turn;
+    choice_eligible = eligible;
+    if (push) begin
+      choice_eligible[candidate_thread] = 1'b0;
+    end
     choose = 1'b0;
-    chosen = turn;
+    chosen = start;
     for (int k = THREADS - 1; k >= 0; k--) begin
       logic [THREAD_W-1:0] candidate;
 
-      candidate = turn + THREAD_W'(k);
-      if (eligible[candidate]) begin
+      candidate = start + THREAD_W'(k);
+      if (choice_eligible[candidate]) begin
         choose = 1'b1;
         chosen = candidate;
       end
