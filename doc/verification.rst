@@ -97,7 +97,8 @@ dr1         held     A store and a younger overlapping load of one chunk, 3 edge
                      before to 8 edges after each other, on every pair of ports.
 violation   held     Store addresses held back so that loads run ahead, snoops to
                      lines that loads read, loads of lines that other threads store
-                     to. Then the load-queue phases and the snoop streams below.
+                     to. Then the load-queue phases, the snoop streams and the
+                     report turn after a push (below).
 flush       held     A flush that keeps a store whose address search is still in
                      flight, with a commit offered at once; then a flush every 5 to
                      20 cycles at full rate, accesses of flushed ops offered late with
@@ -218,6 +219,21 @@ outcome and requires that its case happened.
        threads 0, 2 and 3 make two store-address reports each during the
        stream, which may not go ahead of thread 1's report (the round-robin
        check below).
+   * - violation
+     - report turn after a push
+     - A report of thread 1 is taken and answered while no other thread has
+       an event, so the turn is at thread 2. Thread 3 then holds executed
+       loads of LSN n (a line of its own), n + 1 (line z) and n + 2 (line y),
+       and threads 0 to 2 each an executed load of line x behind an older one
+       of their own. Line y is snooped at edge s, line x at s + 1 and line z
+       at s + 3, with ``violation_ready`` high and every report answered with
+       a flush at the next edge. Threads 0 to 2 are recorded while the record
+       of thread 3 stands for its push, and that push moves the turn to
+       thread 0. The reports must come for thread 3 (LSN n + 2), thread 0 and
+       thread 1 in that order, and none of threads 0 to 2 may follow more
+       than three reports of other threads. The phase requires the snoops at
+       those edges and the first report of thread 3 offered from the third
+       edge after the records of line x.
    * - flush
      - flush behind a stalled report
      - Two threads have a store-address violation each while
@@ -427,10 +443,19 @@ commit and drain transferred. The checks are:
   point. An offered report may change or be withdrawn only at the edge after a
   flush of its thread. After a report is taken or withdrawn, no report is
   offered at the next two edges.
-* Report turns. Reports are offered in round-robin order. Once a required event
-  of a thread is 40 edges old, while the thread has no report waiting for its
-  flush and no flush in the last 12 edges, at most three reports of other
-  threads may be taken before one of its own.
+* Report turns. Reports are offered in round-robin order. A required event is
+  taken as recorded at E8 of the search that finds it (the plan, Pipelines). A
+  trap, for which the plan gives no edge, is taken at E8 of its access, as a
+  store-address search is. While a thread has such an event unreported, no
+  report waiting for its flush and no flush in the last 12 edges, at most
+  three reports of other threads first offered from the third edge after the
+  record may be taken before one of its own. The third edge is the earliest at
+  which the thread's own report can be offered, since its record must stand
+  for one edge and the port register takes one more. A report offered earlier
+  may have been chosen before the record was made, so it is not counted. The
+  model takes each ordering search at the latest edge at which the queue of
+  the specification can issue it: every snoop and drain keeps an entry of its
+  own, and a drain that may merge holds back the entries that it would join.
 * Commit. ``commit_ready[t]`` is low in every cycle in which thread ``t`` has
   not offered since its last transfer or a flush that ended its hold, and it
   rises at the earliest at the third edge after the hold's first offer. It is
@@ -818,6 +843,9 @@ Limits of the bench
   merge is not visible at the ports at all: the specification gives
   ``snoop_ready`` and ``commit_ready`` only conditions for being high, so a
   queue that merged less would pass as well.
+* The random traffic of the bench does not bring a thread behind four reports
+  of other threads when the next report is chosen from the turn before a push,
+  so only the phase "report turn after a push" makes that case.
 
 Assertions in the RTL
 ---------------------

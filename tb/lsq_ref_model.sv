@@ -6,7 +6,9 @@ package lsq_ref_model_pkg;
   localparam int NEVER = 32'h3fffffff;
 
   // REPORT TURNS
-  localparam int TURN_GRACE = 40;                // edges from an event's source to a record that is surely made
+  localparam int RECORD_EDGE = 7;                // E1 of an access or search to its E8, at which the record is made
+  localparam int SEARCH_ISSUE = 4;               // edges from a snoop or drain to its search at the earliest
+  localparam int TURN_OFFER = 3;                 // edges from a record to the first offer of its report at the earliest
   localparam int TURN_SETTLE = 12;               // edges from a flush of the thread to a settled record
   localparam int DRAIN_SEARCH_WINDOW = 30;       // edges after an atomic drain that its earlier searches may take to report
 
@@ -100,9 +102,15 @@ package lsq_ref_model_pkg;
     bit [37:0] line;
     bit [3:0] threads;
     bit is_drain;
+    int drain_thread;
     int protect_lsn[4];
     bit protect_atomic[4];
     bit evaluated;
+
+    // search issue, at or after the design's
+    int ready;
+    int issue;
+    bit merged;                      // may have merged into the search of the source before it
   endclass
 
   // VIOLATION OR TRAP EVENT
@@ -117,6 +125,7 @@ package lsq_ref_model_pkg;
     int resolved_edge = NEVER;
     bit reported;
     int load_uid;
+    lsq_source source;               // ordering: the search that flags the load
   endclass
 
   class lsq_ref_model;
@@ -164,6 +173,8 @@ package lsq_ref_model_pkg;
 
     // ORDERING SOURCES AND EVENTS
     lsq_source sources[$];
+    lsq_source search_queue[$];      // unissued searches, one per snoop and drain
+    int last_issue;
     lsq_event events[$];
     int report_pending[4];           // report taken, flush not yet made
     int report_point_l[4];           // flush point of that report
@@ -387,6 +398,8 @@ package lsq_ref_model_pkg;
       last_hide_edge[0] = -1000;
       last_hide_edge[1] = -1000;
       sources.delete();
+      search_queue.delete();
+      last_issue = at;
       events.delete();
       last_item_drain = 0;
       for (int t = 0; t < 4; t++) begin
@@ -1323,6 +1336,8 @@ package lsq_ref_model_pkg;
       src.line = line;
       src.threads = threads;
       src.is_drain = is_drain;
+      src.drain_thread = drain_thread;
+      queue_search(src);
       for (int t = 0; t < 4; t++) begin
         int covered_l;
         covered_l = commit_l[t];
@@ -1384,6 +1399,7 @@ package lsq_ref_model_pkg;
             ev.created = src.at;
             ev.required = 1;
             ev.load_uid = ld.uid;
+            ev.source = src;
             events.push_back(ev);
             n_required++;
             note($sformatf("required ordering violation: %s at edge %0d flags t%0d lsn %0d",
@@ -1393,9 +1409,52 @@ package lsq_ref_model_pkg;
       end
     endfunction
 
+    // SEARCH ISSUE
+    // Searches issue in queue order, one a cycle, each at the earliest four edges after its snoop or
+    // drain and after the last drain merged into it. Every source keeps an entry of its own here, and a
+    // drain that may merge holds back the entries that it would join, so no search issues later in the
+    // design than here.
+    function void queue_search(lsq_source src);
+      int last;
+      int issue;
+      while (search_queue.size() > 0 && search_queue[0].issue < now) begin
+        last_issue = search_queue[0].issue;
+        void'(search_queue.pop_front());
+      end
+      src.ready = now + SEARCH_ISSUE;
+      last = search_queue.size() - 1;
+      if (src.is_drain && last >= 0 && search_queue[last].is_drain && search_queue[last].line == src.line &&
+          search_queue[last].drain_thread == src.drain_thread) begin
+        src.merged = 1;
+        for (int i = last; i >= 0; i--) begin
+          search_queue[i].ready = src.ready;
+          if (!search_queue[i].merged) begin
+            break;
+          end
+        end
+      end
+      search_queue.push_back(src);
+      issue = last_issue;
+      foreach (search_queue[i]) begin
+        issue = max_int(search_queue[i].ready, issue + 1);
+        search_queue[i].issue = issue;
+      end
+    endfunction
+
+    // The edge at which an event reaches its record at the latest: E8 of its search, or of its access
+    // for a store address or a trap.
+    function int record_edge(lsq_event ev);
+      if (ev.kind == 0) begin
+        return ev.source.issue + RECORD_EDGE;
+      end
+      return ev.created + RECORD_EDGE;
+    endfunction
+
     // REPORT TURNS
-    // Reports are offered in round-robin order, so a thread whose event is surely recorded, and that
-    // waits for no flush, sees at most three reports of other threads go ahead of it.
+    // Reports are offered in round-robin order, so a thread with a recorded event that waits for no flush
+    // sees at most three reports of other threads go ahead of it. Only reports first offered from the
+    // edge at which its own could be offered count, because one already on its way to the port may
+    // have been chosen before the record was made.
     function void count_turns(int t, int first_offer);
       for (int u = 0; u < 4; u++) begin
         int waiting;
@@ -1410,13 +1469,15 @@ package lsq_ref_model_pkg;
         end
         passed_over[u]++;
         if (passed_over[u] == 4) begin
-          fail($sformatf("thread %0d has waited with a recorded %s event (LSN %0d, from edge %0d) while four reports of other threads went ahead, the last of thread %0d first offered at edge %0d",
-                         u, kind_name(events[waiting].kind), events[waiting].lsn, events[waiting].created, t, first_offer));
+          fail($sformatf("thread %0d has waited with a recorded %s event (LSN %0d, source at edge %0d, recorded by edge %0d) while four reports of other threads went ahead, the last of thread %0d first offered at edge %0d (round-robin report turn)",
+                         u, kind_name(events[waiting].kind), events[waiting].lsn, events[waiting].created,
+                         record_edge(events[waiting]), t, first_offer));
         end
       end
     endfunction
 
-    // The oldest event of thread u that must be reported and is surely recorded by edge 'by', or -1.
+    // The oldest event of thread u that must be reported and whose report could be offered by edge 'by',
+    // or -1.
     function int waiting_event(int u, int by);
       int found;
       found = -1;
@@ -1425,7 +1486,7 @@ package lsq_ref_model_pkg;
       end
       foreach (events[i]) begin
         if (events[i].thread == u && events[i].required && !events[i].resolved && !events[i].reported &&
-            events[i].created + TURN_GRACE <= by) begin
+            record_edge(events[i]) + TURN_OFFER <= by) begin
           if (found < 0 || events[i].created < events[found].created) begin
             found = i;
           end

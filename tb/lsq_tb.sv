@@ -2966,6 +2966,7 @@ module lsq_tb;
     flushed_store_hits();
     flushed_entry_hits();
     report_streams();
+    report_turn_after_push();
   endtask
 
   // Thread 1 holds eight executed loads of eight lines behind a load that has not executed, so none of
@@ -3085,6 +3086,149 @@ module lsq_tb;
       wait_flushed(t);
       k_commit = 1;
     end
+    quiesce(1500);
+  endtask
+
+  // A report of thread 1 leaves the turn at thread 2. Thread 3 then holds executed loads of lines z and y
+  // behind its oldest load, and threads 0 to 2 an executed load of line x behind one of their own. Line y
+  // is snooped at edge s, line x at s + 1 and line z at s + 3, so threads 0 to 2 are recorded while the
+  // record of thread 3 stands for its push. That push moves the turn to thread 0, so the reports must
+  // come for threads 3, 0 and 1 in that order, and none of threads 0 to 2 may follow more than three
+  // reports of other threads.
+  task automatic report_turn_after_push();
+    lsq_op own[4];
+    lsq_op on_x[3];
+    lsq_op on_y;
+    lsq_op on_z;
+    lsq_op on_w;
+    bit [39:0] chunk_x;
+    int others[4];
+    int since;
+    int snoop_at[3];
+    int recorded;
+    int seen[4];
+    int order[$];
+    int order_lsn[$];
+    int order_edge[$];
+    int expect_thread[3];
+    int expect_lsn[3];
+    string got;
+    string want;
+    traffic_off();
+    all_ready();
+    quiesce(1500);
+    k_commit = 0;
+
+    // the loads, all executed
+    chunk_x = private_chunk(0, 260);
+    for (int t = 0; t < 4; t++) begin
+      own[t] = make_load(t, {private_chunk(t, 256), 4'h0}, SIZE_WORD);
+      submit(own[t]);
+    end
+    on_z = make_load(3, {private_chunk(3, 268), 4'h0}, SIZE_WORD);
+    on_y = make_load(3, {private_chunk(3, 272), 4'h0}, SIZE_WORD);
+    submit(on_z);
+    submit(on_y);
+    for (int t = 0; t < 3; t++) begin
+      on_x[t] = make_load(t, {chunk_x, 4'h0}, SIZE_WORD);
+      submit(on_x[t]);
+    end
+    on_w = make_load(1, {private_chunk(1, 276), 4'h0}, SIZE_WORD);
+    submit(on_w);
+    for (int t = 0; t < 4; t++) begin
+      wait_complete(own[t]);
+    end
+    wait_complete(on_z);
+    wait_complete(on_y);
+    for (int t = 0; t < 3; t++) begin
+      wait_complete(on_x[t]);
+    end
+    wait_complete(on_w);
+    require(on_z.lseq == own[3].lseq + 1 && on_y.lseq == own[3].lseq + 2, "thread 3 loads at LSN n, n + 1 and n + 2");
+    cycles(12);
+
+    // turn at thread 2
+    for (int t = 0; t < 4; t++) begin
+      others[t] = reports_taken[t];
+    end
+    since = model.last_report_edge[1];
+    snoop_now(on_w.line);
+    wait_report(1, since, 100);
+    require(reported(1, since, 0, on_w.lseq), "a report of thread 1 ahead of the others");
+    wait_flushed(1);
+    cycles(20);
+    require(reports_taken[0] == others[0] && reports_taken[2] == others[2] && reports_taken[3] == others[3] &&
+            reports_taken[1] == others[1] + 1 && !violation_valid, "thread 1's report alone");
+
+    // snoops of y, x and z at s, s + 1 and s + 3, and the reports that follow
+    for (int t = 0; t < 4; t++) begin
+      seen[t] = model.last_report_edge[t];
+    end
+    for (int c = 0; c < 200 && order.size() < 5; c++) begin
+      if (c == 0) begin
+        snoop_now(on_y.line);
+      end else if (c == 1) begin
+        snoop_now(chunk_x[39:2]);
+      end else if (c == 3) begin
+        snoop_now(on_z.line);
+      end
+      @(posedge core_clk);
+      if (c == 0 || c == 1 || c == 3) begin
+        snoop_at[c == 0 ? 0 : c == 1 ? 1 : 2] = last_snoop_edge;
+      end
+      for (int t = 0; t < 4; t++) begin
+        if (model.last_report_edge[t] != seen[t]) begin
+          seen[t] = model.last_report_edge[t];
+          order.push_back(t);
+          order_lsn.push_back(model.last_report_lsn[t]);
+          order_edge.push_back(seen[t]);
+        end
+      end
+    end
+    require(snoop_at[1] == snoop_at[0] + 1 && snoop_at[2] == snoop_at[0] + 3, "snoops of y, x and z at s, s + 1 and s + 3");
+
+    // Threads 0 to 2 are recorded at E8 of the search of line x, and a report first offered three
+    // edges later was chosen with them in the records.
+    recorded = snoop_at[1] + SEARCH_ISSUE + RECORD_EDGE;
+    require(order.size() > 0 && order[0] == 3 && order_edge[0] >= recorded + TURN_OFFER,
+            "thread 3's first report offered after threads 0 to 2 were recorded");
+
+    got = "";
+    foreach (order[i]) begin
+      got = {got, $sformatf(" t%0d/%0d@%0d", order[i], order_lsn[i], order_edge[i])};
+    end
+    expect_thread = '{3, 0, 1};
+    expect_lsn = '{on_y.lseq, on_x[0].lseq, on_x[1].lseq};
+    want = $sformatf(" t3/%0d t0/%0d t1/%0d", expect_lsn[0], expect_lsn[1], expect_lsn[2]);
+    $display("violation: report turn after a push, snoops of y, x and z at edges %0d, %0d and %0d, reports (thread/LSN@edge)%s",
+             snoop_at[0], snoop_at[1], snoop_at[2], got);
+    if (order.size() < 5) begin
+      fail($sformatf("report turn after a push: %0d of 5 reports within 200 edges of the snoops (thread/LSN@edge:%s)",
+                     order.size(), got));
+    end
+    for (int i = 0; i < 3; i++) begin
+      if (i >= order.size() || order[i] != expect_thread[i] || order_lsn[i] != expect_lsn[i]) begin
+        fail($sformatf("report turn after a push: reports (thread/LSN@edge)%s, expected%s first, since the turn passes to the thread after the one pushed (round-robin report turn)",
+                       got, want));
+        break;
+      end
+    end
+    for (int t = 0; t < 3; t++) begin
+      int ahead;
+      ahead = 0;
+      foreach (order[i]) begin
+        if (order[i] == t) begin
+          break;
+        end
+        ahead++;
+      end
+      if (ahead > 3) begin
+        fail($sformatf("report turn after a push: thread %0d, recorded by edge %0d, followed %0d reports of other threads (reports%s), at most three are allowed (round-robin report turn)",
+                       t, recorded, ahead, got));
+      end
+    end
+    wait_flushed(3);
+    k_commit = 1;
     quiesce(1500);
   endtask
 
