@@ -421,11 +421,11 @@ the oldest event per thread, and offers one thread's report at a time in
 round-robin order among the threads with an event to report. A thread's turn
 is kept until its record has stood unchanged for one edge, so a report of a
 thread with a recorded event follows at most three reports of other threads,
-however often its searches go on flagging. Each event is reported once. A later, older event of the
-same thread is reported as well, after the flush that answers the earlier
-report. Once a report of a thread transfers, no other report of that thread is
-offered until a flush of that thread transfers, at the report's edge or later.
-The core must answer a report with a flush of
+however often its searches go on flagging. Each event is reported once. A
+later, older event of the same thread is reported as well, after the next
+flush of that thread. Once a report of a thread transfers, no other report of
+that thread is offered until a flush of that thread transfers, at the report's
+edge or later. The core must answer a report with a flush of
 the thread whose load boundary is at or before ``violation_lsn``.
 A flush of thread ``t`` withdraws an offered report of ``t`` at the edge it
 transfers, whatever load the report names. A report that transfers at that
