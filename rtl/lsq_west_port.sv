@@ -93,8 +93,6 @@ module lsq_west_port
   logic [THREADS-1:0]       dispatch_ready_q;
   logic                     dispatch_fire;
   logic [SLICE_W-1:0]       rotate;
-  logic [2:0]               load_count;
-  logic [2:0]               store_count;
   logic [2:0]               load_count_q;
   logic [2:0]               store_count_q;
   logic                     prior_done;
@@ -104,12 +102,13 @@ module lsq_west_port
 
   assign dispatch_fire = dispatch_valid && dispatch_ready_q[dispatch_thread];
 
+  // The counts are taken from the captured group, so that no input reaches an adder.
   always_comb begin
-    load_count = '0;
-    store_count = '0;
+    load_count_q = '0;
+    store_count_q = '0;
     for (int k = 0; k < 4; k++) begin
-      load_count = load_count + 3'(dispatch_op_valid[k] && !dispatch_op_store[k]);
-      store_count = store_count + 3'(dispatch_op_valid[k] && dispatch_op_store[k]);
+      load_count_q = load_count_q + 3'(dispatch_op_valid_q[k] && !dispatch_op_store_q[k]);
+      store_count_q = store_count_q + 3'(dispatch_op_valid_q[k] && dispatch_op_store_q[k]);
     end
   end
 
@@ -119,8 +118,6 @@ module lsq_west_port
     dispatch_op_store_q <= dispatch_op_store;
     dispatch_op_kind_q <= dispatch_op_kind;
     dispatch_rotate_q <= rotate;
-    load_count_q <= load_count;
-    store_count_q <= store_count;
     prior_thread <= dispatch_thread_q;
     prior_load_count <= load_count_q;
     prior_store_count <= store_count_q;
@@ -168,33 +165,49 @@ module lsq_west_port
     end
   end
 
-  logic [3:0]                      load_free_q;
-  logic [3:0]                      store_free_q;
-  logic [3:0][LOAD_ENTRY_W-1:0]    load_entry_q;
-  logic [3:0][STORE_ENTRY_W-1:0]   store_entry_q;
+  // Each slot keeps both offers, the one that follows a dispatch at this edge and the one that
+  // follows none, and the dispatch taken at this edge chooses between them after it, so that the
+  // dispatch inputs meet one register each instead of the entry choice.
+  logic                                 offer_fire_q;          // a dispatch transferred at the last edge
+  logic [3:0][LOAD_ENTRY_W:0]           load_moved_q;          // {free, entry}
+  logic [3:0][LOAD_ENTRY_W:0]           load_kept_q;
+  logic [3:0][1:0][STORE_ENTRY_W:0]     store_moved_q;         // by the step
+  logic [3:0][STORE_ENTRY_W:0]          store_kept_q;
 
   // In reset the reserves hold entries 0 to 2 and nothing fires, so the offers reset with them.
   // After a dispatch, slot k meets the slice that slot k + 1 of the group went to.
   always_ff @(posedge core_clk) begin
+    offer_fire_q <= dispatch_fire;
     for (int k = 0; k < 4; k++) begin
       logic [SLICE_W-1:0] moved;
       logic [SLICE_W-1:0] kept;
-      logic               step;
 
       moved = rotate + SLICE_W'(k + 1);
       kept = rotate + SLICE_W'(k);
-      step = store_slot[(k + 1) % 4];
-      load_free_q[k] <= dispatch_fire ? load_place_valid[moved][1] : load_place_valid[kept][0];
-      store_free_q[k] <= dispatch_fire ? store_place_valid[moved][step] : store_place_valid[kept][0];
-      load_entry_q[k] <= dispatch_fire ? {load_place[moved][1], moved} : {load_place[kept][0], kept};
-      store_entry_q[k] <= dispatch_fire ? {store_place[moved][step], moved} : {store_place[kept][0], kept};
+      load_moved_q[k] <= {load_place_valid[moved][1], load_place[moved][1], moved};
+      load_kept_q[k] <= {load_place_valid[kept][0], load_place[kept][0], kept};
+      for (int r = 0; r < 2; r++) begin
+        store_moved_q[k][r] <= {store_place_valid[moved][r], store_place[moved][r], moved};
+      end
+      store_kept_q[k] <= {store_place_valid[kept][0], store_place[kept][0], kept};
     end
   end
 
-  assign dispatch_load_free = load_free_q;
-  assign dispatch_store_free = store_free_q;
-  assign dispatch_load_entry = load_entry_q;
-  assign dispatch_store_entry = store_entry_q;
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      logic                   step;
+      logic [LOAD_ENTRY_W:0]  load_offer;
+      logic [STORE_ENTRY_W:0] store_offer;
+
+      step = dispatch_op_valid_q[(k + 1) % 4] && dispatch_op_store_q[(k + 1) % 4];
+      load_offer = offer_fire_q ? load_moved_q[k] : load_kept_q[k];
+      store_offer = offer_fire_q ? store_moved_q[k][step] : store_kept_q[k];
+      dispatch_load_free[k] = load_offer[LOAD_ENTRY_W];
+      dispatch_load_entry[LOAD_ENTRY_W*k +: LOAD_ENTRY_W] = load_offer[LOAD_ENTRY_W-1:0];
+      dispatch_store_free[k] = store_offer[STORE_ENTRY_W];
+      dispatch_store_entry[STORE_ENTRY_W*k +: STORE_ENTRY_W] = store_offer[STORE_ENTRY_W-1:0];
+    end
+  end
 
   // DISPATCH READY
   // The room registers count every dispatch up to two edges ago. The dispatches of the
