@@ -247,35 +247,22 @@ module lsq_port_stage
   // SAME-EDGE STORE AND LOAD COMPARE
   // Both arrays are written at edge 3, after both searches have run, so a store and a
   // younger load of the same edge miss each other. The load is answered with retry.
-  // The compare runs on the ports and is registered with the loads.
-  logic [1:0] retry_in;
-  logic [1:0] retry_q;
-
+  // The compare runs on the port registers, which hold both transfers from the edge at
+  // which they were taken, so that no address input reaches it.
   always_comb begin
     for (int l = 0; l < 2; l++) begin
-      retry_in[l] = 1'b0;
+      load_retry[l] = 1'b0;
       for (int s = 0; s < 2; s++) begin
-        // the load's own checks are left out, as retry is read only with a live load
-        if (store_live[s]
-            && store_thread_in[s] == load_thread_in[l]
-            && ssn_before(store_ssn_in[s], load_ssn_in[l])
-            && store_chunk_in[s] == load_chunk_in[l]
-            && |(store_mask_in[s] & load_mask_in[l])) begin
-          retry_in[l] = 1'b1;
+        if (load_valid[l] && store_valid[s]
+            && store_thread[THREAD_W*s +: THREAD_W] == load_thread[THREAD_W*l +: THREAD_W]
+            && ssn_before(store_ssn[SSN_W*s +: SSN_W], load_ssn[SSN_W*l +: SSN_W])
+            && store_chunk[CHUNK_W*s +: CHUNK_W] == load_chunk[CHUNK_W*l +: CHUNK_W]
+            && |(store_mask[MASK_W*s +: MASK_W] & load_mask[MASK_W*l +: MASK_W])) begin
+          load_retry[l] = 1'b1;
         end
       end
     end
   end
-
-  always_ff @(posedge core_clk) begin
-    if (core_reset) begin
-      retry_q <= '0;
-    end else begin
-      retry_q <= retry_in & load_live;
-    end
-  end
-
-  assign load_retry = retry_q;
 
   // STORE DATA REGISTERS
   logic data_ready_q;
