@@ -4,9 +4,10 @@ Ordering models
 The ordering rules of the queue (forwarding, store-address violations,
 ordering searches, the commit hold, drain order and atomics) are checked with
 two small Murphi models in ``model/``. Both are explicit-state models, built
-with rumur and run with ``make model`` outside CI. Each model runs in about two
-minutes or less on four threads, and ``make model`` fails on any assertion,
-unreached cover point or liveness failure.
+with rumur and run with ``make model`` outside CI. On four threads the message
+model runs in about a minute and the cycle model in a little over three, and
+``make model`` fails on any assertion, unreached cover point or liveness
+failure.
 
 * ``lsq_messages.m`` is the message model. The core and the queue exchange
   dispatches, addresses, store data, results, commits, flushes, reports,
@@ -37,14 +38,16 @@ it needs far fewer proof rounds than the end state alone.
 ================  =========  ===========  ========  =======  ====================
 model             states     rules fired  run time  memory   cover points reached
 ================  =========  ===========  ========  =======  ====================
-``lsq_messages``  4,224,416  19,711,208   58 s      0.4 GB   11 of 11
-``lsq_pipeline``  1,301,357  2,118,151    118 s     0.15 GB  15 of 15
+``lsq_messages``  6,171,776  29,418,992   69 s      0.50 GB  14 of 14
+``lsq_pipeline``  1,504,634  2,491,612    192 s     0.17 GB  19 of 19
 ================  =========  ===========  ========  =======  ====================
 
 Times are wall-clock times of one ``make model`` run on the build machine with
-four checker threads; other runs took up to 73 s and 135 s. The whole target,
-with generation and compilation, took 3 min 24 s. Most of the pipeline time is
-the liveness proof, which rumur runs on one thread after the search.
+four checker threads; a second run of each checker took 70 s and 187 s, and a
+run beside other jobs on the machine 73 s and 219 s. The whole target, with
+generation and compilation, took 4 min 28 s. Memory is the peak resident size
+of the checker. Most of the pipeline time is the liveness proof, which rumur
+runs on one thread after the search.
 
 Message model
 -------------
@@ -53,11 +56,11 @@ Thread 0 runs ``st [A]; ld [A]``, thread 1 runs ``ld [A]`` and another agent
 changes A once. There are two load and two store entries, shared by both
 threads, so entries are reused across threads and after flushes. The core may
 hold up to two address or data transfers on the ports for any time, flush one
-thread once of its own accord and answer every report with a flush. A transfer
-carries the epoch that was current when it was first presented; when it is
-taken after a flush that kept its op, it is discarded and the core presents it
-again. The result FIFO has two places, the ordering queue two entries, the
-committed-store buffer one.
+thread once of its own accord and answer every report with a flush, at any time
+after it takes the report. A transfer carries the epoch that was current when
+it was first presented; when it is taken after a flush that kept its op, it is
+discarded and the core presents it again. The result FIFO has two places, the
+ordering queue two entries, the committed-store buffer one.
 
 What the model keeps asynchronous:
 
@@ -77,7 +80,8 @@ names only an entry the top dropped, a transfer that passes the epoch check
 reaches the entry of its own op, a result reaches only a load that waits for
 one, a report names only a load the core holds (or the commit head, see
 finding 2), and a commit covers only completed ops. The data check is the
-one of the cycle model.
+one of the cycle model. The commit hold is the one of the interface
+specification (section Commit), described under `The commit hold`_.
 
 Cycle model
 -----------
@@ -92,10 +96,10 @@ merge, the searches between issue and report, the commit hold, the
 store-address search pipeline, the port-stage compare and the slice copies of
 the commit heads. Allocation, drops, commit heads and releases reach a slice
 two edges after the top register, and freed masks reach the top free vector
-two edges after that. The commit hold is kept as one bit per thread on each
-queued or travelling search, set when the thread's commit is first offered,
-which is the same as comparing ``order_tail`` at the offer with
-``order_reported``.
+two edges after that. The commit hold counts its searches with one bit per
+thread on each queued or travelling search, set when the thread's commit is
+first offered, which is the same as comparing ``order_tail`` at the offer with
+``order_reported``. Its boundaries are those of the first offer.
 
 =========================  ==============================
 timing                     edge (load accepted at ``a``)
@@ -128,9 +132,12 @@ program  thread 0                            thread 1                snoops  ord
 =======  ==================================  ======================  ======  ==============
 
 The core issues its loads and stores at any edge, the same-edge pair of a load
-and an older store of its thread included. It dispatches, offers commits and
-answers reports as early as it can, which keeps the state count down. The L1D
-may refuse a drain at any edge.
+and an older store of its thread included. It dispatches and offers commits as
+early as it can, which keeps the state count down. It answers a report at the
+edge after the report appears or at any later edge. A core that always answered
+at once would flush at the very edge at which a commit could first meet a
+violation record, so no record would ever hold a commit back. The L1D may
+refuse a drain at any edge.
 
 Checks:
 
@@ -145,10 +152,58 @@ Checks:
   data, release or drop reaches an entry that its op does not own.
 * Reports. A hit names a load the core holds, and no flush boundary is older
   than the commit head.
+* Commits. A commit covers only loads with a result.
 * Exemption. The oldest load of a thread is flagged in at most one execution,
   unless an older atomic is still open.
 * The ordering queue never overflows, and progress is checked by the liveness
   property.
+
+The commit hold
+---------------
+
+Both models hold a thread's commit as the interface specification states it
+(section Commit). The first offer fixes the boundaries and the searches that
+the hold counts. While the hold lasts, only these keep ``commit_ready`` low:
+
+* a counted search that has not reported;
+* a store-address search of a store before the held boundary (cycle model
+  only, because the message model's searches are instant);
+* a violation record of a load before the held boundary, or of the commit head
+  in front of one;
+* in the cycle model, a flush of the thread until ``flush_ready`` rises again.
+
+A commit that transfers ends the hold. So does a flush whose boundary lies
+before the held one, and the core withdraws its offer. The next offer starts a
+fresh hold with its own count, which in the cycle model is at the edge after
+the flush at the earliest, the first edge that the top takes as after it. A
+flush at or after the held boundary leaves the hold, its boundaries and its
+count as they are, and the core goes on offering the same boundaries.
+
+Neither model finds a counterexample with this rule, so the commits that it
+lets through keep TSO order, data and ownership at this size. The operations
+before a flagged load commit while the report is still unanswered, and a hold
+that survives a flush still covers only loads whose data had returned by its
+first offer. The cover points below count how often each case is reached.
+
+======================================================  ========  =======
+cover point (hits)                                      messages  cycle
+======================================================  ========  =======
+a commit transfers while a younger load is flagged      109,008   4,768
+a commit transfers while a younger store searches       n/a       10,959
+a hold survives a flush                                 32,208    6,200
+a fresh hold follows a flush that ended the last one    7,808     2,022
+======================================================  ========  =======
+
+The first is not reached when every violation record of the thread holds the
+commit, and the second is not reached when every store-address search of the
+thread does. A flush into the held commit that keeps the hold, or a covered
+record or store-address search that does not hold it, fails the checks (see
+`Checking the checkers`_).
+
+Two parts of the rule are not needed for order at this size. The cycle model
+also passes when ``commit_ready`` rises before ``flush_ready`` after a flush,
+and when an offer at the flush's own edge starts the fresh hold. Both only
+delay commits, and the RTL keeps both.
 
 Rules decided while modelling
 -----------------------------
@@ -188,11 +243,11 @@ counterexample.
    drops results. This includes compares made up to the edge at which the
    slices apply the flush (finding 6).
 #. A flush of a thread withdraws an offered report of that thread at or after
-   the boundary (finding 4). It also ends the thread's commit hold, and the
-   core need not offer the same boundaries again (finding 5). The RTL ends the
-   hold only at a flush that drops an operation the held offer covers
-   (interface specification, Commit), which keeps finding 5 closed. The models
-   keep the simpler rule and were not run with the RTL's.
+   the boundary (finding 4). A flush that drops an operation of the held
+   commit ends the thread's commit hold, and the core need not offer the same
+   boundaries again (finding 5). A flush that keeps every operation of the
+   held commit leaves the hold, its boundaries and its count in place, as the
+   interface specification states (section Commit).
 #. The core answers a report no earlier than the edge after it appears.
 #. The top reuses a released store entry from the edge after it sends the
    release. The slice then applies the release before the new allocation,
@@ -204,17 +259,17 @@ Counterexamples against the specification
 Each finding below is a trace that the checker produced with a rule of the
 interface specification in place. The specification changed while the models
 were written, so each finding says which wording it applies to. The traces are
-between 11 and 48 steps long.
+between 7 and 45 steps long.
 
 **1. The atomic exemption.** The first wording exempted the oldest uncommitted
 load of a thread "that has no uncommitted atomic". Program 2 fails the TSO
-check in 48 edges. Thread 0's ``st [A]`` drains at edge 28 and thread 1's
-``swap [B]`` commits at edge 29. Thread 1's ``ld [A]`` reads the old A at edge
-30, one edge before the A drain is visible. The A search compares at edge 34,
-when ``ld [A]`` is the oldest uncommitted load and the swap has committed, so
-the load is exempt and not flagged. The swap drains at edge 36, after the A
-drain, so the younger ``ld [A]`` must return the new A, yet it commits with the
-old A.
+check in 45 edges. Thread 1's ``swap [B]`` commits at edge 26 and thread 0's
+``st [A]`` drains at edge 29. Thread 1's ``ld [A]`` reads the old A at edge
+31, one edge before the A drain is visible. The swap drains at edge 33, after
+the A drain, so the younger ``ld [A]`` must return the new A. The A search
+compares at edge 35, when ``ld [A]`` is the oldest uncommitted load and the
+swap has committed, so the load is exempt and not flagged, and it commits with
+the old A.
 
 The present wording ("holds no atomic in the store queue or in the
 committed-store buffer, and whose last drained atomic's earlier searches have
@@ -255,7 +310,7 @@ B change came after the commit was offered. The present wording names the
 commit head in this case, which is rule 7. Because ``commit_ready`` is a
 register, a commit can also transfer at the very edge at which the hit is
 recorded, so the comparison with the head must use the head after that commit.
-Without that, program 4 reaches the same dead end in 35 edges.
+Without that, program 4 reaches the same dead end in 29 edges.
 The hit cannot simply be dropped, since the slice reports only the oldest
 flagged load of a thread and a younger flagged load would be lost with it.
 
@@ -270,10 +325,10 @@ access whose epoch differed from the thread's current epoch, with the epoch of
 the dispatch in the access. A flush that keeps an older store still changes
 the epoch, so that store's address, if held on its port across the flush, is
 taken and dropped while the core believes it done. In the message model
-(20 steps) the re-executed ``ld [A]`` then misses the store and commits with the
-old A. The present wording (the transfer carries the epoch of its first
-presentation, and the core presents it again after such a flush) passes the
-message model.
+(13 steps) the ``ld [A]`` dispatched again after the flush then misses the
+store and commits with the old A. The present wording (the transfer carries the
+epoch of its first presentation, and the core presents it again after such a
+flush) passes the message model.
 
 * Test ``flush_keeps_held_store``. Thread 0 dispatches ``st [A]``, ``ld [A]``.
   Present the store address at the edge at which a flush of thread 0 with the
@@ -286,7 +341,7 @@ message model.
 its payload until taken, while a flush clears the records at or after its
 boundary. In the message model a store-address violation of ``ld [A]`` is
 offered, the core flushes thread 0 at ``st [A]`` first, and then takes a report
-for a load it no longer holds (11 steps). The present wording does not cover
+for a load it no longer holds (9 steps). The present wording does not cover
 this. Rule 9 fixes it.
 
 * Test ``flush_withdraws_report``. Thread 0: send ``ld [A]``'s address, then
@@ -298,7 +353,7 @@ this. Rule 9 fixes it.
 **5. A commit offer across a flush.** The present wording lets the core leave
 a commit offer and come back, but it must offer the same boundaries until the
 commit transfers. A flush of that thread can drop ops that the offer covers. If
-the hold survives the flush, the old offer later commits dropped ops (19 steps
+the hold survives the flush, the old offer later commits dropped ops (7 steps
 in the message model); if the flush ends the hold, the same offer never
 transfers. Rule 9 fixes it.
 
@@ -323,9 +378,9 @@ has dropped and not yet dispatched again. Rule 8 fixes it.
 
 **7. Merged drains.** "Each at the earliest four edges after its snoop or drain
 transferred" does not say which drain counts for a merged entry. If the entry
-keeps the time of its first drain, program 4 fails the TSO check in 38 edges:
-the second A drain (edge 21) merges, the search issues at edge 22, and a load
-of A read at edge 23, before the second drain is visible, executes after the
+keeps the time of its first drain, program 4 fails the TSO check in 32 edges:
+the second A drain (edge 19) merges, the search issues at edge 21, and a load
+of A read at edge 21, before the second drain is visible, executes after the
 compare. Rule 4 fixes it.
 
 * Test ``order_merged_drain``. Thread 0 stores to two chunks of line A in
@@ -339,38 +394,52 @@ Checking the checkers
 
 Each model was also run with one rule broken or replaced by a wording of the
 specification, in a scratch copy, to show that its checks can fail. The table
-gives the first failure and the length of its trace. Two rows pass: one shows a
-margin, the other that the present exemption wording is safe where no load is
-older than an atomic. The shipped models pass.
+gives the first failure and the length of the shortest trace, from a run on one
+checker thread. A row that passes shows a margin, or that a wording is safe
+where the failing case cannot occur. Where a cover point of the hold is not
+reached (`The commit hold`_), the broken rule is stricter than the RTL's and
+holds back commits that the RTL lets through. The row with a core that answers
+every report at once shows why the cycle model's core may wait. The shipped
+models pass.
 
-====================================================  ========  ======================================================  =====
-broken rule                                           model     first failure                                           trace
-====================================================  ========  ======================================================  =====
-search issues one edge after its write                cycle     TSO order (program 3)                                   13
-search issues two edges after its write               cycle     TSO order (program 3)                                   14
-search issues three edges after its write             cycle     none, the four-edge rule has one edge of margin
-no commit hold                                        cycle     TSO order (program 2)                                   34
-drain history of 7 cycles instead of 8                cycle     load misses its own store (program 1)                   29
-no port-stage compare                                 cycle     load misses its own store (program 1)                   13
-no exemption                                          cycle     oldest load flagged in two executions (program 3)       21
-merged search keeps the first drain's time            cycle     TSO order (program 4)                                   40
-drains visible from ``d+4``                           cycle     load misses its own store (program 1)                   29
-drains visible from ``d+5``                           cycle     TSO order (program 3)                                   18
-flush leaves search hits in flight                    cycle     report for a load the core does not hold (program 3)    16
-commit leaves a same-edge hit below the head          cycle     flush boundary older than the commit head (program 4)   35
-core commits past an undrained atomic                 cycle     load younger than an atomic is stale (program 2)        33
-dropped load entries never reach the free vector      cycle     liveness (program 0)                                    40
-first wording of the exemption                        cycle     TSO order (program 2 alone)                             48
-first wording of the exemption                        cycle     oldest load flagged in two executions (program 5)       17
-present wording of the exemption                      cycle     oldest load flagged in two executions (program 5)       17
-present wording of the exemption, programs 0 to 4     cycle     none
-first wording of a committed-load hit                 cycle     flush boundary older than the commit head (program 3)   24
-first wording of the epoch rule                       messages  load misses its own store                               20
-report held across a flush                            messages  report for a load the core does not hold                11
-commit offer and hold kept across a flush             messages  commit of an op that has not completed                  19
-no epoch-wrap rule for the core (two epochs)          messages  transfer taken for an op the core does not hold         28
-flush leaves results in the FIFO                      messages  result for a load that is not waiting                   5
-====================================================  ========  ======================================================  =====
+=========================================================  ========  ======================================================  =====
+broken rule                                                model     first failure                                           trace
+=========================================================  ========  ======================================================  =====
+search issues one edge after its write                     cycle     TSO order (program 3)                                   13
+search issues two edges after its write                    cycle     TSO order (program 3)                                   14
+search issues three edges after its write                  cycle     none, the four-edge rule has one edge of margin
+no commit hold                                             cycle     TSO order (program 0)                                   32
+drain history of 7 cycles instead of 8                     cycle     load misses its own store (program 1)                   29
+no port-stage compare                                      cycle     load misses its own store (program 1)                   13
+no exemption                                               cycle     oldest load flagged in two executions (program 5)       17
+merged search keeps the first drain's time                 cycle     TSO order (program 4)                                   32
+drains visible from ``d+4``                                cycle     load misses its own store (program 1)                   29
+drains visible from ``d+5``                                cycle     TSO order (program 3)                                   18
+flush leaves search hits in flight                         cycle     report for a load the core does not hold (program 3)    16
+commit leaves a same-edge hit below the head               cycle     flush boundary older than the commit head (program 4)   29
+core commits past an undrained atomic                      cycle     load younger than an atomic is stale (program 2)        33
+dropped load entries never reach the free vector           cycle     liveness (program 0)                                    26
+first wording of the exemption                             cycle     TSO order (program 2 alone)                             45
+first wording of the exemption                             cycle     oldest load flagged in two executions (program 5)       17
+present wording of the exemption                           cycle     oldest load flagged in two executions (program 5)       17
+present wording of the exemption, programs 0 to 4          cycle     none
+first wording of a committed-load hit                      cycle     flush boundary older than the commit head (program 3)   24
+flush into the held commit keeps the hold                  cycle     commit of a load without a result (program 1)           12
+covered violation records leave ``commit_ready`` high      cycle     load misses its own store (program 1)                   14
+the same, with a core that answers every report at once    cycle     none
+covered store searches leave ``commit_ready`` high         cycle     load misses its own store (program 1)                   11
+every violation record of the thread holds the commit      cycle     none, its cover point of the hold is not reached
+every store-address search of the thread holds the commit  cycle     none, its cover point of the hold is not reached
+``commit_ready`` rises before ``flush_ready``              cycle     none
+an offer at the flush's own edge starts the fresh hold     cycle     none
+first wording of the epoch rule                            messages  load misses its own store                               13
+report held across a flush                                 messages  report for a load the core does not hold                9
+commit offer and hold kept across a flush                  messages  commit of an op that has not completed                  7
+covered violation records leave the commit free            messages  load misses its own store                               11
+every violation record of the thread holds the commit      messages  none, its cover point of the hold is not reached
+no epoch-wrap rule for the core (two epochs)               messages  transfer taken for an op the core does not hold         12
+flush leaves results in the FIFO                           messages  result for a load that is not waiting                   5
+=========================================================  ========  ======================================================  =====
 
 Two margins follow from these runs. The search could issue three edges after
 its write and still catch every stale load, so the four-edge rule has one edge
@@ -404,6 +473,13 @@ What the models leave out
 * Epochs of four values. The message model uses two, so a stale transfer can
   meet a reused epoch after two flushes instead of four.
 * Commit offers of two threads in turn. The core in both models keeps one offer
-  until it transfers or a flush ends it.
+  until it transfers or a flush into the held commit ends the hold, so a hold
+  is never open without an offer.
+* The RTL's 8-bit counts of queued and reported searches. The models mark the
+  counted searches one by one, so a count that wraps while a hold stays open is
+  not checked.
+* The delay from a first offer to ``commit_ready``. The cycle model's
+  ``commit_ready`` can rise at the edge of the first offer, two edges before the
+  RTL's, which only lets more commits through.
 * Trap reports, the store-address hold of ``commit_ready`` in the message
   model, and resets.

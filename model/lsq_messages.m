@@ -115,6 +115,7 @@ var
     op: op_t;
   end;
   held: array[thread_t] of boolean;
+  ended: array[thread_t] of boolean;            -- a flush ended the hold, no offer or dispatch since
   oq: array[0..OQ_ENTRIES-1] of oq_rec;
   oq_count: 0..OQ_ENTRIES;
   csb: record
@@ -223,9 +224,11 @@ begin
   return false;
 end;
 
+-- only an event of a load before the held boundary keeps the commit back
 function can_commit(t: thread_t): boolean;
 begin
-  return held[t] & !hold_open(t) & viol[t] = OPS;
+  if !held[t] | hold_open(t) then return false; endif;
+  return first_load(t, viol[t]) >= offer.upto;
 end;
 
 procedure check_load(t: thread_t; i: op_t);
@@ -331,6 +334,7 @@ ruleset t: thread_t do
     i := next[t];
     clear_op(ops[t][i]);
     ops[t][i].state := READY;
+    ended[t] := false;
     if prog[t][i].kind = LOAD then
       e := 1;
       if lq_owner[0] = FREE then e := 0; endif;
@@ -552,6 +556,8 @@ ruleset t: thread_t; u: bound_t do
     offer.upto := u;
 
     -- the first sight of an offer fixes the searches the commit waits for
+    cover "a fresh hold follows a flush that ended the last one" ended[t];
+    ended[t] := false;
     held[t] := true;
     cover "a commit waits for a search" oq_count > 0;
     for q: 0..OQ_ENTRIES-1 do
@@ -567,6 +573,7 @@ var t: thread_t;
 var e: entry_t;
 begin
   t := offer.thread;
+  cover "a commit transfers while a younger load is flagged" viol[t] != OPS;
   for i: op_t do
     if i >= head[t] & i < offer.upto then
       assert ops[t][i].state = DONE "commit of an op that has not completed";
@@ -670,15 +677,22 @@ ruleset t: thread_t; b: bound_t do
         undefine report.op;
       endif;
     endif;
+    -- a flush into the held commit ends the hold; one that keeps every
+    -- covered op leaves the hold and the offer in place
     if offer.valid then
       if offer.thread = t then
-        cover "a flush withdraws a commit offer" true;
-        offer.valid := false;
-        undefine offer.thread;
-        undefine offer.upto;
+        if b < offer.upto then
+          cover "a flush withdraws a commit offer" true;
+          offer.valid := false;
+          undefine offer.thread;
+          undefine offer.upto;
+          held[t] := false;
+          ended[t] := true;
+        else
+          cover "a hold survives a flush" held[t];
+        endif;
       endif;
     endif;
-    held[t] := false;
   end;
 end;
 
@@ -780,6 +794,7 @@ startstate "program"
       viol[t] := OPS;
       reported[t] := OPS;
       held[t] := false;
+      ended[t] := false;
       maxs[t] := 0;
     endfor;
     offer.valid := false;

@@ -135,6 +135,7 @@ var
   viol: array[thread_t] of bound_t;              -- violation record, first op to flush
   flushwait: array[thread_t] of 0..FLUSH_WAIT;
   held: array[thread_t] of boolean;              -- commit seen, hold recorded
+  ended: array[thread_t] of boolean;             -- a flush ended the hold at the last edge
   cready: array[thread_t] of boolean;            -- commit_ready register
   maxs: array[thread_t] of write_t;              -- newest write seen by a committed load
   flags: array[thread_t] of 0..1;                -- flags on the oldest load since it became oldest
@@ -252,14 +253,23 @@ begin
   o.state := IDLE;
 end;
 
-function store_pending(t: thread_t): boolean;
+-- store-address search of a store before the held boundary
+function store_pending(t: thread_t; upto: bound_t): boolean;
 begin
   for i: op_t do
-    if is_store(prog[t][i].kind) & ops[t][i].state != IDLE then
+    if i < upto & is_store(prog[t][i].kind) & ops[t][i].state != IDLE then
       if ops[t][i].stage > 0 then return true; endif;
     endif;
   endfor;
   return false;
+end;
+
+-- the violation record names a load before the held boundary, or the head
+-- in front of one
+function record_pending(t: thread_t; upto: bound_t): boolean;
+begin
+  if viol[t] = OPS then return false; endif;
+  return first_load(t, viol[t]) < upto;
 end;
 
 function hold_pending(t: thread_t): boolean;
@@ -477,15 +487,21 @@ begin
     viol[t] := OPS;
   endif;
 
-  -- the core withdraws its commit offer for the thread
+  -- a flush into the held commit ends the hold and the core withdraws its
+  -- offer; a flush that keeps every covered op leaves both in place
   if offer.valid then
     if offer.thread = t then
-      offer.valid := false;
-      undefine offer.thread;
-      undefine offer.upto;
+      if b < offer.upto then
+        offer.valid := false;
+        undefine offer.thread;
+        undefine offer.upto;
+        held[t] := false;
+        ended[t] := true;
+      else
+        cover "a hold survives a flush" held[t];
+      endif;
     endif;
   endif;
-  held[t] := false;
   flushwait[t] := FLUSH_WAIT;
 end;
 
@@ -547,7 +563,7 @@ end;
 -- that lets every compare read the state left by the previous edge: compares
 -- first, then the writes of this edge. Only L1D reads see this edge's state.
 procedure edge(lt: thread_t; li: bound_t; st: thread_t; si: bound_t; snoop: snoop_t; accept: boolean;
-               redirect: bound_t);
+               answer: boolean; redirect: bound_t);
 var e: entry_t;
 var k: bound_t;
 var t: thread_t;
@@ -565,14 +581,17 @@ var flushed: source_t;
 var boundary: bound_t;
 var load_i: bound_t;
 var store_i: bound_t;
+var flagged: array[thread_t] of bound_t;
 begin
   committed := false;
+  flagged := viol;
 
-  -- the core flushes the edge after a report; that flush is applied after the compares
+  -- the core flushes at the edge after a report or at any later edge; that flush is
+  -- applied after the compares
   flushed := THREADS;
   boundary := OPS;
   for t2: thread_t do
-    if flushed = THREADS & viol[t2] != OPS & flushwait[t2] = 0 then
+    if answer & flushed = THREADS & viol[t2] != OPS & flushwait[t2] = 0 then
       flushed := t2;
       boundary := viol[t2];
     endif;
@@ -1030,10 +1049,12 @@ begin
     endif;
   endif;
 
-  -- COMMIT: the core offers as soon as it can; the top records the hold at the first edge
+  -- COMMIT: the core offers as soon as it can; the top records the hold at the first edge.
+  -- After a flush into its hold the thread offers again from the next edge, which is
+  -- the first edge that the top takes as after the flush.
   if !offer.valid then
     for t2: thread_t do
-      if !offer.valid & committable(t2) > head[t2] then
+      if !offer.valid & committable(t2) > head[t2] & !(ended[t2] & flushed = t2) then
         offer.valid := true;
         offer.thread := t2;
         offer.upto := committable(t2);
@@ -1044,9 +1065,12 @@ begin
     t := offer.thread;
     cover "a commit waits for a search" held[t] & hold_pending(t);
     if cready[t] then
+      cover "a commit transfers while a younger load is flagged" flagged[t] != OPS;
+      cover "a commit transfers while a younger store searches" store_pending(t, OPS);
       commit(t, offer.upto);
       committed := true;
     elsif !held[t] then
+      cover "a fresh hold follows a flush that ended the last one" ended[t];
       held[t] := true;
       for q: oq_t do
         if oq[q].valid then oq[q].hold[t] := true; endif;
@@ -1112,7 +1136,13 @@ begin
     if flushwait[t2] > 0 & flushed != t2 then
       flushwait[t2] := flushwait[t2] - 1;
     endif;
-    cready[t2] := held[t2] & !hold_pending(t2) & !store_pending(t2) & viol[t2] = OPS;
+    if flushed != t2 then
+      ended[t2] := false;
+    endif;
+    cready[t2] := false;
+    if held[t2] & flushwait[t2] = 0 then
+      cready[t2] := !hold_pending(t2) & !store_pending(t2, offer.upto) & !record_pending(t2, offer.upto);
+    endif;
   endfor;
   n := oq_count();
   if oq[0].valid then
@@ -1188,9 +1218,19 @@ begin
   endif;
 end;
 
-ruleset c: port_t; v: event_t; accept: boolean do
+-- the core may leave a report unanswered at any edge at which it could flush
+function report_waits(): boolean;
+begin
+  for t: thread_t do
+    if viol[t] != OPS & flushwait[t] = 0 then return true; endif;
+  endfor;
+  return false;
+end;
+
+ruleset c: port_t; v: event_t; accept: boolean; answer: boolean do
   rule "edge"
     (!accept | (drain_room & csb[0].valid & csb[0].written)) & event_legal(v) & port_legal(c)
+    & (answer | report_waits())
   ==>
   var lt: thread_t;
   var li: bound_t;
@@ -1222,7 +1262,7 @@ ruleset c: port_t; v: event_t; accept: boolean do
     elsif v >= EVENT_REDIRECT then
       redirect := v - EVENT_REDIRECT;
     endif;
-    edge(lt, li, st, si, snoop, accept, redirect);
+    edge(lt, li, st, si, snoop, accept, answer, redirect);
   end;
 end;
 
@@ -1307,6 +1347,7 @@ begin
     viol[t] := OPS;
     flushwait[t] := 0;
     held[t] := false;
+    ended[t] := false;
     cready[t] := false;
     maxs[t] := 0;
     flags[t] := 0;
