@@ -20,8 +20,12 @@ proc worst {side corner} {
     }]
 }
 
+# The sign-off command read the worst path of a layout 15.5 ps slower than the final stage did,
+# most of it on a hop wire (run record "Top: entry choice after the register"), so a path counts
+# as failing here below 20 ps.
+set setup_margin 20.0
 proc failing_paths {count} {
-    find_timing_paths -path_delay max -scenes SS -group_path_count 5000 -endpoint_path_count $count -slack_max 0
+    find_timing_paths -path_delay max -scenes SS -group_path_count 5000 -endpoint_path_count $count -slack_max $::setup_margin
 }
 
 proc timing_line {} {
