@@ -846,6 +846,24 @@ Limits of the bench
 * The random traffic of the bench does not bring a thread behind four reports
   of other threads when the next report is chosen from the turn before a push,
   so only the phase "report turn after a push" makes that case.
+* Two seeds of the random run outside the bench's list fail on faults of the
+  bench, not of the RTL, and are not mended:
+
+  - ``+test=random +seed=11``. A store trap of thread 2 is taken at the edge at
+    which a random flush of the thread with the same load boundary and a later
+    store boundary transfers. The driver merges a report's answer into a
+    pending flush by its load boundary alone and clears it by that boundary at
+    the transfer, so the answer is never sent, the trap record stays, and the
+    thread reports nothing more (21 errors). The driver should keep the lesser
+    of each boundary and clear the pending flush only when both are met.
+  - ``+test=random +seed=109``. A snoop of thread 3's oldest load transfers one
+    edge before a flush that drops the thread's younger test-and-set. Its
+    search compares after the flush, when the thread holds no atomic, so the
+    RTL exempts the load as the specification states (Line snoops and ordering
+    searches), while the model judges the exemption at the snoop's edge and
+    requires the flag (an error at the commit 20 edges later). The model
+    should drop that requirement when a flush leaves the thread with no
+    atomic before the search.
 
 Assertions in the RTL
 ---------------------
