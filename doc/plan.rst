@@ -159,14 +159,15 @@ Top units
      - contents
    * - ``lsq_west_port``
      - Port registers of dispatch, commit, flush and violations, at the west
-       pins: the ready registers, the capture of every transfer, the offered
-       entries and the report register. The flush hold and the rotating slice
+       pins: the ready registers, the capture of every transfer, both
+       offers of each slot (after a dispatch and after none), chosen by the
+       dispatch register, and the report register. The flush hold and the rotating slice
        pointer.
    * - ``lsq_port_stage``
      - Port registers of the two load and two store address ports and the
        two store-data ports (E1). In front of them: alignment and epoch
-       checks, byte masks, and the compare of store and load addresses that
-       transfer at the same edge. Per-thread epochs.
+       checks and byte masks. Behind them, the compare of store and load
+       addresses that transfer at the same edge. Per-thread epochs.
    * - ``lsq_alloc``
      - Dispatch of up to four operations of one thread a cycle, from the
        west port registers. Per-thread next LSN, next SSN, occupancy and
@@ -443,8 +444,9 @@ Store-address violations
 * A load is marked executed at E3, the edge that writes its address, so a
   store that transfers one edge or more after the load finds it.
 * A store and a load that transfer at the same edge meet neither in the store
-  queue nor in the load queue. The port stage compares them, and a hit (same
-  thread, store older, same chunk, bytes overlap) gives the load retry.
+  queue nor in the load queue. The port stage compares them in its port
+  registers, and a hit (same thread, store older, same chunk, bytes overlap)
+  gives the load retry.
 
 Ordering searches
 ~~~~~~~~~~~~~~~~~
