@@ -26,3 +26,6 @@ lsq_slice,final,5.1,0.0,8.5,,0,12500.4,91493,657ace5
 lsq_top,final,-23.4,-340.9,1.3,,0,,,657ace5
 lsq_top,place,20.8,0.0,-22.7,538,,16685.6,110252,9f3b052
 lsq_top,final,-34.1,-1167.6,1.6,,0,,,9f3b052
+lsq_top,place,14.6,0.0,-20.3,423,,16729.7,110611,4ebc09b
+lsq_top,final,2.0,0.0,3.1,,0,,,4ebc09b
+lsq_top,final,6.0,0.0,3.1,,0,,,cae2af4
