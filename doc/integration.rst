@@ -3,10 +3,12 @@ Lovage-LSQ integration notes
 
 Lovage-LSQ is the load-store queue of one core, a hardened ``lsq_top`` that holds four copies of the
 hardened ``lsq_slice``. These notes are for the engineer who places it in the core. The figures
-are those of the layout of the port mends (run record "Top: port mends"), unless a figure names
-another run. It is built from the RTL with the mends, by the flow of layout K of the run record
-"Top: closure by class, second round", with an ECO stage that keeps the flavour of cells with
-little hold slack. Its outline, floorplan and power grid are those of layout J. The block is not
+are those of the layout of the entry choice after the register (run record "Top: entry choice
+after the register"), unless a figure names another run. It is built from the RTL with the port
+mends, the report turn and the entry choice after the register, by the flow of layout K of the run
+record "Top: closure by class, second round", with an ECO stage that gives the cells of paths with
+under 20 ps of setup slack their SLVT flavour and keeps the flavour of cells with little hold
+slack. Its outline, floorplan and power grid are those of layout J. The block is not
 signed off. The open items at the end list each miss with its figure.
 
 Outline and notch
@@ -153,20 +155,20 @@ arrival to the slice's own insertion delay, timed alone, so it is an estimate.
 =========================================  =============================  =============================
 clock pins                                 SS, mean (earliest to latest)  FF, mean (earliest to latest)
 =========================================  =============================  =============================
-``core_clk``, the top's 19,669 registers   528.9 ps (510.3 to 653.4)      335.9 ps (317.0 to 402.5)
-``core_clk``, the four slices' clock pins  193.1 ps (170.1 to 214.5)      133.1 ps (112.5 to 152.2)
-``core_clk``, the slices' registers        492.3 to 578.5 ps              299.6 to 365.3 ps
-``ring_clk``, the 196 ring registers       78.4 ps (76.9 to 79.9)         46.8 ps (44.3 to 48.0)
+``core_clk``, the top's 19,762 registers   535.0 ps (512.7 to 658.9)      339.5 ps (325.1 to 396.2)
+``core_clk``, the four slices' clock pins  223.9 ps (188.5 to 258.1)      153.0 ps (129.0 to 176.4)
+``core_clk``, the slices' registers        510.7 to 622.1 ps              316.1 to 389.5 ps
+``ring_clk``, the 196 ring registers       100.0 ps (99.1 to 100.7)       60.3 ps (59.2 to 61.0)
 =========================================  =============================  =============================
 
 The top's row counts the clock pins of its registers and of the buffer memories, and the port
-registers are among them. The core's clock tree should therefore reach our pin about 530 ps at SS
+registers are among them. The core's clock tree should therefore reach our pin about 535 ps at SS
 (340 ps at FF) before it reaches the neighbours' registers, so that the budgets above hold as
 counted.
 
 The clock report also gives the clock-layer share, which meets the grade at both levels. Of the
-clock nets above the leaf level, 96.4% of the slice's 14,437 um lie on M5-M6, and 96.4% of the
-top's 38,970 um on M6-M7.
+clock nets above the leaf level, 96.4% of the slice's 14,437 um lie on M5-M6, and 95.4% of the
+top's 38,496 um on M6-M7.
 
 Resets
 ------
@@ -226,15 +228,15 @@ runs through the top's 196 flops on ``ring_clk``, from and to the west edge.
 ========  ==========  ==========================  ============  ========
 chain     clock       flops (slices plus top)     length        polarity
 ========  ==========  ==========================  ============  ========
-0, 1      core_clk    4 x 1,318 + 2,458           7,730         straight
-2         core_clk    4 x 1,319 + 2,459           7,735         inverting
-3, 4, 6   core_clk    4 x 1,318 + 2,458           7,730         straight
-5, 7      core_clk    4 x 1,319 + 2,459           7,735         inverting
+0, 1      core_clk    4 x 1,318 + 2,470           7,742         straight
+2         core_clk    4 x 1,319 + 2,470           7,746         straight
+3, 4, 6   core_clk    4 x 1,318 + 2,470           7,742         straight
+5, 7      core_clk    4 x 1,319 + 2,470           7,746         straight
 8         ring_clk    196                         196           straight
 ========  ==========  ==========================  ============  ========
 
 These are the lengths and polarities that the own scan shift check measured on this layout (run
-record "Clock report of the final layouts", section Other own checks), 62,051 scan flops in all,
+record "Clock report of the final layouts", section Other own checks), 62,144 scan flops in all,
 every chain with no wrong bit. Every stage has only an inverted output, so a chain of odd length
 inverts.
 
@@ -265,8 +267,10 @@ with its own feed points.
 The requirement allows a static drop of 3% per rail. Because the drops of the two levels add, we
 share it as 1.0% in the slice and 2.0% at the top, which the sign-off limits of each level hold.
 
-These are the figures of the whole runs of both levels on this layout (run record "Top: port
-mends").
+These are the figures of the whole runs of both levels on the layout of the port mends (run
+record "Top: port mends"). The top's whole run on this layout counted the slices' power as nothing,
+for want of the slice's own report, so it gives no drop of the whole block (run record "Top: entry
+choice after the register").
 
 =====  ===========  ==============  ==============  ========================================================
 level  limit        VDD             VSS             run
@@ -276,9 +280,9 @@ top    2.0%         1.93%           1.92%           top whole run, same record
 sum    3.0%         2.74%           2.83%
 =====  ===========  ==============  ==============  ========================================================
 
-The top's analysis counts each slice at 63.67 mW (the slice's own run) and feeds it at the middle
-of each of its 20 M6 power pins. The whole block draws 327.5 mW at TT on the workload run, of which
-the slices draw four times 63.67 mW.
+The top's analysis of that run counts each slice at 63.67 mW (the slice's own run) and feeds it at
+the middle of each of its 20 M6 power pins. The whole block drew 327.5 mW at TT on the workload
+run, of which the slices draw four times 63.67 mW.
 
 Threshold mix
 -------------
@@ -291,8 +295,8 @@ row adds four slices to the top. The requirement allows at most 32% SLVT, with L
 level            cells    LVT      RVT      SLVT     SLVT
 ===============  =======  =======  =======  =======  ======
 slice (each)     91,493   13,130   70,027   8,336    9.1%
-top              129,688  15,683   100,136  13,869   10.7%
-whole block      495,660  68,203   380,244  47,213   9.5%
+top              124,128  18,430   91,978   13,720   11.1%
+whole block      490,100  70,950   372,086  47,064   9.6%
 ===============  =======  =======  =======  =======  ======
 
 Views
@@ -304,7 +308,7 @@ the SPEF, the Liberty views at SS, TT and FF (one corner a session) and each mod
 each corner, as the timer read them after the clock tree. Its manifest lists every file with its
 digest and the stage or script that wrote it, the commit it was built from, and whether each
 netlist is proved equal to the RTL. Its notes name the estimates behind the views. We ran it on
-a copy of the build of this layout, where it wrote 32 views. The views were checked as follows.
+the build of this layout, where it wrote 32 views. The views were checked as follows.
 
 - The slice's LEF is that of its abstract stage. The slice's Liberty views at SS, TT and FF are
   written from the routed, filled and extracted slice, one corner a session, with the slice's own
@@ -316,13 +320,13 @@ a copy of the build of this layout, where it wrote 32 views. The views were chec
 - Both final netlists are proved equal to the RTL (``make equiv-slice``, ``make equiv-top``), and
   the hand-off's manifest records both proofs.
 - Flat timing across the levels (``make check-flat``) reads both final netlists with their own
-  SPEF, the slice's under each copy. On this layout it read -43.2 ps of setup at SS, on the west
-  port's registers into ``dispatch_store_entry``, and -9.4 ps of hold at FF, on input ports into
-  port registers. The top's own timing with the slices' views read -34.1 ps and +1.6 ps at the
-  final stage (run record "Top: port mends").
+  SPEF, the slice's under each copy. On this layout it read -23.6 ps of setup at SS, on the west
+  port's offer registers into ``dispatch_store_entry``, and +1.9 ps of hold at FF. The top's own
+  timing with the slices' views read +6.0 ps and +3.1 ps at the final stage, and +4.3 ps and
+  +5.8 ps in its whole sign-off run (run record "Top: entry choice after the register").
 - The GDS is merged from the final DEF with the cells', memories' and slices' layouts. The slice's
   whole sign-off run passed, DRC deck and LVS included, and so did the top's DRC deck and LVS in
-  its whole run on this layout (run record "Top: port mends").
+  its whole run on this layout (run record "Top: entry choice after the register").
 - The hand-off's SPEF is extracted again from each level's final database. The kit has one set of
   extraction rules, so one SPEF serves every corner. It is not byte-equal to the final stage's own
   extraction.
@@ -374,31 +378,32 @@ Open items
 ----------
 
 Each item is listed in the sign-off command's pending list or in the README (Lovage-LSQ, section
-Status). The block is not signed off. The sign-off figures come from the whole run on this
-layout (run record "Top: port mends"), which judged every check. It ended SIGNOFF OPEN, with
-slack, electrical limits and goals open.
+Status). The block is not signed off. The sign-off figures come from the top's whole run on this
+layout (run record "Top: entry choice after the register"), made from a working copy without the
+slice's own report. It passed setup and hold at every corner, left electrical limits and goals
+open, and failed levels.
 
 ====================================  ==============================================================  ==============================================
 item                                  figure                                                          run
 ====================================  ==============================================================  ==============================================
-top setup at SS                       -31.6 ps at sign-off, 77 of 43,081 endpoints, 0.90 ns in all    whole run, "Top: port mends"
-                                      (-34.1 ps in the flow), on input ports through logic into the
-                                      west port and the port stage and on slice 2's copies into a
-                                      merge column. Hold is met in both modes.
-flat timing across the levels         -43.2 ps of setup at SS (454.7 ps in all), on the west port's   own checks, "Clock report of the final
-                                      registers into ``dispatch_store_entry``, and -9.4 ps of hold    layouts"
-                                      at FF (89.1 ps in all), on input ports into port registers.
-                                      Across the slice boundary, -4.2 ps of setup at SS, from slice
-                                      2 into a merge column, and +10.9 ps of hold at FF.
-top slew                              1,102 pins over 120 ps at SS, the worst 0.32 ns at the hop      whole run, same record
-                                      buffers that the south-row slices drive over the north row
-ports without a buffer                21 ports meet logic with no buffer: repair removes port         whole run, same record
+top levels, power and drop            levels found no slice run for its GDS, and power and drop       whole run, "Top: entry choice after the
+                                      counted the slices at nothing (74.57 mW for the top alone);     register"
+                                      not run again with the slice's report
+flat timing across the levels         -23.6 ps of setup at SS, on the west port's offer registers     own checks, "Clock report of the final
+                                      into ``dispatch_store_entry``, counted from the mean arrival    layouts"
+                                      of every register; +1.9 ps of hold at FF. Across the slice
+                                      boundary, +8.2 ps of setup at SS and +13.7 ps of hold at FF.
+top slew                              1,088 pins over 120 ps at SS, the worst 0.35 ns at a            whole run, same record
+                                      south-row slice's input pin and 0.31 ns at a hop buffer
+ports without a buffer                16 ports meet logic with no buffer: repair removes port         whole run, same record
                                       buffers placed at placement
-top insertion delay                   not reduced, 528.9 ps mean at SS at the top's registers         "Clock report of the final layouts"
+top insertion delay                   not reduced, 535.0 ps mean at SS at the top's registers         "Clock report of the final layouts"
 sustained rate                        1.969 loads, 1.952 store addresses and 1.952 store data a       the sign-off command's bench on the RTL
                                       cycle against 1.98, and 0.806 ordering searches a cycle
                                       against 0.98
-mutant survivors                      top 17, 91 and 98 (98 proved equal by an open miter), slice 14  whole runs of both levels
+commit hold count                     the hold's 8-bit compare with ``order_reported`` reads busy     ordering models note, What the models leave
+                                      again after 128 searches past its tail count; no test           out
+mutant survivors                      top 17, 91 and 98 (98 proved equal by an open miter), slice 14  earlier whole runs of both levels
 whole sign-off                        ``make signoff`` has not run end to end as one target
 ====================================  ==============================================================  ==============================================
 
