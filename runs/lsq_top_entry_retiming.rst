@@ -144,5 +144,8 @@ Setup at SS read +4.265 ps and hold at FF +5.8 ps. Without the slice's report th
 slices' power as nothing, so its power (74.57 mW, which it recorded in ``runs/signoff.csv``) and
 its passing drop are the top's alone and say nothing of the whole block. A levels check run alone
 afterwards on the main build found the slice's report of the last session stale, as it names the
-top's changed RTL among its inputs, so the slice's whole run was made again. The top's levels,
-power and ir checks were not run again with it, and the top is not signed off.
+top's changed RTL among its inputs, so the slice's whole run was made again (``signoff run
+signoff/lsq_slice.toml -j 6 --record``, 32 minutes): SIGNOFF PASS, 28 checks, +22.6 ps of setup,
++8.4 ps of hold and 63.67 mW, as before. The top's levels check run alone after it passes
+(``--only levels``). The top's power and ir checks were not run again with the slice's report,
+and the top is not signed off.
