@@ -335,11 +335,14 @@ module lsq_violation
     end
   end
 
-  // The heads move one edge after the commit transfers, and a record that a commit has
-  // passed meanwhile is moved to the head below.
+  // The heads move one edge after the commit transfers, so the commit of the last edge
+  // gives the head in that cycle.
   always_comb begin
     for (int t = 0; t < THREADS; t++) begin
       head_now[t] = head_lsn[LSN_W*t +: LSN_W];
+      if (commit_done && commit_thread_q == THREAD_W'(t)) begin
+        head_now[t] = commit_lsn_q;
+      end
     end
   end
 
@@ -402,7 +405,7 @@ module lsq_violation
       logic [2:0]   first;
 
       // A hit can reach the record after a commit that the port let pass while it was on
-      // its way, so the record names the commit head instead, as the ordering stage does.
+      // its way, so the record and the incoming ordering hit name the commit head instead.
       candidates[0] = record[t];
       record_moves[t] = record[t].valid && record[t].kind != VIOLATION_STORE_TRAP
                      && lsn_before(record[t].lsn, head_now[t]);
@@ -410,6 +413,9 @@ module lsq_violation
         candidates[0].lsn = head_now[t];
       end
       candidates[1] = order_event[t];
+      if (lsn_before(order_event[t].lsn, head_now[t])) begin
+        candidates[1].lsn = head_now[t];
+      end
       candidates[2] = store_event[t];
       candidates[3] = trap_event[t];
       for (int c = 0; c < 4; c++) begin
@@ -555,6 +561,7 @@ module lsq_violation
   // and stores, and searches of the covered stores, keep the port closed.
   logic [THREADS-1:0]              hold_active;
   logic [THREADS-1:0][7:0]         hold_tail;
+  logic [THREADS-1:0]              hold_searched;   // every search that the hold counts has reported
   logic [THREADS-1:0][LSN_W-1:0]   hold_lsn;
   logic [THREADS-1:0][SSN_W-1:0]   hold_ssn;
   logic [THREADS-1:0]              hold_dropped;
@@ -634,12 +641,28 @@ module lsq_violation
     end
   end
 
+  // The reported count passes the tail once and is then 128 or more ahead of it after
+  // 128 further searches, so the hold remembers that its searches have reported.
   always_ff @(posedge core_clk) begin
     for (int t = 0; t < THREADS; t++) begin
       if (!hold_active[t] || hold_dropped[t]) begin
         hold_tail[t] <= order_tail;
         hold_lsn[t] <= commit_lsn_q;
         hold_ssn[t] <= commit_ssn_q;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      hold_searched <= '0;
+    end else begin
+      for (int t = 0; t < THREADS; t++) begin
+        if (!hold_active[t] || hold_dropped[t]) begin
+          hold_searched[t] <= 1'b0;
+        end else if (8'(order_reported - hold_tail[t]) < 8'd128) begin
+          hold_searched[t] <= 1'b1;
+        end
       end
     end
   end
@@ -655,7 +678,7 @@ module lsq_violation
         logic searching;
 
         done = commit_done && commit_thread_q == THREAD_W'(t);
-        searching = 8'(order_reported - hold_tail[t]) >= 8'd128;
+        searching = !hold_searched[t] && 8'(order_reported - hold_tail[t]) >= 8'd128;
         commit_open[t] <= hold_active[t] && !done && !searching && !pending[t] && !flush_threads_q[t];
       end
     end
