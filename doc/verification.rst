@@ -97,8 +97,8 @@ dr1         held     A store and a younger overlapping load of one chunk, 3 edge
                      before to 8 edges after each other, on every pair of ports.
 violation   held     Store addresses held back so that loads run ahead, snoops to
                      lines that loads read, loads of lines that other threads store
-                     to. Then the load-queue phases, the snoop streams and the
-                     report turn after a push (below).
+                     to. Then the load-queue phases, the snoop streams, the report
+                     turn after a push and a commit that passes a hit (below).
 flush       held     A flush that keeps a store whose address search is still in
                      flight, with a commit offered at once; then a flush every 5 to
                      20 cycles at full rate, accesses of flushed ops offered late with
@@ -126,7 +126,8 @@ hold        rotate   Two threads that offer in turn with nothing queued; snoops 
                      a younger load whose line was just snooped, then late data with a
                      late offer (below); a store search at the first offer (below);
                      the oldest load of a thread snooped alone; one offer after a
-                     flush, and a line snooped in every third cycle (below).
+                     flush, a line snooped in every third cycle and an open hold
+                     through 200 searches (below).
 parity      held     Store data of every parity weight forwarded and drained with no
                      error; then ``inject`` set to 1, 2 and 3 in turn while eight
                      stores are written, a group 0 load of each on both pipes, and the
@@ -234,6 +235,20 @@ outcome and requires that its case happened.
        than three reports of other threads. The phase requires the snoops at
        those edges and the first report of thread 3 offered from the third
        edge after the records of line x.
+   * - violation
+     - commit that passes a hit
+     - Thread 1 holds executed loads J, K, L and M, each of its own line,
+       with J the oldest. A commit of J and K is offered once and left
+       open. A snoop of L's line is reported, and the bench holds the
+       answer back. A snoop of K's line transfers at edge s, so its search
+       issues at s + 4 and reaches the record at s + 11. The held commit is
+       offered alone at s + 8, s + 9 (E6 of the search) or s + 10 (E7),
+       and transfers there, and a flush from M follows within four edges.
+       From s + 9 on, K has committed when its search reports, so the hit
+       names the head, L, which is the event already reported. No second
+       report may be taken in the 40 edges before the answer at L. The
+       round at s + 8 is the control. The phase requires the search issue
+       at s + 4 and the commit at the planned edge.
    * - flush
      - flush behind a stalled report
      - Two threads have a store-address violation each while
@@ -363,6 +378,21 @@ outcome and requires that its case happened.
        on the port. The oldest load is exempt, so it and the operations before
        the first flagged load commit while the younger loads are flagged and
        flushed, and the thread must make at least 20 commits.
+   * - hold
+     - open hold through 200 searches
+     - Thread 0 offers a commit of one executed load once, and then a snoop
+       of a fresh line is offered in every cycle until 200 have
+       transferred, so the ordering queue runs about one search a cycle and
+       flags nothing. The hold counts no search, so ``commit_ready[0]``
+       must rise within 24 edges of the offer and stay high through the
+       stream and after it. The same commit is then offered in every cycle
+       and must transfer within 24 edges. At most nine searches can be
+       queued at a first offer (six unissued behind the room bit of
+       ``snoop_ready``, one that transfers with it and two drains). They
+       issue one a cycle from four edges after they transfer and reach
+       E8 seven edges after they issue, so every counted search has
+       reported 20 edges after the offer, and ``commit_ready`` follows from
+       a register.
 
 Mutants 27, 28 and 30 had survived every run. We ran ``+test=atomic +seed=7`` on
 the design that the sign-off mutant check builds for that draw, in Verilator,
@@ -440,9 +470,12 @@ commit and drain transferred. The checks are:
   reported or flushed away within 600 cycles, and no commit may pass its load
   first. Every report must match an event of its thread and kind (LSN, SSN and
   trap type included), and the bench answers it with a flush at the named
-  point. An offered report may change or be withdrawn only at the edge after a
-  flush of its thread. After a report is taken or withdrawn, no report is
-  offered at the next two edges.
+  point. Each event is reported once. The record of a reported load stands
+  until a flush drops that load, so an ordering report that names the load
+  of the thread's last ordering report again, while that load is in flight,
+  is an error. An offered report may change or be withdrawn only at the edge
+  after a flush of its thread. After a report is taken or withdrawn, no report
+  is offered at the next two edges.
 * Report turns. Reports are offered in round-robin order. A required event is
   taken as recorded at E8 of the search that finds it (the plan, Pipelines). A
   trap, for which the plan gives no edge, is taken at E8 of its access, as a
@@ -846,7 +879,12 @@ Limits of the bench
 * The random traffic of the bench does not bring a thread behind four reports
   of other threads when the next report is chosen from the turn before a push,
   so only the phase "report turn after a push" makes that case.
-* Two seeds of the random run outside the bench's list fail on faults of the
+* The random traffic of the bench does not make a commit pass a flagged load
+  at E6 or E7 of its search while a report of the thread waits for its
+  answer (seeds 1 to 300 of the random run, and 1 to 60 of the workload,
+  forward, violation, flush, drain, atomic and hold runs), so
+  only the phase "commit that passes a hit" makes that case.
+* Three seeds of the random run outside the bench's list fail on faults of the
   bench, not of the RTL, and are not mended:
 
   - ``+test=random +seed=11``. A store trap of thread 2 is taken at the edge at
@@ -864,6 +902,10 @@ Limits of the bench
     requires the flag (an error at the commit 20 edges later). The model
     should drop that requirement when a flush leaves the thread with no
     atomic before the search.
+  - ``+test=random +seed=45`` fails for the same reason. A snoop at edge 943
+    meets thread 2's oldest load (LSN 124) three edges before a flush at edge
+    946 that drops the thread's swap, and the error comes at the commit of
+    edge 984.
 
 Assertions in the RTL
 ---------------------

@@ -1553,7 +1553,17 @@ package lsq_ref_model_pkg;
       justified = 0;
       case (kind)
         0: begin
-          justified = justify_ordering(t, u, first_offer);
+          // The record of a reported load stands until a flush drops that load, so a second report
+          // naming it is the same event again.
+          if (loads[t][u & 1023] != null && loads[t][u & 1023].alive &&
+              loads[t][u & 1023].uid == last_order_report_uid[t]) begin
+            fail($sformatf("ordering report of thread %0d names LSN %0d again, taken after the report of it first offered at edge %0d, and no flush has dropped that load since (each event is reported once)",
+                           t, u, last_order_report[t]));
+            justified = 1;
+          end
+          if (!justified) begin
+            justified = justify_ordering(t, u, first_offer);
+          end
           // A search that met a commit may have flagged loads that are committed now; naming the
           // commit head then flushes a superset of the flagged loads, so it is accepted.
           if (!justified && u == commit_l[t] && race_with_commit(t, first_offer)) begin
@@ -1729,16 +1739,6 @@ package lsq_ref_model_pkg;
         return 0;
       end
       if (ld.first_exec == NEVER || ld.first_exec > first_offer) begin
-        return 0;
-      end
-      if (last_order_report_uid[t] == ld.uid) begin
-        // a second report of one load needs a search that was still in flight at the first
-        foreach (sources[i]) begin
-          if (sources[i].line == ld.line && sources[i].threads[t] && sources[i].at >= last_order_report[t] - 24 &&
-              sources[i].at <= first_offer - 8) begin
-            return 1;
-          end
-        end
         return 0;
       end
       foreach (sources[i]) begin

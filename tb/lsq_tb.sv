@@ -298,6 +298,12 @@ module lsq_tb;
     ring_reset_until = ring_edges + 2;
   endtask
 
+  // COMMIT HOLD BOUND
+  // At most nine searches can be queued at a first offer (the ordering queue's room, and two drains
+  // behind it). They issue one a cycle from four edges after they transfer and report seven edges
+  // later, so all have reported by 20 edges after the offer, and commit_ready follows from a register.
+  localparam int HOLD_REPORTED = 24;
+
   // KNOBS
   bit [3:0] k_threads = 0;
   int k_dispatch_pct = 0;
@@ -348,6 +354,9 @@ module lsq_tb;
   int k_single_delay = 1;
   int k_single_armed = 0;                       // a flush after this edge counts
   int single_offer_edge = -1;
+  int k_offer_edge = -1;                        // the held commit of k_offer_thread offered at this edge alone
+  int k_offer_thread = 0;
+  bit [3:0] k_answer_hold = 0;                  // reports of these threads are answered only when released
 
   // DRIVER STATE
   lsq_op script_q[4][$];
@@ -386,6 +395,9 @@ module lsq_tb;
   bit flush_pending[4];
   int flush_pending_l[4];
   int flush_pending_s[4];
+  bit answer_held[4];
+  int answer_held_l[4];
+  int answer_held_s[4];
   int flush_done_edge[4];
   int next_random_flush = 0;
 
@@ -813,6 +825,7 @@ module lsq_tb;
       pair_pending[t] = 0;
       block_position[t] = 0;
       flush_pending[t] = 0;
+      answer_held[t] = 0;
       flush_done_edge[t] = -100;
       flush_ready_back[t] = 1;
     end
@@ -1400,7 +1413,15 @@ module lsq_tb;
       model.report_point_l[t] = bl;
       model.report_point_s[t] = bs;
       model.report_point_kind[t] = violation_kind;
-      request_flush(t, bl, bs);
+      if (k_answer_hold[t]) begin
+        if (!answer_held[t] || bl < answer_held_l[t]) begin
+          answer_held[t] = 1;
+          answer_held_l[t] = bl;
+          answer_held_s[t] = bs;
+        end
+      end else begin
+        request_flush(t, bl, bs);
+      end
     end
     last_progress = at;
   endtask
@@ -1549,6 +1570,10 @@ module lsq_tb;
       end
       single_offer_edge = commit_on ? at : -1;
       k_single_offer = -1;
+    end
+    if (at == k_offer_edge && model.offer_active[k_offer_thread]) begin
+      commit_on = 1;
+      commit_t = k_offer_thread;
     end
     if (k_commit) begin
       // a directed offer may start its hold at the edge at which a directed snoop transfers
@@ -2264,12 +2289,23 @@ module lsq_tb;
     k_violation_hold = 0;
   endfunction
 
+  function automatic void release_answers();
+    k_answer_hold = 0;
+    for (int t = 0; t < 4; t++) begin
+      if (answer_held[t]) begin
+        request_flush(t, answer_held_l[t], answer_held_s[t]);
+        answer_held[t] = 0;
+      end
+    end
+  endfunction
+
   // Everything in flight completes, commits and drains.
   task automatic quiesce(int limit);
     int calm;
     int timeout;
     traffic_off();
     all_ready();
+    release_answers();
     k_commit = 1;
     k_commit_pct = 100;
     k_load_issue_pct = 100;
@@ -2967,6 +3003,7 @@ module lsq_tb;
     flushed_entry_hits();
     report_streams();
     report_turn_after_push();
+    commit_passes_hit();
   endtask
 
   // Thread 1 holds eight executed loads of eight lines behind a load that has not executed, so none of
@@ -3229,6 +3266,133 @@ module lsq_tb;
     end
     wait_flushed(3);
     k_commit = 1;
+    quiesce(1500);
+  endtask
+
+  // Thread 1 holds executed loads J, K, L and M, each of a line of its own, J the oldest. A commit of
+  // J and K is offered once and left open, a snoop of L's line is reported, and the answer is held
+  // back. A snoop of K's line then transfers at edge s, the held commit is offered at s + 8, s + 9 or
+  // s + 10 alone, and a flush from M follows. From s + 9 on, K commits while its hit is at E6 or E7,
+  // so the hit names the head, L, which is the event already recorded and reported. No second
+  // report of L may come before the answer.
+  task automatic commit_passes_hit();
+    int t;
+    int delays[3] = '{8, 9, 10};
+    t = 1;
+    foreach (delays[round]) begin
+      lsq_op load_j;
+      lsq_op load_k;
+      lsq_op load_l;
+      lsq_op load_m;
+      lsq_source search;
+      int since;
+      int first_report;
+      int reports_before;
+      int snoop_edge;
+      int flush_edge;
+      int answer_edge;
+      int second_edge;
+      int repeats;
+      int timeout;
+      traffic_off();
+      all_ready();
+      quiesce(1500);
+      k_commit = 0;
+
+      // J, K, L and M, all executed
+      load_j = make_load(t, {private_chunk(t, 280), 4'h0}, SIZE_WORD);
+      load_k = make_load(t, {private_chunk(t, 284), 4'h0}, SIZE_WORD);
+      load_l = make_load(t, {private_chunk(t, 288), 4'h0}, SIZE_WORD);
+      load_m = make_load(t, {private_chunk(t, 292), 4'h0}, SIZE_WORD);
+      load_l.commit_stop = 1;
+      submit(load_j);
+      submit(load_k);
+      submit(load_l);
+      submit(load_m);
+      wait_complete(load_j);
+      wait_complete(load_k);
+      wait_complete(load_l);
+      wait_complete(load_m);
+      require(model.commit_l[t] == load_j.lseq && load_k.lseq == load_j.lseq + 1 && load_l.lseq == load_j.lseq + 2 &&
+              load_m.lseq == load_j.lseq + 3, "loads J, K, L and M in order, J the oldest");
+      cycles(12);
+
+      // one offer of J and K, left open
+      k_commit = 1;
+      while (!model.offer_active[t]) begin
+        @(posedge core_clk);
+      end
+      k_commit = 0;
+      require(model.offer_l[t] == load_l.lseq, "a commit of J and K offered once");
+      timeout = 0;
+      do begin
+        @(negedge core_clk);
+        timeout++;
+      end while (!commit_ready[t] && timeout < 20);
+      require(commit_ready[t], "commit_ready of the open hold");
+
+      // the report of L, not answered
+      k_answer_hold[t] = 1'b1;
+      since = model.last_report_edge[t];
+      snoop_now(load_l.line);
+      wait_report(t, since, 60);
+      require(reported(t, since, 0, load_l.lseq), "a report of L");
+      first_report = model.last_report_edge[t];
+      reports_before = reports_taken[t];
+      cycles(2);
+
+      // the snoop of K's line at s, and the commit at s + 8, s + 9 or s + 10
+      snoop_now(load_k.line);
+      timeout = 0;
+      while (last_snoop_edge <= first_report && timeout < 10) begin
+        @(posedge core_clk);
+        timeout++;
+      end
+      snoop_edge = last_snoop_edge;
+      k_offer_thread = t;
+      k_offer_edge = snoop_edge + delays[round];
+      search = model.sources[model.sources.size() - 1];
+      require(snoop_edge > first_report && search.at == snoop_edge && search.issue == snoop_edge + SEARCH_ISSUE,
+              "the search of K's line issued four edges after its snoop");
+      while (core_edges < k_offer_edge) begin
+        @(posedge core_clk);
+      end
+      k_offer_edge = -1;
+      require(load_k.committed && load_k.commit_edge == snoop_edge + delays[round] && !load_l.committed,
+              "the commit of J and K at the planned edge after the snoop of K's line");
+
+      // a flush from M, which keeps L and does not answer the report
+      request_flush(t, load_m.lseq, load_m.sseq);
+      wait_flushed(t);
+      flush_edge = flush_done_edge[t];
+      require(flush_edge > load_k.commit_edge && flush_edge <= load_k.commit_edge + 4 && load_l.alive && !load_m.alive,
+              "a flush from M a few edges after the commit");
+
+      // reports until the answer, 40 edges after the flush
+      repeats = 0;
+      second_edge = -1;
+      for (int c = 0; c < 40; c++) begin
+        @(posedge core_clk);
+        if (reports_taken[t] != reports_before) begin
+          reports_before = reports_taken[t];
+          repeats++;
+          if (second_edge < 0) begin
+            second_edge = model.last_report_edge[t];
+          end
+        end
+      end
+      release_answers();
+      wait_flushed(t);
+      answer_edge = flush_done_edge[t];
+      require(answer_edge > flush_edge && !load_l.alive, "the answer at L");
+      $display("violation: commit passes a hit, report of L (LSN %0d) at edge %0d, snoop of K at s = %0d, commit at s + %0d, flush from M at %0d, answer at %0d, %0d more reports",
+               load_l.lseq, first_report, snoop_edge, delays[round], flush_edge, answer_edge, repeats);
+      if (repeats > 0) begin
+        fail($sformatf("commit passes a hit: thread %0d's report naming LSN %0d transferred at edge %0d, and before the answer another report transferred at edge %0d, %0d edges after a flush from LSN %0d; K (LSN %0d) was committed at s + %0d before the search of its line (s = %0d) reported, so its hit names the head, the event already reported (each event is reported once)",
+                       t, load_l.lseq, first_report, second_edge, second_edge - flush_edge, load_m.lseq, load_k.lseq, delays[round], snoop_edge));
+      end
+      k_commit = 1;
+    end
     quiesce(1500);
   endtask
 
@@ -4715,6 +4879,7 @@ module lsq_tb;
     k_commit = 1;
     offer_after_flush();
     snooped_line_commits();
+    ready_through_searches();
   endtask
 
   // A commit of completed loads is offered once, one or two edges after a flush of the thread that
@@ -4875,6 +5040,100 @@ module lsq_tb;
     traffic_off();
     k_sticky_pct = 0;
     quiesce(3000);
+  endtask
+
+  // Thread 0 offers a commit of one executed load once, and a snoop of a fresh line is offered in
+  // every cycle for 200 snoops, so the ordering queue runs a search a cycle and flags nothing. The
+  // hold counts only the searches queued up to its first offer, so commit_ready must rise within
+  // HOLD_REPORTED edges, stay high through the stream and after it, and the commit offered again in
+  // every cycle must transfer within HOLD_REPORTED edges.
+  task automatic ready_through_searches();
+    lsq_op ld;
+    int t;
+    int first;
+    int rise;
+    int fell;
+    int snoops;
+    int stream_end;
+    int offered;
+    int timeout;
+    t = 0;
+    traffic_off();
+    all_ready();
+    quiesce(1000);
+    k_commit = 0;
+    ld = make_load(t, {private_chunk(t, 150), 4'h0}, SIZE_WORD);
+    submit(ld);
+    wait_complete(ld);
+    cycles(4);
+
+    // one offer, then none
+    k_commit = 1;
+    while (!model.offer_active[t]) begin
+      @(posedge core_clk);
+    end
+    k_commit = 0;
+    first = model.offer_first[t];
+    rise = -1;
+    for (int c = 0; c < HOLD_REPORTED && rise < 0; c++) begin
+      @(negedge core_clk);
+      if (commit_ready[t]) begin
+        rise = core_edges;
+      end
+    end
+    if (rise < 0) begin
+      fail($sformatf("commit_ready[%0d] did not rise within %0d edges of the first offer at edge %0d, with no search queued",
+                     t, HOLD_REPORTED, first));
+    end
+
+    // a snoop of a fresh line in every cycle that snoop_ready allows, 200 in all
+    snoops = model.n_snoops;
+    k_snoop_pct = 100;
+    k_snoop_hit_pct = 0;
+    fell = -1;
+    timeout = 0;
+    while (model.n_snoops - snoops < 200 && timeout < 1000) begin
+      @(posedge core_clk);
+      timeout++;
+      if (model.n_snoops - snoops >= 200) begin
+        k_snoop_pct = 0;
+      end
+      @(negedge core_clk);
+      if (rise >= 0 && fell < 0 && !commit_ready[t]) begin
+        fell = core_edges;
+        fail($sformatf("commit_ready[%0d] fell after edge %0d, %0d snoops after the rise that followed the first offer at edge %0d, with every search of the hold reported and no load of the thread flagged: nothing holds the commit (Commit)",
+                       t, fell, model.n_snoops - snoops, first));
+      end
+    end
+    k_snoop_pct = 0;
+    stream_end = core_edges;
+    require(model.n_snoops - snoops >= 200 && stream_end - rise < 400, "200 snoops at about one a cycle");
+
+    // the same commit in every cycle
+    k_commit = 1;
+    k_commit_mask = 4'b1 << t;
+    k_sticky_pct = 100;
+    offered = core_edges + 1;
+    while (!ld.committed && core_edges < offered + HOLD_REPORTED) begin
+      @(negedge core_clk);
+      if (fell < 0 && !ld.committed && !commit_ready[t]) begin
+        fell = core_edges;
+        fail($sformatf("commit_ready[%0d] fell after edge %0d, %0d edges after the last of 200 snoops, with every search of the hold reported and no load of the thread flagged: nothing holds the commit (Commit)",
+                       t, fell, fell - stream_end));
+      end
+      @(posedge core_clk);
+    end
+    $display("hold: ready through searches, first offer at edge %0d, commit_ready from edge %0d, 200 snoops to edge %0d, offered again from edge %0d, committed at edge %0d",
+             first, rise, stream_end, offered, ld.committed ? ld.commit_edge : -1);
+    if (!ld.committed) begin
+      fail($sformatf("commit of thread %0d, first offered at edge %0d and offered again in every cycle from edge %0d, not taken within %0d edges, with every search of the hold reported (the hold lasts as long as the ordering queue takes to report)",
+                     t, first, offered, HOLD_REPORTED));
+      request_flush(t, model.commit_l[t], model.commit_s[t]);
+      wait_flushed(t);
+    end
+    k_commit_mask = 4'hf;
+    k_sticky_pct = 0;
+    quiesce(1000);
   endtask
 
   task automatic test_parity();
