@@ -6,13 +6,15 @@ set db [ord::get_db]
 set reports $::env(FLOW_REPORTS)
 
 # CONSTRAINTS AFTER THE TREE
+# Read once the routes are extracted, so that the port budgets count from the same register as in
+# the final stage.
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
+extract_for_timing $platform/rcx_patterns.rules
 foreach file $::env(FLOW_SDC) {
     read_sdc $file
 }
 set_propagated_clock [all_clocks]
-extract_for_timing $platform/rcx_patterns.rules
 
 proc worst {side corner} {
     tcl::mathfunc::min {*}[lmap path [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1] {

@@ -138,6 +138,17 @@ proc clean_up_routes {file} {
 }
 clean_up_routes $reports/drc.rpt
 
+# PORT BUDGETS ON EXTRACTED WIRES
+# The budgets count from the register whose clock arrival is nearest the mean, chosen when the
+# constraints are read. Chosen on the placement estimate, it was clocked 12 ps later than the one
+# that the extracted tree gives, so the repairs below read port paths 24 ps better than the final
+# stage and sign-off did. The constraints are read again once the routes are extracted.
+extract_for_timing $platform/rcx_patterns.rules
+foreach file $::env(FLOW_SDC) {
+    read_sdc $file
+}
+set_propagated_clock [all_clocks]
+
 # REPAIR ON EXTRACTED WIRES
 # Setup at SS and hold at SS and FF, each round routed and extracted again, with the delay cells
 # freed for hold as after the tree. A repair on the global routes made the top worse: their
