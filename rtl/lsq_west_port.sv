@@ -168,8 +168,7 @@ module lsq_west_port
   // Each slot keeps both offers, the one that follows a dispatch at this edge and the one that
   // follows none, and the dispatch taken at this edge chooses between them after it, so that the
   // dispatch inputs meet one register each instead of the entry choice.
-  logic [3:0]                           offer_fire_q;          // a dispatch transferred at the last edge, one a slot
-  logic [3:0]                           step_q;                // the next slot of the group holds a store
+  logic                                 offer_fire_q;          // a dispatch transferred at the last edge
   logic [3:0][LOAD_ENTRY_W:0]           load_moved_q;          // {free, entry}
   logic [3:0][LOAD_ENTRY_W:0]           load_kept_q;
   logic [3:0][1:0][STORE_ENTRY_W:0]     store_moved_q;         // by the step
@@ -177,13 +176,8 @@ module lsq_west_port
 
   // In reset the reserves hold entries 0 to 2 and nothing fires, so the offers reset with them.
   // After a dispatch, slot k meets the slice that slot k + 1 of the group went to.
-  // Each slot's choice has its fire and step registers of its own. Shared, they fanned out over
-  // all sixteen outputs ahead of the choice, on paths that end at the output pins.
   always_ff @(posedge core_clk) begin
-    offer_fire_q <= {4{dispatch_fire}};
-    for (int k = 0; k < 4; k++) begin
-      step_q[k] <= dispatch_op_valid[(k + 1) % 4] && dispatch_op_store[(k + 1) % 4];
-    end
+    offer_fire_q <= dispatch_fire;
     for (int k = 0; k < 4; k++) begin
       logic [SLICE_W-1:0] moved;
       logic [SLICE_W-1:0] kept;
@@ -205,9 +199,9 @@ module lsq_west_port
       logic [LOAD_ENTRY_W:0]  load_offer;
       logic [STORE_ENTRY_W:0] store_offer;
 
-      step = step_q[k];
-      load_offer = offer_fire_q[k] ? load_moved_q[k] : load_kept_q[k];
-      store_offer = offer_fire_q[k] ? store_moved_q[k][step] : store_kept_q[k];
+      step = dispatch_op_valid_q[(k + 1) % 4] && dispatch_op_store_q[(k + 1) % 4];
+      load_offer = offer_fire_q ? load_moved_q[k] : load_kept_q[k];
+      store_offer = offer_fire_q ? store_moved_q[k][step] : store_kept_q[k];
       dispatch_load_free[k] = load_offer[LOAD_ENTRY_W];
       dispatch_load_entry[LOAD_ENTRY_W*k +: LOAD_ENTRY_W] = load_offer[LOAD_ENTRY_W-1:0];
       dispatch_store_free[k] = store_offer[STORE_ENTRY_W];
