@@ -477,7 +477,9 @@ What the models leave out
   is never open without an offer.
 * The RTL's 8-bit counts of queued and reported searches. The models mark the
   counted searches one by one, so a count that wraps while a hold stays open is
-  not checked.
+  not checked. The RTL keeps a flag per hold, set once its counted searches
+  have reported, and the hold run of the bench holds a ready commit unoffered
+  through 200 searches.
 * The delay from a first offer to ``commit_ready``. The cycle model's
   ``commit_ready`` can rise at the edge of the first offer, two edges before the
   RTL's, which only lets more commits through.

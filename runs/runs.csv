@@ -29,3 +29,11 @@ lsq_top,final,-34.1,-1167.6,1.6,,0,,,9f3b052
 lsq_top,place,14.6,0.0,-20.3,423,,16729.7,110611,4ebc09b
 lsq_top,final,2.0,0.0,3.1,,0,,,4ebc09b
 lsq_top,final,6.0,0.0,3.1,,0,,,cae2af4
+lsq_top,place,17.0,0.0,-20.2,241,,16778.5,110890,4cb07e3
+lsq_top,final,-40.9,-781.7,-8.5,,0,,,4cb07e3
+lsq_top,place,2.4,0.0,-20.2,389,,16769.0,110933,uncommitted
+lsq_top,final,-106.6,-3251.5,6.3,,0,,,uncommitted
+lsq_top,place,28.4,0.0,-20.3,481,,16889.5,113510,49eea35
+lsq_top,final,-99.6,-6011.5,5.2,,0,,,49eea35
+lsq_top,place,17.0,0.0,-20.2,241,,16778.5,110890,0a443db
+lsq_top,final,-40.8,-780.8,6.4,,0,,,0a443db
