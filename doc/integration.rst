@@ -3,12 +3,12 @@ Lovage-LSQ integration notes
 
 Lovage-LSQ is the load-store queue of one core, a hardened ``lsq_top`` that holds four copies of the
 hardened ``lsq_slice``. These notes are for the engineer who places it in the core. The figures
-are those of the layout of the entry choice after the register (run record "Top: entry choice
-after the register"), unless a figure names another run. It is built from the RTL with the port
-mends, the report turn and the entry choice after the register, by the flow of layout K of the run
-record "Top: closure by class, second round", with an ECO stage that gives the cells of paths with
-under 20 ps of setup slack their SLVT flavour and keeps the flavour of cells with little hold
-slack. Its outline, floorplan and power grid are those of layout J. The block is not
+are those of layout M3 of the run record "Top: violation mends", unless a figure names another
+run. It is built from the RTL with the port mends, the report turn, the entry choice after the
+register and the violation unit's two mends, by the flow of layout K of the run record "Top:
+closure by class, second round", with route and ECO stages that read the port budgets on
+extracted wires and an ECO stage that gives the cells of paths with under 20 ps of setup slack
+their SLVT flavour and keeps the flavour of cells with little hold slack. Its outline, floorplan and power grid are those of layout J. The block is not
 signed off. The open items at the end list each miss with its figure.
 
 Outline and notch
@@ -155,15 +155,15 @@ arrival to the slice's own insertion delay, timed alone, so it is an estimate.
 =========================================  =============================  =============================
 clock pins                                 SS, mean (earliest to latest)  FF, mean (earliest to latest)
 =========================================  =============================  =============================
-``core_clk``, the top's 19,762 registers   535.0 ps (512.7 to 658.9)      339.5 ps (325.1 to 396.2)
-``core_clk``, the four slices' clock pins  223.9 ps (188.5 to 258.1)      153.0 ps (129.0 to 176.4)
-``core_clk``, the slices' registers        510.7 to 622.1 ps              316.1 to 389.5 ps
-``ring_clk``, the 196 ring registers       100.0 ps (99.1 to 100.7)       60.3 ps (59.2 to 61.0)
+``core_clk``, the top's 19,766 registers   539.0 ps (515.0 to 668.0)      329.2 ps (310.7 to 399.6)
+``core_clk``, the four slices' clock pins  213.6 ps (179.0 to 250.1)      134.9 ps (111.4 to 159.9)
+``core_clk``, the slices' registers        501.2 to 614.1 ps              298.5 to 373.0 ps
+``ring_clk``, the 196 ring registers       80.7 ps (79.9 to 81.6)         48.6 ps (47.6 to 49.3)
 =========================================  =============================  =============================
 
 The top's row counts the clock pins of its registers and of the buffer memories, and the port
-registers are among them. The core's clock tree should therefore reach our pin about 535 ps at SS
-(340 ps at FF) before it reaches the neighbours' registers, so that the budgets above hold as
+registers are among them. The core's clock tree should therefore reach our pin about 539 ps at SS
+(329 ps at FF) before it reaches the neighbours' registers, so that the budgets above hold as
 counted.
 
 The clock report also gives the clock-layer share, which meets the grade at both levels. Of the
@@ -228,15 +228,15 @@ runs through the top's 196 flops on ``ring_clk``, from and to the west edge.
 ========  ==========  ==========================  ============  ========
 chain     clock       flops (slices plus top)     length        polarity
 ========  ==========  ==========================  ============  ========
-0, 1      core_clk    4 x 1,318 + 2,470           7,742         straight
+0, 4, 6   core_clk    4 x 1,318 + 2,470           7,742         straight
+1, 3      core_clk    4 x 1,318 + 2,471           7,743         inverted
 2         core_clk    4 x 1,319 + 2,470           7,746         straight
-3, 4, 6   core_clk    4 x 1,318 + 2,470           7,742         straight
-5, 7      core_clk    4 x 1,319 + 2,470           7,746         straight
+5, 7      core_clk    4 x 1,319 + 2,471           7,747         inverted
 8         ring_clk    196                         196           straight
 ========  ==========  ==========================  ============  ========
 
 These are the lengths and polarities that the own scan shift check measured on this layout (run
-record "Clock report of the final layouts", section Other own checks), 62,144 scan flops in all,
+record "Clock report of the final layouts", section Other own checks), 62,148 scan flops in all,
 every chain with no wrong bit. Every stage has only an inverted output, so a chain of odd length
 inverts.
 
@@ -267,21 +267,19 @@ with its own feed points.
 The requirement allows a static drop of 3% per rail. Because the drops of the two levels add, we
 share it as 1.0% in the slice and 2.0% at the top, which the sign-off limits of each level hold.
 
-These are the figures of the whole runs of both levels on the layout of the port mends (run
-record "Top: port mends"). The top's whole run on this layout counted the slices' power as nothing,
-for want of the slice's own report, so it gives no drop of the whole block (run record "Top: entry
-choice after the register").
+These are the figures of the whole runs of both levels on this layout (run record "Top: violation
+mends"), the top's made with the slice's own report.
 
 =====  ===========  ==============  ==============  ========================================================
 level  limit        VDD             VSS             run
 =====  ===========  ==============  ==============  ========================================================
-slice  1.0%         0.81%           0.91%           slice whole run, "Top: port mends"
+slice  1.0%         0.81%           0.91%           slice whole run, "Top: violation mends"
 top    2.0%         1.93%           1.92%           top whole run, same record
 sum    3.0%         2.74%           2.83%
 =====  ===========  ==============  ==============  ========================================================
 
 The top's analysis of that run counts each slice at 63.67 mW (the slice's own run) and feeds it at
-the middle of each of its 20 M6 power pins. The whole block drew 327.5 mW at TT on the workload
+the middle of each of its 20 M6 power pins. The whole block drew 330.1 mW at TT on the workload
 run, of which the slices draw four times 63.67 mW.
 
 Threshold mix
@@ -295,8 +293,8 @@ row adds four slices to the top. The requirement allows at most 32% SLVT, with L
 level            cells    LVT      RVT      SLVT     SLVT
 ===============  =======  =======  =======  =======  ======
 slice (each)     91,493   13,130   70,027   8,336    9.1%
-top              124,128  18,430   91,978   13,720   11.1%
-whole block      490,100  70,950   372,086  47,064   9.6%
+top              134,296  16,152   100,868  17,276   12.9%
+whole block      500,268  68,672   380,976  50,620   10.1%
 ===============  =======  =======  =======  =======  ======
 
 Views
@@ -320,13 +318,14 @@ the build of this layout, where it wrote 32 views. The views were checked as fol
 - Both final netlists are proved equal to the RTL (``make equiv-slice``, ``make equiv-top``), and
   the hand-off's manifest records both proofs.
 - Flat timing across the levels (``make check-flat``) reads both final netlists with their own
-  SPEF, the slice's under each copy. On this layout it read -23.6 ps of setup at SS, on the west
-  port's offer registers into ``dispatch_store_entry``, and +1.9 ps of hold at FF. The top's own
-  timing with the slices' views read +6.0 ps and +3.1 ps at the final stage, and +4.3 ps and
-  +5.8 ps in its whole sign-off run (run record "Top: entry choice after the register").
+  SPEF, the slice's under each copy. On this layout it read -78.6 ps of setup at SS, on the west
+  port's fire register into ``dispatch_store_entry``, and -5.0 ps of hold at FF on the input
+  ``flush_thread[0]``. The top's own timing with the slices' views read -40.8 ps and +6.4 ps at the
+  final stage, and -18.5 ps and +7.3 ps in its whole sign-off run (run record "Top: violation
+  mends").
 - The GDS is merged from the final DEF with the cells', memories' and slices' layouts. The slice's
-  whole sign-off run passed, DRC deck and LVS included, and so did the top's DRC deck and LVS in
-  its whole run on this layout (run record "Top: entry choice after the register").
+  whole sign-off run passed, DRC deck and LVS included, and so did the top's DRC deck and LVS in its
+  whole run on this layout (run record "Top: violation mends").
 - The hand-off's SPEF is extracted again from each level's final database. The kit has one set of
   extraction rules, so one SPEF serves every corner. It is not byte-equal to the final stage's own
   extraction.
@@ -379,30 +378,26 @@ Open items
 
 Each item is listed in the sign-off command's pending list or in the README (Lovage-LSQ, section
 Status). The block is not signed off. The sign-off figures come from the top's whole run on this
-layout (run record "Top: entry choice after the register"), made from a working copy without the
-slice's own report. It passed setup and hold at every corner, left electrical limits and goals
-open, and failed levels.
+layout (run record "Top: violation mends"), made with the slice's own report. It passed 26 checks, levels, power, ir, drc and lvs among them, with hold met at every corner, and left slack, electrical limits and goals open (SIGNOFF OPEN).
 
 ====================================  ==============================================================  ==============================================
 item                                  figure                                                          run
 ====================================  ==============================================================  ==============================================
-top levels, power and drop            levels found no slice run for its GDS, and power and drop       whole run, "Top: entry choice after the
-                                      counted the slices at nothing (74.57 mW for the top alone);     register"
-                                      not run again with the slice's report
-flat timing across the levels         -23.6 ps of setup at SS, on the west port's offer registers     own checks, "Clock report of the final
+top setup at SS                       -18.5 ps at sign-off on 5 endpoints (input ports through        whole run, "Top: violation mends"
+                                      logic, port stage to slice 2); -40.8 ps in the flow on the
+                                      west port's fire register into the dispatch entry outputs
+flat timing across the levels         -78.6 ps of setup at SS, on the west port's fire register       own checks, "Clock report of the final
                                       into ``dispatch_store_entry``, counted from the mean arrival    layouts"
-                                      of every register; +1.9 ps of hold at FF. Across the slice
-                                      boundary, +8.2 ps of setup at SS and +13.7 ps of hold at FF.
-top slew                              1,088 pins over 120 ps at SS, the worst 0.35 ns at a            whole run, same record
-                                      south-row slice's input pin and 0.31 ns at a hop buffer
-ports without a buffer                16 ports meet logic with no buffer: repair removes port         whole run, same record
+                                      of every register; -5.0 ps of hold at FF. Across the slice
+                                      boundary, -5.1 ps of setup at SS and +27.1 ps of hold at FF.
+top slew                              1,221 pins over 120 ps at SS, the worst 0.36 ns at a repair     whole run, "Top: violation mends"
+                                      buffer on a scan chain out of slice 2, 0.29 ns next
+ports without a buffer                13 ports meet logic with no buffer: repair removes port         whole run, same record
                                       buffers placed at placement
-top insertion delay                   not reduced, 535.0 ps mean at SS at the top's registers         "Clock report of the final layouts"
+top insertion delay                   not reduced, 539.0 ps mean at SS at the top's registers         "Clock report of the final layouts"
 sustained rate                        1.969 loads, 1.952 store addresses and 1.952 store data a       the sign-off command's bench on the RTL
                                       cycle against 1.98, and 0.806 ordering searches a cycle
                                       against 0.98
-commit hold count                     the hold's 8-bit compare with ``order_reported`` reads busy     ordering models note, What the models leave
-                                      again after 128 searches past its tail count; no test           out
 mutant survivors                      top 17, 91 and 98 (98 proved equal by an open miter), slice 14  earlier whole runs of both levels
 whole sign-off                        ``make signoff`` has not run end to end as one target
 ====================================  ==============================================================  ==============================================
