@@ -23,16 +23,16 @@ lsq_top,bench_ordering_searches_per_cycle,0.806
 lsq_top,bench_store_addresses_per_cycle,1.952
 lsq_top,bench_store_data_per_cycle,1.952
 lsq_top,bench_stores_in_flight_pct,100
-lsq_top,cell_area_um2,18123.6
+lsq_top,cell_area_um2,18737.3
 lsq_top,core_area_um2,98198
 lsq_top,die_area_um2,166303
 lsq_top,excepted_endpoints,440
 lsq_top,exceptions,18
-lsq_top,hold_slack_ns,0.005832
+lsq_top,hold_slack_ns,0.007321
 lsq_top,max_delays_ns,0.914286
 lsq_top,period_ns,0.914286
-lsq_top,power_mw,74.5709
-lsq_top,setup_slack_ns,0.004265
-lsq_top,synth_cells,77722
-lsq_top,timed_endpoints,87903
-lsq_top,wire_length_um,2.05257e+06
+lsq_top,power_mw,330.072
+lsq_top,setup_slack_ns,-0.01849
+lsq_top,synth_cells,77968
+lsq_top,timed_endpoints,87919
+lsq_top,wire_length_um,2.05624e+06
