@@ -276,6 +276,15 @@ outcome and requires that its case happened.
        ports. The phase requires the commit one edge after the data, and in
        at least one of its eight rounds that data behind the data of three
        or more others of its slice.
+   * - drain
+     - paired stores at two a cycle
+     - Each thread holds 16 completed doubleword stores, the two halves of
+       eight chunks in SSN order, and the four commits transfer within
+       eight edges of each other (required) with the drain port ready. Each
+       pair must drain as one entry of 16 bytes (32 drains), and the 32
+       entries must drain within 40 edges of the first, which needs two
+       stores a cycle (the specification, Store rates). The RTL drains
+       them over 35 edges in both rounds. Two rounds.
    * - ring
      - writes back to back
      - Two write frames of thread 1's load limit (20, then 10) follow each
@@ -398,6 +407,16 @@ Mutants 27, 28 and 30 had survived every run. We ran ``+test=atomic +seed=7`` on
 the design that the sign-off mutant check builds for that draw, in Verilator,
 with each mutant chosen by its number. The run fails with each of the three, and
 it and the other eleven runs pass with none chosen.
+
+The condition of the buffer's single-request count in ``lsq_csb`` inverted
+(``else if (!(clash))``) passed all twelve runs before the phase "paired stores
+at two a cycle" of ``+test=drain``. It loads the count in every cycle without a
+clash, so every transfer request is single and the buffer takes one store a
+cycle. Functionally the stores still drain in order with their data, and a pair
+still fills one entry, because the second store of a chunk combines with the
+open entry; only the rate shows it. ``+test=drain +seed=6``, built in Verilator
+on the RTL with that line changed, fails in both rounds of the phase (32 entries
+over 66 edges, where 40 are allowed), and passes on the RTL (35 edges).
 
 A snoop that transfers at the edge of a flush of thread ``t`` must flag a load
 that was dispatched with the flush and executed by the third edge after it

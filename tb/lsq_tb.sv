@@ -4004,6 +4004,78 @@ module lsq_tb;
     quiesce(5000);
     require(model.n_combined > 10, "combined drains");
     commit_behind_queue();
+    paired_store_rate();
+  endtask
+
+  // Each thread commits 16 doubleword stores at once, the two halves of eight chunks in SSN order, so
+  // the stores pair in chunks and each pair fills one entry. Two stores a cycle are then sustained
+  // and the 32 entries drain at one a cycle (the specification, Drain order and Store rates). At one
+  // store a cycle the 64 stores would need 64 cycles of transfer requests.
+  task automatic paired_store_rate();
+    for (int round = 0; round < 2; round++) begin
+      lsq_op st[$];
+      int first_commit;
+      int last_commit;
+      int first_drain;
+      int last_drain;
+      int mark;
+      int full;
+      traffic_off();
+      all_ready();
+      quiesce(2000);
+      k_commit = 0;
+      for (int t = 0; t < 4; t++) begin
+        for (int i = 0; i < 16; i++) begin
+          lsq_op op;
+          op = make_store(t, {private_chunk(t, 100 + 8 * round + i / 2), (i % 2 == 0) ? 4'h0 : 4'h8},
+                          SIZE_DOUBLE, random_data(), KIND_STORE);
+          submit(op);
+          st.push_back(op);
+        end
+      end
+      foreach (st[i]) begin
+        wait_complete(st[i]);
+      end
+      cycles(10);
+      mark = drains_seen;
+      k_commit_pct = 100;
+      k_reoffer_pct = 100;
+      k_sticky_pct = 0;
+      k_commit = 1;
+      foreach (st[i]) begin
+        wait_committed(st[i]);
+      end
+      wait_drained(400);
+      k_reoffer_pct = 50;
+      k_sticky_pct = 100;
+      first_commit = st[0].commit_edge;
+      last_commit = st[0].commit_edge;
+      first_drain = st[0].drain_edge;
+      last_drain = st[0].drain_edge;
+      foreach (st[i]) begin
+        first_commit = (st[i].commit_edge < first_commit) ? st[i].commit_edge : first_commit;
+        last_commit = (st[i].commit_edge > last_commit) ? st[i].commit_edge : last_commit;
+        first_drain = (st[i].drain_edge < first_drain) ? st[i].drain_edge : first_drain;
+        last_drain = (st[i].drain_edge > last_drain) ? st[i].drain_edge : last_drain;
+      end
+      full = 0;
+      for (int d = mark; d < drains_seen; d++) begin
+        full += (drain_log_mask[d] == 16'hffff);
+      end
+      $display("PAIRED STORES: round %0d, commits at edges %0d to %0d, %0d drains (%0d of 16 bytes) at edges %0d to %0d",
+               round, first_commit, last_commit, drains_seen - mark, full, first_drain, last_drain);
+      require(st[15].commit_edge == st[0].commit_edge && st[63].commit_edge == st[48].commit_edge,
+              "each thread's 16 stores committed at once");
+      require(last_commit - first_commit <= 8, "the four commits within 8 edges");
+      if (drains_seen - mark != 32 || full != 32) begin
+        fail($sformatf("paired stores: %0d drains, %0d of them of 16 bytes, where each pair fills one entry of 32",
+                       drains_seen - mark, full));
+      end
+      if (last_drain - first_drain > 40) begin
+        fail($sformatf("paired stores: 32 entries drained from edge %0d to %0d, over more than 40 edges",
+                       first_drain, last_drain));
+      end
+    end
   endtask
 
   // A commit of two stores is offered while the second has no data, and transfers at the edge after
