@@ -964,6 +964,11 @@ ready register, so an edge accepts none or two. It was dead code and was
 removed from the RTL. The last row is from the run that also drew the
 mutants, 28 of 30 and 18 of 20 caught, as before.
 
+On the RTL and bench of the drain phase "paired stores at two a cycle", the
+check gives 99.905% of lines (2108/2110) and 99.836% of branches (610/611),
+after the exclusion. The arm not reached is ``rtl/lsq_violation.sv`` line 412
+and the line after it: a standing record whose load a commit has passed.
+
 One point cannot be reached by any input, and is excluded in the COVERAGE
 section of the sign-off configuration with its reason:
 
