@@ -77,7 +77,8 @@ module lsq_port_stage
   // the same flushes and are kept apart for their placement.
   logic [THREADS-1:0][EPOCH_W-1:0] address_epoch;
   logic [THREADS-1:0][EPOCH_W-1:0] data_epoch;
-  logic [THREADS-1:0][EPOCH_W-1:0] data_epoch_now;
+  logic [THREADS-1:0][EPOCH_W-1:0] data_epoch_next;   // one flush further on
+  logic [THREADS-1:0]              data_epoch_step;   // the thread flushes at this edge or did at the last
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
@@ -93,10 +94,13 @@ module lsq_port_stage
     end
   end
 
-  // a thread flushes at most once in eight cycles
+  // A thread flushes at most once in eight cycles. The data ports compare an input's epoch with
+  // both the thread's epoch and the next one, and the flush of this edge then picks the result,
+  // so that the flush inputs meet no adder.
   always_comb begin
     for (int t = 0; t < THREADS; t++) begin
-      data_epoch_now[t] = data_epoch[t] + EPOCH_W'(flush_done_threads[t] || flush_fire[t]);
+      data_epoch_next[t] = data_epoch[t] + 1'b1;
+      data_epoch_step[t] = flush_done_threads[t] || flush_fire[t];
     end
   end
 
@@ -274,8 +278,16 @@ module lsq_port_stage
     logic [STORE_ENTRY_W-1:0] entry_q;
     logic [DATA_W-1:0]        data_q;
 
-    assign current = store_data_epoch[EPOCH_W*p +: EPOCH_W]
-                  == data_epoch_now[store_data_thread[THREAD_W*p +: THREAD_W]];
+    logic [EPOCH_W-1:0]  epoch_in;
+    logic [THREADS-1:0]  epoch_hit;   // the input's epoch is thread t's as it stands at this edge
+
+    assign epoch_in = store_data_epoch[EPOCH_W*p +: EPOCH_W];
+    always_comb begin
+      for (int t = 0; t < THREADS; t++) begin
+        epoch_hit[t] = data_epoch_step[t] ? epoch_in == data_epoch_next[t] : epoch_in == data_epoch[t];
+      end
+    end
+    assign current = epoch_hit[store_data_thread[THREAD_W*p +: THREAD_W]];
 
     always_ff @(posedge core_clk) begin
       if (core_reset) begin

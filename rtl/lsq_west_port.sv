@@ -239,10 +239,12 @@ module lsq_west_port
   // FLUSH CAPTURE AND READY
   logic [THREADS-1:0]       flush_ready_q;
   logic [THREADS-1:0][3:0]  flush_hold;
+  logic [THREADS-1:0]       flush_at;          // a flush of thread t is offered at this edge
 
   always_comb begin
     for (int t = 0; t < THREADS; t++) begin
-      flush_fire[t] = flush_valid && flush_thread == THREAD_W'(t) && flush_ready_q[t];
+      flush_at[t] = flush_valid && flush_thread == THREAD_W'(t);
+      flush_fire[t] = flush_at[t] && flush_ready_q[t];
     end
   end
 
@@ -303,9 +305,9 @@ module lsq_west_port
     for (int t = 0; t < THREADS; t++) begin
       commit_ready_q[t] <= !core_reset && !core_reset_next
                         && commit_open[t]
-                        && !(commit_fire && commit_thread == THREAD_W'(t))
+                        && !(commit_valid && commit_thread == THREAD_W'(t) && commit_ready_q[t])
                         && !(commit_done && commit_thread_q == THREAD_W'(t))
-                        && !flush_fire[t]
+                        && !(flush_at[t] && flush_ready_q[t])
                         && !flush_done_threads[t]
                         && flush_hold[t] == '0;
     end
@@ -325,10 +327,28 @@ module lsq_west_port
   logic                     withdrawn;
   logic                     refused;
 
+  // The flush, commit and violation inputs come late in the cycle and are the last to meet
+  // each report register: the terms of the registers alone are formed first, for each thread,
+  // and the flush of this edge then only selects among them.
+  logic [THREADS-1:0]       push_open;             // the pushed report's thread, open to a flush
+  logic [THREADS-1:0]       held_open;             // the held report's thread, open to a flush
+  logic                     push_flushed;          // the flush of this edge meets the pushed report
+  logic                     held_flushed;          // the flush of this edge meets the held report
+  logic                     push_late;             // the pushed report's thread flushed one or two edges ago
+
+  always_comb begin
+    for (int t = 0; t < THREADS; t++) begin
+      push_open[t] = report_thread == THREAD_W'(t) && flush_ready_q[t];
+      held_open[t] = report_thread_q == THREAD_W'(t) && flush_ready_q[t];
+    end
+  end
+
+  assign push_flushed = |(flush_at & push_open);
+  assign held_flushed = |(flush_at & held_open);
+  assign push_late = flush_done_threads[report_thread] || flush_prior_threads[report_thread];
   assign taken = report_valid && violation_ready;
-  assign withdrawn = report_valid && !violation_ready && flush_fire[report_thread_q];
-  assign refused = report_push
-                && (flush_fire[report_thread] || flush_done_threads[report_thread] || flush_prior_threads[report_thread]);
+  assign withdrawn = report_valid && !violation_ready && held_flushed;
+  assign refused = report_push && (push_flushed || push_late);
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
@@ -339,16 +359,12 @@ module lsq_west_port
       report_flushed <= 1'b0;
     end else begin
       flush_prior_threads <= flush_done_threads;
-      if (report_push) begin
-        report_valid <= !refused && !core_reset_next;
-      end else if (taken || withdrawn) begin
-        report_valid <= 1'b0;
-      end else begin
-        report_valid <= report_valid && !core_reset_next;
-      end
+      // a held report stays unless the core takes it or a flush of its thread withdraws it
+      report_valid <= report_push ? !core_reset_next && !push_late && !push_flushed
+                                  : report_valid && !core_reset_next && !violation_ready && !held_flushed;
       report_pop <= taken || withdrawn || refused;
       report_taken <= taken;
-      report_flushed <= taken && flush_fire[report_thread_q];
+      report_flushed <= taken && held_flushed;
     end
   end
 
