@@ -52,25 +52,6 @@ foreach pin [get_pins -quiet -of_objects [get_nets -of_objects [get_ports {core_
 }
 set ::clock_tree_built $tree
 
-# CONSTRAINTS
-# The top's functional mode, with the grade's derates for the corner's role.
-set ::env(SIGNOFF_MODE) func
-set ::env(SIGNOFF_CORNER) $corner
-set ::env(SIGNOFF_ROLE) [dict get {SS slow TT typical FF fast} $corner]
-foreach file $::env(FLOW_SDC) {
-    read_sdc $file
-}
-# The top's constraints end the paths into the slices' scan inputs at the slice pins, where the
-# slices' views end them. In the flat netlist those pins are hierarchical, so the same paths are
-# cut through them.
-set_false_path -through [get_pins -quiet {u_slice*/scan_in*}]
-if {$tree} {
-    set_propagated_clock [all_clocks]
-    puts "NOTE  clocks                   propagated through the built trees"
-} else {
-    puts "NOTE  clocks                   ideal: no clock tree in the netlists yet"
-}
-
 # PARASITICS
 # Each level's SPEF, a slice's once for every copy by its instance path.
 set top_spef [expr {[info exists ::env(FLAT_TOP_SPEF)] ? $::env(FLAT_TOP_SPEF) : ""}]
@@ -106,6 +87,28 @@ if {$top_spef ne "" && $block_spef ne ""} {
     verdict parasitics 0 "only one level has a SPEF ([string trim "$top_spef $block_spef"])"
 } else {
     puts "NOTE  parasitics               none: neither level is routed, so wires are not counted"
+}
+
+# CONSTRAINTS
+# The top's functional mode, with the grade's derates for the corner's role. They are read once the
+# parasitics are in, since the port budgets count from the register nearest the mean clock arrival:
+# chosen on unannotated wires, that register was clocked about 55 ps before the mean of the
+# extracted tree, which moved every port path by as much.
+set ::env(SIGNOFF_MODE) func
+set ::env(SIGNOFF_CORNER) $corner
+set ::env(SIGNOFF_ROLE) [dict get {SS slow TT typical FF fast} $corner]
+foreach file $::env(FLOW_SDC) {
+    read_sdc $file
+}
+# The top's constraints end the paths into the slices' scan inputs at the slice pins, where the
+# slices' views end them. In the flat netlist those pins are hierarchical, so the same paths are
+# cut through them.
+set_false_path -through [get_pins -quiet {u_slice*/scan_in*}]
+if {$tree} {
+    set_propagated_clock [all_clocks]
+    puts "NOTE  clocks                   propagated through the built trees"
+} else {
+    puts "NOTE  clocks                   ideal: no clock tree in the netlists yet"
 }
 
 # SLACK
