@@ -105,3 +105,48 @@ proc hop_buffers {slices band_bottom east_limit cell driver_cell} {
     }
     return $count
 }
+
+# SCAN HOPS
+# The chains run from slice to slice, and the south row's scan pins open into the middle channel,
+# which has no rows: a net between two of them, or from one to the top's first chain flop, ran along
+# the channel, and its repair buffer was legalized at the channel's east mouth, 250 um on, where its
+# input read 0.36 ns of slew. Each south-row scan pin therefore gets a buffer in the band straight
+# above it, as the functional hops do: an output drives its buffer over the north row, and an input
+# is driven down from its own. The nets between hop and pin are kept as they are.
+proc hop_scan_buffers {slices band_bottom output_cell input_cell} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set y [expr {double($band_bottom) / $dbu + 0.2}]
+    set count 0
+    foreach side {output input} {
+        foreach slice $slices {
+            foreach iterm [$slice getITerms] {
+                set pin [[$iterm getMTerm] getName]
+                if {![regexp {^scan_(in|out)\[} $pin -> direction]} {
+                    continue
+                }
+                if {($direction eq "out") != ($side eq "output")} {
+                    continue
+                }
+                set net [$iterm getNet]
+                if {$net eq "NULL"} {
+                    continue
+                }
+                set box [$iterm getBBox]
+                set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+                if {$side eq "input"} {
+                    set buffer [insert_buffer -buffer_cell $input_cell -load_pins [list "[$slice getName]/$pin"] \
+                        -location [list $x $y] -buffer_name scan_hop -net_name scan_hop_net]
+                    set hop [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet]
+                } else {
+                    set buffer [insert_buffer -buffer_cell $output_cell -net [$net getName] -location [list $x $y] \
+                        -buffer_name scan_hop -net_name scan_hop_net]
+                    set hop [[[$block findInst [get_full_name $buffer]] findITerm A] getNet]
+                }
+                set_dont_touch [list [$hop getName]]
+                incr count
+            }
+        }
+    }
+    return $count
+}

@@ -17,6 +17,189 @@ set_clock_transition 40 [all_clocks]
 set density 0.35
 global_placement -density $density
 
+# WEST OUTPUT CONES BESIDE THEIR PINS
+# Budgets leave a west output about 330 ps after its register's clock, once the derates have taken
+# their share of the tree that the register and the reference do not share. The wire-length
+# placement put the dispatch offers' registers and their output selects next to the allocation's
+# reserves, 150 to 200 um east of the pins, so that the fire register's fan-out ran east to them and
+# each result ran back west through four buffers (run record "Top: output cones and scan hops"). The
+# cells between a west output and the registers behind it, and each of those registers that feeds
+# nothing else, are therefore moved to the pins' edge at the height of the pins that they serve,
+# and held there through the timing-driven placement. Their register inputs have the whole cycle.
+# This comes before the scan chains are stitched, so that the chains follow the moved registers.
+proc cone_cells {net depth cells} {
+    upvar $cells found
+    if {$depth > 8} {
+        return
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            return
+        }
+        set name [$inst getName]
+        if {[$master isSequential]} {
+            dict set found registers $name 1
+            return
+        }
+        if {[dict exists $found logic $name]} {
+            return
+        }
+        dict set found logic $name 1
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [$input getSigType] eq "SIGNAL" && [$input getNet] ne "NULL"} {
+                cone_cells [$input getNet] [expr {$depth + 1}] found
+            }
+        }
+    }
+}
+
+proc anchor_west_outputs {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set west_x [expr {[$core xMin] + 3 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+    # Pin heights served by each cell
+    set heights {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        if {[$box xMin] != [[$block getDieArea] xMin] || [string match scan_* [$bterm getName]]} {
+            continue
+        }
+        set found {logic {} registers {}}
+        cone_cells $net 0 found
+        foreach kind {logic registers} {
+            foreach name [dict keys [dict get $found $kind]] {
+                dict lappend heights $name [expr {([$box yMin] + [$box yMax]) / 2}]
+                dict set kinds $name $kind
+            }
+        }
+    }
+    # A register moves only if every load of its outputs lies in the cones.
+    set moved {}
+    dict for {name ys} $heights {
+        set inst [$block findInst $name]
+        if {[dict get $kinds $name] eq "registers"} {
+            set inside 1
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                    continue
+                }
+                foreach load [[$iterm getNet] getITerms] {
+                    if {[$load getMTerm] ne "NULL" && [[$load getMTerm] getName] eq "SI"} {
+                        continue
+                    }
+                    if {[$load isInputSignal] && ![dict exists $heights [[$load getInst] getName]]} {
+                        set inside 0
+                    }
+                }
+            }
+            if {!$inside} {
+                continue
+            }
+        }
+        set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+        $inst setLocation $west_x $y
+        $inst setPlacementStatus FIRM
+        lappend moved $inst
+    }
+    return $moved
+}
+set anchored [anchor_west_outputs]
+puts "place: [llength $anchored] cells of the west output cones held beside their pins"
+
+# CLOCK GATES BESIDE THEIR ENABLE PINS
+# A port register's clock gate takes its enable from the port's valid pin in the same cycle, and
+# its clock comes early by the depth of the subtree behind it. The port stage's address registers
+# spread over the 250 um between the notch pins and the slices that they feed, and their gates
+# stood among them, 300 um of wire from the valid pins (run record "Top: output cones and scan
+# hops"). Each clock gate whose enable comes from an input pin through at most two gates is
+# therefore moved with those gates beside the pin, and held there through the timing-driven
+# placement. The enable gates stay there; the clock tree step moves the clock gates back among
+# their registers, and their scan-enable pins, whose tree is built below with the gates at the
+# pins, then end 200 um from their leaf buffer (0.32 ns of slew at sign-off).
+proc enable_cone {net depth} {
+    if {[llength [$net getBTerms]]} {
+        return [list [lindex [$net getBTerms] 0]]
+    }
+    if {$depth >= 2} {
+        return {}
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+            return {}
+        }
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [$input getSigType] eq "SIGNAL" && [$input getNet] ne "NULL"} {
+                set found [enable_cone [$input getNet] [expr {$depth + 1}]]
+                if {[llength $found]} {
+                    return [linsert $found 1 $inst]
+                }
+            }
+        }
+    }
+    return {}
+}
+
+proc anchor_input_gates {} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set core [$block getCoreArea]
+    set inset [expr {3 * $dbu}]
+    set moved {}
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set enable [[$inst findITerm ENA] getNet]
+        if {$enable eq "NULL"} {
+            continue
+        }
+        set cone [enable_cone $enable 0]
+        if {![llength $cone]} {
+            continue
+        }
+        set bterm [lindex $cone 0]
+        if {[$bterm getIoType] ne "INPUT"} {
+            continue
+        }
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {[$box xMin] == [$die xMin]} {
+            set x [expr {[$core xMin] + $inset}]
+        } elseif {[$box xMax] == [$die xMax]} {
+            set x [expr {[$core xMax] - $inset}]
+        } elseif {[$box yMax] == [$die yMax]} {
+            set y [expr {[$core yMax] - $inset}]
+        } else {
+            # a pin on the notch's north edge
+            set y [expr {[$box yMax] + $inset}]
+        }
+        foreach cell [concat [lrange $cone 1 end] [list $inst]] {
+            $cell setLocation $x $y
+            $cell setPlacementStatus FIRM
+            lappend moved $cell
+        }
+    }
+    return $moved
+}
+set gates [anchor_input_gates]
+puts "place: [llength $gates] clock gates and enable gates held beside their enable pins"
+lappend anchored {*}$gates
+
 # SCAN CHAINS
 # Eight chains on core_clk and one on ring_clk, stitched by place. None ends on the first stage of a
 # synchronizer (reset_first, sync_first). Columns are walked from south to north, so that each chain
@@ -148,6 +331,9 @@ puts "place: $port_buffers ports that meet logic get a buffer"
 
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -skip_initial_place -density $density
+foreach inst $anchored {
+    $inst setPlacementStatus PLACED
+}
 
 # HOPS
 # South-row pins whose logic lies in the band get a buffer in the band straight above them, and the
@@ -162,11 +348,15 @@ set south_row [lmap inst $slice_insts {expr {[[$inst getBBox] yMax] < $hop_band 
 # "Top: closure by class, second round"), so the hops down to the pins have BUFx12f.
 set hops [hop_buffers $south_row $hop_band $hop_east BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L]
 puts "place: $hops hop buffers above [llength $south_row] slices of the south row"
+set scan_hops [hop_scan_buffers $south_row $hop_band BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L]
+puts "place: $scan_hops scan hop buffers above the south row's scan pins"
 
 # SCAN ENABLE TREE
-# Leaves of 24 loads, branches of 10, a root at the pin and repeaters every 80 um; the repairs leave
-# it as it is.
-scan_enable_tree scan_en BUFx4f_ASAP7_75t_R 24 BUFx12f_ASAP7_75t_R 10 BUFx16f_ASAP7_75t_R 80
+# Leaves of 12 loads, branches of 10, a root at the pin and repeaters every 40 um; the repairs leave
+# it as it is. With leaves of 24 and repeaters every 80 um, 394 scan-enable pins of the flops, 19
+# leaf outputs and the inputs of the repeaters on the band's long runs (up to 0.29 ns) read over
+# 120 ps of slew at sign-off.
+scan_enable_tree scan_en BUFx4f_ASAP7_75t_R 12 BUFx12f_ASAP7_75t_R 10 BUFx16f_ASAP7_75t_R 40
 
 # REPAIR
 # Legalizing moves the buffers that the timing repair put into the strips kept free for wires, so
