@@ -103,6 +103,68 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     }
 }
 
+# PORT BUFFERS
+# The placement gives each port that meets logic a buffer beside its pin, but the repairs remove
+# those that do not pay: on the layout of the output cones 18 such ports had none, 17 of them
+# counted by sign-off (run record "Top: output cones and scan hops"). Each of them whose paths keep
+# at least 40 ps of setup at SS gets its buffer again here, at the pin, which adds under 25 ps to
+# them; the cells are legalized and their nets routed again incrementally. Ports with less
+# keep their wire.
+set port_setup_margin 40.0
+proc port_meets_logic {net} {
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || [$master isSequential] || [regexp {^(BUF|HB)} [$master getName]]} {
+            continue
+        }
+        return 1
+    }
+    return 0
+}
+set unbuffered {}
+set buffered {}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [regexp {^(core_clk|ring_clk|scan_en)$} [$bterm getName]]
+        || ![port_meets_logic $net]} {
+        continue
+    }
+    set port [get_ports [$bterm getName]]
+    if {[$bterm getIoType] eq "INPUT"} {
+        set paths [find_timing_paths -from $port -path_delay max -scenes SS -group_path_count 1]
+    } else {
+        set paths [find_timing_paths -to $port -path_delay max -scenes SS -group_path_count 1]
+    }
+    if {[llength $paths] && [get_property [lindex $paths 0] slack] < $port_setup_margin} {
+        lappend unbuffered [$bterm getName]
+        continue
+    }
+    lappend buffered [list $bterm $net]
+}
+if {[llength $buffered]} {
+    set_routing_layers -signal M2-M7 -clock M6-M7
+    global_route -start_incremental
+    foreach item $buffered {
+        lassign $item bterm net
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+        if {[$bterm getIoType] eq "INPUT"} {
+            insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net [$net getName] -location $location \
+                -buffer_name port_buffer -net_name port_net
+        } else {
+            insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins [list [$bterm getName]] -location $location \
+                -buffer_name port_buffer -net_name port_net
+        }
+    }
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $reports/drc.rpt -verbose 1
+    extract_for_timing $platform/rcx_patterns.rules
+}
+lappend lines [format "%d ports that meet logic get their buffer again; %d keep their wire for setup (%s): %s" \
+    [llength $buffered] [llength $unbuffered] [join $unbuffered {, }] [timing_line]]
+
 # SAVE
 write_db $::env(FLOW_OUTPUT).odb
 write_def $::env(FLOW_OUTPUT).def
