@@ -80,7 +80,9 @@ Flat timing
 The slice's netlist is read, then the top's. ``lsq_top`` is linked with the
 slice netlist under every copy and timed with the top's functional constraints.
 The top's SPEF is read first, and then the slice's once for each copy, with
-``-path``. Loaded drivers without parasitics fail the check. Clocks are
+``-path``. Loaded drivers without parasitics fail the check. The constraints are
+read after the parasitics, because the port budgets count from the register
+nearest the mean clock arrival, which the constraints pick when they are read. Clocks are
 propagated once the netlists contain a tree and ideal before. Setup and hold
 must both be at least 0 at each corner. The top's constraints end the paths
 into the slices' scan inputs at the slice pins. In the flat netlist those pins
