@@ -3,13 +3,17 @@ Lovage-LSQ integration notes
 
 Lovage-LSQ is the load-store queue of one core, a hardened ``lsq_top`` that holds four copies of the
 hardened ``lsq_slice``. These notes are for the engineer who places it in the core. The figures
-are those of layout M3 of the run record "Top: violation mends", unless a figure names another
-run. It is built from the RTL with the port mends, the report turn, the entry choice after the
-register and the violation unit's two mends, by the flow of layout K of the run record "Top:
-closure by class, second round", with route and ECO stages that read the port budgets on
-extracted wires and an ECO stage that gives the cells of paths with under 20 ps of setup slack
-their SLVT flavour and keeps the flavour of cells with little hold slack. Its outline, floorplan and power grid are those of layout J. The block is not
-signed off. The open items at the end list each miss with its figure.
+are those of the layout of the run record "Top: output cones and scan hops" (files of commit
+9a47538), unless a figure names another run. It is built from the RTL with the port mends, the
+report turn, the entry choice after the register, the violation unit's two mends and the input
+logic of that record, by the flow of layout K of the run record "Top: closure by class, second
+round" with that record's placement: the west outputs' cones and the port clock gates' enable
+logic held beside their pins, buffers above the south row's scan pins and a denser scan-enable
+tree. Its route and ECO stages read the port budgets on extracted wires, and the ECO stage gives
+the cells of paths with under 20 ps of setup slack their SLVT flavour, keeps the flavour of cells
+with little hold slack, and puts back the port buffers that the repairs removed where their paths
+keep 40 ps. Its outline, floorplan and power grid are those of layout J. The block is not signed
+off. The open items at the end list each miss with its figure.
 
 Outline and notch
 -----------------
@@ -60,7 +64,7 @@ store addresses (``store_addr_``)        notch  x 480.97 to 573.66          M5  
 forwarding results (``forward_``)        east   y 241.16 to 284.36          M4, M6        334
 drain (``drain_``)                       east   y 183.56 to 285.07          M4, M6        191
 line snoops (``snoop_``)                 north  x 428.08 to 448.72          M5, M7        40
-``scan_out[0]`` to ``scan_out[7]``       north  x 97.74 to 532.96           M5            8
+``scan_out[0]`` to ``scan_out[7]``       north  x 91.12 to 523.45           M5            8
 =======================================  =====  ==========================  ============  ====
 
 The west pins lie at the band's west end, above the cluster. The TLB's address pins stand on the
@@ -147,7 +151,7 @@ pin           position, um      layer  period        uncertainty
 ============  ================  =====  ============  ===========
 
 The insertion delay to balance against comes from the clock report (``make clock-report``) on
-this layout, in the run record "Clock report of the final layouts". It is the late arrival of the rising edge
+this layout. It is the late arrival of the rising edge
 after our clock pin, in the functional mode with the grade's derates and extracted parasitics.
 The slices' registers are reached through the slices' own clock pins. Their row adds each pin's
 arrival to the slice's own insertion delay, timed alone, so it is an estimate.
@@ -155,20 +159,20 @@ arrival to the slice's own insertion delay, timed alone, so it is an estimate.
 =========================================  =============================  =============================
 clock pins                                 SS, mean (earliest to latest)  FF, mean (earliest to latest)
 =========================================  =============================  =============================
-``core_clk``, the top's 19,766 registers   539.0 ps (515.0 to 668.0)      329.2 ps (310.7 to 399.6)
-``core_clk``, the four slices' clock pins  213.6 ps (179.0 to 250.1)      134.9 ps (111.4 to 159.9)
-``core_clk``, the slices' registers        501.2 to 614.1 ps              298.5 to 373.0 ps
-``ring_clk``, the 196 ring registers       80.7 ps (79.9 to 81.6)         48.6 ps (47.6 to 49.3)
+``core_clk``, the top's 19,766 registers   533.5 ps (506.4 to 648.4)      332.5 ps (315.1 to 386.4)
+``core_clk``, the four slices' clock pins  212.1 ps (163.9 to 266.6)      141.3 ps (106.3 to 182.2)
+``core_clk``, the slices' registers        486.1 to 630.6 ps              293.4 to 395.3 ps
+``ring_clk``, the 196 ring registers       100.4 ps (99.9 to 101.2)       59.7 ps (58.5 to 60.7)
 =========================================  =============================  =============================
 
 The top's row counts the clock pins of its registers and of the buffer memories, and the port
-registers are among them. The core's clock tree should therefore reach our pin about 539 ps at SS
-(329 ps at FF) before it reaches the neighbours' registers, so that the budgets above hold as
+registers are among them. The core's clock tree should therefore reach our pin about 533 ps at SS
+(333 ps at FF) before it reaches the neighbours' registers, so that the budgets above hold as
 counted.
 
 The clock report also gives the clock-layer share, which meets the grade at both levels. Of the
-clock nets above the leaf level, 96.4% of the slice's 14,437 um lie on M5-M6, and 95.4% of the
-top's 38,496 um on M6-M7.
+clock nets above the leaf level, 96.4% of the slice's 14,437 um lie on M5-M6, and 96.2% of the
+top's 38,819 um on M6-M7.
 
 Resets
 ------
@@ -236,16 +240,19 @@ chain     clock       flops (slices plus top)     length        polarity
 ========  ==========  ==========================  ============  ========
 
 These are the lengths and polarities that the own scan shift check measured on this layout (run
-record "Clock report of the final layouts", section Other own checks), 62,148 scan flops in all,
-every chain with no wrong bit. Every stage has only an inverted output, so a chain of odd length
+record "Top: output cones and scan hops", section Own checks), 62,148 scan flops in all, every
+chain with no wrong bit. Each scan pin of the south-row slices, which open into the middle channel,
+has a buffer in the band straight above it, so the chains leave and enter those slices over the
+north row. Every stage has only an inverted output, so a chain of odd length
 inverts.
 
 In the shift mode both clocks run at 100 MHz, ``scan_en`` and ``scan_mode`` are 1, every clock gate
 is open, and every port has 4.0 ns (the ring 4.5 ns). ``scan_en`` has a buffer tree of its own,
 built by place, with a BUFx16f root at the pin, BUFx12f branches, a BUFx12f branch beside each
-slice's scan enable pin and BUFx4f leaves of at most 24 loads. Every net above the leaves has a
-BUFx12f repeater every 80 um, 26 in all on this layout, and later repair leaves every net of the tree
-as built (run record "Top: closure by class, second round").
+slice's scan enable pin and BUFx4f leaves of at most 12 loads. Every net above the leaves has a
+BUFx12f repeater every 40 um, 96 in all on this layout, and later repair leaves every net of the tree
+as built (run records "Top: closure by class, second round" and "Top: output cones and scan
+hops").
 
 Power
 -----
@@ -267,25 +274,28 @@ with its own feed points.
 The requirement allows a static drop of 3% per rail. Because the drops of the two levels add, we
 share it as 1.0% in the slice and 2.0% at the top, which the sign-off limits of each level hold.
 
-These are the figures of the whole runs of both levels on this layout (run record "Top: violation
-mends"), the top's made with the slice's own report.
+These are the figures of the whole runs of both levels on this layout (run record "Top: output
+cones and scan hops"), the top's made with the slice's own report. The top's run did not finish:
+its VDD analysis had reported, its VSS analysis had not run.
 
 =====  ===========  ==============  ==============  ========================================================
 level  limit        VDD             VSS             run
 =====  ===========  ==============  ==============  ========================================================
-slice  1.0%         0.81%           0.91%           slice whole run, "Top: violation mends"
-top    2.0%         1.93%           1.92%           top whole run, same record
-sum    3.0%         2.74%           2.83%
+slice  1.0%         0.81%           0.91%           slice whole run, "Top: output cones and scan hops"
+top    2.0%         1.56%           not run         top whole run, same record
+sum    3.0%         2.37%           not judged
 =====  ===========  ==============  ==============  ========================================================
 
 The top's analysis of that run counts each slice at 63.67 mW (the slice's own run) and feeds it at
-the middle of each of its 20 M6 power pins. The whole block drew 330.1 mW at TT on the workload
-run, of which the slices draw four times 63.67 mW.
+the middle of each of its 20 M6 power pins. The run's power check passed, but the run stopped
+before it wrote its figures, so the whole block's power on this layout is not stated here; on
+the layout before it drew 330.1 mW at TT on the workload run, of which the slices draw four times
+63.67 mW.
 
 Threshold mix
 -------------
 
-The own Vt check on this layout (run record "Clock report of the final layouts", section Other own checks)
+The own Vt check on this layout (run record "Top: output cones and scan hops", section Own checks)
 counts standard cells at each level, with tap, fill and decap cells left out. The whole block's
 row adds four slices to the top. The requirement allows at most 32% SLVT, with LVT unrestricted.
 
@@ -293,8 +303,8 @@ row adds four slices to the top. The requirement allows at most 32% SLVT, with L
 level            cells    LVT      RVT      SLVT     SLVT
 ===============  =======  =======  =======  =======  ======
 slice (each)     91,493   13,130   70,027   8,336    9.1%
-top              134,296  16,152   100,868  17,276   12.9%
-whole block      500,268  68,672   380,976  50,620   10.1%
+top              135,902  15,747   103,929  16,226   11.9%
+whole block      501,874  68,267   384,037  49,570   9.9%
 ===============  =======  =======  =======  =======  ======
 
 Views
@@ -305,8 +315,9 @@ with the final database and DEF, the merged GDS, the LEF, the netlist with and w
 the SPEF, the Liberty views at SS, TT and FF (one corner a session) and each mode's constraints at
 each corner, as the timer read them after the clock tree. Its manifest lists every file with its
 digest and the stage or script that wrote it, the commit it was built from, and whether each
-netlist is proved equal to the RTL. Its notes name the estimates behind the views. We ran it on
-the build of this layout, where it wrote 32 views. The views were checked as follows.
+netlist is proved equal to the RTL. Its notes name the estimates behind the views. It wrote 32
+views on the build of the layout before this one, and was not run again on this layout. The views
+were checked as follows.
 
 - The slice's LEF is that of its abstract stage. The slice's Liberty views at SS, TT and FF are
   written from the routed, filled and extracted slice, one corner a session, with the slice's own
@@ -315,17 +326,17 @@ the build of this layout, where it wrote 32 views. The views were checked as fol
   the slice's view of the same corner.
 - The top's LEF is written from its final database, and the hand-off checks it against that
   database.
-- Both final netlists are proved equal to the RTL (``make equiv-slice``, ``make equiv-top``), and
-  the hand-off's manifest records both proofs.
+- Both final netlists are proved equal to the RTL in the whole sign-off runs of this layout; the
+  hand-off's manifest records the proofs of ``make equiv-slice`` and ``make equiv-top`` when it is
+  made.
 - Flat timing across the levels (``make check-flat``) reads both final netlists with their own
-  SPEF, the slice's under each copy. On this layout it read -78.6 ps of setup at SS, on the west
-  port's fire register into ``dispatch_store_entry``, and -5.0 ps of hold at FF on the input
-  ``flush_thread[0]``. The top's own timing with the slices' views read -40.8 ps and +6.4 ps at the
-  final stage, and -18.5 ps and +7.3 ps in its whole sign-off run (run record "Top: violation
-  mends").
+  SPEF, the slice's under each copy, and then the constraints. On this layout it read -9.3 ps of
+  setup at SS, on the input ``flush_valid`` into ``u_west_port.report_pop``, and +7.3 ps of hold at
+  FF. The top's own timing with the slices' views read +1.7 ps and +5.9 ps at the final stage, and
+  +1.7 ps and +6.8 ps in its whole sign-off run (run record "Top: output cones and scan hops").
 - The GDS is merged from the final DEF with the cells', memories' and slices' layouts. The slice's
   whole sign-off run passed, DRC deck and LVS included, and so did the top's DRC deck and LVS in its
-  whole run on this layout (run record "Top: violation mends").
+  whole run on this layout (run record "Top: output cones and scan hops").
 - The hand-off's SPEF is extracted again from each level's final database. The kit has one set of
   extraction rules, so one SPEF serves every corner. It is not byte-equal to the final stage's own
   extraction.
@@ -378,27 +389,30 @@ Open items
 
 Each item is listed in the sign-off command's pending list or in the README (Lovage-LSQ, section
 Status). The block is not signed off. The sign-off figures come from the top's whole run on this
-layout (run record "Top: violation mends"), made with the slice's own report. It passed 26 checks, levels, power, ir, drc and lvs among them, with hold met at every corner, and left slack, electrical limits and goals open (SIGNOFF OPEN).
+layout (run record "Top: output cones and scan hops"), made with the slice's own report. The run did not finish: it had passed 20 checks,
+slack, drc and lvs among them, and left electrical open, and the audits of constraints and
+exceptions, the VSS drop and the levels, goals and record checks had not reported; it must be
+made again.
 
 ====================================  ==============================================================  ==============================================
 item                                  figure                                                          run
 ====================================  ==============================================================  ==============================================
-top setup at SS                       -18.5 ps at sign-off on 5 endpoints (input ports through        whole run, "Top: violation mends"
-                                      logic, port stage to slice 2); -40.8 ps in the flow on the
-                                      west port's fire register into the dispatch entry outputs
-flat timing across the levels         -78.6 ps of setup at SS, on the west port's fire register       own checks, "Clock report of the final
-                                      into ``dispatch_store_entry``, counted from the mean arrival    layouts"
-                                      of every register; -5.0 ps of hold at FF. Across the slice
-                                      boundary, -5.1 ps of setup at SS and +27.1 ps of hold at FF.
-top slew                              1,221 pins over 120 ps at SS, the worst 0.36 ns at a repair     whole run, "Top: violation mends"
-                                      buffer on a scan chain out of slice 2, 0.29 ns next
-ports without a buffer                13 ports meet logic with no buffer: repair removes port         whole run, same record
-                                      buffers placed at placement
-top insertion delay                   not reduced, 539.0 ps mean at SS at the top's registers         "Clock report of the final layouts"
+top slew                              876 pins over 120 ps at SS, the worst 0.317 ns at the           whole run, "Top: output cones and scan hops"
+                                      scan-enable pins of the port stage's clock gates; 713 of the
+                                      rest at the ends of the wires over the north row
+ports without a buffer                5 ports (13 on the layout before): three whose paths keep       whole run, same record
+                                      under 40 ps of setup, and two scan inputs that meet slice 0's
+                                      pins directly
+flat timing across the levels         -9.3 ps of setup at SS, on the input ``flush_valid`` into       own checks, same record
+                                      ``report_pop``, 11 ps worse than the top's own timing; hold
+                                      met (+7.3 ps at FF)
+slices' clock arrivals                the slices' registers at 449.8 to 560.7 ps at SS against 484.6  probe of the flat timing, same record
+                                      ps at the top's registers (midway between early and late)
+top insertion delay                   not reduced, 533.5 ps mean at SS at the top's registers         clock report on this layout
 sustained rate                        1.969 loads, 1.952 store addresses and 1.952 store data a       the sign-off command's bench on the RTL
                                       cycle against 1.98, and 0.806 ordering searches a cycle
                                       against 0.98
-mutant survivors                      top 17, 91 and 98 (98 proved equal by an open miter), slice 14  earlier whole runs of both levels
+mutant survivors                      top 17, 91 and 99 (99 proved equal by an open miter); slice 14  whole runs of both levels
 whole sign-off                        ``make signoff`` has not run end to end as one target
 ====================================  ==============================================================  ==============================================
 

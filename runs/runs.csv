@@ -37,3 +37,5 @@ lsq_top,place,28.4,0.0,-20.3,481,,16889.5,113510,49eea35
 lsq_top,final,-99.6,-6011.5,5.2,,0,,,49eea35
 lsq_top,place,17.0,0.0,-20.2,241,,16778.5,110890,0a443db
 lsq_top,final,-40.8,-780.8,6.4,,0,,,0a443db
+lsq_top,place,2.7,0.0,-21.9,392,,17003.9,112282,9a47538
+lsq_top,final,1.7,0.0,5.9,,0,,,9a47538
