@@ -198,6 +198,10 @@ back to 22:46:11 of 25 December, which gives the GDS that the slice's own run ju
 check run alone then passes (``signoff run signoff/lsq_top.toml --only levels``). The top's
 whole run must be made again, after the slice's, to judge the block.
 
+The final netlist is proved equal to the RTL by the run's equiv check and by the project's own
+script as ``make equiv-top`` runs it (``tools/equiv.tcl``, run by hand with that target's
+settings so that no stage was rebuilt; EQUIVALENT after 77 s).
+
 ::
 
     PASS  slack        36 of 36 items passed
